@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed twice by reading it against the requirements. Each row
+gives the failing case that was shown, its severity, the fix now in the
+specification and the test or run that covers it. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The search reads a residual row on port 1 in the cycle in which the
+       canceller writes it on port 0, which the macros leave undefined, and
+       the search result depended on the tracker's progress.
+     - serious
+     - The residual ring delays such a write by one cycle. Slots have a
+       fixed length, so the order of reads and writes on every row follows
+       from the move time and the model reproduces it.
+     - RTL assertion on the two ports; bench run ``collision``
+   * - DR-02
+     - A burst one sample after a stronger one in another bin is not a
+       local maximum and was dropped as its duplicate.
+     - serious
+     - The peak unit also keeps bins over threshold at least two bins from
+       the best, and a duplicate must lie within two samples and one bin.
+     - bench run ``review`` (case near_pair)
+   * - DR-03
+     - A burst at offset 2,047 of one window and 1,024 of the next was
+       found twice, and one at 2,047.5 in neither.
+     - serious
+     - Offsets 1,023 and 2,048 are computed as neighbours only, with a
+       strict comparison before and a non-strict one after.
+     - bench run ``review`` (case window_edges)
+   * - DR-04
+     - With sym_ready low the tracker stalled the loop and then the sample
+       port.
+     - serious
+     - A slot starts only when a symbol buffer is free, and candidates left
+       at the next move are dropped and counted.
+     - bench run ``backpressure``
+   * - DR-05
+     - After a reset of one side alone the configuration depended on the
+       number of earlier writes.
+     - serious
+     - Four-phase handshakes, a reload requested by the core after rst_n
+       and a push from the register file after presetn.
+     - bench run ``resets``
+   * - DR-06
+     - After rst_n the dividers waited for a div_sync pulse that could be
+       lost in the reset synchronizer.
+     - serious
+     - The phase counter has no reset and keeps its phase through rst_n.
+     - bench run ``resets`` (rst_n without div_sync)
+   * - DR-07
+     - In shift mode the reset synchronizers drove the domain resets from
+       chain data.
+     - serious
+     - With scan_mode = 1 every domain reset comes from the rst_n pin and
+       the synchronizers are off the chains.
+     - scan shift simulation (after scan insertion)
+   * - DR-08
+     - A flop divider could not meet 0.6 ns skew and 3.5 ns insertion at
+       once.
+     - serious
+     - clk_mem and clk_sym are clock gates on clk_fast enabled by a phase
+       counter, so the three domains form one tree.
+     - clock measurement script at every corner and mode (after the tree)
+   * - DR-09
+     - The residual row of four macros did not fit the width derived from
+       46% and 1.6:1.
+     - serious
+     - The width is set by the row and the height by the 46% area.
+     - floorplan check in CI
+   * - DR-10
+     - A disagreeing div_sync pulse was ignored, leaving clk_sym one
+       clk_fast period off the neighbours.
+     - minor
+     - Realign by lengthening the divided clocks and set PHASE_SLIP.
+     - bench run ``divsync``
+   * - DR-11
+     - rst_n dropped the port flags at any point of the neighbours' clk_sym
+       cycle.
+     - minor
+     - rst_n is synchronized in clk_sym on both edges.
+     - bench run ``resets``
+   * - DR-12
+     - A packet cut by rst_n had no end mark.
+     - minor
+     - sym_first marks each packet's first symbol.
+     - bench run ``resets``
+   * - DR-13
+     - Ring addresses could wrap at the window's ends.
+     - minor
+     - Tracker and canceller are clamped to window offsets 0 to 4,095.
+     - RTL assertion; case window_edges
+   * - DR-14
+     - search_cycles left out the move's own delay.
+     - minor
+     - The figure counts from the raw block's completion.
+     - bench run ``workload``
+   * - DR-15
+     - The SRAM address and mask slew limit of 0.04 ns cannot be met.
+     - minor
+     - Strong drivers near the pins, a run-time view without the limit, and
+       the pins listed as macro pins held to the SDC's limit.
+     - signoff electrical check
+   * - DR-16
+     - A 10% derate understates the typical-only SRAM views.
+     - minor
+     - The SRAM arcs are derated by 1.9 late at ss and 0.65 early at ff.
+     - signoff slack check in both modes
+   * - DR-17
+     - The planned cell count was undefined.
+     - minor
+     - The count is placed logic cells with buffers and clock cells,
+       without taps, end caps, fill or decap.
+     - run record of the LANES choice
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - Every burst gave one candidate per rate hypothesis, because the
+       preamble's curvature is far too small to tell the hypotheses apart,
+       so 32 bursts filled a bank of 128 and the rest were lost.
+     - serious
+     - Local maxima are merged across hypotheses at each offset, so a burst
+       gives one candidate per sweep (80 entries for 40 bursts), and the
+       tracker's duplicate rule removes the second. A candidate that finds
+       its bank full is counted in CAND_LOST.
+     - bench runs ``workload`` and ``overload``
+   * - R2-2
+     - Transform leakage of a strong burst half a bin off centre passed the
+       threshold two bins away and took a slot of its own.
+     - serious
+     - After each packet the tracker also drops candidates within two
+       samples of it, in any bin, at no more than half its magnitude.
+     - bench run ``review`` (case leakage)
+   * - R2-3
+     - rst_n cleared the clk_mem logic while the clk_sym port registers,
+       behind their synchronizer, still accepted samples, and cleared flops
+       fed running ones.
+     - serious
+     - The synchronized reset clears the ports first and reaches clk_mem and
+       clk_fast one register later, and each port opens only when its
+       clk_mem logic is ready. The minimum length of rst_n is 16 clk_fast
+       periods.
+     - bench run ``resets``
+   * - R2-4
+     - A first div_sync pulse after rst_n had ended left the ports open on
+       the wrong clk_sym phase.
+     - serious
+     - The interface requires the first pulse while rst_n is low, twelve or
+       more clk_fast cycles before its release.
+     - bench runs follow the rule; ``divsync`` checks realignment
+   * - R2-5
+     - A move did not wait for the search, so a source catching up after a
+       pause moved the window in mid-search.
+     - serious
+     - A move waits until the previous search has written its last
+       candidate, and smp_ready holds the source back meanwhile.
+     - bench run ``backpressure`` (bursts of samples)
+   * - R2-6
+     - A burst between offsets 2,047 and 2,048 could be claimed by neither
+       or both windows when the canceller changed the samples between the
+       two searches.
+     - serious
+     - The search keeps the comparison of offsets 2,048 and 2,047 for each
+       hypothesis and bin and uses it in place of the next search's
+       comparison of 1,024 and 1,023.
+     - bench run ``review`` (case window_edges)

@@ -1,0 +1,310 @@
+Larache-RX interface
+====================
+
+This document gives everything that can be seen at the ports and registers
+of ``larache_rx``. The receiver's internal behaviour, which decides the
+values of the soft symbols and counters, is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - clk_fast
+     - in
+     - 1
+     -
+     - south
+     - 98.304 MHz, source of clk_mem and clk_sym
+   * - div_sync
+     - in
+     - 1
+     - clk_fast
+     - south
+     - divider phase, one clk_fast cycle high
+   * - rst_n
+     - in
+     - 1
+     - asynchronous
+     - south
+     - receiver reset, active low
+   * - smp_valid, smp_data
+     - in
+     - 1, 16
+     - clk_sym
+     - west
+     - sample, I in bits 15:8, Q in bits 7:0, two's complement
+   * - smp_ready
+     - out
+     - 1
+     - clk_sym
+     - west
+     - the receiver takes a sample
+   * - sym_valid, sym_data, sym_first, sym_last
+     - out
+     - 1, 16, 1, 1
+     - clk_sym
+     - east
+     - soft symbol (I in 15:8, Q in 7:0), first and 80th of a packet
+   * - sym_ready
+     - in
+     - 1
+     - clk_sym
+     - east
+     - the decoder takes a symbol
+   * - pclk, presetn
+     - in
+     - 1, 1
+     -
+     - north
+     - APB clock (50 MHz) and reset, active low
+   * - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata
+     - in
+     - 12, 1, 1, 1, 32
+     - pclk
+     - north
+     - APB3 request
+   * - apb_prdata, apb_pready, apb_pslverr
+     - out
+     - 32, 1, 1
+     - pclk
+     - north
+     - APB3 response
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - south
+     - 1 in scan shift, 0 in operation
+   * - scan_en
+     - in
+     - 1
+     - static in each mode
+     - south
+     - scan shift enable
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     - clk_fast in shift
+     - south
+     - eight scan chains
+
+Data ports
+----------
+
+Both data ports are valid/ready interfaces in clk_sym, which is the
+neighbours' own divide-by-4 of clk_fast once div_sync has aligned it. A
+transfer takes place at a clk_sym rising edge at which valid and ready are
+both high. valid must stay high, with its data unchanged, until the transfer.
+smp_ready and sym_valid change only at clk_sym edges.
+
+smp_ready is high whenever the raw ring has room for a sample and rst_n has
+ended. At the nominal rate of 192 kS/s the port never holds the source back.
+It goes low when both raw blocks are full, which happens only when the
+source runs faster than the receiver's loop, for example after a pause, and
+samples are then held back rather than lost.
+
+sym_valid is high while a finished packet's symbols wait. A packet is always
+sent whole, 80 symbols in order, sym_first on the first and sym_last on the
+80th. The port may pause between symbols whenever sym_ready is low. The
+receiver keeps up to two finished packets and the one being tracked. When the
+decoder holds sym_ready low longer, the tracker stops choosing packets, the
+candidates that are left are dropped at the next window move and counted in
+CAND_DROPPED, and the sample port is not affected.
+
+div_sync marks the phase of the neighbours' divided clocks. When div_sync is
+high at clk_fast edge ``e``, clk_sym rises at edges ``e + 3 + 4m``. A pulse
+that disagrees with the running phase realigns the clocks by lengthening
+them, and sets PHASE_SLIP. div_sync must pulse at least once while rst_n is
+low, twelve or more clk_fast cycles before rst_n rises.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - ports while asserted
+     - after release
+   * - rst_n
+     - 16 clk_fast periods
+     - smp_ready and sym_valid low from the second clk_sym edge after rst_n
+       falls; APB works normally
+     - the receiver starts empty; the first packet can come after five
+       window moves; configuration is the register file's
+   * - presetn
+     - 3 pclk periods
+     - apb_pready low, apb_prdata zero
+     - registers hold their reset values, which the receiver takes within
+       a few microseconds; counters read their current value once the next
+       snapshot has arrived
+
+A transfer that is not complete when rst_n falls is lost: a sample accepted
+at or after the clk_sym edge where smp_ready goes low is not processed, and a
+packet whose last symbol has not been sent ends without sym_last. The next
+packet starts with sym_first. rst_n does not change the divider phase.
+
+An APB access that is in progress when presetn falls is ended without a
+response. apb_pready rises two pclk edges after presetn, through the reset
+synchronizer. An access whose setup phase is sampled at that edge gets one
+wait state, and every later access is answered in its first access phase.
+
+APB
+---
+
+The register file is an APB3 slave with no wait states outside reset.
+apb_pready is high in every access phase from the second pclk edge after
+presetn's release. Addresses are byte addresses of
+32-bit words; bits 1:0 of apb_paddr are ignored. An access to an address not
+listed below returns zero, writes nothing and asserts apb_pslverr. A write to
+a read-only register is ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4c525831
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000001
+     - bit 0 ENABLE: search and tracking run; with 0, blocks are still
+       moved but no search starts and no slot starts
+   * - 0x008
+     - THRESHOLD
+     - RW
+     - 0x00000800
+     - bits 15:0, detection threshold on the transform magnitude
+   * - 0x00c
+     - LOOP_GAINS
+     - RW
+     - 0x040e0901
+     - KP bits 3:0, KF bits 11:8, KR bits 19:16, SOFT_SHIFT bits 27:24
+   * - 0x010
+     - SEARCH_SPAN
+     - RW
+     - 0x00000400
+     - bits 10:0, number of start offsets searched from 1,024; the receiver
+       uses 1,024 for a value of 0 or above 1,024
+   * - 0x014
+     - STATUS
+     - RO
+     - 0x00000000
+     - bit 0 RUNNING, bit 1 PHASE_SLIP, bit 2 CONFIG_BUSY
+   * - 0x020
+     - PKT_COUNT
+     - RO
+     - 0
+     - bits 15:0, packets sent to the symbol queue
+   * - 0x024
+     - CAND_COUNT
+     - RO
+     - 0
+     - bits 15:0, candidates written to a bank
+   * - 0x028
+     - CAND_LOST
+     - RO
+     - 0
+     - bits 15:0, candidates lost to a full bank
+   * - 0x02c
+     - CAND_DROPPED
+     - RO
+     - 0
+     - bits 15:0, candidates left untracked at a window move
+   * - 0x030
+     - DUP_COUNT
+     - RO
+     - 0
+     - bits 15:0, candidates dropped as duplicates or leakage
+   * - 0x034
+     - MOVE_COUNT
+     - RO
+     - 0
+     - bits 15:0, blocks moved into the residual ring
+
+Fields not listed read as zero and ignore writes.
+
+RUNNING is high when the receiver is out of reset, holds a configuration
+and has cleared its ring. PHASE_SLIP is set by a realigning div_sync pulse
+and cleared by rst_n only. CONFIG_BUSY is high from a write to CTRL,
+THRESHOLD, LOOP_GAINS or SEARCH_SPAN until the receiver holds the new
+values, and while the receiver is in reset.
+
+Configuration transfer
+   The register file sends CTRL, THRESHOLD, LOOP_GAINS and SEARCH_SPAN to
+   the receiver together by a four-phase handshake. A write during a
+   transfer is sent by a second transfer when the first ends, so the
+   receiver always holds one complete register set and ends with the last
+   values written. The receiver requests a transfer when rst_n ends, and the
+   register file starts one when presetn ends. A change of THRESHOLD or
+   SEARCH_SPAN during a search applies from the next offset that the search
+   computes. Loop gains apply from the next packet.
+
+Counters
+   The counters count up to 65,535 and stay there until rst_n. Each read
+   returns the snapshot that the receiver last sent, and all six registers
+   in one snapshot belong to the same cycle. A new snapshot arrives about
+   every 20 pclk cycles while the receiver is out of reset. After rst_n the
+   snapshot shows zeros once the receiver is running again.
+
+Shared resources
+----------------
+
+The following requests can meet on one address or resource. Each row gives
+the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - search read (port 1) and canceller write (port 0) of one residual row
+       in one cycle
+     - the write is delayed by one cycle and the search sees the row before
+       cancellation
+   * - search read of a row and a canceller write in an earlier cycle
+     - the search sees the cancelled row
+   * - tracker read, canceller read and write of port 0
+     - never in one cycle, by their fixed frame of 8 cycles
+   * - move and tracking or search
+     - never together: a move waits until the slot in progress has ended
+       and the previous search has finished
+   * - sample writes and a move of the raw ring
+     - different raw macros: samples fill one block while the other is moved
+   * - candidate writes and the tracker's scan
+     - different banks: the search writes one bank while the tracker scans
+       the other, and the banks swap at each move
+   * - soft symbol writes and symbol output
+     - different symbol buffers: a buffer is sent only when full, and
+       written again only when sent
+   * - APB write and configuration transfer
+     - the receiver takes complete sets in write order (see above)
+   * - APB read of a counter and its increment
+     - the read returns the last snapshot; the increment shows in a later
+       one
+   * - APB access during presetn
+     - not answered (apb_pready low)
+   * - APB access during rst_n
+     - answered normally; counters show the last snapshot; writes to the
+       configuration are sent once rst_n ends
+   * - a counter at 65,535 and a further event
+     - the counter stays at 65,535
+   * - candidate for a full bank
+     - lost and counted in CAND_LOST
