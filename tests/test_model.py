@@ -1,0 +1,125 @@
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model.bursts import Burst, make_samples, soft_to_symbol  # noqa: E402
+from model.larache_model import (  # noqa: E402
+    BLOCK, Candidate, Config, Oscillator, PILOT_CHIPS, PREAMBLE, Receiver, cordic_angle, phase_error,
+    search_read_row, track,
+)
+
+GAINS = 0x040E0901
+
+
+def clean_burst(**kwargs):
+    settings = dict(start=BLOCK + 37, frequency=3 * 375 + 40, rate=600, amplitude=40)
+    settings.update(kwargs)
+    return Burst(**settings)
+
+
+def run_receiver(bursts, blocks=5, span=64, noise=2.0, seed=1):
+    samples_i, samples_q = make_samples(bursts, blocks * BLOCK, noise, seed)
+    return Receiver(Config(loop_gains=GAINS, search_span=span)).run(samples_i, samples_q)
+
+
+def test_preamble_matches_lfsr():
+    state = 1
+    for c in range(255):
+        assert (PREAMBLE >> c) & 1 == state & 1
+        state = (state >> 1) | (((state ^ state >> 2 ^ state >> 3 ^ state >> 4) & 1) << 7)
+    assert PILOT_CHIPS[0] == -1 and PILOT_CHIPS[1] == 1
+
+
+def test_cordic_small_values():
+    assert cordic_angle(1000, 0) == 65529
+    assert cordic_angle(1000, 1000) == 8191
+    assert cordic_angle(-1000, 1000) == 24575
+    assert cordic_angle(500, -866) == 54615
+
+
+def test_phase_error():
+    assert phase_error(65529, True) == -7
+    assert phase_error(8191, False) == -1
+    assert phase_error(24575, False) == -1
+    assert phase_error(100, False) == -8092
+
+
+def test_loop_update():
+    config = Config(loop_gains=0x040C0602)
+    oscillator = Oscillator(acc=0, freq=3 << 23, rate=533)
+    phase, freq = oscillator.loop_update(-100, config)
+    assert oscillator.rate == 533 + ((-100 * 65536) >> 12)
+    assert oscillator.rate == -1067
+    assert freq == -1067 + ((-100 * 65536) >> 6)
+    assert phase == (-100 * 65536) >> 2
+    oscillator.advance(phase, freq)
+    assert oscillator.acc == ((3 << 23) - 1638400) & 0xFFFFFFFF
+    assert oscillator.freq == (3 << 23) - 1067 - 102400
+
+
+def test_search_schedule():
+    assert search_read_row(256, 32, 2) == 127
+    assert search_read_row(256 + 64, 32, 2) == 127 + 64
+    assert search_read_row(256 + 65, 32, 2) is None
+    assert search_read_row(256 + 80 * 34, 32, 2) == 127
+    assert search_read_row(256 + 80 * 68, 32, 2) is None
+
+
+def test_clean_burst_is_found_and_decoded():
+    burst = clean_burst()
+    receiver = run_receiver([burst])
+    bank = receiver.advances[3].search.bank
+    assert {(c.offset, c.bin) for c in bank} == {(37, 3)}
+    assert len(receiver.packets) == 1
+    packet = receiver.packets[0]
+    assert packet.start == 37
+    decided = [soft_to_symbol(*soft) for soft in packet.soft]
+    assert decided == burst.symbols
+    assert receiver.counters.as_list() == [1, 2, 0, 0, 1, 5]
+
+
+def test_track_recovers_data_at_each_rate():
+    for h, rate in enumerate((-1000, -700, -300, 0, 300, 700, 1000, 0)):
+        burst = clean_burst(start=100, rate=rate, frequency=-5 * 375 - 90)
+        samples_i, samples_q = make_samples([burst], 4096, 3.0, h)
+        hypothesis = min(7, max(0, round((rate * 7 / 1000 + 7) / 2)))
+        packet = track(samples_i, samples_q, Candidate(1000, hypothesis, 11, 100), Config(loop_gains=GAINS))
+        assert [soft_to_symbol(*soft) for soft in packet.soft] == burst.symbols
+
+
+def test_cancellation_removes_most_energy():
+    burst = clean_burst()
+    receiver = run_receiver([burst], noise=0.0)
+    samples_i, samples_q = make_samples([clean_burst(symbols=burst.symbols, phase=burst.phase)], 5 * BLOCK)
+    before = samples_i[BLOCK + 37:5 * BLOCK] ** 2 + samples_q[BLOCK + 37:5 * BLOCK] ** 2
+    after = receiver.window_i[37:4096] ** 2 + receiver.window_q[37:4096] ** 2
+
+    # the replica holds each chip for both samples, so chip transitions at the off-time samples stay
+    assert after[0::2].sum() < 0.1 * before[0::2].sum()
+    assert after.sum() < 0.3 * before.sum()
+
+
+def test_corrupted_preamble_gives_no_candidate():
+    burst = clean_burst()
+    samples_i, samples_q = make_samples([burst], 5 * BLOCK, 2.0, 1)
+    scrambled = np.random.default_rng(9).permutation(512)
+    start = BLOCK + 37
+    samples_i[start:start + 512] = samples_i[start:start + 512][scrambled]
+    samples_q[start:start + 512] = samples_q[start:start + 512][scrambled]
+    receiver = Receiver(Config(loop_gains=GAINS, search_span=64)).run(samples_i, samples_q)
+    assert receiver.advances[3].search.bank == []
+    assert receiver.packets == []
+
+
+def test_decoding_check_fails_on_corrupted_preamble():
+    with pytest.raises(AssertionError):
+        burst = clean_burst()
+        samples_i, samples_q = make_samples([burst], 5 * BLOCK, 2.0, 1)
+        samples_i[BLOCK + 37:BLOCK + 37 + 512] = 0
+        samples_q[BLOCK + 37:BLOCK + 37 + 512] = 0
+        receiver = Receiver(Config(loop_gains=GAINS, search_span=64)).run(samples_i, samples_q)
+        assert len(receiver.packets) == 1
