@@ -1,0 +1,373 @@
+module dechirp_lane
+  import search_tables_pkg::*;
+#(
+  parameter int LANE = 0,
+  parameter int LANES = 4
+) (
+  input  logic         clk_fast,
+  input  logic         rst_fast_n,
+
+  input  logic         seg_valid,
+  input  logic [207:0] seg_i,
+  input  logic [207:0] seg_q,
+  input  logic [1:0]   seg_sweep,
+
+  output logic         bin_valid,
+  output logic [3:0]   bin_index,
+  output logic [14:0]  bin_value
+);
+
+  // one complex product a cycle serves bins k and k + 8, as X(k) = E + O and X(k + 8) = E - O
+  // with E and O the sums over even and odd segments, because W(m + 8) = -W(m) in the table
+  logic       busy;
+  logic [6:0] step;
+  logic [3:0] hypothesis;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      busy <= 1'b0;
+      step <= '0;
+    end else if (seg_valid) begin
+      busy <= 1'b1;
+      step <= '0;
+    end else if (busy) begin
+      busy <= (step != 7'd127);
+      step <= step + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (seg_valid) begin
+      hypothesis <= 4'(LANES * seg_sweep + LANE);
+    end
+  end
+
+  // operand select: pairs in the order (15, 7), (0, 8) .. (6, 14), segments 0 to 15 within a pair;
+  // the first bin of a pair is E + O and goes out first
+  logic [3:0] segment;
+  logic [3:0] first_bin;
+  logic [3:0] twiddle_index;
+  logic       lane_active;
+
+  assign segment = step[3:0];
+  assign first_bin = 4'(step[6:4]) - 4'd1;
+  assign twiddle_index = first_bin * segment;
+  assign lane_active = (hypothesis < 4'd8);
+
+  logic               pick_valid;
+  logic               pick_odd;
+  logic               pick_first;
+  logic               pick_last;
+  logic signed [12:0] pick_re;
+  logic signed [12:0] pick_im;
+  logic signed [2:0]  pick_ramp;
+  logic signed [9:0]  pick_twiddle_re;
+  logic signed [9:0]  pick_twiddle_im;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= busy;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (busy) begin
+      pick_odd <= segment[0];
+      pick_first <= (segment[3:1] == 3'd0);
+      pick_last <= (segment == 4'd15);
+      pick_re <= lane_active ? seg_i[13 * segment +: 13] : 13'sd0;
+      pick_im <= lane_active ? seg_q[13 * segment +: 13] : 13'sd0;
+      pick_ramp <= ramp_imag(hypothesis[2:0], segment);
+      pick_twiddle_re <= twiddle_real(twiddle_index);
+      pick_twiddle_im <= twiddle_imag(twiddle_index);
+    end
+  end
+
+  // dechirp: the ramp's real part is 511 for every h and s, so only its small imaginary part multiplies
+  logic signed [15:0] ramp_cross_re;
+  logic signed [15:0] ramp_cross_im;
+  logic signed [22:0] ramp_re_sum;
+  logic signed [22:0] ramp_im_sum;
+
+  assign ramp_cross_re = pick_im * pick_ramp;
+  assign ramp_cross_im = pick_re * pick_ramp;
+  assign ramp_re_sum = (23'(pick_re) <<< 9) - 23'(pick_re) - 23'(ramp_cross_re);
+  assign ramp_im_sum = (23'(pick_im) <<< 9) - 23'(pick_im) + 23'(ramp_cross_im);
+
+  logic               rotate_valid;
+  logic               rotate_odd;
+  logic               rotate_first;
+  logic               rotate_last;
+  logic signed [12:0] rotate_re;
+  logic signed [12:0] rotate_im;
+  logic signed [9:0]  rotate_twiddle_re;
+  logic signed [9:0]  rotate_twiddle_im;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      rotate_valid <= 1'b0;
+    end else begin
+      rotate_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (pick_valid) begin
+      rotate_odd <= pick_odd;
+      rotate_first <= pick_first;
+      rotate_last <= pick_last;
+      rotate_re <= 13'(ramp_re_sum >>> 9);
+      rotate_im <= 13'(ramp_im_sum >>> 9);
+      rotate_twiddle_re <= pick_twiddle_re;
+      rotate_twiddle_im <= pick_twiddle_im;
+    end
+  end
+
+  // complex product D(s) * W(k * s)
+  logic signed [21:0] multiply_rr;
+  logic signed [21:0] multiply_ii;
+  logic signed [21:0] multiply_ri;
+  logic signed [21:0] multiply_ir;
+
+  assign multiply_rr = rotate_re * rotate_twiddle_re;
+  assign multiply_ii = rotate_im * rotate_twiddle_im;
+  assign multiply_ri = rotate_re * rotate_twiddle_im;
+  assign multiply_ir = rotate_im * rotate_twiddle_re;
+
+  logic               product_valid;
+  logic               product_odd;
+  logic               product_first;
+  logic               product_last;
+  logic signed [21:0] product_re;
+  logic signed [21:0] product_im;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= rotate_valid;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (rotate_valid) begin
+      product_odd <= rotate_odd;
+      product_first <= rotate_first;
+      product_last <= rotate_last;
+      product_re <= multiply_rr - multiply_ii;
+      product_im <= multiply_ri + multiply_ir;
+    end
+  end
+
+  // even and odd sums
+  logic signed [24:0] even_re;
+  logic signed [24:0] even_im;
+  logic signed [24:0] odd_re;
+  logic signed [24:0] odd_im;
+  logic signed [24:0] add_base_re;
+  logic signed [24:0] add_base_im;
+  logic signed [24:0] add_re;
+  logic signed [24:0] add_im;
+
+  always_comb begin
+    if (product_first) begin
+      add_base_re = '0;
+      add_base_im = '0;
+    end else if (product_odd) begin
+      add_base_re = odd_re;
+      add_base_im = odd_im;
+    end else begin
+      add_base_re = even_re;
+      add_base_im = even_im;
+    end
+  end
+
+  assign add_re = add_base_re + 25'(product_re);
+  assign add_im = add_base_im + 25'(product_im);
+
+  logic pair_done;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      pair_done <= 1'b0;
+    end else begin
+      pair_done <= product_valid && product_last;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (product_valid && product_odd) begin
+      odd_re <= add_re;
+      odd_im <= add_im;
+    end
+    if (product_valid && !product_odd) begin
+      even_re <= add_re;
+      even_im <= add_im;
+    end
+  end
+
+  // X(k) and X(k + 8), read in the one cycle before the next pair overwrites the even sum
+  logic               spectrum_low_due;
+  logic               spectrum_high_due;
+  logic signed [16:0] spectrum_low_re;
+  logic signed [16:0] spectrum_low_im;
+  logic signed [16:0] spectrum_high_re;
+  logic signed [16:0] spectrum_high_im;
+  logic signed [25:0] sum_re;
+  logic signed [25:0] sum_im;
+  logic signed [25:0] difference_re;
+  logic signed [25:0] difference_im;
+
+  assign sum_re = 26'(even_re) + 26'(odd_re);
+  assign sum_im = 26'(even_im) + 26'(odd_im);
+  assign difference_re = 26'(even_re) - 26'(odd_re);
+  assign difference_im = 26'(even_im) - 26'(odd_im);
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      spectrum_low_due <= 1'b0;
+      spectrum_high_due <= 1'b0;
+    end else begin
+      spectrum_low_due <= pair_done;
+      spectrum_high_due <= spectrum_low_due;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (pair_done) begin
+      spectrum_low_re <= 17'(sum_re >>> 9);
+      spectrum_low_im <= 17'(sum_im >>> 9);
+      spectrum_high_re <= 17'(difference_re >>> 9);
+      spectrum_high_im <= 17'(difference_im >>> 9);
+    end
+  end
+
+  // magnitude, low bin first then high bin
+  logic signed [16:0] select_re;
+  logic signed [16:0] select_im;
+
+  assign select_re = spectrum_low_due ? spectrum_low_re : spectrum_high_re;
+  assign select_im = spectrum_low_due ? spectrum_low_im : spectrum_high_im;
+
+  logic        abs_valid;
+  logic        abs_high;
+  logic [16:0] abs_re;
+  logic [16:0] abs_im;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      abs_valid <= 1'b0;
+    end else begin
+      abs_valid <= spectrum_low_due || spectrum_high_due;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (spectrum_low_due || spectrum_high_due) begin
+      abs_high <= spectrum_high_due;
+      abs_re <= select_re[16] ? 17'(-select_re) : 17'(select_re);
+      abs_im <= select_im[16] ? 17'(-select_im) : 17'(select_im);
+    end
+  end
+
+  logic [16:0] larger;
+  logic [16:0] smaller;
+  logic [17:0] estimate;
+  logic [14:0] magnitude;
+
+  assign larger = (abs_re > abs_im) ? abs_re : abs_im;
+  assign smaller = (abs_re > abs_im) ? abs_im : abs_re;
+  assign estimate = (18'(larger) + 18'(smaller >> 1)) >> 1;
+  assign magnitude = (estimate[17:15] != 3'd0) ? 15'h7fff : estimate[14:0];
+
+  // reorder: bins 15, 0 .. 6 leave as they come, bins 7 .. 14 wait for them
+  localparam int LOW_DEPTH = 2;
+  localparam int HIGH_DEPTH = 8;
+
+  logic [14:0] low_queue [LOW_DEPTH];
+  logic [14:0] high_queue [HIGH_DEPTH];
+  logic [1:0]  low_count;
+  logic [3:0]  high_count;
+  logic        low_push;
+  logic        high_push;
+  logic        low_pop;
+  logic        high_pop;
+  logic [3:0]  emitted;
+  logic [2:0]  spacing;
+  logic        emit;
+
+  assign low_push = abs_valid && !abs_high;
+  assign high_push = abs_valid && abs_high;
+  assign emit = (spacing == 3'd0) && (emitted[3] ? (high_count != 4'd0) : (low_count != 2'd0));
+  assign low_pop = emit && !emitted[3];
+  assign high_pop = emit && emitted[3];
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      low_count <= '0;
+      high_count <= '0;
+      emitted <= '0;
+      spacing <= '0;
+    end else begin
+      low_count <= low_count + 2'(low_push) - 2'(low_pop);
+      high_count <= high_count + 4'(high_push) - 4'(high_pop);
+      if (emit) begin
+        emitted <= emitted + 4'd1;
+        spacing <= 3'd7;
+      end else if (spacing != 3'd0) begin
+        spacing <= spacing - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    for (int e = 0; e < LOW_DEPTH; e++) begin
+      if (low_push && 2'(e) == low_count - 2'(low_pop)) begin
+        low_queue[e] <= magnitude;
+      end else if (low_pop && e < LOW_DEPTH - 1) begin
+        low_queue[e] <= low_queue[e + 1];
+      end
+    end
+    for (int e = 0; e < HIGH_DEPTH; e++) begin
+      if (high_push && 4'(e) == high_count - 4'(high_pop)) begin
+        high_queue[e] <= magnitude;
+      end else if (high_pop && e < HIGH_DEPTH - 1) begin
+        high_queue[e] <= high_queue[e + 1];
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      bin_valid <= 1'b0;
+    end else begin
+      bin_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (emit) begin
+      bin_index <= emitted - 4'd1;
+      bin_value <= emitted[3] ? high_queue[0] : low_queue[0];
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (seg_valid) begin
+      assert (!busy)
+        else $error("lane %0d: segments arrived during a transform", LANE);
+    end
+    if (low_push) begin
+      assert (low_count - 2'(low_pop) < 2'(LOW_DEPTH))
+        else $error("lane %0d: low bin queue overflow", LANE);
+    end
+    if (high_push) begin
+      assert (high_count - 4'(high_pop) < 4'(HIGH_DEPTH))
+        else $error("lane %0d: high bin queue overflow", LANE);
+    end
+  end
+
+endmodule

@@ -1,0 +1,446 @@
+module peak_unit #(
+  parameter int LANES = 4
+) (
+  input  logic                 clk_fast,
+  input  logic                 rst_fast_n,
+  input  logic [1:0]           phase,
+  input  logic                 clk_mem,
+  input  logic                 rst_mem_n,
+
+  input  logic                 seg_valid,
+  input  logic [10:0]          seg_offset,
+  input  logic [1:0]           seg_sweep,
+
+  input  logic [LANES-1:0]     bin_valid,
+  input  logic [4*LANES-1:0]   bin_index,
+  input  logic [15*LANES-1:0]  bin_value,
+
+  input  logic                 search_start,
+  input  logic                 search_bank,
+  input  logic                 search_consecutive,
+  input  logic [10:0]          search_span,
+  input  logic [1:0]           search_sweeps,
+  input  logic [15:0]          cfg_threshold,
+
+  output logic                 cand_write,
+  output logic [7:0]           cand_addr,
+  output logic [31:0]          cand_data,
+  output logic                 search_done,
+  output logic                 ev_candidate,
+  output logic                 ev_cand_lost
+);
+
+  // a clk_fast edge is also a clk_mem edge when phase is 1 or 3 before it
+  logic mem_edge;
+
+  assign mem_edge = (phase == 2'd1) || (phase == 2'd3);
+
+  // search set-up, taken at the midway edge after the clk_mem pulse
+  logic        start;
+  logic        bank;
+  logic [10:0] span;
+  logic [1:0]  sweeps;
+  logic        full_span;
+  logic        flags_ready;
+  logic        flags_use;
+  logic        search_end;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      start <= 1'b0;
+      bank <= 1'b0;
+      span <= '0;
+      sweeps <= '0;
+      full_span <= 1'b0;
+      flags_ready <= 1'b0;
+      flags_use <= 1'b0;
+    end else begin
+      start <= !mem_edge && search_start;
+      if (start) begin
+        bank <= search_bank;
+        span <= search_span;
+        sweeps <= search_sweeps;
+        full_span <= (search_span == 11'd1024);
+        flags_use <= flags_ready && search_consecutive;
+        flags_ready <= 1'b0;
+      end else if (search_end) begin
+        flags_ready <= full_span;
+      end
+    end
+  end
+
+  // bins arrive in the order 15, 0, 1, ..., 14 from every lane at once
+  logic        arrive;
+  logic [3:0]  bin;
+
+  assign arrive = bin_valid[0];
+  assign bin = bin_index[3:0];
+
+  // the lanes finish an offset after the next one has started, so its offset index
+  // waits here and takes over when bin 15 arrives
+  logic [10:0] offset;
+  logic [1:0]  sweep;
+  logic [10:0] pending_offset;
+  logic [1:0]  pending_sweep;
+  logic [10:0] bin_offset;
+  logic [1:0]  bin_sweep;
+
+  assign bin_offset = (bin == 4'd15) ? pending_offset : offset;
+  assign bin_sweep = (bin == 4'd15) ? pending_sweep : sweep;
+
+  always_ff @(posedge clk_fast) begin
+    if (seg_valid) begin
+      pending_offset <= seg_offset;
+      pending_sweep <= seg_sweep;
+    end
+    if (arrive && bin == 4'd15) begin
+      offset <= pending_offset;
+      sweep <= pending_sweep;
+    end
+  end
+
+  logic        evaluate;
+  logic        boundary;
+  logic        record;
+  logic        offset_last;
+
+  assign evaluate = (bin_offset >= 11'd2);
+  assign boundary = (bin_offset == 11'd1) && flags_use;
+  assign record = (bin_offset == span + 11'd1) && full_span;
+  assign offset_last = (bin_offset == span + 11'd1) && (bin_sweep == sweeps - 2'd1);
+
+  logic [3:0]  hypothesis [LANES];
+  logic        lane_active [LANES];
+  logic [14:0] history [LANES][16];
+  logic [14:0] value [LANES];
+  logic        rise [LANES];
+  logic        over [LANES];
+  logic        better [LANES];
+  logic [14:0] best_value [LANES];
+  logic [3:0]  best_bin [LANES];
+  logic [15:0] rise_current [LANES];
+  logic [15:0] over_current [LANES];
+  logic [15:0] rise_previous [LANES];
+  logic [15:0] kept_previous [LANES];
+  logic [15:0] boundary_flags [8];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      hypothesis[l] = 4'(LANES * bin_sweep + l);
+      lane_active[l] = (hypothesis[l] < 4'd8);
+      value[l] = bin_value[15 * l +: 15];
+      rise[l] = (value[l] > history[l][0]);
+      over[l] = ({1'b0, value[l]} > cfg_threshold);
+      if (best_bin[l] == 4'd15) begin
+        better[l] = (value[l] >= best_value[l]);
+      end else begin
+        better[l] = (value[l] > best_value[l]);
+      end
+    end
+  end
+
+  // per-lane history, running best bin and the local maximum of the offset before
+  logic        maximum [LANES];
+  logic [14:0] maximum_value [LANES];
+  logic        merge_start;
+  logic        merge_busy;
+  logic        merge_last;
+  logic        finalize;
+  logic [15:0] best_mask [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      best_mask[l] = 16'd1 << best_bin[l];
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (arrive) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int j = 0; j < 15; j++) begin
+          history[l][j] <= history[l][j + 1];
+        end
+        history[l][15] <= value[l];
+        if (boundary) begin
+          rise_current[l][bin] <= boundary_flags[hypothesis[l][2:0]][bin];
+        end else begin
+          rise_current[l][bin] <= rise[l];
+        end
+        over_current[l][bin] <= over[l];
+        if (bin == 4'd15 || better[l]) begin
+          best_value[l] <= value[l];
+          best_bin[l] <= bin;
+        end
+        maximum[l] <= evaluate && lane_active[l] && kept_previous[l][bin] && rise_previous[l][bin] && !rise[l];
+        maximum_value[l] <= history[l][0];
+      end
+      merge_last <= offset_last;
+    end else if (merge_start || merge_busy) begin
+      for (int l = 0; l < LANES - 1; l++) begin
+        maximum[l] <= maximum[l + 1];
+        maximum_value[l] <= maximum_value[l + 1];
+      end
+    end
+    if (finalize) begin
+      for (int l = 0; l < LANES; l++) begin
+        kept_previous[l] <= over_current[l] & ~({best_mask[l][14:0], best_mask[l][15]} | {best_mask[l][0], best_mask[l][15:1]});
+        rise_previous[l] <= rise_current[l];
+      end
+    end
+  end
+
+  // flags of v(2048, k) > v(2047, k) per hypothesis
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      for (int h = 0; h < 8; h++) begin
+        boundary_flags[h] <= '0;
+      end
+    end else if (arrive && record) begin
+      for (int h = 0; h < 8; h++) begin
+        if (bin_sweep == 2'(h / LANES)) begin
+          boundary_flags[h][bin] <= rise[h % LANES];
+        end
+      end
+    end
+  end
+
+  // merge over lanes, one lane a cycle, lowest hypothesis first
+  logic [2:0]  merge_lane;
+  logic        merge_found;
+  logic [14:0] merge_value;
+  logic [2:0]  merge_hypothesis;
+  logic        merged;
+  logic        merged_last;
+  logic        take;
+
+  assign take = maximum[0] && (!merge_found || maximum_value[0] > merge_value);
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      merge_start <= 1'b0;
+      merge_busy <= 1'b0;
+      merge_lane <= '0;
+      merged <= 1'b0;
+      finalize <= 1'b0;
+    end else begin
+      merge_start <= arrive && evaluate;
+      finalize <= arrive && (bin == 4'd14);
+      merged <= 1'b0;
+      if (merge_start) begin
+        merge_busy <= (LANES > 1);
+        merge_lane <= 3'd1;
+        merged <= (LANES == 1);
+      end else if (merge_busy) begin
+        merge_lane <= merge_lane + 3'd1;
+        if (merge_lane == 3'(LANES - 1)) begin
+          merge_busy <= 1'b0;
+          merged <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (merge_start) begin
+      merge_found <= maximum[0];
+      merge_value <= maximum_value[0];
+      merge_hypothesis <= 3'(LANES * sweep);
+      merged_last <= merge_last;
+    end else if (merge_busy && take) begin
+      merge_found <= 1'b1;
+      merge_value <= maximum_value[0];
+      merge_hypothesis <= 3'(LANES * sweep) + merge_lane;
+    end
+  end
+
+  // three-bin window: bins 15 and 0 are kept to close the circle after bin 14
+  logic [15:0] window_left;
+  logic [18:0] window_middle;
+  logic [18:0] window_right;
+  logic [18:0] saved_fifteen;
+  logic [18:0] saved_zero;
+  logic [4:0]  shift_count;
+  logic        shift_due;
+  logic        decide_due;
+  logic [3:0]  decide_bin;
+  logic        window_last;
+  logic [9:0]  window_offset;
+  logic [18:0] shift_source;
+  logic        shift;
+
+  assign shift = mem_edge && (shift_due || shift_count == 5'd16 || shift_count == 5'd17);
+
+  always_comb begin
+    if (shift_count == 5'd16) begin
+      shift_source = saved_fifteen;
+    end else if (shift_count == 5'd17) begin
+      shift_source = saved_zero;
+    end else begin
+      shift_source = {merge_found, merge_value, merge_hypothesis};
+    end
+  end
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      shift_due <= 1'b0;
+      shift_count <= '0;
+      decide_due <= 1'b0;
+    end else begin
+      if (merged) begin
+        shift_due <= 1'b1;
+      end else if (shift && shift_due) begin
+        shift_due <= 1'b0;
+      end
+      if (shift) begin
+        shift_count <= (shift_count == 5'd17) ? 5'd0 : shift_count + 5'd1;
+        decide_due <= (shift_count >= 5'd2);
+      end else if (mem_edge) begin
+        decide_due <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (shift) begin
+      window_left <= window_middle[18:3];
+      window_middle <= window_right;
+      window_right <= shift_source;
+      decide_bin <= 4'(shift_count - 5'd2);
+      if (shift_count == 5'd0) begin
+        saved_fifteen <= shift_source;
+        window_last <= merged_last;
+        window_offset <= 10'(offset - 11'd2);
+      end
+      if (shift_count == 5'd1) begin
+        saved_zero <= shift_source;
+      end
+    end
+  end
+
+  // bin decision: beat each existing neighbour, ties to the lower bin
+  logic write_bin;
+  logic beats_left;
+  logic beats_right;
+
+  always_comb begin
+    if (decide_bin == 4'd0) begin
+      beats_left = (window_middle[17:3] >= window_left[14:0]);
+    end else begin
+      beats_left = (window_middle[17:3] > window_left[14:0]);
+    end
+    if (decide_bin == 4'd15) begin
+      beats_right = (window_middle[17:3] > window_right[17:3]);
+    end else begin
+      beats_right = (window_middle[17:3] >= window_right[17:3]);
+    end
+    write_bin = window_middle[18] && (!window_left[15] || beats_left) && (!window_right[18] || beats_right);
+  end
+
+  // clk_fast side of the candidate transfer, changed at clk_mem edges only
+  logic        xfer_write;
+  logic        xfer_lost;
+  logic        xfer_done;
+  logic [7:0]  xfer_addr;
+  logic [31:0] xfer_data;
+  logic [7:0]  count;
+  logic        done_due;
+
+  assign search_end = mem_edge && done_due;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      xfer_write <= 1'b0;
+      xfer_lost <= 1'b0;
+      xfer_done <= 1'b0;
+      count <= '0;
+      done_due <= 1'b0;
+    end else begin
+      if (start) begin
+        count <= '0;
+      end else if (mem_edge && decide_due && write_bin && !count[7]) begin
+        count <= count + 8'd1;
+      end
+      if (mem_edge) begin
+        xfer_write <= decide_due && write_bin && !count[7];
+        xfer_lost <= decide_due && write_bin && count[7];
+        xfer_done <= done_due;
+        done_due <= decide_due && window_last && (decide_bin == 4'd15);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (mem_edge && decide_due && write_bin) begin
+      xfer_addr <= {bank, count[6:0]};
+      xfer_data <= {window_middle[17:3], window_middle[2:0], decide_bin, window_offset};
+    end
+  end
+
+  // clk_mem write stage
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      cand_write <= 1'b0;
+      ev_cand_lost <= 1'b0;
+      search_done <= 1'b0;
+    end else begin
+      cand_write <= xfer_write;
+      ev_cand_lost <= xfer_lost;
+      search_done <= xfer_done;
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    cand_addr <= xfer_addr;
+    cand_data <= xfer_data;
+  end
+
+  assign ev_candidate = cand_write;
+
+  // transfer held for the whole clk_mem cycle, bins in step and not overrunning the merge
+  logic        held_mem_edge;
+  logic [42:0] held_xfer;
+
+  logic        checking;
+  logic        offset_waiting;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      offset_waiting <= 1'b0;
+    end else if (seg_valid) begin
+      offset_waiting <= 1'b1;
+    end else if (arrive && bin == 4'd15) begin
+      offset_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    held_mem_edge <= mem_edge;
+    held_xfer <= {xfer_write, xfer_lost, xfer_done, xfer_addr, xfer_data};
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (checking) begin
+      assert (held_mem_edge || held_xfer == {xfer_write, xfer_lost, xfer_done, xfer_addr, xfer_data})
+        else $error("candidate transfer changed between clk_mem edges");
+      assert (!(arrive && (merge_start || merge_busy || merged)))
+        else $error("bin %0d arrived before the previous bin was merged", bin);
+      assert (!(seg_valid && offset_waiting))
+        else $error("offset %0d started before the lanes began the one before", seg_offset);
+      assert (!(merged && shift_due))
+        else $error("merge result replaced before it was shifted in");
+      for (int l = 0; l < LANES; l++) begin
+        assert (bin_valid[l] == arrive && (!arrive || bin_index[4 * l +: 4] == bin))
+          else $error("lane %0d out of step", l);
+      end
+    end
+  end
+
+endmodule

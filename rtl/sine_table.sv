@@ -1,0 +1,35 @@
+module sine_table (
+  input  logic [7:0]        phase,
+  output logic signed [7:0] cosine,
+  output logic signed [7:0] sine
+);
+
+  // round(127 cos(2 pi i / 256)) for i = 64 down to 0
+  localparam logic [64:0][6:0] QUARTER = {
+    7'd0, 7'd3, 7'd6, 7'd9, 7'd12, 7'd16, 7'd19, 7'd22,
+    7'd25, 7'd28, 7'd31, 7'd34, 7'd37, 7'd40, 7'd43, 7'd46,
+    7'd49, 7'd51, 7'd54, 7'd57, 7'd60, 7'd63, 7'd65, 7'd68,
+    7'd71, 7'd73, 7'd76, 7'd78, 7'd81, 7'd83, 7'd85, 7'd88,
+    7'd90, 7'd92, 7'd94, 7'd96, 7'd98, 7'd100, 7'd102, 7'd104,
+    7'd106, 7'd107, 7'd109, 7'd111, 7'd112, 7'd113, 7'd115, 7'd116,
+    7'd117, 7'd118, 7'd120, 7'd121, 7'd122, 7'd122, 7'd123, 7'd124,
+    7'd125, 7'd125, 7'd126, 7'd126, 7'd126, 7'd127, 7'd127, 7'd127,
+    7'd127
+  };
+
+  logic [6:0] cosine_index;
+  logic [6:0] sine_index;
+  logic signed [7:0] cosine_magnitude;
+  logic signed [7:0] sine_magnitude;
+
+  // fold the turn onto the first quarter
+  assign cosine_index = phase[6] ? 7'd64 - {1'b0, phase[5:0]} : {1'b0, phase[5:0]};
+  assign sine_index = phase[6] ? {1'b0, phase[5:0]} : 7'd64 - {1'b0, phase[5:0]};
+
+  assign cosine_magnitude = {1'b0, QUARTER[cosine_index]};
+  assign sine_magnitude = {1'b0, QUARTER[sine_index]};
+
+  assign cosine = (phase[7] ^ phase[6]) ? -cosine_magnitude : cosine_magnitude;
+  assign sine = phase[7] ? -sine_magnitude : sine_magnitude;
+
+endmodule
