@@ -1,0 +1,94 @@
+TOP := larache_rx
+BUILD := build
+SHELL := /bin/bash
+
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES ?= $(call design_list,["files"])
+BENCH_FILES ?= $(call design_list,["bench"]["files"])
+BENCH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR := $(BUILD)/equiv
+BENCH_DIR := $(BUILD)/bench
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+
+# floorplan to placement, written against SYNTH_NETLIST, FUNC_SDC and PNR
+include flow/flow.mk
+
+.PHONY: all synth equiv bench signoff-early clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# A stage is redone when the content of its inputs changes, not their dates. Each stage
+# depends on a stamp that holds the hashes of its inputs and is rewritten only when they differ.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@printf '%s\n' $(2) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES))
+
+$(SYNTH_DIR)/files.f: $(SYNTH_DIR)/inputs.sha256
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/files.f
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.f,$(FUNC_SDC))
+	test -s $@
+
+# equivalence of the synthesized netlist with the RTL
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_REMOVED_PORTS ?=
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) FORCE
+	$(call content_stamp,$(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_JOB) tools/tools.mk,$(RTL_FILES) $(EQUIV_REMOVED_PORTS))
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
+	rm -rf $(EQUIV_DIR)/in $@
+	mkdir -p $(EQUIV_DIR)/in
+	printf '%s\n' $(RTL_FILES) > $(EQUIV_DIR)/files.f
+	$(call equiv_reference,$(EQUIV_DIR)/in/ref.v,$(EQUIV_DIR)/files.f,$(EQUIV_REMOVED_PORTS))
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	$(call equiv_check,$(realpath $(BUILD))/equiv)
+	touch $@
+
+# testbench on the RTL, one seed
+BENCH_SEED ?= 1
+
+bench: $(BENCH_DIR)/bench.pass
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	@test -n "$(strip $(BENCH_FILES))" || { echo "design.json lists no bench files"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES),$(BENCH_SEED))
+
+$(BENCH_DIR)/bench.pass: $(BENCH_DIR)/inputs.sha256
+	rm -f $@
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	$(call simulate,$(BENCH_DIR)/bench.log,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SEED),)
+	grep -q '^BENCH PASS$$' $(BENCH_DIR)/bench.log
+	touch $@
+
+# constraints judged before routing, on the placed DEF where there is one
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+signoff-early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+clean: flow-clean
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(BUILD)/signoff

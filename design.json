@@ -1,0 +1,48 @@
+{
+  "top": "larache_rx",
+  "files": [
+    "rtl/search_tables_pkg.sv",
+    "rtl/sine_table.sv",
+    "rtl/sync_bit.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_reset.sv",
+    "rtl/ram_512x32.sv",
+    "rtl/ram_256x32.sv",
+    "rtl/sample_in.sv",
+    "rtl/block_mover.sv",
+    "rtl/residual_ring.sv",
+    "rtl/read_capture.sv",
+    "rtl/segment_correlator.sv",
+    "rtl/dechirp_lane.sv",
+    "rtl/peak_unit.sv",
+    "rtl/scheduler.sv",
+    "rtl/tracker.sv",
+    "rtl/canceller.sv",
+    "rtl/symbol_out.sv",
+    "rtl/apb_regs.sv",
+    "rtl/larache_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_fast", "period_ns": 10.1725, "target_ns": 10.1725},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tb_larache_rx",
+    "files": ["tb/tb_larache_rx.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/larache_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,97 @@
+include = "signoff/larache_rx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/larache_rx.v"
+def = "build/flow/larache_rx.def"
+gds = "build/flow/larache_rx.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# The kit's SRAM views hold address and mask slew to 0.04 ns, which no cell meets. A strong
+# driver is placed beside each pin and the pins are held to the constraints' own limit.
+[[timing.macro_pin]]
+name = [
+  "*.u_macro/addr0[*]",
+  "*.u_macro/addr1[*]",
+  "*.u_macro/wmask0[*]",
+]
+reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no sky130hd cell meets"
+
+# Functional ports carry the scan budget in shift mode, so that no path through them goes
+# untimed while the chains shift.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "div_sync"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "held inactive while the chains shift, since scan_mode takes them straight to the clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_apb_regs.cfg_req",
+  "u_apb_regs.cfg_ack",
+  "u_apb_regs.cfg_loaded",
+  "u_apb_regs.snap_req",
+  "u_apb_regs.snap_ack",
+  "u_scheduler.running",
+  "u_clock_reset.phase_slip",
+]
+reason = "four-phase handshakes and status bits between pclk and clk_mem or clk_fast, each taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.send_*"]
+reason = "configuration copy held on the pclk side while cfg_req is high; clk_mem loads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot[*"]
+reason = "counter snapshot held in clk_mem until snap_ack falls; pclk copies it only once the synchronized acknowledge is seen"
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the chains are stitched after global placement; scan_out is tied low in the RTL until then"
