@@ -1,0 +1,81 @@
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+FLOW_DIR ?= $(CURDIR)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+FLOW_SCAN_SWAP ?=
+FLOW_SCAN_STITCH ?=
+
+SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+FLOW_LIBS := $(foreach name,$(SRAM_NAMES),$(FLOW_DIR)/lib/$(name)_TT_1p8V_25C.lib)
+
+FLOW_ENV = FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FUNC_SDC="$(abspath $(FUNC_SDC))" \
+  FLOW_SCAN_SWAP=$(FLOW_SCAN_SWAP) FLOW_SCAN_STITCH=$(FLOW_SCAN_STITCH)
+
+define run_stage
+	mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) $(PNR) -exit $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || (tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1)
+endef
+
+.PHONY: floorplan place picture flow-timing flow-clean
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/5_detail_place.odb $(FLOW_DIR)/reports/place_timing.rpt
+picture: $(FLOW_DIR)/larache_rx.png
+flow-timing: $(FLOW_DIR)/reports/place_timing.rpt
+
+# The SRAM views carry a 0.04 ns slew limit on address and mask pins that no cell meets,
+# so the flow reads copies without it and the constraints hold those pins instead.
+$(FLOW_DIR)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_LIBS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/settings.tcl
+	$(call run_stage,floorplan)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCAN_SWAP)
+	$(call run_stage,pdn)
+
+$(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/2_pdn.odb $(FLOW_SCRIPTS)/taps.tcl
+	$(call run_stage,taps)
+
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_taps.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCAN_STITCH)
+	$(call run_stage,global_place)
+
+$(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
+	$(call run_stage,detail_place)
+
+$(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/5_detail_place.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/timing.tcl
+	$(call run_stage,timing)
+
+# the picture is drawn by the open tool from the DEF
+$(FLOW_DIR)/larache_rx.png: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SCRIPTS)/picture.tcl
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
+	  > $(FLOW_DIR)/logs/picture.log 2>&1 || (tail -n 30 $(FLOW_DIR)/logs/picture.log; exit 1)
+	test -s $@
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+# floorplan check
+FLOORPLAN_CHECK = python3 $(FLOW_ROOT)/scripts/check_floorplan.py --settings $(FLOW_SCRIPTS)/settings.tcl \
+  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach name,$(SRAM_NAMES),--lef $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(name).lef)
+FLOORPLAN_BAD_CASE = $(FLOW_ROOT)/tests/cases/floorplan_bad
+
+.PHONY: check-floorplan check-floorplan-bad
+
+check-floorplan: $(FLOW_DIR)/5_detail_place.odb
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/5_detail_place.def
+
+# The bad case must fail on exactly the faults it was written with, not on a missing file.
+check-floorplan-bad:
+	mkdir -p $(FLOW_DIR)
+	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_BAD_CASE)/placed.def --placed $(FLOORPLAN_BAD_CASE)/placed.def \
+	  > $(FLOW_DIR)/check_floorplan_bad.log; test $$? -eq 1
+	grep -v '^#' $(FLOORPLAN_BAD_CASE)/expected.txt | while read -r line; do \
+	  grep -qF -- "$$line" $(FLOW_DIR)/check_floorplan_bad.log || { echo "missing: $$line"; exit 1; }; done

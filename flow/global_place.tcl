@@ -1,0 +1,23 @@
+source $::env(FLOW_SCRIPTS)/settings.tcl
+read_libraries
+read_db $flow_dir/3_taps.odb
+foreach sdc $::env(FUNC_SDC) {
+  read_sdc $sdc
+}
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# pins follow a first placement
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+global_placement -density $place_density
+if {$::env(FLOW_SCAN_STITCH) ne ""} {
+  source $::env(FLOW_SCAN_STITCH)
+}
+
+# high-fanout nets and slews
+estimate_parasitics -placement
+repair_design
+
+save_stage 4_global_place

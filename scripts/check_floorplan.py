@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+
+UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.015
+HALO = 10.0
+MIN_CHANNEL = 45.0
+MIN_ROW_HEIGHT = 14.0
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+CENTRE_WINDOW = 100.0
+SIGNAL_PIN_LAYERS = {"met2", "met3"}
+ROUTING_LAYERS = ("met1", "met4")
+LAYER_ORDER = ["met1", "met2", "met3", "met4", "met5"]
+SUPPLY_PINS = {"VPWR", "VGND"}
+
+# macro groups: master, instance pattern, count, orientations with the read port on the required side
+MACROS = [
+    ("residual", "sky130_sram_2kbyte_1rw1r_32x512_8", "u_residual_ring?u_bank[0-3]?u_macro", 4, {"N", "FN"}),
+    ("raw", "sky130_sram_2kbyte_1rw1r_32x512_8", "u_raw_ram[01]?u_macro", 2, {"N", "FN"}),
+    ("candidate", "sky130_sram_1kbyte_1rw1r_32x256_8", "u_candidate_ram?u_macro", 1, {"S", "FS"}),
+    ("packet", "sky130_sram_1kbyte_1rw1r_32x256_8", "u_packet_ram?u_macro", 1, {"N", "FN"}),
+]
+
+# port sides from the architecture's port table
+PIN_SIDES = [
+    ("smp_*", "west"),
+    ("sym_*", "east"),
+    ("apb_*", "north"),
+    ("pclk", "north"),
+    ("presetn", "north"),
+    ("clk_fast", "south centre"),
+    ("div_sync", "south centre"),
+    ("rst_n", "south"),
+    ("scan_*", "south"),
+]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+                macro = None
+    if not sizes:
+        raise Unreadable("no cell sizes in the LEF files")
+    return sizes
+
+
+def read_def(path):
+    text = read_text(path)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text)
+    if not units or not die:
+        raise Unreadable(f"{path} has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {"die": [int(value) / scale for value in die.groups()]}
+
+    rows = [(int(x) / scale, int(y) / scale, int(count))
+            for x, y, count in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1", text, re.M)]
+    if not rows:
+        raise Unreadable(f"{path} has no rows")
+    design["core"] = (min(row[0] for row in rows), min(row[1] for row in rows),
+                      max(row[0] + row[2] * SITE_WIDTH for row in rows), max(row[1] for row in rows) + ROW_HEIGHT)
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise Unreadable(f"{path} has no COMPONENTS")
+    design["components"] = []
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*- (\S+) (\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        x, y, orient = place.groups() if place else (None, None, None)
+        design["components"].append((match.group(1), match.group(2),
+                                     x and int(x) / scale, y and int(y) / scale, orient))
+
+    design["pins"] = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"- (\S+) \+ NET", entry)
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if name and layer:
+            location = (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None
+            design["pins"][name.group(1)] = (layer.group(1), location)
+    return design
+
+
+def read_settings(path):
+    return dict(re.findall(r"^set (\w+) (\S+)\s*$", read_text(path), re.M))
+
+
+def footprint(master, orient, sizes):
+    width, height = sizes[master]
+    return (height, width) if orient in {"E", "W", "FE", "FW"} else (width, height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def on_grid(value, origin, pitch):
+    steps = (value - origin) / pitch
+    return abs(steps - round(steps)) < 1e-3
+
+
+def check(args):
+    failures = []
+    sizes = read_lef_sizes(args.lef)
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    settings = read_settings(args.settings)
+    core = placed["core"]
+
+    # starting utilization
+    area = 0.0
+    for name, master, *_ in floorplan["components"]:
+        if master not in sizes:
+            raise Unreadable(f"no LEF size for {master}")
+        area += sizes[master][0] * sizes[master][1]
+    fp_core = floorplan["core"]
+    utilization = area / ((fp_core[2] - fp_core[0]) * (fp_core[3] - fp_core[1]))
+    print(f"starting utilization {100 * utilization:.1f}%")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        failures.append(f"utilization {100 * utilization:.1f}% is not near {100 * UTILIZATION:.0f}%")
+
+    # macros by query
+    boxes = {}
+    for group, master, pattern, count, orients in MACROS:
+        found = [c for c in placed["components"] if c[1] == master and fnmatch.fnmatchcase(c[0], pattern)]
+        if len(found) != count:
+            failures.append(f"{group}: {len(found)} macros match {pattern}, expected {count}")
+        for name, _, x, y, orient in sorted(found):
+            width, height = footprint(master, orient, sizes)
+            boxes[name] = (group, (x, y, x + width, y + height))
+            if orient not in orients:
+                failures.append(f"orientation of {name} is {orient}, expected one of {sorted(orients)}")
+            if not (on_grid(x, core[0], SITE_WIDTH) and on_grid(y, core[1], ROW_HEIGHT)):
+                failures.append(f"{name} at ({x}, {y}) is off the placement grid")
+            if x < core[0] or y < core[1] or x + width > core[2] or y + height > core[3]:
+                failures.append(f"{name} lies outside the core")
+            for gap, edge in ((x - core[0], "west"), (core[2] - x - width, "east"),
+                              (y - core[1], "south"), (core[3] - y - height, "north")):
+                if 1e-3 < gap < MIN_ROW_HEIGHT + HALO:
+                    failures.append(f"{name} leaves {gap:.2f} um to the {edge} core edge, neither flush nor tapped rows")
+
+    # halos against other macros and cells
+    names = sorted(boxes)
+    for index, name in enumerate(names):
+        box = boxes[name][1]
+        halo = (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
+        for other in names[index + 1:]:
+            if overlaps(halo, boxes[other][1]):
+                failures.append(f"{name} and {other} are closer than the {HALO:.0f} um halo")
+        for cell, master, x, y, orient in placed["components"]:
+            if cell in boxes or master not in sizes:
+                continue
+            if x is None:
+                failures.append(f"{cell} is not placed")
+                continue
+            width, height = footprint(master, orient, sizes)
+            if overlaps(halo, (x, y, x + width, y + height)):
+                failures.append(f"{cell} lies in the halo of {name}")
+
+    # residual row channels
+    row = sorted((box for group, box in boxes.values() if group == "residual"), key=lambda box: box[0])
+    if row:
+        channels = [row[0][0] - core[0]] + [b[0] - a[2] for a, b in zip(row, row[1:])] + [core[2] - row[-1][2]]
+        for channel in channels:
+            if channel < MIN_CHANNEL:
+                failures.append(f"residual row channel of {channel:.2f} um is under {MIN_CHANNEL:.0f} um")
+
+    # pin sides and layers
+    die = placed["die"]
+    centre = (die[0] + die[2]) / 2
+    for pin, (layer, location) in sorted(placed["pins"].items()):
+        if pin in SUPPLY_PINS:
+            if layer != "met5":
+                failures.append(f"supply pin {pin} is on {layer}, not met5")
+            continue
+        if layer not in SIGNAL_PIN_LAYERS:
+            failures.append(f"pin {pin} is on {layer}")
+        sides = [side for pattern, side in PIN_SIDES if fnmatch.fnmatchcase(pin.split("[")[0], pattern)]
+        if not sides:
+            failures.append(f"pin {pin} is not in the port table")
+            continue
+        if location is None:
+            failures.append(f"pin {pin} is not placed")
+            continue
+        x, y = location
+        edges = {"west": abs(x - die[0]), "east": abs(die[2] - x), "south": abs(y - die[1]), "north": abs(die[3] - y)}
+        edge = min(edges, key=edges.get)
+        expected = sides[0]
+        if edge != expected.split()[0] or (expected.endswith("centre") and abs(x - centre) > CENTRE_WINDOW):
+            failures.append(f"pin {pin} is on the {edge} edge at ({x:.1f}, {y:.1f}), expected {expected}")
+    for pin in SUPPLY_PINS - placed["pins"].keys():
+        failures.append(f"supply pin {pin} is missing")
+
+    # flow settings
+    low, high = settings.get("min_routing_layer"), settings.get("max_routing_layer")
+    if (low, high) != ROUTING_LAYERS:
+        failures.append(f"signal routing layers {low}..{high}, expected {ROUTING_LAYERS[0]}..{ROUTING_LAYERS[1]}")
+    clock_layer = settings.get("min_clock_layer")
+    if clock_layer not in LAYER_ORDER[:LAYER_ORDER.index(ROUTING_LAYERS[1]) + 1]:
+        failures.append(f"clock routing starts on {clock_layer}, outside {ROUTING_LAYERS[0]}..{ROUTING_LAYERS[1]}")
+    for layer_name in ("pin_layer_horizontal", "pin_layer_vertical"):
+        if settings.get(layer_name) not in SIGNAL_PIN_LAYERS:
+            failures.append(f"{layer_name} is {settings.get(layer_name)}")
+    if float(settings.get("macro_halo", 0)) < HALO:
+        failures.append(f"macro_halo {settings.get('macro_halo')} is under {HALO:.0f} um")
+    if float(settings.get("macro_channel", 0)) < MIN_CHANNEL:
+        failures.append(f"macro_channel {settings.get('macro_channel')} is under {MIN_CHANNEL:.0f} um")
+    if abs(float(settings.get("core_utilization", 0)) - UTILIZATION) > 1e-6:
+        failures.append(f"core_utilization {settings.get('core_utilization')} is not {UTILIZATION}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+    try:
+        failures = check(args)
+    except Unreadable as error:
+        print(f"ERROR {error}")
+        return 2
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("floorplan check " + ("failed" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
