@@ -1,0 +1,33 @@
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+TOOL_THREADS ?= 4
+
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach sram,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8, \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+
+# place and route
+PNR := laypnr
+
+# synthesis: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
+SYNTH_SCRIPT := tools/synth.tcl
+synthesize = SYNTH_TOP=$(TOP) SYNTH_DIR=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_THREADS=$(TOOL_THREADS) \
+  PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) \
+  > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+
+# simulation: $(call simulate,LOG,FILE_LIST,TOP,SEED,PLUSARGS)
+simulate = poppy sim -f $(2) --top $(3) --seed $(4) --threads $(TOOL_THREADS) $(5) \
+  > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+# equivalence: the RTL as a flat word-level reference, then the netlist against it
+# $(call equiv_reference,OUT_FILE,FILE_LIST,REMOVED_PORTS)
+equiv_reference = gatesyn ref --top $(TOP) $(foreach lib,$(KIT_LIBS),--lib $(lib)) \
+  $(foreach port,$(3),--remove-port $(port)) --findings $(1).found --threads $(TOOL_THREADS) -o $(1) -f $(2)
+EQUIV_JOB := tools/equiv.yaml
+space := $(subst ,, )
+comma := ,
+job_libraries := $(subst $(space),$(comma)$(space),$(foreach lib,$(KIT_LIBS),'$(lib)'))
+# $(call equiv_check,RUN_DIR): run in the real folder, with the inputs in RUN_DIR/in
+equiv_check = sed -e "s|@KIT_LIBS@|$(job_libraries)|" -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+  $(EQUIV_JOB) > $(1)/job.yaml && cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1 \
+  || { tail -n 30 $(1)/equiv.log; exit 1; }
