@@ -4,6 +4,7 @@
     "rtl/search_tables_pkg.sv",
     "rtl/sine_table.sv",
     "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",
@@ -25,14 +26,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_fast", "period_ns": 10.1725, "target_ns": 10.1725},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_fast",
+      "period_ns": 10.1725,
+      "target_ns": 10.1725
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_larache_rx",
-    "files": ["tb/tb_larache_rx.sv"],
+    "files": [
+      "tb/tb_larache_rx.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": null,
@@ -40,9 +61,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/larache_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -143,7 +143,7 @@ Resets
        window moves; configuration is the register file's
    * - presetn
      - 3 pclk periods
-     - apb_pready low, apb_prdata zero
+     - apb_pready low and apb_prdata zero
      - registers hold their reset values, which the receiver takes within
        a few microseconds; counters read their current value once the next
        snapshot has arrived
@@ -154,9 +154,10 @@ packet whose last symbol has not been sent ends without sym_last. The next
 packet starts with sym_first. rst_n does not change the divider phase.
 
 An APB access that is in progress when presetn falls is ended without a
-response. apb_pready rises two pclk edges after presetn, through the reset
-synchronizer. An access whose setup phase is sampled at that edge gets one
-wait state, and every later access is answered in its first access phase.
+response. apb_pready rises at the second pclk edge after presetn's release,
+through the reset synchronizer, so an access started in the first pclk cycle
+after the release is answered after one or two wait states, and every later
+access in its first access phase.
 
 APB
 ---

@@ -108,8 +108,12 @@ holds, and each port opens only when the clk_mem logic behind it reports that
 it is ready. With scan_mode = 1 every domain's reset comes straight from the
 rst_n pin.
 
-presetn resets the register file. It is asserted asynchronously and released
-through a two-flop synchronizer in pclk.
+presetn resets the register file. It clears a two-flop reset synchronizer
+in pclk at once and is released through it, so no raw reset reaches a flop
+other than a synchronizer's. The divider's guard registers take rst_n through a
+clk_fast synchronizer of their own and are held clear while it is low, so a
+realigning div_sync pulse given during rst_n may shorten one divided-clock
+pulse while the receiver is held in reset.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +133,9 @@ through a two-flop synchronizer in pclk.
      - every APB register to its reset value, the counter snapshot
      - the receiver, which goes on running
 
-Either reset may be asserted alone at any time. While rst_n is low,
-smp_ready and sym_valid are low. While presetn is low, apb_pready is low.
+Either reset may be asserted alone at any time. From the second clk_sym
+edge after rst_n falls, smp_ready and sym_valid are low, and while presetn
+is low, apb_pready is low. Each stays low until its reset has ended.
 When rst_n ends, the core requests the whole register set once, and when
 presetn ends, the register file sends its reset values once, so after either
 reset the receiver runs on the register file's current contents.
@@ -194,7 +199,7 @@ Move
    finished and (after rst_n) the ring has been cleared. A due move starts at
    once when no slot is in progress, and otherwise in the cycle in which the
    slot ends, before any new slot. The search counts as finished in cycle
-   ``M + 256 + 80 * (span + 2) * sweeps + 64`` of its own advance, and its
+   ``M + 256 + 80 * (span + 2) * sweeps + 256`` of its own advance, and its
    last candidate write comes before that cycle. The mover reads the block's 512 words
    from both ports of its raw macro, two words a cycle, and writes residual
    row ``R`` of the oldest quarter in cycle ``M + 2i + 3`` for the ``i``-th

@@ -33,7 +33,7 @@ OFFSET_CYCLES = 80
 SLOT_START = 256
 SLOT_CYCLES = 6400
 SCAN_CYCLES = 128
-SEARCH_DRAIN = 64
+SEARCH_DRAIN = 256
 TRACK_START = 256
 TRACK_READ = 240
 CANCEL_READ = 322
@@ -546,7 +546,7 @@ class Receiver:
         self.advances = []
         self.packets = []
 
-    def move(self, block_i, block_q):
+    def move(self, block_i, block_q, last=False):
         self.counters.moves += 1
         m = self.counters.moves
         advance = Advance(m)
@@ -563,6 +563,9 @@ class Receiver:
 
         if self.config.enable and self.tracker_bank is not None:
             finish = search_finish_cycle(self.config.span, self.config.sweeps) if searching else 0
+            # after the last block no move ever comes, so the slots run until a scan is empty
+            if last:
+                finish = None
             self.run_slots(self.tracker_bank, history, advance, finish)
 
         if searching:
@@ -589,7 +592,8 @@ class Receiver:
         j = 0
         while True:
             slot_start = SLOT_START + SLOT_CYCLES * j
-            if j > 0 and search_finish <= slot_start and scan_would_choose(bank, valid, previous) is None:
+            move_due = search_finish is not None and search_finish <= slot_start
+            if j > 0 and move_due and scan_would_choose(bank, valid, previous) is None:
                 break
             chosen, dropped = scan(bank, valid, previous)
             self.counters.duplicates += dropped
@@ -612,7 +616,8 @@ class Receiver:
     def run(self, samples_i, samples_q):
         blocks = len(samples_i) // BLOCK
         for b in range(blocks):
-            self.move(samples_i[b * BLOCK:(b + 1) * BLOCK], samples_q[b * BLOCK:(b + 1) * BLOCK])
+            self.move(samples_i[b * BLOCK:(b + 1) * BLOCK], samples_q[b * BLOCK:(b + 1) * BLOCK],
+                      last=b == blocks - 1)
         return self
 
     def symbol_words(self):

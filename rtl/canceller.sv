@@ -42,29 +42,37 @@ module canceller (
   endfunction
 
   // position and sample counters
+  // The replica of a sample is built over three cycles, so lead runs two samples ahead of sample
+  // and the oscillator's low half one further.
   logic                active;
   logic signed [12:0]  position;
   logic signed [12:0]  sample;
+  logic signed [12:0]  lead;
   logic                in_packet;
+  logic                lead_in_packet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       position <= '0;
       sample <= '0;
+      lead <= '0;
     end else if (track_start) begin
       active <= 1'b1;
       position <= FIRST_POSITION;
       sample <= FIRST_POSITION - 13'(track_offset[2:0]);
+      lead <= FIRST_POSITION - 13'(track_offset[2:0]) + 13'sd2;
     end else if (active) begin
       position <= position + 13'sd1;
       sample <= sample + 13'sd1;
+      lead <= lead + 13'sd1;
       if (position == LAST_POSITION)
         active <= 1'b0;
     end
   end
 
   assign in_packet = active && sample >= 13'sd0 && sample <= LAST_SAMPLE;
+  assign lead_in_packet = active && lead >= 13'sd0 && lead <= LAST_SAMPLE;
 
   // symbol averages, one slot per symbol in flight
   logic signed [8:0] average_i [3];
@@ -87,8 +95,6 @@ module canceller (
   logic [1:0]  snapshot_write;
   logic [1:0]  snapshot_read;
   logic        snapshot_take;
-  logic [31:0] acc;
-  logic [31:0] freq;
 
   always_ff @(posedge clk) begin
     if (osc_load) begin
@@ -97,9 +103,9 @@ module canceller (
     end
   end
 
-  // the next sample is 0 or follows a loop update (32k + 37)
-  assign snapshot_take = active && (sample == -13'sd1
-                         || (sample >= 13'sd36 && sample <= LAST_SAMPLE && sample[4:0] == 5'd4));
+  // the low half's next value is sample 0 or follows a loop update (32k + 37), two samples ahead of lead
+  assign snapshot_take = active && (lead == -13'sd2
+                         || (lead >= 13'sd35 && lead < LAST_SAMPLE && lead[4:0] == 5'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +121,7 @@ module canceller (
     end else begin
       if (symbol_done)
         average_write <= next_slot(average_write);
-      if (in_packet && sample[4:0] == 5'd31)
+      if (lead_in_packet && lead[4:0] == 5'd31)
         average_read <= next_slot(average_read);
       if (osc_load)
         snapshot_write <= next_slot(snapshot_write);
@@ -124,46 +130,91 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot_take) begin
-      acc <= snapshot_acc[snapshot_read];
-      freq <= snapshot_freq[snapshot_read];
-    end else if (active) begin
-      acc <= acc + freq;
+  // phase accumulator in two halves, the high half one sample behind the low half
+  // Splitting the 32-bit sum at the carry keeps each add to 16 bits. While lead is sample n,
+  // acc_high holds bits 31:16 of the phase of sample n and acc_low bits 15:0 of sample n + 1.
+  logic [15:0] acc_low;
+  logic [15:0] acc_high;
+  logic        acc_carry;
+  logic [15:0] load_high;
+  logic        high_load;
+  logic [31:0] freq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_load <= 1'b0;
+    end else begin
+      high_load <= snapshot_take;
     end
   end
 
-  // replica of the current sample
-  logic               chip_negative;
-  logic signed [7:0]  cosine;
-  logic signed [7:0]  sine;
-  logic signed [9:0]  spread_i;
-  logic signed [9:0]  spread_q;
-  logic signed [17:0] product_ic;
-  logic signed [17:0] product_qs;
-  logic signed [17:0] product_qc;
-  logic signed [17:0] product_is;
-  logic signed [18:0] mix_i;
-  logic signed [18:0] mix_q;
-  logic signed [9:0]  replica_i [8];
-  logic signed [9:0]  replica_q [8];
+  always_ff @(posedge clk) begin
+    if (snapshot_take) begin
+      acc_low <= snapshot_acc[snapshot_read][15:0];
+      load_high <= snapshot_acc[snapshot_read][31:16];
+      freq <= snapshot_freq[snapshot_read];
+    end else if (active) begin
+      {acc_carry, acc_low} <= 17'(acc_low) + 17'(freq[15:0]);
+    end
+    if (high_load) begin
+      acc_high <= load_high;
+    end else if (active) begin
+      acc_high <= acc_high + freq[31:16] + 16'(acc_carry);
+    end
+  end
+
+  // table and average of the sample two ahead
+  logic signed [7:0] cosine;
+  logic signed [7:0] sine;
+  logic signed [7:0] wave_cosine;
+  logic signed [7:0] wave_sine;
+  logic signed [8:0] wave_average_i;
+  logic signed [8:0] wave_average_q;
+  logic              wave_negative;
 
   sine_table u_sine_table (
-    .phase  (acc[31:24]),
+    .phase  (acc_high[15:8]),
     .cosine (cosine),
     .sine   (sine)
   );
 
-  assign chip_negative = (sample < 13'sd512) ? PILOT[sample[8:1]] : CODE[sample[4:1]];
-  assign spread_i = chip_negative ? -10'(average_i[average_read]) : 10'(average_i[average_read]);
-  assign spread_q = chip_negative ? -10'(average_q[average_read]) : 10'(average_q[average_read]);
+  always_ff @(posedge clk) begin
+    if (active) begin
+      wave_cosine <= cosine;
+      wave_sine <= sine;
+      wave_average_i <= average_i[average_read];
+      wave_average_q <= average_q[average_read];
+      wave_negative <= (lead < 13'sd512) ? PILOT[lead[8:1]] : CODE[lead[4:1]];
+    end
+  end
 
-  assign product_ic = spread_i * cosine;
-  assign product_qs = spread_q * sine;
-  assign product_qc = spread_q * cosine;
-  assign product_is = spread_i * sine;
-  assign mix_i = {product_ic[17], product_ic} - {product_qs[17], product_qs};
-  assign mix_q = {product_qc[17], product_qc} + {product_is[17], product_is};
+  // products of the next sample, before the chip sign
+  // Because v = chip * A exactly, the chip can negate the summed products instead of A,
+  // which keeps the negation out of the multiplier stage.
+  logic               chip_negative;
+  logic signed [16:0] product_ic;
+  logic signed [16:0] product_qs;
+  logic signed [16:0] product_qc;
+  logic signed [16:0] product_is;
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      chip_negative <= wave_negative;
+      product_ic <= wave_average_i * wave_cosine;
+      product_qs <= wave_average_q * wave_sine;
+      product_qc <= wave_average_q * wave_cosine;
+      product_is <= wave_average_i * wave_sine;
+    end
+  end
+
+  // replica of the current sample
+  logic signed [17:0] mix_i;
+  logic signed [17:0] mix_q;
+  logic signed [9:0]  replica_i [8];
+  logic signed [9:0]  replica_q [8];
+
+  assign mix_i = chip_negative ? 18'(product_qs) - 18'(product_ic) : 18'(product_ic) - 18'(product_qs);
+  assign mix_q = chip_negative ? -18'(product_qc) - 18'(product_is) : 18'(product_qc) + 18'(product_is);
 
   always_ff @(posedge clk) begin
     if (active) begin
@@ -243,7 +294,7 @@ module canceller (
       if (track_start)
         average_level <= '0;
       else
-        average_level <= average_level + 2'(symbol_done) - 2'(in_packet && sample[4:0] == 5'd31);
+        average_level <= average_level + 2'(symbol_done) - 2'(lead_in_packet && lead[4:0] == 5'd31);
       snapshot_level <= snapshot_level + 2'(osc_load) - 2'(snapshot_take);
     end
   end
@@ -262,7 +313,7 @@ module canceller (
         else $error("oscillator values taken before they were sent");
       assert (!osc_load || snapshot_level != 2'd3 || snapshot_take)
         else $error("oscillator values overrun");
-      assert (!(in_packet && sample[4:0] == 5'd0) || (average_level != 2'd0))
+      assert (!(lead_in_packet && lead[4:0] == 5'd0) || (average_level != 2'd0))
         else $error("symbol average used before it was sent");
     end
   end

@@ -108,13 +108,13 @@ module clock_reset (
   assign rst_mem_n = scan_mode ? rst_n : mem_reset_stage;
   assign rst_fast_n = scan_mode ? rst_n : fast_reset_stage;
 
-  // APB reset, asserted and released through the synchronizer
+  // APB reset, asserted at once and released through the synchronizer
   logic apb_reset_sync;
 
-  sync_bit u_sync_apb (
-    .clk      (pclk_core),
-    .async_in (presetn),
-    .sync_out (apb_reset_sync)
+  reset_sync u_sync_apb (
+    .clk         (pclk_core),
+    .reset_in_n  (presetn),
+    .reset_out_n (apb_reset_sync)
   );
 
   assign rst_apb_n = scan_mode ? rst_n : apb_reset_sync;

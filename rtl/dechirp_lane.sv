@@ -125,16 +125,35 @@ module dechirp_lane
     end
   end
 
-  // complex product D(s) * W(k * s)
+  // complex product D(s) * W(k * s), the four partial products registered before the final add
+  logic               multiply_valid;
+  logic               multiply_odd;
+  logic               multiply_first;
+  logic               multiply_last;
   logic signed [21:0] multiply_rr;
   logic signed [21:0] multiply_ii;
   logic signed [21:0] multiply_ri;
   logic signed [21:0] multiply_ir;
 
-  assign multiply_rr = rotate_re * rotate_twiddle_re;
-  assign multiply_ii = rotate_im * rotate_twiddle_im;
-  assign multiply_ri = rotate_re * rotate_twiddle_im;
-  assign multiply_ir = rotate_im * rotate_twiddle_re;
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      multiply_valid <= 1'b0;
+    end else begin
+      multiply_valid <= rotate_valid;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (rotate_valid) begin
+      multiply_odd <= rotate_odd;
+      multiply_first <= rotate_first;
+      multiply_last <= rotate_last;
+      multiply_rr <= rotate_re * rotate_twiddle_re;
+      multiply_ii <= rotate_im * rotate_twiddle_im;
+      multiply_ri <= rotate_re * rotate_twiddle_im;
+      multiply_ir <= rotate_im * rotate_twiddle_re;
+    end
+  end
 
   logic               product_valid;
   logic               product_odd;
@@ -147,15 +166,15 @@ module dechirp_lane
     if (!rst_fast_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= rotate_valid;
+      product_valid <= multiply_valid;
     end
   end
 
   always_ff @(posedge clk_fast) begin
-    if (rotate_valid) begin
-      product_odd <= rotate_odd;
-      product_first <= rotate_first;
-      product_last <= rotate_last;
+    if (multiply_valid) begin
+      product_odd <= multiply_odd;
+      product_first <= multiply_first;
+      product_last <= multiply_last;
       product_re <= multiply_rr - multiply_ii;
       product_im <= multiply_ri + multiply_ir;
     end
@@ -208,49 +227,55 @@ module dechirp_lane
     end
   end
 
-  // X(k) and X(k + 8), read in the one cycle before the next pair overwrites the even sum
+  // X(k) and X(k + 8) from one adder, sum then difference
+  // The even sum is overwritten in the cycle after pair_done, so both sums are held first.
+  logic signed [24:0] hold_even_re;
+  logic signed [24:0] hold_even_im;
+  logic signed [24:0] hold_odd_re;
+  logic signed [24:0] hold_odd_im;
+
+  always_ff @(posedge clk_fast) begin
+    if (pair_done) begin
+      hold_even_re <= even_re;
+      hold_even_im <= even_im;
+      hold_odd_re <= odd_re;
+      hold_odd_im <= odd_im;
+    end
+  end
+
   logic               spectrum_low_due;
   logic               spectrum_high_due;
-  logic signed [16:0] spectrum_low_re;
-  logic signed [16:0] spectrum_low_im;
-  logic signed [16:0] spectrum_high_re;
-  logic signed [16:0] spectrum_high_im;
-  logic signed [25:0] sum_re;
-  logic signed [25:0] sum_im;
-  logic signed [25:0] difference_re;
-  logic signed [25:0] difference_im;
+  logic               spectrum_valid;
+  logic               spectrum_high;
+  logic signed [16:0] spectrum_re;
+  logic signed [16:0] spectrum_im;
+  logic signed [25:0] combine_re;
+  logic signed [25:0] combine_im;
 
-  assign sum_re = 26'(even_re) + 26'(odd_re);
-  assign sum_im = 26'(even_im) + 26'(odd_im);
-  assign difference_re = 26'(even_re) - 26'(odd_re);
-  assign difference_im = 26'(even_im) - 26'(odd_im);
+  assign combine_re = spectrum_high_due ? 26'(hold_even_re) - 26'(hold_odd_re) : 26'(hold_even_re) + 26'(hold_odd_re);
+  assign combine_im = spectrum_high_due ? 26'(hold_even_im) - 26'(hold_odd_im) : 26'(hold_even_im) + 26'(hold_odd_im);
 
   always_ff @(posedge clk_fast or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       spectrum_low_due <= 1'b0;
       spectrum_high_due <= 1'b0;
+      spectrum_valid <= 1'b0;
     end else begin
       spectrum_low_due <= pair_done;
       spectrum_high_due <= spectrum_low_due;
+      spectrum_valid <= spectrum_low_due || spectrum_high_due;
     end
   end
 
   always_ff @(posedge clk_fast) begin
-    if (pair_done) begin
-      spectrum_low_re <= 17'(sum_re >>> 9);
-      spectrum_low_im <= 17'(sum_im >>> 9);
-      spectrum_high_re <= 17'(difference_re >>> 9);
-      spectrum_high_im <= 17'(difference_im >>> 9);
+    if (spectrum_low_due || spectrum_high_due) begin
+      spectrum_high <= spectrum_high_due;
+      spectrum_re <= 17'(combine_re >>> 9);
+      spectrum_im <= 17'(combine_im >>> 9);
     end
   end
 
   // magnitude, low bin first then high bin
-  logic signed [16:0] select_re;
-  logic signed [16:0] select_im;
-
-  assign select_re = spectrum_low_due ? spectrum_low_re : spectrum_high_re;
-  assign select_im = spectrum_low_due ? spectrum_low_im : spectrum_high_im;
-
   logic        abs_valid;
   logic        abs_high;
   logic [16:0] abs_re;
@@ -260,15 +285,15 @@ module dechirp_lane
     if (!rst_fast_n) begin
       abs_valid <= 1'b0;
     end else begin
-      abs_valid <= spectrum_low_due || spectrum_high_due;
+      abs_valid <= spectrum_valid;
     end
   end
 
   always_ff @(posedge clk_fast) begin
-    if (spectrum_low_due || spectrum_high_due) begin
-      abs_high <= spectrum_high_due;
-      abs_re <= select_re[16] ? 17'(-select_re) : 17'(select_re);
-      abs_im <= select_im[16] ? 17'(-select_im) : 17'(select_im);
+    if (spectrum_valid) begin
+      abs_high <= spectrum_high;
+      abs_re <= spectrum_re[16] ? 17'(-spectrum_re) : 17'(spectrum_re);
+      abs_im <= spectrum_im[16] ? 17'(-spectrum_im) : 17'(spectrum_im);
     end
   end
 

@@ -225,9 +225,9 @@ module scheduler #(
 
   assign search_sweeps = 2'(SWEEPS);
 
-  // the search counts as finished 80 cycles an offset plus 64 after its start,
+  // the search counts as finished 80 cycles an offset plus 256 after its start,
   // so the move time does not depend on the lanes' pipeline depth
-  assign search_length = 18'(80 * SWEEPS) * (18'(cfg_span) + 18'd2) + 18'd64;
+  assign search_length = 18'(80 * SWEEPS) * (18'(cfg_span) + 18'd2) + 18'd256;
   assign search_running = search_timer != '0;
 
   // slots
