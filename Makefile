@@ -88,7 +88,24 @@ $(BENCH_DIR)/bench.pass: $(BENCH_DIR)/inputs.sha256
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 signoff-early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
+
+# checks that every landing runs
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+PLACED_DEF := $(FLOW_DIR)/5_detail_place.def
+
+.PHONY: ci model-test signoff-ci flow-ci
+ci: model-test signoff-ci flow-ci
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
+
+flow-ci: place check-floorplan check-floorplan-bad
+	$(MAKE) equiv
+	$(MAKE) signoff-early EARLY_INPUT=$(PLACED_DEF)
 
 clean: flow-clean
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(BUILD)/signoff

@@ -17,8 +17,13 @@ set report [open $report_file.part w]
 puts $report "corner $parasitics_corner, OCV late $ocv_late early $ocv_early, placement parasitics, ideal clocks"
 puts $report [format "%-10s %10s %12s %10s" clock wns_ns tns_ns failing]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-  set worst [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1]
-  set worst [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
+  set worst "none"
+  foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst [format %.3f $slack]
+    }
+  }
   set total 0.0
   set failing 0
   foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] \
