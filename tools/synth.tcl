@@ -26,6 +26,10 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top $top {*}[split [string trim [read [open $::env(SYNTH_FILES)]]]]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis aims 5% later than layout times, which leaves room for the scan
+# flops, the clock tree and the wires that it only estimates.
+set_timing_derate -late 1.10
+
 # clock gates and the pclk mux stay as instantiated, since the clocks are defined on them
 set_dont_touch [get_cells *.u_cell]
 
