@@ -33,7 +33,7 @@ module apb_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4c525831;
   localparam logic [15:0] THRESHOLD_RESET = 16'h0800;
-  localparam logic [15:0] GAINS_RESET = 16'h4c62;
+  localparam logic [15:0] GAINS_RESET = 16'h4e91;
   localparam logic [10:0] SPAN_RESET = 11'd1024;
 
   // register file
@@ -176,7 +176,10 @@ module apb_regs (
       cfg_req <= 1'b0;
       cfg_pending <= 1'b1;
     end else begin
-      config_stable_while_requested: assert (!(cfg_req && send_start));
+      // this branch also runs while the reset is still X at start-up
+      if (rst_apb_n === 1'b1) begin
+        config_stable_while_requested: assert (!(cfg_req && send_start));
+      end
       if (send_start) begin
         cfg_req <= 1'b1;
       end else if (cfg_req && ack_seen_pclk) begin
@@ -241,7 +244,10 @@ module apb_regs (
       snap_ack <= 1'b0;
     end else begin
       core_live <= 1'b1;
-      snapshot_stable_while_acknowledged: assert (!(snap_ack && snapshot_load));
+      // this branch also runs while the reset is still X at start-up
+      if (rst_mem_n === 1'b1) begin
+        snapshot_stable_while_acknowledged: assert (!(snap_ack && snapshot_load));
+      end
       if (snapshot_load) begin
         snap_ack <= 1'b1;
       end else if (!snap_req_seen_mem && snap_ack) begin
@@ -300,7 +306,7 @@ module apb_regs (
   );
 
   always_comb begin
-    pready_low_in_reset: assert final (rst_apb_n || !apb_pready);
+    pready_low_in_reset: assert final (rst_apb_n !== 1'b0 || !apb_pready);
   end
 
 endmodule

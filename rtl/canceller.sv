@@ -274,6 +274,8 @@ module canceller (
   end
 
   // checks
+  // The domain reset is X until the divided clocks run, so checking starts only once it is
+  // known to be high.
   logic       check_enable;
   logic [2:0] since_read;
   logic [1:0] average_level;
@@ -286,7 +288,7 @@ module canceller (
       average_level <= '0;
       snapshot_level <= '0;
     end else begin
-      check_enable <= 1'b1;
+      check_enable <= (rst_n === 1'b1);
       if (cancel_read)
         since_read <= 3'd1;
       else if (since_read != 3'd7)

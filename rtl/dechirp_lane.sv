@@ -380,16 +380,29 @@ module dechirp_lane
     end
   end
 
+  // checks
+  // The domain reset is X until the divided clocks run, so checking starts only once it is
+  // known to be high.
+  logic checking;
+
+  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= (rst_fast_n === 1'b1);
+    end
+  end
+
   always_ff @(posedge clk_fast) begin
-    if (seg_valid) begin
+    if (checking && seg_valid) begin
       assert (!busy)
         else $error("lane %0d: segments arrived during a transform", LANE);
     end
-    if (low_push) begin
+    if (checking && low_push) begin
       assert (low_count - 2'(low_pop) < 2'(LOW_DEPTH))
         else $error("lane %0d: low bin queue overflow", LANE);
     end
-    if (high_push) begin
+    if (checking && high_push) begin
       assert (high_count - 4'(high_pop) < 4'(HIGH_DEPTH))
         else $error("lane %0d: high bin queue overflow", LANE);
     end

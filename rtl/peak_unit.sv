@@ -413,11 +413,13 @@ module peak_unit #(
     end
   end
 
+  // The domain reset is X until the divided clocks run, so checking starts only once it is
+  // known to be high.
   always_ff @(posedge clk_fast or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       checking <= 1'b0;
     end else begin
-      checking <= 1'b1;
+      checking <= (rst_fast_n === 1'b1);
     end
   end
 
@@ -428,7 +430,9 @@ module peak_unit #(
 
   always_ff @(posedge clk_fast) begin
     if (checking) begin
-      assert (held_mem_edge || held_xfer == {xfer_write, xfer_lost, xfer_done, xfer_addr, xfer_data})
+      // xfer_addr and xfer_data have no reset and stay X until the first candidate, so the
+      // comparison is four-state
+      assert (held_mem_edge || held_xfer === {xfer_write, xfer_lost, xfer_done, xfer_addr, xfer_data})
         else $error("candidate transfer changed between clk_mem edges");
       assert (!(arrive && (merge_start || merge_busy || merged)))
         else $error("bin %0d arrived before the previous bin was merged", bin);

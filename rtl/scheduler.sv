@@ -197,7 +197,8 @@ module scheduler #(
       if (search_done) begin
         search_finished <= 1'b1;
       end
-      if (search_timer == 18'd1) begin
+      // this branch also runs while the reset is still X at start-up
+      if (rst_mem_n === 1'b1 && search_timer == 18'd1) begin
         search_done_in_time: assert (search_finished || search_done);
       end
       if (window_turn) begin
@@ -287,9 +288,11 @@ module scheduler #(
       cand_dropped <= dropped_next;
       dup_count <= dup_next;
       move_count <= moves_next;
-      counters_never_wrap: assert (pkt_next >= pkt_count && cand_next >= cand_count
-                                   && lost_next >= cand_lost && dropped_next >= cand_dropped
-                                   && dup_next >= dup_count && moves_next >= move_count);
+      if (rst_mem_n === 1'b1) begin
+        counters_never_wrap: assert (pkt_next >= pkt_count && cand_next >= cand_count
+                                     && lost_next >= cand_lost && dropped_next >= cand_dropped
+                                     && dup_next >= dup_count && moves_next >= move_count);
+      end
     end
   end
 

@@ -203,13 +203,18 @@ module segment_correlator
   logic [6:0]  expect_row;
   logic [10:0] expect_offset;
   logic        row_seen;
+  logic        checking;
 
+  // The domain reset is X until the divided clocks run, so checking starts only once it is
+  // known to be high.
   always_ff @(posedge clk_fast or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       expect_row <= '0;
       expect_offset <= '0;
       row_seen <= 1'b0;
+      checking <= 1'b0;
     end else begin
+      checking <= (rst_fast_n === 1'b1);
       row_seen <= row_valid;
       if (row_valid) begin
         expect_row <= (row_number == 7'd64) ? 7'd0 : row_number + 7'd1;
@@ -219,7 +224,7 @@ module segment_correlator
   end
 
   always_ff @(posedge clk_fast) begin
-    if (row_valid) begin
+    if (checking && row_valid) begin
       assert (row_tag[15] == (row_number == 7'd0))
         else $error("row %0d tagged %0d", row_number, row_tag[15]);
       assert (row_number == expect_row)

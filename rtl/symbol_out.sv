@@ -76,8 +76,11 @@ module symbol_out (
       freed_packets <= '0;
     end else begin
       free_flags <= free_next;
-      claim_of_free_buffer: assert (!buffer_claim || (buffer_claim_index != 2'd3 && free_flags[buffer_claim_index]));
-      done_of_claimed_buffer: assert (!packet_done || (packet_buffer != 2'd3 && !free_flags[packet_buffer]));
+      // this branch also runs while the reset is still X at start-up
+      if (rst_mem_n === 1'b1) begin
+        claim_of_free_buffer: assert (!buffer_claim || (buffer_claim_index != 2'd3 && free_flags[buffer_claim_index]));
+        done_of_claimed_buffer: assert (!packet_done || (packet_buffer != 2'd3 && !free_flags[packet_buffer]));
+      end
       buffer_free <= |free_next;
       free_buffer <= free_next[0] ? 2'd0 : (free_next[1] ? 2'd1 : 2'd2);
       if (release_seen) begin
@@ -141,7 +144,9 @@ module symbol_out (
         read_index <= (read_index == LAST_SYMBOL) ? 7'd0 : read_index + 7'd1;
       end
       read_wait <= read_issue;
-      queue_within_depth: assert (queue_reserved <= 3'd4);
+      if (rst_mem_n === 1'b1) begin
+        queue_within_depth: assert (queue_reserved <= 3'd4);
+      end
       wait_first <= issue_first;
       wait_last <= issue_last;
       if (read_wait) begin

@@ -620,13 +620,15 @@ module tracker (
   end
 
   // checks
+  // The domain reset is X until the divided clocks run, so checking starts only once it is
+  // known to be high.
   logic check_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       check_enable <= 1'b0;
     else
-      check_enable <= 1'b1;
+      check_enable <= (rst_n === 1'b1);
   end
 
   always @(posedge clk) begin
