@@ -4,8 +4,9 @@ FLOW_DIR ?= $(CURDIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
-FLOW_SCAN_SWAP ?=
-FLOW_SCAN_STITCH ?=
+FLOW_SCAN_SWAP ?= $(FLOW_SCRIPTS)/scan_swap.tcl
+FLOW_SCAN_STITCH ?= $(FLOW_SCRIPTS)/scan_stitch.tcl
+FLOW_SCAN_HELPERS := $(if $(FLOW_SCAN_SWAP)$(FLOW_SCAN_STITCH),$(FLOW_SCRIPTS)/scan_domains.tcl)
 
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -37,13 +38,14 @@ $(FLOW_DIR)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
 $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_LIBS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/settings.tcl
 	$(call run_stage,floorplan)
 
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCAN_SWAP)
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCAN_SWAP) $(FLOW_SCAN_HELPERS)
 	$(call run_stage,pdn)
 
 $(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/2_pdn.odb $(FLOW_SCRIPTS)/taps.tcl
 	$(call run_stage,taps)
 
-$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_taps.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCAN_STITCH)
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_taps.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCAN_STITCH) \
+  $(FLOW_SCAN_HELPERS)
 	$(call run_stage,global_place)
 
 $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
@@ -79,3 +81,32 @@ check-floorplan-bad:
 	  > $(FLOW_DIR)/check_floorplan_bad.log; test $$? -eq 1
 	grep -v '^#' $(FLOORPLAN_BAD_CASE)/expected.txt | while read -r line; do \
 	  grep -qF -- "$$line" $(FLOW_DIR)/check_floorplan_bad.log || { echo "missing: $$line"; exit 1; }; done
+
+# scan shift simulation of the placed netlist
+SCAN_DIR := $(FLOW_DIR)/scan
+SCAN_CHAINS := $(FLOW_DIR)/reports/scan_chains.json
+SCAN_SHIFT = python3 $(FLOW_ROOT)/scripts/scan_shift_sim.py
+SCAN_PREPARE = $(SCAN_SHIFT) prepare --chains $(SCAN_CHAINS) --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog \
+  --models $(FLOW_ROOT)/models --bench $(FLOW_ROOT)/tests/scan_shift_tb.sv
+SCAN_BAD_CASE = $(FLOW_ROOT)/tests/cases/scan_bad
+
+.PHONY: scan-sim scan-sim-bad
+
+$(SCAN_DIR)/larache_rx.v: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SCRIPTS)/scan_netlist.tcl
+	$(call run_stage,scan_netlist)
+
+scan-sim: $(SCAN_DIR)/larache_rx.v
+	rm -rf $(SCAN_DIR)/good
+	$(SCAN_PREPARE) --netlist $< --out $(SCAN_DIR)/good
+	$(call simulate,$(SCAN_DIR)/good/shift.log,$(SCAN_DIR)/good/files.f,scan_shift_tb,1,+lengths=$(SCAN_DIR)/good/lengths.hex)
+	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/good/shift.log
+
+# The netlist with one link tied low must fail on that chain alone, not on a missing file.
+scan-sim-bad: $(SCAN_DIR)/larache_rx.v
+	rm -rf $(SCAN_DIR)/bad
+	python3 $(SCAN_BAD_CASE)/break_link.py --chains $(SCAN_CHAINS) --netlist $< --out $(SCAN_DIR)/bad/larache_rx.v
+	$(SCAN_PREPARE) --netlist $(SCAN_DIR)/bad/larache_rx.v --out $(SCAN_DIR)/bad
+	! ($(call simulate,$(SCAN_DIR)/bad/shift.log,$(SCAN_DIR)/bad/files.f,scan_shift_tb,1,+lengths=$(SCAN_DIR)/bad/lengths.hex))
+	! $(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/bad/shift.log
+	grep -v '^#' $(SCAN_BAD_CASE)/expected.txt | while read -r line; do \
+	  grep -qE -- "$$line" $(SCAN_DIR)/bad/shift.log || { echo "missing: $$line"; exit 1; }; done

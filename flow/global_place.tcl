@@ -1,6 +1,8 @@
 source $::env(FLOW_SCRIPTS)/settings.tcl
 read_libraries
 read_db $flow_dir/3_taps.odb
+set_timing_derate -late $ocv_late
+set_timing_derate -early $ocv_early
 foreach sdc $::env(FUNC_SDC) {
   read_sdc $sdc
 }
@@ -16,8 +18,9 @@ if {$::env(FLOW_SCAN_STITCH) ne ""} {
   source $::env(FLOW_SCAN_STITCH)
 }
 
-# high-fanout nets and slews
+# high-fanout nets and slews, then setup with the scan flops in
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_repair_margin
 
 save_stage 4_global_place

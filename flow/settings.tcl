@@ -3,7 +3,7 @@ set flow_dir $::env(FLOW_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set_thread_count 8
+set_thread_count 4
 
 # libraries
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -50,6 +50,7 @@ set min_routing_layer met1
 set max_routing_layer met4
 set min_clock_layer met3
 set place_density 0.55
+set setup_repair_margin 0.2
 set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd*}
 
 # timing

@@ -92,6 +92,6 @@ reason = "counter snapshot held in clk_mem until snap_ack falls; pclk copies it 
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
-reason = "the chains are stitched after global placement; scan_out is tied low in the RTL until then"
+reason = "flops become scan flops after the floorplan and are stitched into chains after global placement, and scan_out is tied low in the RTL until then"
