@@ -20,6 +20,9 @@ include tools/tools.mk
 # floorplan to placement, written against SYNTH_NETLIST, FUNC_SDC and PNR
 include flow/flow.mk
 
+# four-state simulation of the outputs after reset
+include tests/four_state/four_state.mk
+
 .PHONY: all synth equiv bench signoff-early clean FORCE
 .DELETE_ON_ERROR:
 

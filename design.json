@@ -55,9 +55,22 @@
       "tb/tb_larache_rx.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 36,
+    "plusargs": [
+      "+test=workload +case=tests/cases/workload",
+      "+test=resets +case=tests/cases/basic +seed=1",
+      "+test=backpressure +case=tests/cases/collision +stall_case=tests/cases/overload_bank +seed=2",
+      "+test=phase +case=tests/cases/basic +seed=3",
+      "+test=overload +case=tests/cases/overload_bank +seed=4",
+      "+test=apb +seed=5",
+      "+test=case +case=tests/cases/collision",
+      "+test=case +case=tests/cases/near_pair",
+      "+test=case +case=tests/cases/window_edges",
+      "+test=case +case=tests/cases/leakage"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/larache_model.py",

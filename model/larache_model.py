@@ -106,7 +106,7 @@ RAMP_I, RAMP_Q = ramp_table()
 @dataclass
 class Config:
     threshold: int = 0x800
-    loop_gains: int = 0x040C0602
+    loop_gains: int = 0x040E0901
     search_span: int = 0x400
     enable: int = 1
     lanes: int = 4
