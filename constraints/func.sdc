@@ -117,5 +117,7 @@ set_false_path -hold -from $core_clocks -to [get_clocks pclk]
 set scan_clock [at_mean_arrival clk_fast]
 set_input_delay {*}$scan_clock -max 4.07 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock -max 4.07 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
 # scan_out carries the chains only in shift mode and the top does not read it outside test
 set_false_path -to [get_ports {scan_out[*]}]

@@ -55,6 +55,18 @@ name = "div_sync"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 
+# In func mode the chain heads still take scan_in at the scan flops' data pins, and the
+# chain ends drive scan_out, so both keep the shift budget's 40% share of the clk_fast period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.07]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.07]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
