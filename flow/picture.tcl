@@ -7,7 +7,7 @@ foreach master $sram_masters {
 read_def $flow_dir/5_detail_place.def
 
 # cells and macros without the supply wires
-save_image -width 1600 \
+save_image -width 1200 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/met5 false} -display_option {Layers/via4 false} \
   -display_option {Layers/met4 false} -display_option {Layers/via3 false} \
