@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder at the commit
+given. Timing is at ss_100C_1v60 with 5% OCV and 3% setup uncertainty,
+with placement parasitics and ideal clocks until a clock tree exists.
+Cells are placed logic cells with buffers, without taps, end caps, fill or
+decap. A dash marks a figure that the stage reached does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - stage reached
+     - clk_fast WNS / TNS (ns)
+     - worst other clock WNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - a6c0719
+     - detailed placement, no scan
+     - -0.060 / -0.070
+     - clk_mem +0.769
+     - -
+     - -
+     - -
+     - 38,289
+     - 47.8%
+     - `first_placement`_
+   * - 642ddea
+     - detailed placement, no scan
+     - +0.058 / 0
+     - clk_mem +1.088
+     - -
+     - -
+     - -
+     - -
+     - 47.8%
+     - `first_placement`_
+   * - 672977e
+     - detailed placement, no scan
+     - +0.388 / 0
+     - clk_mem +1.383
+     - -
+     - -
+     - -
+     - 38,289
+     - 47.8%
+     - `first_placement`_
+   * - e918cc4
+     - detailed placement with scan, before setup repair
+     - -0.349 / -1.222
+     - clk_mem +1.212
+     - -
+     - -
+     - -
+     - -
+     - 49.0%
+     - `scan_insertion`_
+   * - 003abcd
+     - detailed placement with scan and setup repair
+     - +0.869 / 0
+     - clk_mem +2.590
+     - -
+     - -
+     - -
+     - 39,396
+     - 49.4%
+     - `scan_insertion`_
+
+.. _first_placement: first_placement.rst
+.. _scan_insertion: scan_insertion.rst
