@@ -123,3 +123,23 @@ def test_decoding_check_fails_on_corrupted_preamble():
         samples_q[BLOCK + 37:BLOCK + 37 + 512] = 0
         receiver = Receiver(Config(loop_gains=GAINS, search_span=64)).run(samples_i, samples_q)
         assert len(receiver.packets) == 1
+
+
+def test_one_candidate_per_sweep():
+    # forty bursts in one search range give one candidate per burst and sweep, so a
+    # bank of 128 holds them, and the duplicate rule leaves one packet per burst
+    rng = np.random.default_rng(7)
+    bursts = []
+    for index in range(40):
+        bin_number = index % 16 - 8
+        bursts.append(Burst(start=1024 + 25 * index + 3, frequency=375 * bin_number + 20,
+                            rate=0, amplitude=40, phase=float(rng.uniform(0, 6.28)),
+                            symbols=[int(s) for s in rng.integers(0, 4, 80)]))
+    samples_i, samples_q = make_samples(bursts, 6 * BLOCK, 1.0, 1)
+    config = Config(loop_gains=GAINS, search_span=1024, threshold=3500)
+    receiver = Receiver(config).run(samples_i, samples_q)
+    search = receiver.advances[3].search
+    tracked = receiver.advances[4].tracked
+    assert search.lost == 0
+    assert len(search.bank) == config.sweeps * len(tracked)
+    assert len(tracked) >= 20
