@@ -100,7 +100,9 @@ First review
    * - DR-13
      - Ring addresses could wrap at the window's ends.
      - minor
-     - Tracker and canceller are clamped to window offsets 0 to 4,095.
+     - A candidate starts at window offset 1,023 at most when it is
+       tracked, so a packet ends at 4,094 at the latest. Assertions check
+       that no tracker or canceller access leaves the window.
      - RTL assertion; case window_edges
    * - DR-14
      - search_cycles left out the move's own delay.

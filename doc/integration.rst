@@ -49,10 +49,13 @@ figures.
 clk_mem and clk_sym are made inside the block and are not ports. The sample
 port and the symbol port are timed against clk_sym, which is the block's own
 divide-by-4 of clk_fast. The neighbours must use the same divide-by-4 phase,
-which all of them take from div_sync. div_sync must pulse at least once
-while rst_n is low, twelve or more clk_fast cycles before rst_n rises, and
-may pulse again at any time. A pulse in a different phase realigns the block
-by lengthening its divided clocks and sets the PHASE_SLIP status bit.
+which all of them take from div_sync. After power-up div_sync must pulse
+at least once while rst_n is low, sixteen or more clk_fast cycles after rst_n
+falls and twelve or more before it rises, so the power-up reset lasts at
+least 32 clk_fast cycles. It may pulse again at any time. A pulse in a
+different phase realigns the block by lengthening its divided clocks and
+sets the PHASE_SLIP status bit. In that case one candidate transfer of the
+search can be lost, which PHASE_SLIP reports.
 
 pclk is asynchronous to clk_fast. Every crossing between them goes through a
 synchronizer or a handshake inside the block.

@@ -105,25 +105,31 @@ transfer takes place at a clk_sym rising edge at which valid and ready are
 both high. valid must stay high, with its data unchanged, until the transfer.
 smp_ready and sym_valid change only at clk_sym edges.
 
-smp_ready is high whenever the raw ring has room for a sample and rst_n has
-ended. At the nominal rate of 192 kS/s the port never holds the source back.
-It goes low when both raw blocks are full, which happens only when the
-source runs faster than the receiver's loop, for example after a pause, and
-samples are then held back rather than lost.
+smp_ready is high whenever the raw ring has room for a sample, rst_n has
+ended and the receiver has cleared its residual ring, which takes 512 clk_mem
+cycles after rst_n. At the nominal rate of 192 kS/s the port never holds the
+source back. It goes low when both raw blocks are full, which happens only
+when the source runs faster than the receiver's loop, for example after a
+pause, and samples are then held back rather than lost.
 
 sym_valid is high while a finished packet's symbols wait. A packet is always
 sent whole, 80 symbols in order, sym_first on the first and sym_last on the
 80th. The port may pause between symbols whenever sym_ready is low. The
-receiver keeps up to two finished packets and the one being tracked. When the
-decoder holds sym_ready low longer, the tracker stops choosing packets, the
-candidates that are left are dropped at the next window move and counted in
-CAND_DROPPED, and the sample port is not affected.
+receiver holds up to three packets, finished or being tracked, so up to three
+finished packets can wait for the port. When the decoder holds sym_ready low
+longer, no new packet is started while no buffer is free, the candidates that
+are left are dropped at the next window move and counted in CAND_DROPPED, and
+the sample port is not affected.
 
 div_sync marks the phase of the neighbours' divided clocks. When div_sync is
 high at clk_fast edge ``e``, clk_sym rises at edges ``e + 3 + 4m``. A pulse
 that disagrees with the running phase realigns the clocks by lengthening
-them, and sets PHASE_SLIP. div_sync must pulse at least once while rst_n is
-low, twelve or more clk_fast cycles before rst_n rises.
+them, and sets PHASE_SLIP. After power-up, div_sync must pulse at least
+once while rst_n is low, sixteen or more clk_fast cycles after rst_n falls
+and twelve or more before it rises, so that reset lasts at least 32
+clk_fast cycles. A realigning pulse while rst_n is low does not set
+PHASE_SLIP and may shorten one pulse of the divided clocks instead of
+lengthening it, while every domain is held in reset.
 
 Resets
 ------
@@ -138,14 +144,15 @@ Resets
    * - rst_n
      - 16 clk_fast periods
      - smp_ready and sym_valid low from the second clk_sym edge after rst_n
-       falls; APB works normally
-     - the receiver starts empty; the first packet can come after five
-       window moves; configuration is the register file's
+       falls. APB works normally
+     - the receiver starts empty and takes the register file's
+       configuration. smp_ready rises once the ring is cleared, and the
+       first packet can come after five window moves
    * - presetn
      - 3 pclk periods
      - apb_pready low and apb_prdata zero
      - registers hold their reset values, which the receiver takes within
-       a few microseconds; counters read their current value once the next
+       a microsecond. Counters read their current value once the next
        snapshot has arrived
 
 A transfer that is not complete when rst_n falls is lost: a sample accepted
@@ -164,10 +171,10 @@ APB
 
 The register file is an APB3 slave with no wait states outside reset.
 apb_pready is high in every access phase from the second pclk edge after
-presetn's release. Addresses are byte addresses of
-32-bit words; bits 1:0 of apb_paddr are ignored. An access to an address not
-listed below returns zero, writes nothing and asserts apb_pslverr. A write to
-a read-only register is ignored without an error.
+presetn's release. Addresses are byte addresses of 32-bit words, and bits
+1:0 of apb_paddr are ignored. An access to an address not listed below
+returns zero, writes nothing and asserts apb_pslverr. A write to a
+read-only register is ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +193,8 @@ a read-only register is ignored without an error.
      - CTRL
      - RW
      - 0x00000001
-     - bit 0 ENABLE: search and tracking run; with 0, blocks are still
-       moved but no search starts and no slot starts
+     - bit 0 ENABLE. With 1 the search and tracking run, and with 0 blocks
+       are still moved but no search or slot starts
    * - 0x008
      - THRESHOLD
      - RW
@@ -202,18 +209,18 @@ a read-only register is ignored without an error.
      - SEARCH_SPAN
      - RW
      - 0x00000400
-     - bits 10:0, number of start offsets searched from 1,024; the receiver
-       uses 1,024 for a value of 0 or above 1,024
+     - bits 10:0, number of start offsets searched from 1,024. The
+       receiver uses 1,024 for a value of 0 or above 1,024
    * - 0x014
      - STATUS
      - RO
-     - 0x00000000
+     - 0x00000004
      - bit 0 RUNNING, bit 1 PHASE_SLIP, bit 2 CONFIG_BUSY
    * - 0x020
      - PKT_COUNT
      - RO
      - 0
-     - bits 15:0, packets sent to the symbol queue
+     - bits 15:0, packets whose 80 symbols have been written
    * - 0x024
      - CAND_COUNT
      - RO
@@ -240,13 +247,16 @@ a read-only register is ignored without an error.
      - 0
      - bits 15:0, blocks moved into the residual ring
 
-Fields not listed read as zero and ignore writes.
+Fields not listed read as zero and ignore writes. presetn does not change
+RUNNING and PHASE_SLIP, which always show the receiver's state, so the
+STATUS reset value gives CONFIG_BUSY only.
 
 RUNNING is high when the receiver is out of reset, holds a configuration
 and has cleared its ring. PHASE_SLIP is set by a realigning div_sync pulse
 and cleared by rst_n only. CONFIG_BUSY is high from a write to CTRL,
-THRESHOLD, LOOP_GAINS or SEARCH_SPAN until the receiver holds the new
-values, and while the receiver is in reset.
+THRESHOLD, LOOP_GAINS or SEARCH_SPAN until the register file has seen the
+receiver take the new values, from presetn until the reset values have been
+taken, and from rst_n until the first transfer after it has been taken.
 
 Configuration transfer
    The register file sends CTRL, THRESHOLD, LOOP_GAINS and SEARCH_SPAN to
@@ -254,16 +264,20 @@ Configuration transfer
    transfer is sent by a second transfer when the first ends, so the
    receiver always holds one complete register set and ends with the last
    values written. The receiver requests a transfer when rst_n ends, and the
-   register file starts one when presetn ends. A change of THRESHOLD or
-   SEARCH_SPAN during a search applies from the next offset that the search
-   computes. Loop gains apply from the next packet.
+   register file starts one when presetn ends. A new THRESHOLD applies from
+   the next magnitude that the search compares, which can fall within an
+   offset. SEARCH_SPAN and ENABLE are taken for a search when the window
+   moves, so a change applies from the next search. ENABLE also gates every
+   slot start, and a search or slot already started runs to its end. Loop
+   gains and SOFT_SHIFT apply from the next packet.
 
 Counters
    The counters count up to 65,535 and stay there until rst_n. Each read
    returns the snapshot that the receiver last sent, and all six registers
    in one snapshot belong to the same cycle. A new snapshot arrives about
-   every 20 pclk cycles while the receiver is out of reset. After rst_n the
-   snapshot shows zeros once the receiver is running again.
+   every 11 pclk cycles while both sides are out of reset. During rst_n the
+   registers keep the last snapshot, and the first snapshot after rst_n
+   shows the counts since its release.
 
 Shared resources
 ----------------
@@ -285,26 +299,31 @@ the outcome.
    * - tracker read, canceller read and write of port 0
      - never in one cycle, by their fixed frame of 8 cycles
    * - move and tracking or search
-     - never together: a move waits until the slot in progress has ended
-       and the previous search has finished
+     - a move waits until the slot in progress has ended and the previous
+       search has finished. The next search and slot start while the mover
+       writes its last row, which neither of them reads at that time
    * - sample writes and a move of the raw ring
-     - different raw macros: samples fill one block while the other is moved
+     - different raw macros, as samples fill one block while the other is
+       moved
    * - candidate writes and the tracker's scan
-     - different banks: the search writes one bank while the tracker scans
-       the other, and the banks swap at each move
+     - different banks, as the search writes one bank while the tracker
+       scans the other, and the banks swap at each move
    * - soft symbol writes and symbol output
-     - different symbol buffers: a buffer is sent only when full, and
+     - different symbol buffers, as a buffer is sent only when full and
        written again only when sent
    * - APB write and configuration transfer
      - the receiver takes complete sets in write order (see above)
    * - APB read of a counter and its increment
-     - the read returns the last snapshot; the increment shows in a later
-       one
+     - the read returns the last snapshot, and the increment shows in a
+       later one
    * - APB access during presetn
      - not answered (apb_pready low)
    * - APB access during rst_n
-     - answered normally; counters show the last snapshot; writes to the
-       configuration are sent once rst_n ends
+     - answered normally. Counters show the last snapshot, and writes to
+       the configuration are sent once rst_n ends
+   * - THRESHOLD write during a search
+     - the new value applies from the next magnitude compared, possibly
+       within an offset
    * - a counter at 65,535 and a further event
      - the counter stays at 65,535
    * - candidate for a full bank

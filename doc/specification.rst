@@ -56,8 +56,9 @@ Clocks
    * - clk_mem
      - clock gate on clk_fast, every second cycle
      - 20.345 ns
-     - all SRAMs, sample writer, mover, residual ring, scheduler, tracker,
-       canceller, symbol output, core side of the register file
+     - all SRAMs, sample writer, mover, residual ring, write stage of the
+       peak unit, scheduler, tracker, canceller, symbol output, core side of
+       the register file
    * - clk_sym
      - clock gate on clk_fast, every fourth cycle
      - 40.69 ns
@@ -85,11 +86,19 @@ div_sync
    bit PHASE_SLIP. An aligned pulse changes nothing.
 
 The counter keeps its phase through rst_n. At least one div_sync pulse must
-come after power-up while rst_n is low, and at least twelve clk_fast periods
-before rst_n rises, so that the divided clocks run in phase with the
-neighbours' before either port opens. The clk_fast domain keeps a copy of the
-phase (the count after each edge), which the read capture and the peak
-unit's candidate transfer use as their holding enables.
+come after power-up while rst_n is low, no earlier than sixteen clk_fast
+periods after rst_n falls and at least twelve before it rises, so that every
+domain is already held in reset when the guard, which rst_n clears, lets a
+realignment shorten a divided-clock pulse, and the divided clocks run in
+phase with the neighbours' before either port opens. A reset that carries
+this first pulse must therefore last at least 32 clk_fast periods. The counter value after each clk_fast
+edge (``phase``) also serves the read capture and the peak unit as their
+holding enables. Their decode assumes a clk_mem edge after every phase of 1
+or 3, so it does not allow for a pulse that the guard leaves out.
+
+The planned clock gates for the dechirp lanes, the segment correlator and
+the tracker are not built, and these units run on the ungated clk_fast and
+clk_mem.
 
 In shift mode (scan_mode = 1) the gates' test enable holds clk_mem and
 clk_sym on and a clock mux puts the pclk domain on clk_fast, so every scan
@@ -110,10 +119,18 @@ rst_n pin.
 
 presetn resets the register file. It clears a two-flop reset synchronizer
 in pclk at once and is released through it, so no raw reset reaches a flop
-other than a synchronizer's. The divider's guard registers take rst_n through a
-clk_fast synchronizer of their own and are held clear while it is low, so a
-realigning div_sync pulse given during rst_n may shorten one divided-clock
-pulse while the receiver is held in reset.
+other than a synchronizer's.
+
+The divider's guard registers take rst_n through a two-flop clk_fast
+synchronizer of their own and are held clear while its output is low, so a
+realigning div_sync pulse given while rst_n is low may shorten one pulse of
+clk_mem or clk_sym. The guard is cleared two or three clk_fast edges after
+rst_n falls, while the domain resets follow rst_n only through the clk_sym
+synchronizer and the clk_mem and clk_fast stages behind it, up to about four
+clk_sym periods after rst_n falls. A realigning pulse in that interval can
+therefore shorten a pulse that still reaches running clk_sym and clk_mem
+logic. The guard is active again two or three clk_fast edges after rst_n
+rises, before any domain reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +142,12 @@ pulse while the receiver is held in reset.
    * - rst_n
      - 4 clk_sym periods (16 clk_fast periods, 162.8 ns)
      - port registers, raw and residual ring pointers, moves, search,
-       candidate and packet valid flags, tracker, canceller, symbol queue,
-       counters, PHASE_SLIP, the core's copy of the configuration
-     - phase counter, register file, SRAM contents (never trusted)
+       boundary flags, candidate and packet valid flags, tracker, canceller,
+       symbol queue, counters, PHASE_SLIP, divider guard. The core's copy of
+       the configuration returns to the register reset values and is marked
+       not loaded
+     - phase counter, register file with its counter snapshot, SRAM
+       contents (never trusted)
    * - presetn
      - 3 pclk periods (60 ns)
      - every APB register to its reset value, the counter snapshot
@@ -138,7 +158,10 @@ edge after rst_n falls, smp_ready and sym_valid are low, and while presetn
 is low, apb_pready is low. Each stays low until its reset has ended.
 When rst_n ends, the core requests the whole register set once, and when
 presetn ends, the register file sends its reset values once, so after either
-reset the receiver runs on the register file's current contents.
+reset the receiver runs on the register file's current contents. The request
+is the core's cfg_loaded flag, which rst_n clears. The scheduler does not wait
+for the transfer, which arrives long before the fourth move starts the first
+search.
 
 After rst_n the scheduler clears the residual ring (512 row writes of zero)
 before the first move. The search starts only after four blocks have been
@@ -168,7 +191,7 @@ Memories
    * - packet state
      - one ram_256x32
      - three symbol buffers at 0, 80 and 160, each holding the 80 soft
-       symbols of one packet; addresses 240 to 255 are unused
+       symbols of one packet in bits 15:0. Addresses 240 to 255 are unused
 
 Every sample in a memory keeps the port format, I in bits 15:8 and Q in bits
 7:0 of its half word. Each raw and residual ring row is written in one cycle
@@ -195,34 +218,45 @@ All times in this section are clk_mem cycles, counted from the cycle ``M`` in
 which a move starts.
 
 Move
-   A move is due when a complete raw block waits, the previous search has
-   finished and (after rst_n) the ring has been cleared. A due move starts at
-   once when no slot is in progress, and otherwise in the cycle in which the
-   slot ends, before any new slot. The search counts as finished in cycle
-   ``M + 256 + 80 * (span + 2) * sweeps + 256`` of its own advance, and its
-   last candidate write comes before that cycle. The mover reads the block's 512 words
-   from both ports of its raw macro, two words a cycle, and writes residual
-   row ``R`` of the oldest quarter in cycle ``M + 2i + 3`` for the ``i``-th
-   row of the block (``i`` = 0 to 127). The window base changes at ``M +
-   256``. The raw macro is free for new samples from ``M + 256``.
+   A move is due when a complete raw block waits, the ring has been cleared
+   after rst_n, the previous move has ended and the previous search has
+   finished. A move ends in cycle ``M + 257``. The search counts as finished
+   in cycle ``M + 256 + 80 * (span + 2) * sweeps + 256`` of its own advance,
+   and its last candidate write comes before that cycle. The move starts
+   (move_start high, cycle ``M``) in the cycle after the first cycle in
+   which it is due and no slot is in progress. A slot in progress holds it
+   until the slot ends, so it then starts in cycle ``S(j) + 6,401``, or in
+   ``S(j) + 257`` after a scan that chose nothing, before any new slot.
+
+   In cycle ``M + p`` (``p`` = 0 to 255) the mover reads words ``2p`` and
+   ``2p + 1`` of its raw macro on ports 0 and 1. It writes residual row
+   ``R`` of the oldest quarter in cycle ``M + 2i + 3`` for the ``i``-th row
+   of the block (``i`` = 0 to 127). move_done is high in cycle ``M + 255``,
+   so the window base changes and the raw macro is free for new samples from
+   ``M + 256``. The block's last row is written in ``M + 257``, after the
+   base change, and still lands in the quarter that the move fills.
 
 Search
-   After move ``m >= 4`` the search runs over window ``m``. It computes start
-   offsets 1,023 to ``1,024 + span`` (``span`` from SEARCH_SPAN, normally
-   1,024), in ``ceil(8 / LANES)`` sweeps. Offset index ``i`` (offset
-   ``1,023 + i``) of sweep ``s`` reads window rows ``(1,023 + i) / 8 + q`` for
-   ``q`` = 0 to 64 on port 1, row ``q`` in cycle
-   ``M + 256 + 80 * ((span + 2) * s + i) + q``.
+   After move ``m >= 4`` the search runs over window ``m`` when ENABLE is
+   set in cycle ``M + 255``. It computes start offsets 1,023 to
+   ``1,024 + span`` in ``ceil(8 / LANES)`` sweeps, with ``span`` from
+   SEARCH_SPAN (normally 1,024) as the core holds it in cycle ``M + 255``.
+   Offset index ``i`` (offset ``1,023 + i``) of sweep ``s`` reads window
+   rows ``(1,023 + i) / 8 + q`` for ``q`` = 0 to 64 on port 1, row ``q`` in
+   cycle ``M + 256 + 80 * ((span + 2) * s + i) + q``.
 
 Slots
    The tracker works on the bank written by the search over the previous
-   window. Slot ``j`` starts at ``S(j) = M + 256 + 6,400 j``, or later if no
-   symbol buffer is free at that time, in which case it starts in the first
-   cycle in which one is. In a slot the tracker first scans the bank, then
-   tracks and cancels the chosen packet, and the slot ends at ``S(j) +
-   6,400``. A slot starts only while no move is due. A slot in which the
-   scan chooses nothing ends at once and the tracker is idle until the next
-   move.
+   window, from move 5 on. Slot ``j`` starts (slot_start high) in cycle
+   ``S(j)``, with ``S(0) = M + 256`` and ``S(j + 1) = S(j) + 6,400``, so
+   ``S(j) = M + 256 + 6,400 j`` while symbol buffers are free. A slot starts
+   only when, in the cycle before, a symbol buffer is free, ENABLE is set and
+   no move is due. A slot that is held waits and starts in the cycle after
+   the first cycle in which these hold, and a move that becomes due cancels
+   it. A slot occupies cycles ``S(j)`` to ``S(j) + 6,399``. In a slot the
+   tracker first scans the bank, then tracks and cancels the chosen packet.
+   A slot in which the scan chooses nothing ends after ``S(j) + 255``, and
+   the tracker is idle until the next move.
 
 At the next move, candidates still valid in the tracker's bank are dropped
 and counted (CAND_DROPPED), and the bank becomes the next search's. With
@@ -263,7 +297,9 @@ Peak rule
    value is over THRESHOLD (strictly). A kept bin ``k`` at offset ``o``
    (1,024 to ``1,023 + span``) is a local maximum when
    ``v(o, k) > v(o - 1, k)`` and ``v(o, k) >= v(o + 1, k)`` for the same
-   hypothesis.
+   hypothesis. The peak unit compares each magnitude with THRESHOLD as it
+   arrives, so a new THRESHOLD applies from the next magnitude and can meet
+   an offset in mid-course.
 
 Boundary flags
    When span is 1,024, the search keeps for each hypothesis and bin the flag
@@ -292,19 +328,24 @@ Tracking
 --------
 
 Scan
-   In the first 128 cycles of a slot the tracker reads every entry of its
-   bank. An entry that is still valid is dropped (and counted in DUP_COUNT)
-   when it lies within two samples of the packet chosen in the previous slot
-   on the same bank and either within one bin of it (a duplicate) or at a magnitude of at
-   most half of that packet's (transform leakage). Among the entries left,
-   the one with the largest magnitude is chosen (the lowest address on a
-   tie) and marked not valid. Tracking starts at ``S(j) + 256``.
+   The tracker reads entry ``a`` of its bank in cycle ``S(j) + 1 + a``
+   (``a`` = 0 to 127) and makes its choice in cycle ``S(j) + 131``. An
+   entry that is still valid is dropped (and counted in DUP_COUNT) when it
+   lies within two samples of the packet chosen in the previous slot on the
+   same bank and either within one bin of it (a duplicate) or at a
+   magnitude of at most half of that packet's (transform leakage). Among
+   the entries left, the one with the largest magnitude is chosen (the
+   lowest address on a tie) and marked not valid. Tracking starts at
+   ``S(j) + 256``.
 
 Start offset
    The packet's first sample is window offset ``p = offset - 1,024``
    (0 to 1,023), so the packet lies wholly within window offsets 0 to
-   4,094. A sample outside 0 to 4,095 would read as zero and is never
-   written. Sample ``n`` is processed in cycle ``S(j) + 256 + n``.
+   4,094 and its rows never wrap from the window's end to its start. No
+   clamp is built for samples outside the window, which cannot occur, and
+   RTL assertions check that none is addressed. Sample ``n`` is processed in
+   cycle ``S(j) + 256 + n``. The loop gains and SOFT_SHIFT are taken at the
+   choice and hold for the whole packet.
 
 Oscillator
    A 32-bit phase accumulator ``acc`` (2^32 is a full turn), a 32-bit signed
@@ -343,8 +384,8 @@ Loop update
 Soft symbols
    Data symbol ``k`` (16 to 95) gives the soft symbol
    ``(sat8(SI >>> SOFT_SHIFT), sat8(SQ >>> SOFT_SHIFT))``, where ``sat8``
-   limits to -128..127. It is written to the packet's symbol buffer at
-   address ``k - 16``.
+   limits to -128..127. It is written in cycle ``S(j) + 290 + 32k`` to
+   entry ``k - 16`` of the packet's symbol buffer.
 
 Canceller
    For each sample ``n`` of symbol ``k``, the replica is the symbol's
@@ -355,12 +396,14 @@ Canceller
    pilots included, is cancelled.
 
    Window row ``R`` of the packet (the ``q``-th row from the first, ``q`` = 0
-   to 384) is read on port 0 in cycle ``S(j) + 322 + 8q`` and written back
-   whole in cycle ``S(j) + 325 + 8q``. When port 1 reads the same row in
-   that cycle, the write is delayed by one cycle. A search read in cycle
-   ``t`` sees a write made in a cycle before ``t``. The tracker reads row
-   ``q`` of its packet in cycle ``S(j) + 240 + 8q``, so port 0 is never
-   asked for twice in one cycle.
+   to 384) is read on port 0 in cycle ``S(j) + 322 + 8q``, its data arrives
+   in ``S(j) + 324 + 8q``, and it is written back whole in cycle
+   ``S(j) + 325 + 8q``. Samples of the row outside the packet are written
+   back unchanged. When port 1 reads the same row in that cycle, the write
+   is delayed by one cycle. A search read in cycle ``t`` sees a write made
+   in a cycle before ``t``. The tracker reads row ``q`` of its packet in
+   cycle ``S(j) + 240 + 8q``, so port 0 is never asked for twice in one
+   cycle.
 
 Symbol output
 -------------
@@ -369,17 +412,23 @@ A symbol buffer is filled during its packet's slot and becomes full when
 the packet's last symbol is written. Full buffers are sent in the order in
 which they were filled, one symbol per accepted transfer, with sym_first on
 the first symbol and sym_last on the 80th. A buffer is free again once its
-80th symbol has been accepted. A packet is counted in PKT_COUNT when its
-buffer becomes full.
+80th symbol has been accepted, and buffer_free shows it from the second
+clk_mem cycle after that clk_sym edge. A packet is counted in PKT_COUNT when
+its buffer becomes full. With three buffers, up to three packets can wait
+for the port, or two while a third is being tracked.
 
 Counters
 --------
 
 The counters (PKT_COUNT, CAND_COUNT, CAND_LOST, CAND_DROPPED, DUP_COUNT and
 MOVE_COUNT) are 16 bits wide, count in clk_mem, stop at 65,535 and are
-cleared by rst_n. The register file reads them through a snapshot that the
-core refreshes continuously by handshake, so a read returns a consistent
-value that is at most a few microseconds old.
+cleared by rst_n. PKT_COUNT counts at packet_done, CAND_COUNT and CAND_LOST
+at each candidate written or lost, DUP_COUNT at each entry that the scan
+drops, and MOVE_COUNT and CAND_DROPPED in the cycle before ``M``. The
+register file reads them through a snapshot that it requests again as soon
+as the previous one has arrived. A round of the four-phase handshake takes
+about eleven pclk cycles, so a read returns a consistent set that is less
+than half a microsecond old while the receiver is out of reset.
 
 Sizes and margins
 -----------------
@@ -397,12 +446,14 @@ Sizes and margins
      - 82,080 clk_mem cycles (164,160 clk_fast)
      - 1,026 offsets of 80 cycles
    * - search with 4 lanes
-     - 2 sweeps, 164,416 clk_mem cycles from the move
-     - leaves 97,728 cycles of the advance; 3 lanes would need 3 sweeps
-       (246,496 cycles)
+     - 2 sweeps, finished 164,672 clk_mem cycles after the move starts
+     - 256 + 2 x 82,080 + 256, the last 256 for the lanes and peak unit.
+       This leaves 97,472 cycles of the advance. With 3 lanes the search
+       takes 3 sweeps and finishes at 246,752.
    * - slot
      - 6,400 clk_mem cycles
-     - scan 256, tracking 3,072, last canceller write at 3,397
+     - scan and set-up 256, tracking 3,072, last canceller write at 3,397
+       (3,398 when delayed)
    * - slots per advance
      - 40
      - 262,144 / 6,400
@@ -485,8 +536,33 @@ the RTL, with scan_out tied low until insertion.
 Unit interfaces
 ---------------
 
-The units exchange the signals below. Every signal is registered in its
-source unless stated. Widths are in bits.
+The units exchange the signals below. Widths are in bits. A signal is
+registered in its source unless its meaning says otherwise, and a time in
+clk_mem cycles refers to the loop schedule (``M`` for a move, ``S(j)`` for a
+slot). Every SRAM is clocked by clk_mem, and the read data of either port is
+valid from the falling edge of the cycle after the read.
+
+.. list-table:: memory ports
+   :header-rows: 1
+
+   * - memory
+     - port 0
+     - port 1
+   * - raw ring (u_raw_ram0, u_raw_ram1)
+     - sample writes from sample_in and the mover's even-word reads, both
+       through block_mover
+     - the mover's odd-word reads
+   * - residual ring (u_bank0 to u_bank3)
+     - one row address for all four banks, used by the ring clear, the mover,
+       the tracker and the canceller through residual_ring
+     - search reads, dout1 of the four banks forming port1_data
+   * - candidate table (u_candidate_ram)
+     - candidate writes from the peak unit, read data unused
+     - the tracker's scan reads
+   * - packet state (u_packet_ram)
+     - soft symbol writes from the tracker, bits 31:16 written as zero, read
+       data unused
+     - symbol_out reads
 
 .. list-table:: clock_reset
    :header-rows: 1
@@ -494,28 +570,58 @@ source unless stated. Widths are in bits.
    * - signal
      - dir
      - width
+     - clock
      - meaning
    * - clk_fast, div_sync, rst_n, pclk, presetn, scan_mode
      - in
      - 1
-     - ports
-   * - clk_mem, clk_sym, pclk_core
+     -
+     - block ports
+   * - clk_mem, clk_sym
      - out
      - 1
-     - divided clocks and the muxed pclk
-   * - rst_fast_n, rst_mem_n, rst_sym_n, rst_apb_n
+     -
+     - outputs of the two divider clock gates
+   * - pclk_core
      - out
      - 1
-     - domain resets, active low, asynchronous to their flops
+     -
+     - pclk, or clk_fast in shift mode
+   * - rst_sym_n
+     - out
+     - 1
+     - clk_sym
+     - rst_n after the two-flop clk_sym synchronizer
+   * - rst_mem_n
+     - out
+     - 1
+     - clk_mem
+     - rst_sym_n one clk_mem register later
+   * - rst_fast_n
+     - out
+     - 1
+     - clk_fast
+     - rst_mem_n one clk_fast register later
+   * - rst_apb_n
+     - out
+     - 1
+     - pclk
+     - presetn, asserted at once and released at the second pclk edge
    * - phase
      - out
      - 2
-     - clk_fast: the counter value after the current edge; a clk_mem edge
-       follows a cycle in which ``phase`` is 1 or 3
+     - clk_fast
+     - the phase counter itself. The next clk_fast edge is a clk_mem edge
+       when phase is 1 or 3 and a clk_sym edge when it is 3, unless the
+       guard leaves that pulse out
    * - phase_slip
      - out
      - 1
-     - clk_fast: sticky status bit
+     - clk_fast
+     - sticky PHASE_SLIP, cleared by rst_fast_n
+
+The four domain resets are active low and clear their flops
+asynchronously. In shift mode each of them is the rst_n pin.
 
 .. list-table:: sample_in
    :header-rows: 1
@@ -523,31 +629,43 @@ source unless stated. Widths are in bits.
    * - signal
      - dir
      - width
+     - clock
      - meaning
    * - smp_valid, smp_data, smp_ready
      - port
-     -
-     - clk_sym sample port
-   * - raw ram ports (two sets)
+     - 1, 16, 1
+     - clk_sym
+     - sample port
+   * - raw_write, raw_write_block, raw_write_address, raw_write_data
      - out
-     -
-     - port 0 writes of raw words
+     - 1, 1, 9, 32
+     - clk_mem
+     - write of one raw word (samples ``2a`` and ``2a + 1``) to word
+       ``raw_write_address`` of raw macro ``raw_write_block``, passed to
+       port 0 by the mover
    * - block_full
      - out
      - 2
-     - clk_mem: raw macro ``b`` holds a complete block
+     - clk_mem
+     - bit ``b`` is set from the cycle after the write of word 511 of raw
+       macro ``b``
    * - block_next
      - out
      - 1
-     - clk_mem: the raw macro to move next (the older full one)
+     - clk_mem
+     - the raw macro to move next (the older full one)
    * - block_free
      - in
      - 1
-     - clk_mem pulse from the mover: block ``block_next`` has been read
+     - clk_mem
+     - move_done. It clears ``block_full[block_next]`` and toggles
+       block_next
    * - ready_mem
      - in
      - 1
-     - clk_mem: the receiver is out of reset and the ring is cleared
+     - clk_mem
+     - the scheduler has cleared the ring after rst_n. smp_ready stays low
+       until then
 
 .. list-table:: block_mover
    :header-rows: 1
@@ -555,28 +673,44 @@ source unless stated. Widths are in bits.
    * - signal
      - dir
      - width
+     - clock
      - meaning
    * - move_start
      - in
      - 1
-     - clk_mem pulse from the scheduler
+     - clk_mem
+     - pulse in cycle ``M`` from the scheduler
    * - move_block
      - in
      - 1
+     - clk_mem
      - raw macro to move, held during the move
-   * - raw ram read ports
-     - out/in
-     -
-     - port 0 and port 1 reads of the raw macro being moved
+   * - raw_write, raw_write_block, raw_write_address, raw_write_data
+     - in
+     - 1, 1, 9, 32
+     - clk_mem
+     - sample writes, passed to port 0 of the macro that is not being moved
+   * - raw0_enable0, raw0_write0, raw0_address0, raw0_write_data0,
+       raw0_read_data0, raw0_enable1, raw0_address1, raw0_read_data1, and
+       the same for raw1
+     - out, in
+     - 1, 1, 9, 32, 32, 1, 9, 32
+     - clk_mem
+     - ports of the two raw macros, not registered. In cycle ``M + p``
+       (``p`` = 0 to 255) port 0 reads word ``2p`` and port 1 word
+       ``2p + 1`` of the moved macro
    * - mover_write, mover_row, mover_data
      - out
      - 1, 9, 128
-     - residual port-0 write of window row ``384 + i`` (the newest quarter
-       after the move; the residual ring maps it)
+     - clk_mem
+     - residual port-0 write of window row ``384 + i`` in cycle
+       ``M + 2i + 3`` (``i`` = 0 to 127). mover_row is a window row of the
+       base after the move
    * - move_done
      - out
      - 1
-     - pulse in cycle ``M + 256``; also block_free
+     - clk_mem
+     - pulse in cycle ``M + 255``, used as block_free and base_advance
 
 .. list-table:: residual_ring
    :header-rows: 1
@@ -584,143 +718,348 @@ source unless stated. Widths are in bits.
    * - signal
      - dir
      - width
+     - clock
      - meaning
    * - base_advance
      - in
      - 1
-     - clk_mem pulse (move_done): the window base quarter advances by one
+     - clk_mem
+     - move_done. The window base quarter is one higher from the next cycle
+       (``M + 256``)
    * - clear_write, clear_row
      - in
      - 1, 9
-     - scheduler's ring clear (writes zero to ring row ``clear_row``)
+     - clk_mem
+     - ring clear after rst_n, zero written to ring row clear_row
    * - mover_write, mover_row, mover_data
      - in
      - 1, 9, 128
-     - mover writes; ``mover_row`` is a window row after the advance
+     - clk_mem
+     - mover writes. The base that maps mover_row is taken at its first row
+       and kept for the move
    * - tracker_read, tracker_row
      - in
      - 1, 9
+     - clk_mem
      - tracker port-0 read of a window row
    * - cancel_read, cancel_row
      - in
      - 1, 9
+     - clk_mem
      - canceller port-0 read of a window row
    * - cancel_write, cancel_wrow, cancel_data
      - in
      - 1, 9, 128
-     - canceller write-back of a window row
+     - clk_mem
+     - canceller write-back of a window row, held for one cycle when port 1
+       reads the same ring row in that cycle
    * - port0_data
      - out
      - 128
-     - port-0 read data, valid in the cycle after the read (registered at
-       the clk_mem edge after the falling edge)
-   * - search_start, search_span, search_sweeps
+     - clk_mem
+     - port-0 read data, valid in cycle ``t + 2`` for a read request in
+       cycle ``t``, registered at the clk_mem edge after the falling edge
+   * - search_start
      - in
-     - 1, 11, 2
-     - scheduler starts the port-1 read sequence of the loop schedule
-   * - search_busy
+     - 1
+     - clk_mem
+     - pulse in cycle ``M + 256``. The first port-1 read (window row 127)
+       is made in the same cycle
+   * - search_span, search_sweeps
+     - in
+     - 11, 2
+     - clk_mem
+     - taken with search_start. Offsets 1,023 to ``1,024 + search_span``
+       are read in search_sweeps sweeps
+   * - read_valid
      - out
      - 1
-     - port-1 sequence running
+     - clk_mem
+     - high in the cycle after each port-1 read, together with read_tag,
+       read_offset and the row's port1_data
    * - read_tag
      - out
      - 16
-     - clk_mem, travels with each port-1 read: bit 15 first row of an offset,
-       bit 14 last row of the search, 13:12 sweep, 11:7 unused, 6:0 row
-       number ``q`` within the offset
+     - clk_mem
+     - bit 15 first row of an offset, bit 14 last row of the search, bits
+       13:12 sweep, bits 11:7 zero, bits 6:0 row number ``q`` within the
+       offset
+   * - read_offset
+     - out
+     - 11
+     - clk_mem
+     - offset index ``i`` (start offset ``1,023 + i``)
    * - port1_data
      - out
      - 128
-     - macro dout1 of the four banks (to the read capture)
+     -
+     - dout1 of the four banks, not registered
+
+The port-0 clients take the row address in the order delayed canceller
+write, ring clear, mover, tracker read, canceller read and canceller write.
+The loop schedule gives port 0 to at most one of them in any cycle.
 
 .. list-table:: read_capture, segment_correlator, dechirp_lane, peak_unit
    :header-rows: 1
 
    * - signal
-     - dir
+     - path
      - width
+     - clock
      - meaning
+   * - phase
+     - clock_reset to capture and peak unit
+     - 2
+     - clk_fast
+     - holding enables
+   * - read_valid, read_tag, read_offset, port1_data
+     - ring to capture
+     - 1, 16, 11, 128
+     - clk_mem
+     - port-1 row and its sideband
    * - row_valid, row_data, row_tag, row_offset
      - capture to correlator
      - 1, 128, 16, 11
-     - clk_fast: captured row, its tag and its offset index ``i``
-   * - seg_valid, seg_i, seg_q, seg_offset, seg_sweep
-     - correlator to lanes
-     - 1, 16 x 13, 16 x 13, 11, 2
-     - clk_fast: the 16 segment values of one offset, held until the next
-       seg_valid (at least 160 clk_fast cycles)
-   * - bin_valid, bin_index, bin_value
-     - lane to peak unit
-     - 1, 4, 15
-     - clk_fast: one magnitude per cycle for bins 0 to 15 of the lane's
-       current offset, all lanes in step
-   * - cand_write, cand_addr, cand_data
-     - peak unit to candidate table port 0
-     - 1, 8, 32
-     - clk_mem write stage inside the peak unit
-   * - search_done
-     - peak unit to scheduler
+     - clk_fast
+     - the row taken at the clk_fast edge midway through the clk_mem cycle
+       in which read_valid is high. row_valid is high for one clk_fast cycle
+       per row, so every second cycle within an offset
+   * - seg_valid
+     - correlator to lanes and peak unit
      - 1
-     - clk_mem pulse after the search's last candidate write
+     - clk_fast
+     - one-cycle pulse per offset, four clk_fast cycles after row_valid of
+       the offset's row 64, so every 160 clk_fast cycles within a search
+   * - seg_i, seg_q
+     - correlator to lanes
+     - 16 x 13, 16 x 13
+     - clk_fast
+     - ``C(s)`` for ``s`` = 0 to 15 in bits ``13s + 12`` to ``13s``, held
+       until the next seg_valid
+   * - seg_offset
+     - correlator to peak unit
+     - 11
+     - clk_fast
+     - offset index ``i`` of the segments, held like them
+   * - seg_sweep
+     - correlator to lanes and peak unit
+     - 2
+     - clk_fast
+     - sweep of the segments, which sets each lane's hypothesis
+   * - bin_valid, bin_index, bin_value
+     - each lane to peak unit
+     - 1, 4, 15
+     - clk_fast
+     - one magnitude per bin_valid pulse, all lanes in step, bins in the
+       order 15, 0, 1, ..., 14 and pulses at least 8 cycles apart
+   * - search_start, search_bank, search_consecutive, search_span,
+       search_sweeps
+     - scheduler to peak unit
+     - 1, 1, 1, 11, 2
+     - clk_mem
+     - search set-up, taken at the clk_fast edge midway through the
+       search_start cycle. search_consecutive is high when the previous
+       window was searched, which allows the boundary flags
+   * - cfg_threshold
+     - apb_regs to peak unit
+     - 16
+     - clk_mem
+     - compared with each magnitude as it arrives
+   * - cand_write, cand_addr, cand_data
+     - peak unit to candidate table port 0 and tracker
+     - 1, 8, 32
+     - clk_mem
+     - candidate word written to address ``128 * bank + entry`` by the
+       peak unit's own clk_mem stage
    * - ev_candidate, ev_cand_lost
      - peak unit to scheduler
      - 1, 1
-     - clk_mem count pulses
+     - clk_mem
+     - one pulse per candidate written (ev_candidate is cand_write) and per
+       candidate that found its bank full
+   * - search_done
+     - peak unit to scheduler
+     - 1
+     - clk_mem
+     - pulse in the clk_mem cycle after the search's last candidate write
+       cycle. The scheduler only checks that it comes before the search's
+       finishing cycle
+
+The lanes deliver an offset's bins while the correlator already works on
+the next offset. The table gives the clk_fast cycle of each bin_valid pulse
+for a seg_valid in cycle ``T``. Bin 15 therefore always comes before the next
+seg_valid and bins 9 to 14 after it, and the peak unit keeps the next
+offset's index until bin 15 arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bins
+     - after an idle lane
+     - within a sweep
+   * - 15
+     - ``T + 26``
+     - ``T + 50``
+   * - 0, 1
+     - ``T + 42``, ``T + 58``
+     - ``T + 58``, ``T + 66``
+   * - 2 to 6
+     - ``T + 74`` to ``T + 138``, every 16 cycles
+     - the same
+   * - 7 to 14
+     - ``T + 146`` to ``T + 202``, every 8 cycles
+     - the same
 
 .. list-table:: scheduler, tracker, canceller, symbol_out, apb_regs
    :header-rows: 1
 
    * - signal
-     - dir
+     - path
      - width
+     - clock
      - meaning
+   * - move_start, move_block
+     - scheduler to mover
+     - 1, 1
+     - clk_mem
+     - pulse in cycle ``M``, and the raw macro to move (block_next)
+   * - ready_mem
+     - scheduler to sample_in
+     - 1
+     - clk_mem
+     - the ring clear after rst_n has finished
+   * - clear_write, clear_row
+     - scheduler to ring
+     - 1, 9
+     - clk_mem
+     - ring rows 0 to 511 in consecutive cycles after rst_n
+   * - search_start, search_bank, search_consecutive, search_span,
+       search_sweeps
+     - scheduler to ring and peak unit
+     - 1, 1, 1, 11, 2
+     - clk_mem
+     - pulse in ``M + 256`` after move 4 and later moves while ENABLE is
+       set. search_span is cfg_span as held in ``M + 255``, search_sweeps
+       is ``ceil(8 / LANES)``
    * - slot_start, slot_bank
      - scheduler to tracker
      - 1, 1
-     - clk_mem pulse at ``S(j)``, and the bank to scan
-   * - slot_busy
-     - tracker to scheduler
-     - 1
-     - a packet is in progress (from the scan's choice to ``S(j) + 6,400``)
-   * - bank_exhausted
-     - tracker to scheduler
-     - 1
-     - the last scan chose nothing; no more slots until the next move
-   * - bank_valid_count
-     - tracker to scheduler
-     - 8
-     - valid entries left in the tracker's bank (dropped at the next move)
+     - clk_mem
+     - pulse in cycle ``S(j)``, and the bank to scan, which changes in
+       ``M + 256``
    * - bank_clear, bank_clear_index
      - scheduler to tracker
      - 1, 1
-     - clear every valid flag of a bank (search start)
-   * - buffer_free
-     - symbol_out to scheduler
+     - clk_mem
+     - pulse in ``M + 256`` that clears every valid flag of the bank that
+       the new search writes
+   * - slot_busy
+     - tracker to scheduler
      - 1
-     - at least one symbol buffer is free
-   * - symbol_write, symbol_buffer, symbol_index, symbol_value
-     - tracker to packet RAM port 0
-     - 1, 2, 7, 16
-     - soft symbol writes
-   * - packet_done, packet_buffer
+     - clk_mem
+     - high from ``S(j) + 1`` to ``S(j) + 6,399``, or to ``S(j) + 131``
+       when the scan chooses nothing
+   * - bank_exhausted
+     - tracker to scheduler
+     - 1
+     - clk_mem
+     - set in ``S(j) + 132`` when the scan chose nothing and cleared by
+       slot_start. The scheduler reads it from ``S(j) + 256``
+   * - bank_valid_count
+     - tracker to scheduler
+     - 8
+     - clk_mem
+     - valid entries of bank slot_bank, one cycle old, added to
+       CAND_DROPPED when the move starts
+   * - ev_duplicate
+     - tracker to scheduler
+     - 1
+     - clk_mem
+     - one pulse per entry dropped as a duplicate or as leakage
+   * - cand_read, cand_read_addr, cand_read_data
+     - tracker and candidate table port 1
+     - 1, 8, 32
+     - clk_mem
+     - scan read of entry ``a`` of the bank in ``S(j) + 1 + a``, data in
+       the next cycle
+   * - buffer_free, free_buffer
+     - symbol_out to scheduler and tracker
+     - 1, 2
+     - clk_mem
+     - at least one symbol buffer is free, and the lowest free buffer
+   * - buffer_claim, buffer_claim_index
      - tracker to symbol_out
      - 1, 2
-     - the buffer is full
-   * - cancel parameters
+     - clk_mem
+     - pulse in ``S(j) + 132`` when the scan chose a packet, with the
+       buffer taken
+   * - symbol_write, symbol_addr, symbol_value
+     - tracker to packet state port 0
+     - 1, 8, 16
+     - clk_mem
+     - soft symbol ``k`` of a packet in buffer ``b`` to address
+       ``80b + k - 16`` in cycle ``S(j) + 290 + 32k``
+   * - packet_done, packet_buffer
+     - tracker to symbol_out and scheduler
+     - 1, 2
+     - clk_mem
+     - pulse with the write of the 80th symbol (``S(j) + 3,330``), and the
+       buffer that is now full
+   * - track_start, track_offset
      - tracker to canceller
-     -
-     - per symbol: ``SI``, ``SQ`` and the oscillator values needed to
-       reproduce every sample's phase
+     - 1, 10
+     - clk_mem
+     - pulse in ``S(j) + 256``, and the packet start ``p``
+   * - symbol_done, symbol_si, symbol_sq
+     - tracker to canceller
+     - 1, 14, 14
+     - clk_mem
+     - pulse in ``S(j) + 289 + 32k`` with ``SI`` and ``SQ`` of symbol
+       ``k``
+   * - osc_load, osc_acc, osc_freq
+     - tracker to canceller
+     - 1, 32, 32
+     - clk_mem
+     - pulse in ``S(j) + 256 + n`` with ``acc(n)`` and ``freq(n)``, for
+       ``n = 0`` and for ``n = 32k + 37`` after each applied loop update
+       (``k`` = 0 to 94)
+   * - tracker_read
+     - tracker to canceller
+     - 1
+     - clk_mem
+     - for the canceller's port-0 check only
+   * - packet_csb1, packet_addr1, packet_dout1
+     - symbol_out and packet state port 1
+     - 1, 8, 32
+     - clk_mem
+     - read select (active low), address and data for the symbol queue
    * - cfg_enable, cfg_threshold, cfg_kp, cfg_kf, cfg_kr, cfg_soft_shift,
        cfg_span
      - apb_regs to core
      - 1, 16, 4, 4, 4, 4, 11
-     - clk_mem configuration, changed only by the configuration handshake
-   * - counters
-     - scheduler to apb_regs
-     - 6 x 16
-     - clk_mem counter values
+     - clk_mem
+     - configuration, changed only by the configuration handshake and set
+       to the register reset values by rst_n. cfg_span is 1,024 for a
+       SEARCH_SPAN of 0 or above 1,024
+   * - cfg_loaded
+     - apb_regs to scheduler
+     - 1
+     - clk_mem
+     - a transfer has been taken since rst_n. While it is low the register
+       file starts a transfer
    * - running
      - scheduler to apb_regs
      - 1
-     - clk_mem: out of reset, configured and the ring cleared
+     - clk_mem
+     - ring cleared and cfg_loaded (RUNNING)
+   * - pkt_count, cand_count, cand_lost, cand_dropped, dup_count,
+       move_count
+     - scheduler to apb_regs
+     - 6 x 16
+     - clk_mem
+     - counter values
+   * - phase_slip
+     - clock_reset to apb_regs
+     - 1
+     - clk_fast
+     - PHASE_SLIP, synchronized in pclk

@@ -906,7 +906,7 @@ module tb_larache_rx;
 
   // power-up: both resets low, one div_sync in reset, then presetn, configuration and rst_n
   task automatic power_up(input bit with_case);
-    wait_fast(10);
+    wait_fast(18);
     sync_request = 4;
     wait_fast(4);
     if (!phase_known) begin

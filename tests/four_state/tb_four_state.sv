@@ -4,7 +4,7 @@ module tb_four_state;
 
   localparam real FAST_HALF = 5.08625;
   localparam real PCLK_HALF = 10.0;
-  localparam int SYNC_CYCLE = 4;
+  localparam int SYNC_CYCLE = 16;
   localparam int RELEASE_CYCLE = SYNC_CYCLE + 12;
   localparam int PRESET_CYCLES = 3;
   localparam int RUN_CYCLES = 1600;
