@@ -69,7 +69,8 @@
       "+test=case +case=tests/cases/collision",
       "+test=case +case=tests/cases/near_pair",
       "+test=case +case=tests/cases/window_edges",
-      "+test=case +case=tests/cases/leakage"
+      "+test=case +case=tests/cases/leakage",
+      "+test=case +case=tests/cases/full_bank"
     ]
   },
   "spec": "doc/specification.rst",

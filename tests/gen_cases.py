@@ -77,6 +77,13 @@ def case_overload_bank():
                 text="A low threshold over noise fills the bank of the first search; the rest is lost.")
 
 
+def case_full_bank():
+    bursts = [burst_at(4, 1030, frequency=2 * BIN_HZ, rate=0, amplitude=30)]
+    return dict(blocks=5, span=32, noise=20.0, seed=16, bursts=bursts, threshold=0x0100,
+                text="A low threshold over noise fills the bank of the first search, the rest is lost, "
+                     "and the whole bank is then scanned and tracked, strongest first.")
+
+
 def case_workload():
     rng = np.random.default_rng(17)
     bursts = []
@@ -100,6 +107,7 @@ CASES = {
     "window_edges": case_window_edges,
     "leakage": case_leakage,
     "overload_bank": case_overload_bank,
+    "full_bank": case_full_bank,
     "workload": case_workload,
 }
 
