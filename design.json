@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 40,
     "plusargs": [
       "+test=workload +case=tests/cases/workload",
       "+test=resets +case=tests/cases/basic +seed=1",

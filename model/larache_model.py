@@ -176,10 +176,11 @@ class RowHistory:
         self.data_q = []
 
     def write(self, row, cycle, data_i, data_q):
+        # copy the row, because the canceller passes a view of the window that later packets change
         self.rows.append(row)
         self.cycles.append(cycle)
-        self.data_i.append(np.asarray(data_i, dtype=np.int64))
-        self.data_q.append(np.asarray(data_q, dtype=np.int64))
+        self.data_i.append(np.array(data_i, dtype=np.int64))
+        self.data_q.append(np.array(data_q, dtype=np.int64))
 
     def read(self, rows, cycles):
         """Row contents seen by reads in the given cycles (writes in earlier cycles only)."""
