@@ -27,7 +27,12 @@ EQUIV_JOB := tools/equiv.yaml
 space := $(subst ,, )
 comma := ,
 job_libraries := $(subst $(space),$(comma)$(space),$(foreach lib,$(KIT_LIBS),'$(lib)'))
-# $(call equiv_check,RUN_DIR): run in the real folder, with the inputs in RUN_DIR/in
+# $(call equiv_check,RUN_DIR[,EXIT]): run in the real folder behind RUN_DIR, with the inputs in RUN_DIR/in;
+# passes on exit 0 (equivalent), or on the exit code given
 equiv_check = sed -e "s|@KIT_LIBS@|$(job_libraries)|" -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
-  $(EQUIV_JOB) > $(1)/job.yaml && cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1 \
-  || { tail -n 30 $(1)/equiv.log; exit 1; }
+  $(EQUIV_JOB) > $(1)/job.yaml && cd $(1) && cd "$$(pwd -P)" && { eqcheck --config job.yaml > equiv.log 2>&1; \
+  status=$$?; test $$status -eq $(or $(2),0) || { tail -n 30 equiv.log; echo "eqcheck exit $$status, expected $(or $(2),0)"; exit 1; }; }
+
+# $(call equiv_differs,RUN_DIR,PORT): the check must end as not equivalent, with a difference at output PORT
+equiv_differs = $(call equiv_check,$(1),1) && grep -q 'Verdict: NOT-EQUIVALENT' equiv.log \
+  && grep -q 'Found difference for PO: $(2)' equiv.log
