@@ -51,9 +51,22 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/files.f
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/files.f,$(FUNC_SDC))
 	test -s $@
 
-# equivalence of the synthesized netlist with the RTL
+# equivalence with the RTL
+# $(call equiv_inputs,RUN_DIR,NETLIST,REMOVED_PORTS): the reference and a copy of the netlist, both
+# without the removed ports, and the synthesis stages as hints, one folder below RUN_DIR
+drop_port = -e '/^module /$(comma)/);/{/^ *$(1)$(comma)$$/d}' -e 's/^ output \(\[[0-9:]*\] \)\?$(1);$$/ wire \1$(1);/'
+define equiv_inputs
+	rm -rf $(1)/in
+	mkdir -p $(1)/in
+	printf '%s\n' $(RTL_FILES) > $(1)/files.f
+	$(call equiv_reference,$(1)/in/ref.v,$(1)/files.f,$(3))
+	$(if $(3),sed $(foreach port,$(3),$(call drop_port,$(port))),cat) $(2) > $(1)/in/netlist.v
+	$(foreach port,$(3),! grep -qE '^ *(output .*)?$(port)[,;]$$' $(1)/in/netlist.v &&) true
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+endef
+
+# synthesized netlist
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_REMOVED_PORTS ?=
 
 equiv: $(EQUIV_DIR)/equiv.pass
@@ -62,14 +75,42 @@ $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) FORCE
 	$(call content_stamp,$(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_JOB) tools/tools.mk,$(RTL_FILES) $(EQUIV_REMOVED_PORTS))
 
 $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
-	rm -rf $(EQUIV_DIR)/in $@
-	mkdir -p $(EQUIV_DIR)/in
-	printf '%s\n' $(RTL_FILES) > $(EQUIV_DIR)/files.f
-	$(call equiv_reference,$(EQUIV_DIR)/in/ref.v,$(EQUIV_DIR)/files.f,$(EQUIV_REMOVED_PORTS))
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
-	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
-	$(call equiv_check,$(realpath $(BUILD))/equiv)
+	rm -f $@
+	$(call equiv_inputs,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_REMOVED_PORTS))
+	$(call equiv_check,$(EQUIV_DIR))
 	touch $@
+
+# placed netlist with the scan chains stitched, in function mode
+PLACED_NETLIST := $(SCAN_DIR)/$(TOP).v
+EQUIV_PLACED_DIR := $(BUILD)/equiv_placed
+
+# scan_out is tied low in the RTL and driven by the chains in the netlist, so it is left out of both
+SCAN_PORTS := scan_out
+
+.PHONY: equiv-placed equiv-bad
+equiv-placed: $(EQUIV_PLACED_DIR)/equiv.pass
+
+$(EQUIV_PLACED_DIR)/inputs.sha256: $(PLACED_NETLIST) FORCE
+	$(call content_stamp,$(RTL_FILES) $(PLACED_NETLIST) $(EQUIV_JOB) tools/tools.mk,$(RTL_FILES) $(SCAN_PORTS))
+
+$(EQUIV_PLACED_DIR)/equiv.pass: $(EQUIV_PLACED_DIR)/inputs.sha256
+	rm -f $@
+	$(call equiv_inputs,$(EQUIV_PLACED_DIR),$(PLACED_NETLIST),$(SCAN_PORTS))
+	$(call equiv_check,$(EQUIV_PLACED_DIR))
+	touch $@
+
+# The placed netlist with one NAND of the APB read mux turned into a NOR must be found unequal,
+# with the difference at the read data, not refused or left open.
+EQUIV_BAD_DIR := $(BUILD)/equiv_bad
+EQUIV_BAD_GATE = s/sky130_fd_sc_hd__nand2_(\d+)( \S+ \([^;]*u_apb_regs\.snapshot_copy)/sky130_fd_sc_hd__nor2_$$1$$2/
+
+equiv-bad: $(PLACED_NETLIST)
+	rm -rf $(EQUIV_BAD_DIR)
+	mkdir -p $(EQUIV_BAD_DIR)
+	perl -0777 -pe '$(EQUIV_BAD_GATE)' $< > $(EQUIV_BAD_DIR)/$(TOP).v
+	! cmp -s $< $(EQUIV_BAD_DIR)/$(TOP).v
+	$(call equiv_inputs,$(EQUIV_BAD_DIR),$(EQUIV_BAD_DIR)/$(TOP).v,$(SCAN_PORTS))
+	$(call equiv_differs,$(EQUIV_BAD_DIR),apb_prdata)
 
 # testbench on the RTL, one seed
 BENCH_SEED ?= 1
@@ -107,8 +148,8 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
 
 flow-ci: place check-floorplan check-floorplan-bad
-	$(MAKE) equiv
+	$(MAKE) equiv equiv-placed equiv-bad
 	$(MAKE) signoff-early EARLY_INPUT=$(PLACED_DEF)
 
 clean: flow-clean
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(BUILD)/signoff
