@@ -11,6 +11,8 @@ FLOW_SCAN_HELPERS := $(if $(FLOW_SCAN_SWAP)$(FLOW_SCAN_STITCH),$(FLOW_SCRIPTS)/s
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 FLOW_LIBS := $(foreach name,$(SRAM_NAMES),$(FLOW_DIR)/lib/$(name)_TT_1p8V_25C.lib)
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+FLOW_LEFS := $(foreach name,$(SRAM_NAMES),$(FLOW_DIR)/lef/$(name).lef)
 
 FLOW_ENV = FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FUNC_SDC="$(abspath $(FUNC_SDC))" \
@@ -35,7 +37,14 @@ $(FLOW_DIR)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
 	mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_LIBS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/settings.tcl
+# The SRAM LEFs give no antenna values, so nets into them could break the rule in the GDS
+# while the router's own check passes. The flow reads copies with a gate area on every input.
+$(FLOW_DIR)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
+	mkdir -p $(dir $@)
+	sed -e 's/^\( *\)DIRECTION INPUT *;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_LIBS) $(FLOW_LEFS) $(FLOW_SCRIPTS)/floorplan.tcl \
+  $(FLOW_SCRIPTS)/settings.tcl
 	$(call run_stage,floorplan)
 
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCAN_SWAP) $(FLOW_SCAN_HELPERS)
@@ -110,3 +119,67 @@ scan-sim-bad: $(SCAN_DIR)/larache_rx.v
 	! $(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/bad/shift.log
 	grep -v '^#' $(SCAN_BAD_CASE)/expected.txt | while read -r line; do \
 	  grep -qE -- "$$line" $(SCAN_DIR)/bad/shift.log || { echo "missing: $$line"; exit 1; }; done
+
+# clock tree, routing and finishing
+SHIFT_SDC ?= constraints/shift.sdc
+FLOW_SDC := $(FLOW_DIR)/func_flow.sdc
+LAYOUT_ENV = $(FLOW_ENV) SHIFT_SDC="$(abspath $(SHIFT_SDC))" FLOW_SDC=$(FLOW_SDC) FLOW_ROOT=$(FLOW_ROOT)
+LAYOUT_REPORTS := $(FLOW_SCRIPTS)/layout_reports.tcl
+
+define run_layout_stage
+	mkdir -p $(FLOW_DIR)/logs
+	$(LAYOUT_ENV) $(2) $(PNR) -exit $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/logs/$(1)$(3).log 2>&1 \
+	  || (tail -n 30 $(FLOW_DIR)/logs/$(1)$(3).log; exit 1)
+endef
+
+.PHONY: cts route finish route-timing route-picture layout
+
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+finish: $(FLOW_DIR)/larache_rx.odb $(FLOW_DIR)/larache_rx.gds
+ROUTE_TIMING_REPORTS := $(foreach case,func_ss func_ff shift_ss shift_ff,$(FLOW_DIR)/reports/route_timing_$(case).rpt)
+route-timing: $(ROUTE_TIMING_REPORTS)
+layout: finish route-timing
+
+# The clock tree and routing stages repair the scan chains' hold in func mode, with scan_en
+# left free as in shift.
+$(FLOW_SDC): $(FUNC_SDC)
+	mkdir -p $(dir $@)
+	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $<
+	sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $< > $@
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/cts.tcl $(LAYOUT_REPORTS)
+	$(call run_layout_stage,cts)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/route.tcl $(LAYOUT_REPORTS)
+	$(call run_layout_stage,route)
+
+$(FLOW_DIR)/larache_rx.odb: $(FLOW_DIR)/7_route.odb $(FLOW_SCRIPTS)/finish.tcl
+	$(call run_layout_stage,finish)
+
+# the GDS is merged by the open tool from the DEF and the cells' own layouts
+PYTHON_EXE ?= python3
+GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(FLOW_LEFS)
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
+
+$(FLOW_DIR)/larache_rx.gds: $(FLOW_DIR)/larache_rx.odb $(FLOW_SCRIPTS)/gds.py
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py --def $(FLOW_DIR)/larache_rx.def --top larache_rx \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --out $@.part > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || (tail -n 30 $(FLOW_DIR)/logs/gds.log; exit 1)
+	mv $@.part $@
+
+# one session for each mode and corner, as in sign-off
+$(FLOW_DIR)/reports/route_timing_%.rpt: $(FLOW_DIR)/larache_rx.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS)/route_timing.tcl \
+  $(LAYOUT_REPORTS)
+	$(call run_layout_stage,route_timing,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)),_$*)
+
+route-picture: $(FLOW_DIR)/larache_rx_routed.png
+
+$(FLOW_DIR)/larache_rx_routed.png: $(FLOW_DIR)/larache_rx.odb $(FLOW_SCRIPTS)/picture.tcl
+	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/larache_rx.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/logs/route_picture.log 2>&1 \
+	  || (tail -n 30 $(FLOW_DIR)/logs/route_picture.log; exit 1)
+	test -s $@

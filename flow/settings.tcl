@@ -10,6 +10,8 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set slow_lib $cell_lib_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_lef_dir $flow_dir/lef
 
 # floorplan
 set site unithd
@@ -58,16 +60,75 @@ set parasitics_corner ss_100C_1v60
 set ocv_late 1.05
 set ocv_early 0.95
 
+# clock tree and repair after it
+set layout_threads 8
+set clock_max_skew 0.4
+set test_ports scan_mode
+set divider_clock_pins {u_clock_reset.u_gate_mem.u_cell/CLK u_clock_reset.u_gate_sym.u_cell/CLK}
+set hold_repair_margin 0.15
+set post_cts_setup_margin 0.1
+
+# routing
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# extraction, max for the slow corner and min for the fast one
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules(ss) $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set rc_rules(ff) $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+
 proc read_libraries {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach master $::sram_masters {
-    read_lef $::sram_dir/lef/$master.lef
+    read_lef $::sram_lef_dir/$master.lef
   }
   read_liberty $::slow_lib
   foreach lib [glob $::flow_dir/lib/*.lib] {
     read_liberty $lib
   }
+}
+
+# Setup at ss and hold at ff in one session, each corner with the SRAMs' typical views.
+# Without a corner role the constraints derate the SRAM arcs to both extremes.
+proc read_scene_libraries {} {
+  read_libraries
+  read_liberty $::fast_lib
+}
+
+# The flow times func mode from a copy of its constraints with scan_en left free, so that the
+# chains' hold is repaired with the functional paths. at_mean_arrival picks a port budget's
+# reference pin over every scene of the session, and with the shift scene already defined it
+# took a clk_mem register that clk_fast reaches only in shift mode, which hid 3 ns of latency.
+proc define_layout_scenes {} {
+  read_sdc -mode func $::env(FLOW_SDC)
+  set srams [lmap master $::sram_masters { format %s_TT_1p8V_25C_lib $master }]
+  define_scene func_ss -mode func -liberty [list [file rootname [file tail $::slow_lib]] {*}$srams]
+  define_scene func_ff -mode func -liberty [list [file rootname [file tail $::fast_lib]] {*}$srams]
+}
+
+proc reread_constraints {} {
+  read_sdc -mode func $::env(FLOW_SDC)
+}
+
+# Shift mode joins once the func constraints are read for the last time in a session, so that
+# the hold of its port paths at ff is repaired too.
+proc add_shift_scene {} {
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set srams [lmap master $::sram_masters { format %s_TT_1p8V_25C_lib $master }]
+  define_scene shift_ff -mode shift -liberty [list [file rootname [file tail $::fast_lib]] {*}$srams]
+}
+
+# Repair sees no edge on a port held by case analysis and leaves its wires slow, but sign-off
+# checks their slew. The hold is lifted for the repair and comes back with the constraints.
+proc repair_design_with_test_ports {} {
+  unset_case_analysis [get_ports $::test_ports]
+  repair_design
+  reread_constraints
 }
 
 proc save_stage {name} {
