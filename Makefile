@@ -135,7 +135,7 @@ signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early
 
 # checks that every landing runs
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(FLOW_DIR)/5_detail_place.def
 
 .PHONY: ci model-test signoff-ci flow-ci
@@ -150,6 +150,20 @@ signoff-ci:
 flow-ci: place check-floorplan check-floorplan-bad
 	$(MAKE) equiv equiv-placed equiv-bad
 	$(MAKE) signoff-early EARLY_INPUT=$(PLACED_DEF)
+
+# shift through every chain of the final netlist, hold buffers on the links included
+FINAL_NETLIST := $(FLOW_DIR)/$(TOP).v
+
+.PHONY: scan-sim-final signoff
+scan-sim-final: $(FLOW_DIR)/$(TOP).odb
+	rm -rf $(SCAN_DIR)/final
+	$(SCAN_PREPARE) --netlist $(FINAL_NETLIST) --out $(SCAN_DIR)/final
+	$(call simulate,$(SCAN_DIR)/final/shift.log,$(SCAN_DIR)/final/files.f,scan_shift_tb,1,+lengths=$(SCAN_DIR)/final/lengths.hex)
+	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/final/shift.log
+
+# the whole block from the sources to GDS, the project's own checks, then the sign-off command
+signoff: layout scan-sim-final four-state
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 clean: flow-clean
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(BUILD)/signoff
