@@ -162,8 +162,8 @@ scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/final/shift.log
 
 # the whole block from the sources to GDS, the project's own checks, then the sign-off command
-signoff: layout scan-sim-final four-state
+signoff: layout scan-sim-final four-state clock-check clock-check-bad latency-report
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 clean: flow-clean
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR)

@@ -183,3 +183,111 @@ $(FLOW_DIR)/larache_rx_routed.png: $(FLOW_DIR)/larache_rx.odb $(FLOW_SCRIPTS)/pi
 	  $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/logs/route_picture.log 2>&1 \
 	  || (tail -n 30 $(FLOW_DIR)/logs/route_picture.log; exit 1)
 	test -s $@
+
+# clock tree on the final layout, one session for each mode and corner
+FINAL_DB ?= $(FLOW_DIR)/larache_rx.odb
+FLOORPLAN_LOG ?= $(FLOW_DIR)/logs/floorplan.log
+CLOCK_CHECK_DIR ?= $(CURDIR)/build/clock_check
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CHECK_MODES := func shift
+CLOCK_INSERTION_LIMIT ?= 3.5
+CLOCK_SKEW_LIMIT ?= 0.6
+CHECK_SCRIPTS := $(FLOW_ROOT)/scripts
+CHECK_ENV = $(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_DB=$(abspath $(FINAL_DB))
+CLOCK_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CLOCK_CHECK_DIR)/clocks_$(mode)_$(corner).rpt))
+
+# $(call check_clocks,MODE,CORNER,REPORT,INSERTION_LIMIT): the report holds the verdict, so the
+# session fails here only when it ended without one
+define check_clocks
+	rm -f $(3) $(basename $(3)).latency
+	$(CHECK_ENV) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(abspath constraints/$(1).sdc) \
+	  CHECK_SPEF=$(HANDOFF_DIR)/larache_rx_$(2).spef CHECK_REPORT=$(3) CHECK_LATENCY=$(basename $(3)).latency \
+	  CHECK_FLOORPLAN_LOG=$(abspath $(FLOORPLAN_LOG)) CHECK_INSERTION_LIMIT=$(4) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(PNR) -exit $(CHECK_SCRIPTS)/check_clocks.tcl > $(basename $(3)).log 2>&1; \
+	  echo $$? > $(basename $(3)).status
+	grep -qE '^CLOCK CHECK (PASS|FAIL)' $(3) 2>/dev/null || { tail -n 30 $(basename $(3)).log; exit 1; }
+endef
+
+define clock_report_rule
+$(CLOCK_CHECK_DIR)/clocks_$(1)_$(2).rpt: $(HANDOFF_DIR)/larache_rx_$(2).spef constraints/$(1).sdc $(FLOORPLAN_LOG) \
+  $(CHECK_SCRIPTS)/check_clocks.tcl
+	mkdir -p $(CLOCK_CHECK_DIR)
+	$$(call check_clocks,$(1),$(2),$$@,$(CLOCK_INSERTION_LIMIT))
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_report_rule,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/larache_rx_%.spef: $(FINAL_DB) $(CHECK_SCRIPTS)/extract_spef.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(CHECK_ENV) CHECK_CORNER=$* CHECK_SPEF=$@ $(PNR) -exit $(CHECK_SCRIPTS)/extract_spef.tcl \
+	  > $(HANDOFF_DIR)/extract_$*.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/extract_$*.log; exit 1; }
+
+.PHONY: clock-check clock-check-bad latency-report handoff
+
+clock-check: $(CLOCK_REPORTS)
+	@failed=0; for report in $^; do \
+	  if grep -q '^CLOCK CHECK PASS$$' $$report; then echo "pass  $$report"; \
+	  else failed=1; echo "FAIL  $$report"; grep '^FAULT' $$report | head -n 20; fi; done; exit $$failed
+
+# With the insertion limit at 2.0 ns the ss session must fail on insertion alone, with a verdict.
+CLOCK_BAD_DIR := $(CLOCK_CHECK_DIR)/bad
+CLOCK_BAD_REPORT := $(CLOCK_BAD_DIR)/clocks_func_ss_100C_1v60.rpt
+
+clock-check-bad: $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef
+	mkdir -p $(CLOCK_BAD_DIR)
+	$(call check_clocks,func,ss_100C_1v60,$(CLOCK_BAD_REPORT),2.0)
+	test "$$(cat $(CLOCK_BAD_DIR)/clocks_func_ss_100C_1v60.status)" = 1
+	grep -q '^CLOCK CHECK FAIL' $(CLOCK_BAD_REPORT)
+	grep -qE '^FAULT insertion [0-9.]+ ns over 2.000 ns at ' $(CLOCK_BAD_REPORT)
+	! grep '^FAULT' $(CLOCK_BAD_REPORT) | grep -vE '^FAULT insertion [0-9.]+ ns over 2.000 ns at '
+
+# latency for the top's balancing, from the same sessions
+latency-report: $(HANDOFF_DIR)/clock_latency.rpt
+
+$(HANDOFF_DIR)/clock_latency.rpt: $(CLOCK_REPORTS)
+	mkdir -p $(HANDOFF_DIR)
+	{ echo "larache_rx clock insertion delay, late rising arrivals with extracted parasitics"; \
+	  echo "from $(notdir $(FINAL_DB)); clk_mem and clk_sym count from the clk_fast pin, pclk from its own pin"; \
+	  echo ""; \
+	  printf '%-13s %-6s %-9s %-9s %6s %8s %8s %8s  %s\n' corner mode clock from sinks min_ns mean_ns max_ns pin; \
+	  cat $(foreach report,$^,$(basename $(report)).latency); } > $@.part
+	mv $@.part $@
+
+# views for the SoC top
+HANDOFF_GDS ?= $(FLOW_DIR)/larache_rx.gds
+HANDOFF_NETLIST ?= $(FLOW_DIR)/larache_rx.v
+HANDOFF_FILES := $(HANDOFF_DIR)/larache_rx.gds $(HANDOFF_DIR)/larache_rx.lef $(HANDOFF_DIR)/larache_rx.v \
+  $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_DIR)/larache_rx_$(corner).lib $(HANDOFF_DIR)/larache_rx_$(corner).spef) \
+  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/clock_latency.rpt
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/larache_rx.gds: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/larache_rx.v: $(HANDOFF_NETLIST)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/larache_rx.lef: $(FINAL_DB) $(CHECK_SCRIPTS)/handoff_views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(CHECK_ENV) HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(PNR) -exit $(CHECK_SCRIPTS)/handoff_views.tcl \
+	  > $(HANDOFF_DIR)/lef.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/lef.log; exit 1; }
+
+# the timing views' constraints, without the ports' driving cell
+VIEW_SDC := $(HANDOFF_DIR)/views/func.sdc
+
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(dir $@)
+	grep -q '^set_driving_cell ' $<
+	grep -v '^set_driving_cell ' $< > $@
+
+$(HANDOFF_DIR)/larache_rx_%.lib: $(HANDOFF_DIR)/larache_rx_%.spef $(VIEW_SDC) $(CHECK_SCRIPTS)/handoff_views.tcl
+	$(CHECK_ENV) HANDOFF_VIEW=liberty HANDOFF_OUTPUT=$@ CHECK_CORNER=$* CHECK_SPEF=$< CHECK_SDC=$(VIEW_SDC) \
+	  $(PNR) -exit $(CHECK_SCRIPTS)/handoff_views.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_DIR)/lib_$*.log; exit 1; }

@@ -1,0 +1,336 @@
+source $::env(FLOW_SCRIPTS)/settings.tcl
+set_thread_count $::env(CHECK_THREADS)
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set report_file $::env(CHECK_REPORT)
+set insertion_limit $::env(CHECK_INSERTION_LIMIT)
+set skew_limit $::env(CHECK_SKEW_LIMIT)
+set pclk_mux u_clock_reset.u_pclk_mux.u_cell
+set sram_clock_pin_count 16
+set faults {}
+
+proc fault {text} {
+  lappend ::faults $text
+  utl::report "fault: $text"
+}
+
+# one corner: the kit's cells and the SRAMs' typical view
+set role [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+set cell_lib $cell_lib_dir/lib/sky130_fd_sc_hd__$corner.lib
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef $sram_lef_dir/$master.lef
+}
+read_liberty $cell_lib
+foreach master $sram_masters {
+  read_liberty $sram_dir/lib/${master}_TT_1p8V_25C.lib
+}
+read_db $::env(CHECK_DB)
+
+# one mode, propagated clocks on the extracted tree
+set ::env(SIGNOFF_ROLE) $role
+set ::clock_tree_built 1
+read_sdc -mode $mode $::env(CHECK_SDC)
+set libraries [list sky130_fd_sc_hd__$corner {*}[lmap master $sram_masters { format %s_TT_1p8V_25C_lib $master }]]
+define_scene ${mode}_$corner -mode $mode -liberty $libraries
+if {![file readable $::env(CHECK_SPEF)]} {
+  error "no parasitics file $::env(CHECK_SPEF)"
+}
+read_spef $::env(CHECK_SPEF)
+read_sdc -mode $mode $::env(CHECK_SDC)
+
+# Slew limits are read back from the timer, so that a limit set anywhere in the constraints
+# counts. A -clock_path limit on a clock replaces the design's limit on that clock's pins.
+set written_sdc [file rootname $report_file].sdc
+write_sdc $written_sdc
+set design_slew_limit ""
+set clock_slew_limit [dict create]
+set sdc [open $written_sdc]
+foreach line [split [read $sdc] \n] {
+  if {![string match set_max_transition* $line]} {
+    continue
+  }
+  if {[regexp {^set_max_transition ([0-9.]+) \[current_design\]$} $line -> value]} {
+    set design_slew_limit $value
+  } elseif {[regexp {^set_max_transition -clock_path ([0-9.]+) \[get_clocks \{?([^\]\}]+)\}?\]$} $line -> value names]} {
+    foreach name $names {
+      dict set clock_slew_limit $name $value
+    }
+  } elseif {![regexp {^set_max_transition -data_path } $line]} {
+    error "unparsed slew limit in the constraints: $line"
+  }
+}
+close $sdc
+if {$design_slew_limit eq "" && [dict size $clock_slew_limit] == 0} {
+  error "the constraints set no max transition"
+}
+
+proc slew_limit {clocks} {
+  set limit $::design_slew_limit
+  foreach clock $clocks {
+    if {[dict exists $::clock_slew_limit $clock]} {
+      set limit [dict get $::clock_slew_limit $clock]
+    }
+  }
+  if {$limit eq ""} {
+    error "no max transition applies to clock [join $clocks]"
+  }
+  return $limit
+}
+
+proc clock_names {pin} {
+  lsort [lmap clock [get_property $pin clocks] { get_name $clock }]
+}
+
+proc late_arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || $time < -1e6 || $time > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+
+# clock tree from each source port, cell by cell, to the pins that pass no clock on
+set tree_pins [dict create]
+set tree_cells [dict create]
+set sinks {}
+set frontier {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    lappend frontier {*}[get_property $clock sources]
+  }
+}
+while {[llength $frontier] > 0} {
+  set driver [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  dict set tree_pins [get_full_name $driver] $driver
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    fault "clock pin [get_full_name $driver] drives no net"
+    continue
+  }
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {![sta::is_clock $load] || [dict exists $tree_pins [get_full_name $load]]} {
+      continue
+    }
+    dict set tree_pins [get_full_name $load] $load
+    set cell [get_cells -of_objects $load]
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $pin]} {
+        lappend outputs $pin
+      }
+    }
+    if {[llength $outputs] == 0} {
+      lappend sinks $load
+    } else {
+      dict set tree_cells [get_full_name $cell] [get_property [get_lib_cells -of_objects $cell] name]
+      lappend frontier {*}$outputs
+    }
+  }
+}
+
+# every register and macro clock pin must be a sink of exactly one clock
+set domain_sinks [dict create]
+set sink_names [dict create]
+foreach pin $sinks {
+  set clocks [clock_names $pin]
+  if {[llength $clocks] != 1} {
+    fault "[get_full_name $pin] is reached by [llength $clocks] clocks ([join $clocks])"
+    continue
+  }
+  dict lappend domain_sinks [lindex $clocks 0] [list [late_arrival $pin] [get_full_name $pin]]
+  dict set sink_names [get_full_name $pin] [lindex $clocks 0]
+}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $sink_names [get_full_name $pin]]} {
+    fault "register clock pin [get_full_name $pin] is reached by no clock"
+  }
+}
+foreach clock [all_clocks] {
+  if {![dict exists $domain_sinks [get_name $clock]]} {
+    fault "clock [get_name $clock] reaches no sink"
+  }
+}
+
+# The divider gates and the pclk mux are taken off the trunk, so their clk_fast inputs are
+# held to the insertion limit like the leaves but kept out of the skew.
+set branch_points {}
+foreach pin [concat $divider_clock_pins [lmap name {A0 A1} { format %s/%s $pclk_mux $name }]] {
+  set object [get_pins -quiet $pin]
+  if {$object eq ""} {
+    error "no pin $pin in the design"
+  }
+  if {[clock_names $object] eq "clk_fast"} {
+    lappend branch_points [list [late_arrival $object] $pin]
+  }
+}
+if {[llength $branch_points] != [llength $divider_clock_pins] + 1} {
+  fault "clk_fast reaches [llength $branch_points] of the divider gates and the pclk mux"
+}
+
+set sram_pins {}
+foreach master $sram_masters {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    foreach name {clk0 clk1} {
+      set pin [get_full_name $cell]/$name
+      if {![dict exists $sink_names $pin]} {
+        fault "SRAM clock pin $pin is reached by no clock"
+        continue
+      }
+      lappend sram_pins [list [dict get $sink_names $pin] $pin [late_arrival [get_pins $pin]]]
+    }
+  }
+}
+if {[llength $sram_pins] != $sram_clock_pin_count} {
+  fault "[llength $sram_pins] SRAM clock pins are clocked, $sram_clock_pin_count expected"
+}
+
+# insertion and skew by domain
+set domain_rows {}
+foreach clock [lsort [dict keys $domain_sinks]] {
+  set arrivals [lsort -real -index 0 [dict get $domain_sinks $clock]]
+  set low [lindex $arrivals 0 0]
+  set high [lindex $arrivals end 0]
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set skew [expr {$high - $low}]
+  set reference [expr {$clock eq "pclk" ? "pclk" : "clk_fast"}]
+  lappend domain_rows [list $clock $reference [llength $arrivals] $low [expr {$sum / [llength $arrivals]}] $high $skew \
+    [lindex $arrivals end 1]]
+  if {$high > $insertion_limit} {
+    fault [format "insertion %.3f ns over %.3f ns at %s (%s)" $high $insertion_limit [lindex $arrivals end 1] $clock]
+  }
+  if {$skew > $skew_limit} {
+    fault [format "skew %.3f ns over %.3f ns in %s" $skew $skew_limit $clock]
+  }
+}
+foreach entry $branch_points {
+  lassign $entry time pin
+  if {$time > $insertion_limit} {
+    fault [format "insertion %.3f ns over %.3f ns at %s" $time $insertion_limit $pin]
+  }
+}
+
+# slew at every pin of the tree
+set slew_rows [dict create]
+set slew_checked 0
+foreach name [lsort [dict keys $tree_pins]] {
+  set pin [dict get $tree_pins $name]
+  set clocks [clock_names $pin]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    fault "no slew at $name"
+    continue
+  }
+  set limit [slew_limit $clocks]
+  incr slew_checked
+  foreach clock $clocks {
+    if {![dict exists $slew_rows $clock] || $slew > [lindex [dict get $slew_rows $clock] 0]} {
+      dict set slew_rows $clock [list $slew $limit $name]
+    }
+  }
+  if {$slew > $limit} {
+    fault [format "clock slew %.3f ns over %.3f ns at %s" $slew $limit $name]
+  }
+}
+
+# utilization from the floorplan's log and the final database
+set log [open $::env(CHECK_FLOORPLAN_LOG)]
+set found [regexp {starting utilization ([0-9.]+)%} [read $log] -> start_utilization]
+close $log
+if {!$found} {
+  error "no starting utilization in $::env(CHECK_FLOORPLAN_LOG)"
+}
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+set physical_masters [concat $decap_masters $fill_masters $tap_master $endcap_master]
+set netlist_area 0.0
+set physical_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  if {[lsearch -exact $physical_masters [$master getName]] >= 0} {
+    set physical_area [expr {$physical_area + $area}]
+  } else {
+    set netlist_area [expr {$netlist_area + $area}]
+  }
+}
+set final_utilization [expr {100.0 * $netlist_area / $core_area}]
+
+# report
+set report [open $report_file.part w]
+puts $report "mode $mode, corner $corner, parasitics [file tail $::env(CHECK_SPEF)], late rising arrivals"
+puts $report [format "limits: insertion %.3f ns, skew %.3f ns, clock slew %s ns" $insertion_limit $skew_limit \
+  [expr {$design_slew_limit eq "" ? "-" : $design_slew_limit}]]
+dict for {clock value} $clock_slew_limit {
+  puts $report "  clock path slew limit of $clock: $value ns"
+}
+puts $report ""
+puts $report [format "utilization: starting %.1f%%, final %.1f%% (%.0f um2 of %.0f um2 core)" $start_utilization \
+  $final_utilization $netlist_area $core_area]
+puts $report [format "  taps, end caps, decaps and fill: %.0f um2" $physical_area]
+puts $report ""
+puts $report [format "%-9s %-9s %6s %8s %8s %8s %8s  %s" clock from sinks min_ns mean_ns max_ns skew_ns latest]
+foreach row $domain_rows {
+  puts $report [format "%-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f  %s" {*}$row]
+}
+puts $report ""
+puts $report "clk_fast branch points"
+foreach entry $branch_points {
+  puts $report [format "  %8.3f  %s" {*}$entry]
+}
+puts $report ""
+puts $report "SRAM clock pins"
+foreach entry [lsort -index 1 $sram_pins] {
+  lassign $entry clock pin time
+  puts $report [format "  %8.3f  %-9s %s" $time $clock $pin]
+}
+puts $report ""
+puts $report "clock tree: [dict size $tree_pins] pins, [llength $sinks] sinks, [dict size $tree_cells] cells"
+set masters [dict create]
+dict for {cell master} $tree_cells {
+  dict incr masters $master
+}
+foreach master [lsort [dict keys $masters]] {
+  puts $report [format "  %6d  %s" [dict get $masters $master] $master]
+}
+puts $report ""
+puts $report "worst slew by clock over $slew_checked pins"
+dict for {clock row} $slew_rows {
+  puts $report [format "  %-9s %8.3f ns, limit %.3f ns, at %s" $clock {*}$row]
+}
+puts $report ""
+if {[llength $faults] == 0} {
+  puts $report "CLOCK CHECK PASS"
+} else {
+  foreach text $faults {
+    puts $report "FAULT $text"
+  }
+  puts $report "CLOCK CHECK FAIL ([llength $faults] faults)"
+}
+close $report
+file rename -force $report_file.part $report_file
+
+# rows for the latency report of the top
+set latency [open $::env(CHECK_LATENCY).part w]
+foreach row $domain_rows {
+  lassign $row clock reference count low mean high
+  puts $latency [format "%-13s %-6s %-9s %-9s %6d %8.3f %8.3f %8.3f" $corner $mode $clock $reference $count $low $mean $high]
+}
+foreach entry [lsort -index 1 $sram_pins] {
+  lassign $entry clock pin time
+  puts $latency [format "%-13s %-6s %-9s %-9s %6s %8s %8s %8.3f  %s" $corner $mode $clock clk_fast 1 - - $time $pin]
+}
+close $latency
+file rename -force $::env(CHECK_LATENCY).part $::env(CHECK_LATENCY)
+
+utl::report "clock check $mode $corner: [llength $faults] faults"
+if {[llength $faults] > 0} {
+  exit 1
+}
