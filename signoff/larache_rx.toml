@@ -111,3 +111,21 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement, and scan_out is tied low in the RTL until then"
+
+# In func mode the last flop of the pclk chain reaches scan_out, which is timed against
+# clk_fast for shift; outside test the top does not read scan_out, and the path is false.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the pclk chain's last flop drives scan_out, which the top ignores outside scan shift"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "registers are word aligned, so address bits 1 and 0 are ignored, and LOOP_GAINS has no field in write data bits 23 to 20 and 31 to 28"
