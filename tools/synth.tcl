@@ -13,9 +13,11 @@ read_lef -tech $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # Probe and power-domain cells belong to other flows, latches and three-state drivers have no
-# place in this design, and scan flops are swapped in after the floorplan.
+# place in this design, and scan flops are swapped in after the floorplan. and2_0 is barred
+# because its npc shape at the cell edge breaks npc.2 beside its neighbours in the GDS.
 set_dont_use {
     *__probe* *__lpflow_* *__macro_sparecell* *__dlx* *__dlr* *__sdf* *__sedf* *__einv* *__ebuf*
+    *__and2_0
 }
 
 # registers as written and every SRAM kept, for the equivalence and netlist checks
