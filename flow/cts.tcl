@@ -40,7 +40,10 @@ detailed_placement
 
 # one tree from the clk_fast pin, divided branches balanced with it
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew
+# Small sink clusters keep the leaves short; with the default ones the tree balanced every sink
+# near 4.2 ns at ss, over the 3.5 ns insertion limit.
+clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_enable \
+  -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size
 set ::clock_tree_built 1
 reread_constraints
 add_shift_scene

@@ -53,7 +53,8 @@ set max_routing_layer met4
 set min_clock_layer met3
 set place_density 0.55
 set setup_repair_margin 0.2
-set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd*}
+# and2_0 has an npc shape at its cell edge that breaks npc.2 beside decap and other cells
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__and2_0}
 
 # timing
 set parasitics_corner ss_100C_1v60
@@ -63,6 +64,8 @@ set ocv_early 0.95
 # clock tree and repair after it
 set layout_threads 8
 set clock_max_skew 0.4
+set clock_cluster_diameter 60
+set clock_cluster_size 20
 set test_ports scan_mode
 set divider_clock_pins {u_clock_reset.u_gate_mem.u_cell/CLK u_clock_reset.u_gate_sym.u_cell/CLK}
 set hold_repair_margin 0.15
