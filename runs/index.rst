@@ -71,5 +71,27 @@ decap. A dash marks a figure that the stage reached does not give.
      - 49.4%
      - `scan_insertion`_
 
+   * - ea18004
+     - routed, GDS, whole sign-off (failed: structure, crossings, drc, record)
+     - +0.847 / 0 (sign-off)
+     - pclk +0.976
+     - +0.130 at ff
+     - 17 edges over adjusted capacity, none short
+     - 16 (npc.2)
+     - 42,733
+     - 49.4%
+     - `first_signoff`_
+   * - 4f682e3
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +0.645 / 0 (sign-off)
+     - pclk +0.781 (flow)
+     - +0.125 at ff
+     - 70 edges over adjusted capacity, none short
+     - 0
+     - 44,952
+     - 49.3%
+     - `first_signoff`_
+
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
+.. _first_signoff: first_signoff.rst
