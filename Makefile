@@ -15,6 +15,16 @@ EQUIV_DIR := $(BUILD)/equiv
 BENCH_DIR := $(BUILD)/bench
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
+# $(call content,FILES): stamps that change only with the files' content, for prerequisites, so a
+# checkout laid anew does not redo stages whose inputs are unchanged
+STAMP_DIR := $(BUILD)/stamps
+content = $(patsubst %,$(STAMP_DIR)%.sha256,$(abspath $(1)))
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum /$* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 include tools/tools.mk
 
 # floorplan to placement, written against SYNTH_NETLIST, FUNC_SDC and PNR

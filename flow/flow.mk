@@ -43,28 +43,28 @@ $(FLOW_DIR)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
 	mkdir -p $(dir $@)
 	sed -e 's/^\( *\)DIRECTION INPUT *;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_LIBS) $(FLOW_LEFS) $(FLOW_SCRIPTS)/floorplan.tcl \
-  $(FLOW_SCRIPTS)/settings.tcl
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_LIBS) $(FLOW_LEFS) $(call content,$(FLOW_SCRIPTS)/floorplan.tcl) \
+  $(call content,$(FLOW_SCRIPTS)/settings.tcl)
 	$(call run_stage,floorplan)
 
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCAN_SWAP) $(FLOW_SCAN_HELPERS)
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(call content,$(FLOW_SCRIPTS)/pdn.tcl) $(call content,$(FLOW_SCAN_SWAP)) $(call content,$(FLOW_SCAN_HELPERS))
 	$(call run_stage,pdn)
 
-$(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/2_pdn.odb $(FLOW_SCRIPTS)/taps.tcl
+$(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/2_pdn.odb $(call content,$(FLOW_SCRIPTS)/taps.tcl)
 	$(call run_stage,taps)
 
-$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_taps.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCAN_STITCH) \
-  $(FLOW_SCAN_HELPERS)
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_taps.odb $(call content,$(FUNC_SDC)) $(call content,$(FLOW_SCRIPTS)/global_place.tcl) $(call content,$(FLOW_SCAN_STITCH)) \
+  $(call content,$(FLOW_SCAN_HELPERS))
 	$(call run_stage,global_place)
 
-$(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
+$(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb $(call content,$(FLOW_SCRIPTS)/detail_place.tcl)
 	$(call run_stage,detail_place)
 
-$(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/5_detail_place.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/timing.tcl
+$(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/5_detail_place.odb $(call content,$(FUNC_SDC)) $(call content,$(FLOW_SCRIPTS)/timing.tcl)
 	$(call run_stage,timing)
 
 # the picture is drawn by the open tool from the DEF
-$(FLOW_DIR)/larache_rx.png: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SCRIPTS)/picture.tcl
+$(FLOW_DIR)/larache_rx.png: $(FLOW_DIR)/5_detail_place.odb $(call content,$(FLOW_SCRIPTS)/picture.tcl)
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
 	  > $(FLOW_DIR)/logs/picture.log 2>&1 || (tail -n 30 $(FLOW_DIR)/logs/picture.log; exit 1)
 	test -s $@
@@ -101,7 +101,7 @@ SCAN_BAD_CASE = $(FLOW_ROOT)/tests/cases/scan_bad
 
 .PHONY: scan-sim scan-sim-bad
 
-$(SCAN_DIR)/larache_rx.v: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SCRIPTS)/scan_netlist.tcl
+$(SCAN_DIR)/larache_rx.v: $(FLOW_DIR)/5_detail_place.odb $(call content,$(FLOW_SCRIPTS)/scan_netlist.tcl)
 	$(call run_stage,scan_netlist)
 
 scan-sim: $(SCAN_DIR)/larache_rx.v
@@ -143,18 +143,18 @@ layout: finish route-timing
 
 # The clock tree and routing stages repair the scan chains' hold in func mode, with scan_en
 # left free as in shift.
-$(FLOW_SDC): $(FUNC_SDC)
+$(FLOW_SDC): $(call content,$(FUNC_SDC))
 	mkdir -p $(dir $@)
-	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $<
-	sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $< > $@
+	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $(FUNC_SDC)
+	sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $(FUNC_SDC) > $@
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/cts.tcl $(LAYOUT_REPORTS)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SDC) $(call content,$(FLOW_SCRIPTS)/cts.tcl) $(call content,$(LAYOUT_REPORTS))
 	$(call run_layout_stage,cts)
 
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(FLOW_SCRIPTS)/route.tcl $(LAYOUT_REPORTS)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(call content,$(FLOW_SCRIPTS)/route.tcl) $(call content,$(LAYOUT_REPORTS))
 	$(call run_layout_stage,route)
 
-$(FLOW_DIR)/larache_rx.odb: $(FLOW_DIR)/7_route.odb $(FLOW_SCRIPTS)/finish.tcl
+$(FLOW_DIR)/larache_rx.odb: $(FLOW_DIR)/7_route.odb $(call content,$(FLOW_SCRIPTS)/finish.tcl)
 	$(call run_layout_stage,finish)
 
 # the GDS is merged by the open tool from the DEF and the cells' own layouts
@@ -164,7 +164,7 @@ GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME
 GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
 
-$(FLOW_DIR)/larache_rx.gds: $(FLOW_DIR)/larache_rx.odb $(FLOW_SCRIPTS)/gds.py
+$(FLOW_DIR)/larache_rx.gds: $(FLOW_DIR)/larache_rx.odb $(call content,$(FLOW_SCRIPTS)/gds.py)
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py --def $(FLOW_DIR)/larache_rx.def --top larache_rx \
 	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --out $@.part > $(FLOW_DIR)/logs/gds.log 2>&1 \
@@ -172,13 +172,13 @@ $(FLOW_DIR)/larache_rx.gds: $(FLOW_DIR)/larache_rx.odb $(FLOW_SCRIPTS)/gds.py
 	mv $@.part $@
 
 # one session for each mode and corner, as in sign-off
-$(FLOW_DIR)/reports/route_timing_%.rpt: $(FLOW_DIR)/larache_rx.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS)/route_timing.tcl \
-  $(LAYOUT_REPORTS)
+$(FLOW_DIR)/reports/route_timing_%.rpt: $(FLOW_DIR)/larache_rx.odb $(call content,$(FUNC_SDC)) $(call content,$(SHIFT_SDC)) $(call content,$(FLOW_SCRIPTS)/route_timing.tcl) \
+  $(call content,$(LAYOUT_REPORTS))
 	$(call run_layout_stage,route_timing,REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)),_$*)
 
 route-picture: $(FLOW_DIR)/larache_rx_routed.png
 
-$(FLOW_DIR)/larache_rx_routed.png: $(FLOW_DIR)/larache_rx.odb $(FLOW_SCRIPTS)/picture.tcl
+$(FLOW_DIR)/larache_rx_routed.png: $(FLOW_DIR)/larache_rx.odb $(call content,$(FLOW_SCRIPTS)/picture.tcl)
 	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/larache_rx.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/logs/route_picture.log 2>&1 \
 	  || (tail -n 30 $(FLOW_DIR)/logs/route_picture.log; exit 1)
@@ -210,14 +210,14 @@ define check_clocks
 endef
 
 define clock_report_rule
-$(CLOCK_CHECK_DIR)/clocks_$(1)_$(2).rpt: $(HANDOFF_DIR)/larache_rx_$(2).spef constraints/$(1).sdc $(FLOORPLAN_LOG) \
-  $(CHECK_SCRIPTS)/check_clocks.tcl
+$(CLOCK_CHECK_DIR)/clocks_$(1)_$(2).rpt: $(HANDOFF_DIR)/larache_rx_$(2).spef $(call content,constraints/$(1).sdc) $(FLOORPLAN_LOG) \
+  $(call content,$(CHECK_SCRIPTS)/check_clocks.tcl)
 	mkdir -p $(CLOCK_CHECK_DIR)
 	$$(call check_clocks,$(1),$(2),$$@,$(CLOCK_INSERTION_LIMIT))
 endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_report_rule,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/larache_rx_%.spef: $(FINAL_DB) $(CHECK_SCRIPTS)/extract_spef.tcl
+$(HANDOFF_DIR)/larache_rx_%.spef: $(FINAL_DB) $(call content,$(CHECK_SCRIPTS)/extract_spef.tcl)
 	mkdir -p $(HANDOFF_DIR)
 	$(CHECK_ENV) CHECK_CORNER=$* CHECK_SPEF=$@ $(PNR) -exit $(CHECK_SCRIPTS)/extract_spef.tcl \
 	  > $(HANDOFF_DIR)/extract_$*.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/extract_$*.log; exit 1; }
@@ -270,11 +270,11 @@ $(HANDOFF_DIR)/larache_rx.v: $(HANDOFF_NETLIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/%.sdc: $(call content,constraints/%.sdc)
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp constraints/$*.sdc $@
 
-$(HANDOFF_DIR)/larache_rx.lef: $(FINAL_DB) $(CHECK_SCRIPTS)/handoff_views.tcl
+$(HANDOFF_DIR)/larache_rx.lef: $(FINAL_DB) $(call content,$(CHECK_SCRIPTS)/handoff_views.tcl)
 	mkdir -p $(HANDOFF_DIR)
 	$(CHECK_ENV) HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(PNR) -exit $(CHECK_SCRIPTS)/handoff_views.tcl \
 	  > $(HANDOFF_DIR)/lef.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/lef.log; exit 1; }
@@ -282,12 +282,12 @@ $(HANDOFF_DIR)/larache_rx.lef: $(FINAL_DB) $(CHECK_SCRIPTS)/handoff_views.tcl
 # the timing views' constraints, without the ports' driving cell
 VIEW_SDC := $(HANDOFF_DIR)/views/func.sdc
 
-$(VIEW_SDC): $(FUNC_SDC)
+$(VIEW_SDC): $(call content,$(FUNC_SDC))
 	mkdir -p $(dir $@)
-	grep -q '^set_driving_cell ' $<
-	grep -v '^set_driving_cell ' $< > $@
+	grep -q '^set_driving_cell ' $(FUNC_SDC)
+	grep -v '^set_driving_cell ' $(FUNC_SDC) > $@
 
-$(HANDOFF_DIR)/larache_rx_%.lib: $(HANDOFF_DIR)/larache_rx_%.spef $(VIEW_SDC) $(CHECK_SCRIPTS)/handoff_views.tcl
+$(HANDOFF_DIR)/larache_rx_%.lib: $(HANDOFF_DIR)/larache_rx_%.spef $(VIEW_SDC) $(call content,$(CHECK_SCRIPTS)/handoff_views.tcl)
 	$(CHECK_ENV) HANDOFF_VIEW=liberty HANDOFF_OUTPUT=$@ CHECK_CORNER=$* CHECK_SPEF=$< CHECK_SDC=$(VIEW_SDC) \
 	  $(PNR) -exit $(CHECK_SCRIPTS)/handoff_views.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_DIR)/lib_$*.log; exit 1; }
