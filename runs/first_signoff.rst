@@ -98,4 +98,9 @@ shapes as ideal sources; the top's own drop comes on top of it. Timing and
 power that rest on the SRAMs' typical-only views are estimates.
 
 This run used the build in the working checkout, made by the same make
-targets stage by stage, not a ``make signoff`` from a clean checkout.
+targets stage by stage. ``make signoff`` was then run from a clean
+checkout of commit 4882c6d, which holds the same design: it rebuilt the
+block in 29 minutes on 8 cores, passed the shift simulation of all eight
+chains, the four-state check, the clock check at every corner and mode and
+its failing case, and gave SIGNOFF PASS with the record check comparing
+its figures with runs/signoff.csv (runs/excerpts/make_signoff_4882c6d.txt).

@@ -91,6 +91,16 @@ decap. A dash marks a figure that the stage reached does not give.
      - 44,952
      - 49.3%
      - `first_signoff`_
+   * - 4882c6d
+     - make signoff from a clean checkout: SIGNOFF PASS, record within 2%
+     - +0.645 / 0 (sign-off)
+     - pclk +0.781 (flow)
+     - +0.125 at ff
+     - 70 edges over adjusted capacity, none short
+     - 0
+     - 44,952
+     - 49.3%
+     - `first_signoff`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
