@@ -92,3 +92,8 @@ max = 524288
 [[goal]]
 figure = "bench_track_cycles"
 max = 6400
+
+# outline at 46% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5640000
