@@ -31,6 +31,7 @@ global_route -start_incremental
 repair_design_with_test_ports
 add_shift_scene
 repair_timing -setup -setup_margin 0
+report_hold_endpoints "global route"
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 global_route -end_incremental

@@ -63,6 +63,16 @@ set ocv_early 0.95
 
 # clock tree and repair after it
 set layout_threads 8
+set clock_inverter sky130_fd_sc_hd__clkinv_16
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_first_offset 15
+set tap_group_size 200
+set tap_group_extent 400
+set spoke_roots 3
+set tap_samples 16
+set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
+set tap_delay 0.3
+set tap_balance_rounds 12
 set clock_max_skew 0.4
 set clock_cluster_diameter 60
 set clock_cluster_size 20
@@ -128,6 +138,12 @@ proc add_shift_scene {} {
 
 # Repair sees no edge on a port held by case analysis and leaves its wires slow, but sign-off
 # checks their slew. The hold is lifted for the repair and comes back with the constraints.
+# shift mode at ss, for balancing the clock taps
+proc define_shift_ss_scene {} {
+  set srams [lmap master $::sram_masters { format %s_TT_1p8V_25C_lib $master }]
+  define_scene shift_ss -mode shift -liberty [list [file rootname [file tail $::slow_lib]] {*}$srams]
+}
+
 proc repair_design_with_test_ports {} {
   unset_case_analysis [get_ports $::test_ports]
   repair_design

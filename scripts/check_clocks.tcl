@@ -34,10 +34,15 @@ set ::clock_tree_built 1
 read_sdc -mode $mode $::env(CHECK_SDC)
 set libraries [list sky130_fd_sc_hd__$corner {*}[lmap master $sram_masters { format %s_TT_1p8V_25C_lib $master }]]
 define_scene ${mode}_$corner -mode $mode -liberty $libraries
-if {![file readable $::env(CHECK_SPEF)]} {
+# A tree is judged before routing with placement parasitics, asked for by name.
+if {$::env(CHECK_SPEF) eq "placement"} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} elseif {[file readable $::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
   error "no parasitics file $::env(CHECK_SPEF)"
 }
-read_spef $::env(CHECK_SPEF)
 read_sdc -mode $mode $::env(CHECK_SDC)
 
 # Slew limits are read back from the timer, so that a limit set anywhere in the constraints
