@@ -17,6 +17,12 @@ ROUTING_LAYERS = ("met1", "met4")
 LAYER_ORDER = ["met1", "met2", "met3", "met4", "met5"]
 SUPPLY_PINS = {"VPWR", "VGND"}
 
+# The outline is not drawn to a ratio. Its width follows from the residual row and its height
+# from 46% of the area, so widening the five channels from 45 to 60 um alone moves the ratio
+# by 5% (1.58:1 to 1.66:1 at this area). A ratio within 0.1 of 1.6:1 is taken as near it.
+ASPECT_RATIO = 1.6
+ASPECT_TOLERANCE = 0.1
+
 # macro groups: master, instance pattern, count, orientations with the read port on the required side
 MACROS = [
     ("residual", "sky130_sram_2kbyte_1rw1r_32x512_8", "u_residual_ring?u_bank[0-3]?u_macro", 4, {"N", "FN"}),
@@ -146,6 +152,14 @@ def check(args):
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {100 * utilization:.1f}% is not near {100 * UTILIZATION:.0f}%")
 
+    # outline
+    die = placed["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    print(f"die {width:.2f} x {height:.2f} um, aspect ratio {aspect:.2f}:1")
+    if abs(aspect - ASPECT_RATIO) > ASPECT_TOLERANCE:
+        failures.append(f"aspect ratio {aspect:.2f}:1 is not within {ASPECT_TOLERANCE} of {ASPECT_RATIO}:1")
+
     # macros by query
     boxes = {}
     for group, master, pattern, count, orients in MACROS:
@@ -193,7 +207,6 @@ def check(args):
                 failures.append(f"residual row channel of {channel:.2f} um is under {MIN_CHANNEL:.0f} um")
 
     # pin sides and layers
-    die = placed["die"]
     centre = (die[0] + die[2]) / 2
     for pin, (layer, location) in sorted(placed["pins"].items()):
         if pin in SUPPLY_PINS:

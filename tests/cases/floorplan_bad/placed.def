@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN larache_rx ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3057620 1857760 ) ;
+DIEAREA ( 0 0 ) ( 3057620 2200000 ) ;
 ROW ROW_0 unithd 12420 13600 N DO 6593 BY 1 STEP 460 0 ;
 ROW ROW_672 unithd 12420 1841440 N DO 6593 BY 1 STEP 460 0 ;
 COMPONENTS 10 ;
