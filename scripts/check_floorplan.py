@@ -23,6 +23,14 @@ SUPPLY_PINS = {"VPWR", "VGND"}
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.1
 
+CHAIN_COUNT = 8
+CHAIN_BALANCE = 0.10
+CLOCK_PORTS = {"clk_fast", "pclk"}
+DIVIDED_CLOCKS = [("clk_mem", "u_clock_reset?u_gate_mem?u_cell"), ("clk_sym", "u_clock_reset?u_gate_sym?u_cell")]
+BUFFERS = ["sky130_fd_sc_hd__buf_*", "sky130_fd_sc_hd__clkbuf_*", "sky130_fd_sc_hd__bufbuf_*",
+           "sky130_fd_sc_hd__dlygate*", "sky130_fd_sc_hd__dlymetal*", "sky130_fd_sc_hd__clkdlybuf*"]
+INVERTERS = ["sky130_fd_sc_hd__inv_*", "sky130_fd_sc_hd__clkinv_*", "sky130_fd_sc_hd__bufinv_*"]
+
 # macro groups: master, instance pattern, count, orientations with the read port on the required side
 MACROS = [
     ("residual", "sky130_sram_2kbyte_1rw1r_32x512_8", "u_residual_ring?u_bank[0-3]?u_macro", 4, {"N", "FN"}),
@@ -49,6 +57,10 @@ class Unreadable(Exception):
     pass
 
 
+class Broken(Exception):
+    pass
+
+
 def read_text(path):
     try:
         with open(path) as handle:
@@ -57,20 +69,29 @@ def read_text(path):
         raise Unreadable(f"cannot read {path}: {error}")
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    directions = {}
     for path in paths:
         macro = None
+        pin = None
         for line in read_text(path).splitlines():
             words = line.split()
             if words[:1] == ["MACRO"]:
                 macro = words[1]
+                directions[macro] = {}
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
-                macro = None
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and macro and pin:
+                directions[macro][pin] = words[1]
+            elif words[:1] == ["END"] and len(words) == 2 and words[1] in (pin, macro):
+                macro = None if words[1] == macro else macro
+                pin = None
     if not sizes:
         raise Unreadable("no cell sizes in the LEF files")
-    return sizes
+    return sizes, directions
 
 
 def read_def(path):
@@ -103,14 +124,31 @@ def read_def(path):
                                      x and int(x) / scale, y and int(y) / scale, orient))
 
     design["pins"] = {}
+    design["port_directions"] = {}
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
     for entry in (section.group(1).split(";") if section else []):
         name = re.search(r"- (\S+) \+ NET", entry)
         layer = re.search(r"\+ LAYER (\S+)", entry)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        if name and direction:
+            design["port_directions"][name.group(1)] = direction.group(1)
         if name and layer:
             location = (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None
             design["pins"][name.group(1)] = (layer.group(1), location)
+
+    # connections only, ahead of any routing
+    design["nets"] = None
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if section:
+        design["nets"] = {}
+        for entry in section.group(1).split(";"):
+            if not entry.strip():
+                continue
+            match = re.match(r"\s*- (\S+)((?:\s+\( \S+ \S+ \))*)\s*(?:\+|$)", entry)
+            if not match:
+                raise Unreadable(f"{path} has an unreadable net: {entry.strip()[:80]}")
+            design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
     return design
 
 
@@ -132,9 +170,135 @@ def on_grid(value, origin, pitch):
     return abs(steps - round(steps)) < 1e-3
 
 
+def printable(name):
+    return name.replace("\\", "")
+
+
+def is_one_of(master, patterns):
+    return any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns)
+
+
+def connect(design, directions):
+    if design["nets"] is None:
+        raise Unreadable("the placed DEF has no NETS")
+    masters = {name: master for name, master, *_ in design["components"]}
+    netlist = {"masters": masters, "directions": directions, "net_of": {}, "drivers": {}}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            netlist["net_of"][inst, pin] = net
+            if inst == "PIN":
+                output = design["port_directions"].get(pin) == "INPUT"
+            elif inst not in masters:
+                raise Unreadable(f"net {net} names no component {inst}")
+            elif pin not in directions.get(masters[inst], {}):
+                raise Unreadable(f"no LEF pin {pin} on {masters[inst]}")
+            else:
+                output = directions[masters[inst]][pin] == "OUTPUT"
+            if output:
+                netlist["drivers"].setdefault(net, []).append((inst, pin))
+    return netlist
+
+
+def net_of(netlist, inst, pin):
+    net = netlist["net_of"].get((inst, pin))
+    if net is None:
+        raise Broken(f"{printable(inst)} {pin} is not connected")
+    return net
+
+
+def driver(netlist, net):
+    drivers = netlist["drivers"].get(net, [])
+    if len(drivers) != 1:
+        raise Broken(f"net {printable(net)} has {len(drivers)} drivers")
+    return drivers[0]
+
+
+# source of a net past buffers and inverters, with the number of inversions
+def source(netlist, net):
+    inversions = 0
+    for _ in range(64):
+        inst, pin = driver(netlist, net)
+        master = netlist["masters"].get(inst)
+        if inst == "PIN" or not is_one_of(master, BUFFERS + INVERTERS):
+            return inst, pin, inversions
+        inversions += is_one_of(master, INVERTERS)
+        net = net_of(netlist, inst, "A")
+    raise Broken(f"net {printable(net)} runs through more than 64 buffers")
+
+
+def is_scan_flop(netlist, inst):
+    pins = netlist["directions"].get(netlist["masters"].get(inst), {})
+    return {"CLK", "SCD", "SCE", "Q"} <= pins.keys()
+
+
+def is_flop(netlist, inst):
+    pins = netlist["directions"].get(netlist["masters"].get(inst), {})
+    return {"CLK", "Q"} <= pins.keys()
+
+
+# Walk a clock pin back to a clock port or a divider gate. The pclk mux is followed on A0,
+# which scan_mode = 0 selects, so the pclk domain is named pclk although it shifts on clk_fast.
+def clock_domain(netlist, net, domains):
+    path = []
+    while net not in domains:
+        if len(path) > 64:
+            raise Broken(f"clock net {printable(net)} does not reach a clock")
+        path.append(net)
+        inst, pin = driver(netlist, net)
+        master = netlist["masters"].get(inst)
+        divided = [name for name, pattern in DIVIDED_CLOCKS
+                   if inst != "PIN" and fnmatch.fnmatchcase(printable(inst), pattern) and pin == "GCLK"]
+        if inst == "PIN":
+            if pin not in CLOCK_PORTS:
+                raise Broken(f"clock net {printable(net)} comes from port {pin}, which carries no clock")
+            domains[net] = pin
+        elif divided:
+            domains[net] = divided[0]
+        elif is_one_of(master, BUFFERS + INVERTERS):
+            net = net_of(netlist, inst, "A")
+        elif pin == "GCLK":
+            net = net_of(netlist, inst, "CLK")
+        elif pin == "X" and {"A0", "A1", "S"} <= netlist["directions"][master].keys():
+            select = source(netlist, net_of(netlist, inst, "S"))
+            if select != ("PIN", "scan_mode", 0):
+                raise Broken(f"clock mux {printable(inst)} is not selected by scan_mode")
+            net = net_of(netlist, inst, "A0")
+        else:
+            raise Broken(f"clock net {printable(net)} is driven by {printable(inst)} ({master}), "
+                         "which is no buffer, gate or mux")
+    for step in path:
+        domains[step] = domains[net]
+    return domains[net]
+
+
+# Chains are traced from scan_out back through Q to SCD, where every link has one driver.
+def trace_chain(netlist, index, owners):
+    flops = []
+    net = f"scan_out[{index}]"
+    try:
+        net = net_of(netlist, "PIN", net)
+        while True:
+            inst, pin, _ = source(netlist, net)
+            if inst == "PIN":
+                if pin != f"scan_in[{index}]":
+                    return flops[::-1], f"chain {index} starts at port {pin}"
+                return flops[::-1], None
+            if not is_scan_flop(netlist, inst) or pin != "Q":
+                master = netlist["masters"][inst]
+                return flops[::-1], (f"chain {index} is broken {len(flops)} flops before scan_out[{index}]: "
+                                     f"net {printable(net)} comes from {printable(inst)} {pin} ({master})")
+            if inst in owners:
+                return flops[::-1], f"{printable(inst)} is on chains {owners[inst]} and {index}"
+            owners[inst] = index
+            flops.append(inst)
+            net = net_of(netlist, inst, "SCD")
+    except Broken as error:
+        return flops[::-1], f"chain {index}: {error}"
+
+
 def check(args):
     failures = []
-    sizes = read_lef_sizes(args.lef)
+    sizes, directions = read_lef(args.lef)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     settings = read_settings(args.settings)
@@ -230,6 +394,83 @@ def check(args):
             failures.append(f"pin {pin} is on the {edge} edge at ({x:.1f}, {y:.1f}), expected {expected}")
     for pin in SUPPLY_PINS - placed["pins"].keys():
         failures.append(f"supply pin {pin} is missing")
+
+    # scan chains
+    netlist = connect(placed, directions)
+    ports = sorted(pin for pin in placed["port_directions"] if re.fullmatch(r"scan_(in|out)\[\d+\]", pin))
+    expected_ports = sorted(f"scan_{end}[{index}]" for end in ("in", "out") for index in range(CHAIN_COUNT))
+    if ports != expected_ports:
+        failures.append(f"scan ports {', '.join(ports) or 'none'}, "
+                        f"expected scan_in and scan_out 0 to {CHAIN_COUNT - 1}")
+    owners = {}
+    chains = []
+    for index in range(CHAIN_COUNT):
+        flops, fault = trace_chain(netlist, index, owners)
+        chains.append((index, flops, fault))
+        if fault:
+            failures.append(fault)
+
+    unchained = sorted(printable(inst) for inst in netlist["masters"]
+                       if is_scan_flop(netlist, inst) and inst not in owners)
+    if unchained:
+        failures.append(f"scan flops on no chain: {len(unchained)}, {', '.join(unchained[:3])}"
+                        + (" and more" if len(unchained) > 3 else ""))
+
+    # domains, scan enable and chain ends
+    domains = {}
+    lengths = {}
+    for index, flops, fault in chains:
+        members = {}
+        clock_faults = set()
+        for inst in flops:
+            try:
+                members.setdefault(clock_domain(netlist, net_of(netlist, inst, "CLK"), domains), []).append(inst)
+            except Broken as error:
+                clock_faults.add(f"chain {index}: {error}")
+        failures.extend(sorted(clock_faults))
+        complete = not fault and not clock_faults
+        if len(members) > 1:
+            counts = ", ".join(f"{domain} {len(insts)}" for domain, insts in sorted(members.items()))
+            fewest = min(members.values(), key=len)[0]
+            failures.append(f"chain {index} mixes clock domains ({counts}), {printable(fewest)} among them")
+            continue
+
+        wrong_enables = []
+        for inst in flops:
+            try:
+                port, pin, inversions = source(netlist, net_of(netlist, inst, "SCE"))
+            except Broken:
+                port, pin, inversions = None, None, 0
+            if (port, pin, inversions % 2) != ("PIN", "scan_en", 0):
+                wrong_enables.append(inst)
+        if wrong_enables:
+            failures.append(f"chain {index}: SCE of {printable(wrong_enables[0])} is not driven from scan_en"
+                            + (f", nor on {len(wrong_enables) - 1} more flops" if len(wrong_enables) > 1 else ""))
+        if not members:
+            continue
+
+        # no chain ends on a first stage
+        domain = next(iter(members))
+        last = flops[-1]
+        try:
+            inst, pin, _ = source(netlist, net_of(netlist, last, "D"))
+            if inst != "PIN" and is_flop(netlist, inst):
+                other = clock_domain(netlist, net_of(netlist, inst, "CLK"), domains)
+                if other != domain:
+                    failures.append(f"chain {index} ends on {printable(last)}, "
+                                    f"which takes D from the {other} flop {printable(inst)}")
+        except Broken as error:
+            failures.append(f"chain {index}: {error}")
+        print(f"chain {index} {domain} length {len(flops)}" + ("" if complete else ", incomplete"))
+        if complete:
+            lengths.setdefault(domain, []).append(len(flops))
+
+    # balance within each domain
+    for domain, counts in sorted(lengths.items()):
+        if (max(counts) - min(counts)) > CHAIN_BALANCE * max(counts):
+            failures.append(f"{domain} chains of {min(counts)} to {max(counts)} flops differ by "
+                            f"{100 * (max(counts) - min(counts)) / max(counts):.0f}%, "
+                            f"over {100 * CHAIN_BALANCE:.0f}%")
 
     # flow settings
     low, high = settings.get("min_routing_layer"), settings.get("max_routing_layer")
