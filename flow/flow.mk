@@ -189,12 +189,13 @@ FINAL_DB ?= $(FLOW_DIR)/larache_rx.odb
 FLOORPLAN_LOG ?= $(FLOW_DIR)/logs/floorplan.log
 CLOCK_CHECK_DIR ?= $(CURDIR)/build/clock_check
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/checks
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_MODES := func shift
 CLOCK_INSERTION_LIMIT ?= 3.5
 CLOCK_SKEW_LIMIT ?= 0.6
 CHECK_SCRIPTS := $(FLOW_ROOT)/scripts
-CHECK_ENV = $(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_DB=$(abspath $(FINAL_DB))
+CHECK_ENV = $(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_DB=$(abspath $(FINAL_DB)) CHECK_SCRIPTS=$(CHECK_SCRIPTS)
 CLOCK_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CLOCK_CHECK_DIR)/clocks_$(mode)_$(corner).rpt))
 
 # $(call check_clocks,MODE,CORNER,REPORT,INSERTION_LIMIT): the report holds the verdict, so the
@@ -211,18 +212,18 @@ endef
 
 define clock_report_rule
 $(CLOCK_CHECK_DIR)/clocks_$(1)_$(2).rpt: $(HANDOFF_DIR)/larache_rx_$(2).spef $(call content,constraints/$(1).sdc) $(FLOORPLAN_LOG) \
-  $(call content,$(CHECK_SCRIPTS)/check_clocks.tcl)
+  $(call content,$(CHECK_SCRIPTS)/check_clocks.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
 	mkdir -p $(CLOCK_CHECK_DIR)
 	$$(call check_clocks,$(1),$(2),$$@,$(CLOCK_INSERTION_LIMIT))
 endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_report_rule,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/larache_rx_%.spef: $(FINAL_DB) $(call content,$(CHECK_SCRIPTS)/extract_spef.tcl)
+$(HANDOFF_DIR)/larache_rx_%.spef: $(FINAL_DB) $(call content,$(CHECK_SCRIPTS)/extract_spef.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
 	mkdir -p $(HANDOFF_DIR)
 	$(CHECK_ENV) CHECK_CORNER=$* CHECK_SPEF=$@ $(PNR) -exit $(CHECK_SCRIPTS)/extract_spef.tcl \
 	  > $(HANDOFF_DIR)/extract_$*.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/extract_$*.log; exit 1; }
 
-.PHONY: clock-check clock-check-bad latency-report handoff
+.PHONY: clock-check clock-check-bad
 
 clock-check: $(CLOCK_REPORTS)
 	@failed=0; for report in $^; do \
@@ -233,7 +234,7 @@ clock-check: $(CLOCK_REPORTS)
 CLOCK_BAD_DIR := $(CLOCK_CHECK_DIR)/bad
 CLOCK_BAD_REPORT := $(CLOCK_BAD_DIR)/clocks_func_ss_100C_1v60.rpt
 
-clock-check-bad: $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef
+clock-check-bad: $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef | $(FLOW_LEFS) $(FLOW_LIBS)
 	mkdir -p $(CLOCK_BAD_DIR)
 	$(call check_clocks,func,ss_100C_1v60,$(CLOCK_BAD_REPORT),2.0)
 	test "$$(cat $(CLOCK_BAD_DIR)/clocks_func_ss_100C_1v60.status)" = 1
@@ -241,26 +242,90 @@ clock-check-bad: $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef
 	grep -qE '^FAULT insertion [0-9.]+ ns over 2.000 ns at ' $(CLOCK_BAD_REPORT)
 	! grep '^FAULT' $(CLOCK_BAD_REPORT) | grep -vE '^FAULT insertion [0-9.]+ ns over 2.000 ns at '
 
-# latency for the top's balancing, from the same sessions
-latency-report: $(HANDOFF_DIR)/clock_latency.rpt
+# latency for the top's balancing, from the same sessions, with the database and parasitics
+# that they read named by their checksums
+LATENCY_REPORT := $(HANDOFF_DIR)/clock_latency.rpt
+CLOCK_LATENCY_ROWS = $(foreach report,$(CLOCK_REPORTS),$(basename $(report)).latency)
 
-$(HANDOFF_DIR)/clock_latency.rpt: $(CLOCK_REPORTS)
+.PHONY: latency-report latency-check latency-check-bad handoff handoff-check handoff-bad
+
+$(LATENCY_REPORT): $(CLOCK_REPORTS)
 	mkdir -p $(HANDOFF_DIR)
+	test "$$(grep -h '^database ' $(CLOCK_LATENCY_ROWS) | sort -u | wc -l)" -eq 1
 	{ echo "larache_rx clock insertion delay, late rising arrivals with extracted parasitics"; \
-	  echo "from $(notdir $(FINAL_DB)); clk_mem and clk_sym count from the clk_fast pin, pclk from its own pin"; \
+	  echo "clk_mem and clk_sym count from the clk_fast pin, pclk from its own pin"; \
+	  echo ""; \
+	  grep -h -E '^(database|parasitics) ' $(CLOCK_LATENCY_ROWS) | sort -u; \
 	  echo ""; \
 	  printf '%-13s %-6s %-9s %-9s %6s %8s %8s %8s  %s\n' corner mode clock from sinks min_ns mean_ns max_ns pin; \
-	  cat $(foreach report,$^,$(basename $(report)).latency); } > $@.part
+	  grep -h -v -E '^(database|parasitics) ' $(CLOCK_LATENCY_ROWS); } > $@.part
 	mv $@.part $@
+
+# $(call run_check,SCRIPT,REPORT,VARIABLES): one session whose report holds the verdict, so the
+# session fails here only when it ended without one
+define run_check
+	mkdir -p $(dir $(2))
+	rm -f $(2)
+	$(CHECK_ENV) $(3) CHECK_REPORT=$(2) $(PNR) -exit $(CHECK_SCRIPTS)/$(1).tcl > $(basename $(2)).log 2>&1; \
+	  echo $$? > $(basename $(2)).status
+	grep -qE '^[A-Z]+ CHECK (PASS|FAIL)' $(2) 2>/dev/null || { tail -n 30 $(basename $(2)).log; exit 1; }
+endef
+
+# $(call passed,REPORT)
+passed = grep -qE '^[A-Z]+ CHECK PASS$$' $(1) || { grep '^FAULT' $(1) | head -n 20; echo "failed: $(1)"; exit 1; }
+
+# $(call failed_with,REPORT,EXPECTED): a bad case must fail with a verdict and every expected fault,
+# not on a missing file
+define failed_with
+	test "$$(cat $(basename $(1)).status)" = 1
+	grep -qE '^[A-Z]+ CHECK FAIL' $(1)
+	grep -v '^#' $(2) | while read -r line; do \
+	  grep -qE -- "$$line" $(1) || { echo "missing: $$line"; exit 1; }; done
+endef
+
+# The latency report is measured again on the routed database, in a session of each mode and
+# corner that extracts its own wires and finds the clock pins by another query.
+LATENCY_CHECKS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/latency_$(mode)_$(corner).pass))
+latency_variables = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(abspath constraints/$(1).sdc) \
+  HANDOFF_LATENCY=$(3) HANDOFF_SPEF=$(HANDOFF_DIR)/larache_rx_$(2).spef
+
+define latency_check_rule
+$(HANDOFF_CHECK_DIR)/latency_$(1)_$(2).pass: $(LATENCY_REPORT) $(call content,constraints/$(1).sdc) \
+  $(call content,$(CHECK_SCRIPTS)/check_latency.tcl) $(call content,$(FLOW_SCRIPTS)/layout_reports.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
+	$$(call run_check,check_latency,$$(basename $$@).rpt,$$(call latency_variables,$(1),$(2),$(LATENCY_REPORT)))
+	$$(call passed,$$(basename $$@).rpt)
+	touch $$@
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call latency_check_rule,$(mode),$(corner)))))
+
+latency-report: $(LATENCY_REPORT) $(LATENCY_CHECKS)
+
+latency-check: $(LATENCY_CHECKS)
+
+# The report with the mean of one domain moved by 2 ps must fail on that row alone, and the
+# whole report must fail against the clock tree stage's database, which it was not measured on.
+HANDOFF_BAD_CASE = $(FLOW_ROOT)/tests/cases/handoff_bad
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+CTS_DB ?= $(FLOW_DIR)/6_cts.odb
+
+latency-check-bad: $(LATENCY_REPORT) | $(FLOW_LEFS) $(FLOW_LIBS)
+	mkdir -p $(HANDOFF_BAD_DIR)
+	awk '$$1 == "ss_100C_1v60" && $$2 == "func" && $$3 == "clk_mem" && NF == 8 { $$7 = sprintf("%.3f", $$7 + 0.002) } { print }' \
+	  $(LATENCY_REPORT) > $(HANDOFF_BAD_DIR)/clock_latency_row.rpt
+	! cmp -s $(LATENCY_REPORT) $(HANDOFF_BAD_DIR)/clock_latency_row.rpt
+	$(call run_check,check_latency,$(HANDOFF_BAD_DIR)/latency_row.rpt,$(call latency_variables,func,ss_100C_1v60,$(HANDOFF_BAD_DIR)/clock_latency_row.rpt))
+	$(call failed_with,$(HANDOFF_BAD_DIR)/latency_row.rpt,$(HANDOFF_BAD_CASE)/latency_row.txt)
+	test "$$(grep -c '^FAULT' $(HANDOFF_BAD_DIR)/latency_row.rpt)" -eq 1
+	$(call run_check,check_latency,$(HANDOFF_BAD_DIR)/latency_cts.rpt,$(call latency_variables,func,ss_100C_1v60,$(LATENCY_REPORT)) CHECK_DB=$(abspath $(CTS_DB)))
+	$(call failed_with,$(HANDOFF_BAD_DIR)/latency_cts.rpt,$(HANDOFF_BAD_CASE)/latency_cts.txt)
 
 # views for the SoC top
 HANDOFF_GDS ?= $(FLOW_DIR)/larache_rx.gds
 HANDOFF_NETLIST ?= $(FLOW_DIR)/larache_rx.v
+HANDOFF_SDC := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(HANDOFF_DIR)/larache_rx.gds $(HANDOFF_DIR)/larache_rx.lef $(HANDOFF_DIR)/larache_rx.v \
   $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_DIR)/larache_rx_$(corner).lib $(HANDOFF_DIR)/larache_rx_$(corner).spef) \
-  $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/clock_latency.rpt
-
-handoff: $(HANDOFF_FILES)
+  $(HANDOFF_SDC) $(LATENCY_REPORT)
 
 $(HANDOFF_DIR)/larache_rx.gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
@@ -270,11 +335,7 @@ $(HANDOFF_DIR)/larache_rx.v: $(HANDOFF_NETLIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: $(call content,constraints/%.sdc)
-	mkdir -p $(HANDOFF_DIR)
-	cp constraints/$*.sdc $@
-
-$(HANDOFF_DIR)/larache_rx.lef: $(FINAL_DB) $(call content,$(CHECK_SCRIPTS)/handoff_views.tcl)
+$(HANDOFF_DIR)/larache_rx.lef: $(FINAL_DB) $(call content,$(CHECK_SCRIPTS)/handoff_views.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
 	mkdir -p $(HANDOFF_DIR)
 	$(CHECK_ENV) HANDOFF_VIEW=lef HANDOFF_OUTPUT=$@ $(PNR) -exit $(CHECK_SCRIPTS)/handoff_views.tcl \
 	  > $(HANDOFF_DIR)/lef.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/lef.log; exit 1; }
@@ -287,7 +348,104 @@ $(VIEW_SDC): $(call content,$(FUNC_SDC))
 	grep -q '^set_driving_cell ' $(FUNC_SDC)
 	grep -v '^set_driving_cell ' $(FUNC_SDC) > $@
 
-$(HANDOFF_DIR)/larache_rx_%.lib: $(HANDOFF_DIR)/larache_rx_%.spef $(VIEW_SDC) $(call content,$(CHECK_SCRIPTS)/handoff_views.tcl)
+$(HANDOFF_DIR)/larache_rx_%.lib: $(HANDOFF_DIR)/larache_rx_%.spef $(VIEW_SDC) $(call content,$(CHECK_SCRIPTS)/handoff_views.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
 	$(CHECK_ENV) HANDOFF_VIEW=liberty HANDOFF_OUTPUT=$@ CHECK_CORNER=$* CHECK_SPEF=$< CHECK_SDC=$(VIEW_SDC) \
 	  $(PNR) -exit $(CHECK_SCRIPTS)/handoff_views.tcl > $(HANDOFF_DIR)/lib_$*.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_DIR)/lib_$*.log; exit 1; }
+
+# Constraints for the top are written from a timing session on the routed database, one mode
+# and corner a session, with every port budget resolved against its reference pin. The session
+# also keeps the clocks, port delays and worst slack that the project's constraints give there.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)_$(2).sdc: $(HANDOFF_DIR)/larache_rx_$(2).spef $(call content,constraints/$(1).sdc) \
+  $(call content,$(CHECK_SCRIPTS)/handoff_constraints.tcl) $(call content,$(CHECK_SCRIPTS)/constraint_summary.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	$(CHECK_ENV) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(abspath constraints/$(1).sdc) CHECK_SPEF=$$< \
+	  HANDOFF_OUTPUT=$$@ CHECK_SUMMARY=$(HANDOFF_CHECK_DIR)/constraints_$(1)_$(2).expected \
+	  $(PNR) -exit $(CHECK_SCRIPTS)/handoff_constraints.tcl > $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_DIR)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# Each view is read back by what would use it at the top: the constraints in a session that has
+# only the netlist, the SPEF and the Liberty of the kit and the SRAMs; the Liberty views with every
+# port of the netlist; the netlist with each SPEF; the LEF's pins against the GDS's.
+constraint_variables = CHECK_MODE=$(1) CHECK_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_NETLIST=$(HANDOFF_DIR)/larache_rx.v \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/larache_rx_$(2).spef CHECK_SUMMARY=$(HANDOFF_CHECK_DIR)/constraints_$(1)_$(2).expected
+CONSTRAINT_CHECKS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/constraints_$(mode)_$(corner).pass))
+LIBERTY_CHECKS := $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/liberty_$(corner).pass)
+PARASITIC_CHECKS := $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/parasitics_$(corner).pass)
+ABSTRACT_CHECK := $(HANDOFF_CHECK_DIR)/abstract.pass
+
+define constraint_check_rule
+$(HANDOFF_CHECK_DIR)/constraints_$(1)_$(2).pass: $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_DIR)/larache_rx.v \
+  $(call content,$(CHECK_SCRIPTS)/check_constraints.tcl) $(call content,$(CHECK_SCRIPTS)/constraint_summary.tcl)
+	$$(call run_check,check_constraints,$$(basename $$@).rpt,$$(call constraint_variables,$(1),$(2),$(HANDOFF_DIR)/$(1)_$(2).sdc))
+	$$(call passed,$$(basename $$@).rpt)
+	touch $$@
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call constraint_check_rule,$(mode),$(corner)))))
+
+$(HANDOFF_CHECK_DIR)/liberty_%.pass: $(HANDOFF_DIR)/larache_rx_%.lib $(HANDOFF_DIR)/larache_rx.v $(call content,$(CHECK_SCRIPTS)/check_liberty.tcl)
+	$(call run_check,check_liberty,$(basename $@).rpt,CHECK_CORNER=$* HANDOFF_LIBERTY=$< HANDOFF_NETLIST=$(HANDOFF_DIR)/larache_rx.v)
+	$(call passed,$(basename $@).rpt)
+	touch $@
+
+$(HANDOFF_CHECK_DIR)/parasitics_%.pass: $(HANDOFF_DIR)/larache_rx_%.spef $(HANDOFF_DIR)/larache_rx.v $(call content,$(CHECK_SCRIPTS)/check_parasitics.tcl)
+	$(call run_check,check_parasitics,$(basename $@).rpt,CHECK_CORNER=$* HANDOFF_SPEF=$< HANDOFF_NETLIST=$(HANDOFF_DIR)/larache_rx.v)
+	$(call passed,$(basename $@).rpt)
+	touch $@
+
+# $(call check_abstract,LEF,REPORT)
+define check_abstract
+	mkdir -p $(dir $(2))
+	rm -f $(2)
+	$(PYTHON_EXE) $(CHECK_SCRIPTS)/check_abstract.py --lef $(1) --gds $(HANDOFF_DIR)/larache_rx.gds \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --top larache_rx --report $(2) > $(basename $(2)).log 2>&1; \
+	  echo $$? > $(basename $(2)).status
+	grep -qE '^[A-Z]+ CHECK (PASS|FAIL)' $(2) 2>/dev/null || { tail -n 30 $(basename $(2)).log; exit 1; }
+endef
+
+$(ABSTRACT_CHECK): $(HANDOFF_DIR)/larache_rx.lef $(HANDOFF_DIR)/larache_rx.gds $(call content,$(CHECK_SCRIPTS)/check_abstract.py)
+	$(call check_abstract,$(HANDOFF_DIR)/larache_rx.lef,$(basename $@).rpt)
+	$(call passed,$(basename $@).rpt)
+	touch $@
+
+HANDOFF_CHECKS := $(CONSTRAINT_CHECKS) $(LATENCY_CHECKS) $(LIBERTY_CHECKS) $(PARASITIC_CHECKS) $(ABSTRACT_CHECK)
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+
+handoff-check: $(HANDOFF_CHECKS)
+
+# Each read-back check must fail on a view with one fault written into it, with a verdict and
+# that fault: a port delay left out of the constraints, a pin renamed in the Liberty view, one
+# net's parasitics left out of the SPEF and one pin moved in the LEF.
+.PHONY: constraints-check-bad views-check-bad
+handoff-bad: constraints-check-bad latency-check-bad views-check-bad
+
+constraints-check-bad: $(HANDOFF_DIR)/func_ss_100C_1v60.sdc $(HANDOFF_DIR)/larache_rx.v
+	mkdir -p $(HANDOFF_BAD_DIR)
+	grep -v -E '^set_input_delay .* -max .*\[get_ports \{sym_ready\}\]$$' $< > $(HANDOFF_BAD_DIR)/func_ss_100C_1v60.sdc
+	test "$$(diff $< $(HANDOFF_BAD_DIR)/func_ss_100C_1v60.sdc | grep -c '^<')" -eq 1
+	$(call run_check,check_constraints,$(HANDOFF_BAD_DIR)/constraints.rpt,$(call constraint_variables,func,ss_100C_1v60,$(HANDOFF_BAD_DIR)/func_ss_100C_1v60.sdc))
+	$(call failed_with,$(HANDOFF_BAD_DIR)/constraints.rpt,$(HANDOFF_BAD_CASE)/constraints.txt)
+
+views-check-bad: $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.lib $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef \
+  $(HANDOFF_DIR)/larache_rx.lef $(HANDOFF_DIR)/larache_rx.gds $(HANDOFF_DIR)/larache_rx.v
+	mkdir -p $(HANDOFF_BAD_DIR)
+	sed -e 's/^\( *\)pin("sym_last")/\1pin("sym_lost")/' $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.lib > $(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.lib
+	! cmp -s $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.lib $(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.lib
+	$(call run_check,check_liberty,$(HANDOFF_BAD_DIR)/liberty.rpt,CHECK_CORNER=ss_100C_1v60 \
+	  HANDOFF_LIBERTY=$(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.lib HANDOFF_NETLIST=$(HANDOFF_DIR)/larache_rx.v)
+	$(call failed_with,$(HANDOFF_BAD_DIR)/liberty.rpt,$(HANDOFF_BAD_CASE)/liberty.txt)
+	perl -0777 -pe 's/^\*D_NET .*?^\*END\n//ms' $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef > $(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.spef
+	! cmp -s $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef $(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.spef
+	$(call run_check,check_parasitics,$(HANDOFF_BAD_DIR)/parasitics.rpt,CHECK_CORNER=ss_100C_1v60 \
+	  HANDOFF_SPEF=$(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.spef HANDOFF_NETLIST=$(HANDOFF_DIR)/larache_rx.v)
+	$(call failed_with,$(HANDOFF_BAD_DIR)/parasitics.rpt,$(HANDOFF_BAD_CASE)/parasitics.txt)
+	test "$$(grep -c '^FAULT' $(HANDOFF_BAD_DIR)/parasitics.rpt)" -eq 1
+	perl -0777 -pe 's/(  PIN sym_last\n(?:(?!  END).*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)/$$1."$$2 ".($$3 - 5)." $$4 ".($$5 - 5)/e' \
+	  $(HANDOFF_DIR)/larache_rx.lef > $(HANDOFF_BAD_DIR)/larache_rx.lef
+	! cmp -s $(HANDOFF_DIR)/larache_rx.lef $(HANDOFF_BAD_DIR)/larache_rx.lef
+	$(call check_abstract,$(HANDOFF_BAD_DIR)/larache_rx.lef,$(HANDOFF_BAD_DIR)/abstract.rpt)
+	$(call failed_with,$(HANDOFF_BAD_DIR)/abstract.rpt,$(HANDOFF_BAD_CASE)/abstract.txt)

@@ -322,8 +322,10 @@ if {[llength $faults] == 0} {
 close $report
 file rename -force $report_file.part $report_file
 
-# rows for the latency report of the top
+# rows for the latency report of the top, with the files they were measured on
 set latency [open $::env(CHECK_LATENCY).part w]
+puts $latency "database [file tail $::env(CHECK_DB)] sha256 [lindex [exec sha256sum $::env(CHECK_DB)] 0]"
+puts $latency "parasitics $corner [file tail $::env(CHECK_SPEF)] sha256 [lindex [exec sha256sum $::env(CHECK_SPEF)] 0]"
 foreach row $domain_rows {
   lassign $row clock reference count low mean high
   puts $latency [format "%-13s %-6s %-9s %-9s %6d %8.3f %8.3f %8.3f" $corner $mode $clock $reference $count $low $mean $high]
@@ -331,6 +333,12 @@ foreach row $domain_rows {
 foreach entry [lsort -index 1 $sram_pins] {
   lassign $entry clock pin time
   puts $latency [format "%-13s %-6s %-9s %-9s %6s %8s %8s %8.3f  %s" $corner $mode $clock clk_fast 1 - - $time $pin]
+}
+foreach entry $branch_points {
+  lassign $entry time pin
+  if {[lsearch -exact $divider_clock_pins $pin] >= 0} {
+    puts $latency [format "%-13s %-6s %-9s %-9s %6s %8s %8s %8.3f  %s" $corner $mode clk_fast clk_fast 1 - - $time $pin]
+  }
 }
 close $latency
 file rename -force $::env(CHECK_LATENCY).part $::env(CHECK_LATENCY)
