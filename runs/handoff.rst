@@ -1,0 +1,185 @@
+Hand-off views and their read-back
+==================================
+
+The views for the SoC top are built by ``make handoff`` from the final
+routed database, and each is read back by what would consume it at the
+top. The run recorded here was made on the routed database with sha256
+``bd92071a71a69bb7`` (larache_rx.odb, the layout of the sign-off run),
+with its GDS and netlist, through ``make -j3`` with four threads a session.
+
+Constraints
+-----------
+
+The constraints of the project place each port budget at the mean clock
+arrival through a helper of the sign-off installation, which the SoC team
+does not have. The hand-off constraints are therefore written by the timer
+(write_sdc) in a session on the routed database, once the extracted wires
+are read, so that every port delay stands against its reference pin. Two
+things follow the corner: the SRAM derate (0.9 and 1.9 at ss, 0.65 and 1.1
+at ff) and the reference pin nearest the mean arrival (u_apb_regs.gain_kr[3]
+at ss and u_apb_regs.threshold[0] at ff for pclk, for example). One file
+per mode and corner is written (func_ss_100C_1v60.sdc and so on), because a
+single file per mode gave either corner's derate to the other.
+
+Each written file is read in a fresh session that has only the hand-off
+netlist, the corner's hand-off SPEF and the Liberty of the kit and the
+SRAMs. Its clocks and port delays, as the timer writes them back, and its
+worst setup and hold slack must equal those of the project's constraints on
+the routed database, the slack within 1 ps. They were equal to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - clocks
+     - constrained ports
+     - setup slack (ns)
+     - hold slack (ns)
+   * - func
+     - ss_100C_1v60
+     - 4
+     - 138
+     - 0.7814
+     - 0.5721
+   * - func
+     - tt_025C_1v80
+     - 4
+     - 138
+     - 3.0483
+     - 0.2713
+   * - func
+     - ff_n40C_1v95
+     - 4
+     - 138
+     - 3.7106
+     - 0.1324
+   * - shift
+     - ss_100C_1v60
+     - 1
+     - 136
+     - 13.6311
+     - 0.6238
+   * - shift
+     - tt_025C_1v80
+     - 1
+     - 136
+     - 16.0810
+     - 0.2761
+   * - shift
+     - ff_n40C_1v95
+     - 1
+     - 136
+     - 16.9559
+     - 0.1324
+
+Clock latency report
+--------------------
+
+clock_latency.rpt now names the database and each corner's SPEF by sha256,
+and lists the two divider gates beside the domains and the sixteen SRAM
+clock pins. Its rows come from the clock check's sessions as before. The
+latency check reads the routed database again in a session of each mode and
+corner, extracts the wires itself, finds the clock pins through
+all_registers and reads arrivals through report_arrival, which the clock
+check does not use. All 123 rows agreed within 1 ps:
+
+.. code-block:: text
+
+   mode func, corner ss_100C_1v60: clock_latency.rpt against larache_rx.odb, wires extracted with rules.openrcx.sky130A.max.calibre
+   22 rows in the report, 22 measured, tolerance 0.001 ns
+   LATENCY CHECK PASS
+
+Liberty views and insertion delay
+---------------------------------
+
+The Liberty views already contain the block's insertion delay. They are
+written with propagated clocks on the extracted tree, so every arc counts
+from the clk_fast or pclk pin. At ss, the clk_fast to sym_valid arc starts
+at 4.48 ns, of which about 3.2 ns is the tree to the launching register
+(sym_valid arrives 5.04 ns after the clk_fast edge in the full timing of
+the routed database, with the port driver and the 5% derate). The input
+setup arcs are reduced by the same amount and the hold arcs raised by it
+(smp_valid: 0.42 ns setup, 1.23 ns hold at the smallest slew). Each view
+also carries min_clock_tree_path and max_clock_tree_path arcs on clk_fast
+and pclk with the tree's delay alone. A top that times the block by its
+Liberty view must therefore not add the latency report's figures as
+latency on the block's clock pins. The report serves the top's clock tree,
+which balances the block's clk_fast pin as a sink that already has that
+much delay behind it.
+
+Other views
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read back by
+     - result
+   * - LEF against GDS
+     - KLayout: pin shapes (datatype 16) and labels (datatype 5) of each
+       metal against the LEF pins of the same name and layer
+     - 144 pins, 144 labels, no difference
+   * - Liberty, each corner
+     - the timer, with the hand-off netlist linked first
+     - 142 ports, 142 pins, directions equal
+   * - netlist and SPEF, each corner
+     - the timer, report_parasitic_annotation
+     - 47,143 nets; the 154 drivers without parasitics drive nothing
+       (spare tie outputs, unread SRAM outputs and adder carries)
+
+Failing cases
+-------------
+
+``make handoff-bad`` writes one fault into a copy of each view and requires
+the check to fail with a verdict and that fault, as listed in
+tests/cases/handoff_bad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fault written
+     - check's answer
+   * - constraints-check-bad
+     - the -max input delay of sym_ready left out of func_ss_100C_1v60.sdc
+     - the line missing, and the -min delay written back split into -rise
+       and -fall, 4 faults
+   * - latency-check-bad
+     - the func clk_mem mean at ss raised by 2 ps
+     - ``FAULT clk_mem: mean_ns 3.323 in the report, 3.3205 measured``,
+       the only fault
+   * - latency-check-bad
+     - the report read against 6_cts.odb
+     - the database checksum and 30 rows, clk_fast mean 3.247 ns against
+       1.917 ns without routed wires
+   * - views-check-bad
+     - pin("sym_last") renamed sym_lost in the ss view
+     - the port missing and the pin extra, 2 faults
+   * - views-check-bad
+     - the first net of the ss SPEF left out
+     - ``FAULT net _00033_ from u_packet_ram.u_macro/dout1[0] is not
+       annotated``, the only fault
+   * - views-check-bad
+     - the LEF pin of sym_last moved 5 um south
+     - the pin shape and the label on met3 against the LEF, 4 faults
+
+Every check fails when its session ends without a verdict, so a missing
+view, an unread file or a crash is never a pass.
+
+Run times
+---------
+
+From an empty hand-off folder, ``make -j3 handoff`` took 38 s (37
+sessions: extraction, the LEF and Liberty views, the clock checks, the
+constraints and every read-back), ``make -j3 handoff-bad`` 11 s and a
+``make handoff`` with nothing to do 0.3 s.
+
+Not covered
+-----------
+
+The constraints are compared by clocks, port delays and worst slack, not by
+every exception or derate line. The Liberty check compares names and
+directions only; the arcs are judged by the statement above, not by a
+check. The failing cases run outside ``make signoff``.
