@@ -325,7 +325,11 @@ file rename -force $report_file.part $report_file
 # rows for the latency report of the top, with the files they were measured on
 set latency [open $::env(CHECK_LATENCY).part w]
 puts $latency "database [file tail $::env(CHECK_DB)] sha256 [lindex [exec sha256sum $::env(CHECK_DB)] 0]"
-puts $latency "parasitics $corner [file tail $::env(CHECK_SPEF)] sha256 [lindex [exec sha256sum $::env(CHECK_SPEF)] 0]"
+if {$::env(CHECK_SPEF) eq "placement"} {
+  puts $latency "parasitics $corner estimated from placement"
+} else {
+  puts $latency "parasitics $corner [file tail $::env(CHECK_SPEF)] sha256 [lindex [exec sha256sum $::env(CHECK_SPEF)] 0]"
+}
 foreach row $domain_rows {
   lassign $row clock reference count low mean high
   puts $latency [format "%-13s %-6s %-9s %-9s %6d %8.3f %8.3f %8.3f" $corner $mode $clock $reference $count $low $mean $high]
