@@ -67,53 +67,11 @@ proc drive_pins {name cell pins location} {
   return $inst
 }
 
-# A cell at each end of a long wire, and repeaters between them along the given path.
-proc drive_pins_far {name pins path cell {repeat_length 0}} {
-  set far [drive_pins ${name}_far $cell $pins [lindex $path end]]
-  set length [path_length $path]
-  set repeaters [expr {$repeat_length > 0 ? int($length / $repeat_length) : 0}]
-  set load $far
-  for {set index $repeaters} {$index >= 1} {incr index -1} {
-    set location [point_along $path [expr {$length * $index / ($repeaters + 1)}]]
-    set load [drive_pins ${name}_repeat_$index $cell [list [$load findITerm A]] $location]
-    lappend ::drawn_nets [output_net $load]
-  }
-  set near [drive_pins ${name}_near $cell [list [$load findITerm A]] [lindex $path 0]]
-  lappend ::drawn_nets [output_net $near]
+# a cell at each end of a long wire
+proc drive_pins_far {name pins start end cell} {
+  set far [drive_pins ${name}_far $cell $pins $end]
+  drive_pins ${name}_near $cell [list [$far findITerm A]] $start
   return $far
-}
-
-proc path_length {path} {
-  set length 0.0
-  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-  }
-  return $length
-}
-
-proc point_along {path distance} {
-  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-    set step [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    if {$distance <= $step && $step > 0} {
-      set share [expr {$distance / $step}]
-      return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
-        [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
-    }
-    set distance [expr {$distance - $step}]
-  }
-  return [lindex $path end]
-}
-
-# A spoke leaves the hub along the centre channel, runs along the channel north or south of the
-# residual row and turns to its tap, so that its repeaters find rows.
-proc spoke_path {end} {
-  lassign $end x y
-  if {$y > $::residual_top || ($y >= $::residual_bottom && $y - $::residual_bottom > $::residual_top - $y)} {
-    set channel $::north_channel_y
-  } else {
-    set channel $::south_channel_y
-  }
-  list $::hub [list $::hub_x $channel] [list $x $channel] $end
 }
 
 proc output_net {inst} {
@@ -131,14 +89,6 @@ set east_bank [[$block findInst u_residual_ring.u_bank2.u_macro] getBBox]
 set hub_x [microns [expr {([$west_bank xMax] + [$east_bank xMin]) / 2}]]
 set hub_y [microns [expr {([$west_bank yMin] + [$west_bank yMax]) / 2}]]
 set hub [list $hub_x $hub_y]
-
-# channels north and south of the residual row
-set residual_top [microns [$west_bank yMax]]
-set residual_bottom [microns [$west_bank yMin]]
-set north_macro [[$block findInst u_candidate_ram.u_macro] getBBox]
-set south_macro [[$block findInst u_raw_ram1.u_macro] getBBox]
-set north_channel_y [expr {($residual_top + [microns [$north_macro yMin]]) / 2}]
-set south_channel_y [expr {($residual_bottom + [microns [$south_macro yMax]]) / 2}]
 set drawn_cells {}
 set drawn_nets {}
 set tap_nets {}
@@ -168,7 +118,8 @@ set port_box [$port getBBox]
 set pin_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set pin_y [microns [$port_box yMax]]
 set trunk_start [list $pin_x [expr {$pin_y + $trunk_first_offset}]]
-set trunk_end [drive_pins_far clock_trunk [clock_loads [$port getNet]] [list $trunk_start $hub] $clock_inverter]
+set trunk_end [drive_pins_far clock_trunk [clock_loads [$port getNet]] $trunk_start $hub $clock_inverter]
+lappend drawn_nets [[[$block findInst clock_trunk_near] findITerm Y] getNet]
 set trunk_net [output_net $trunk_end]
 lappend drawn_nets $trunk_net
 utl::report "clock trunk: from ([format %.1f $pin_x], [format %.1f $pin_y]) to ([format %.1f $hub_x], [format %.1f $hub_y])"
@@ -227,7 +178,7 @@ proc draw_spokes {label pins} {
     set centroid [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     set name ${label}_$index
     incr index
-    set tap [drive_pins_far $name $group [spoke_path $centroid] $::clock_buffer $::spoke_repeat_length]
+    set tap [drive_pins_far $name $group $::hub $centroid $::clock_buffer]
     lappend ::drawn_nets [[$tap findITerm A] getNet]
     lappend ::tap_nets [[output_net $tap] getName]
     dict set ::tap_sinks [$tap getName] [sample_pins $group]
@@ -268,8 +219,7 @@ foreach gate $gates label {clock_mem clock_sym} {
 # the scan branch to the pclk mux, whose own net gets leaves
 set mux_input [$pclk_mux findITerm A1]
 lassign [pin_location $mux_input] mux_x mux_y
-set scan_spoke [drive_pins_far clock_scan [list $mux_input] [spoke_path [list $mux_x $mux_y]] $clock_buffer \
-  $spoke_repeat_length]
+set scan_spoke [drive_pins_far clock_scan [list $mux_input] $hub [list $mux_x $mux_y] $clock_buffer]
 lappend drawn_nets [[$scan_spoke findITerm A] getNet] [output_net $scan_spoke]
 lappend tap_nets [[output_net $pclk_mux] getName]
 dict set tap_sinks [$scan_spoke getName] [sample_pins [clock_loads [output_net $pclk_mux]]]

@@ -69,7 +69,6 @@ set trunk_first_offset 15
 set tap_group_size 200
 set tap_group_extent 400
 set spoke_roots 3
-set spoke_repeat_length 800
 set tap_samples 16
 set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
 set tap_delay 0.3
