@@ -148,7 +148,8 @@ $(FLOW_SDC): $(call content,$(FUNC_SDC))
 	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $(FUNC_SDC)
 	sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $(FUNC_SDC) > $@
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SDC) $(call content,$(FLOW_SCRIPTS)/cts.tcl) $(call content,$(LAYOUT_REPORTS))
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SDC) $(call content,$(FLOW_SCRIPTS)/cts.tcl) \
+  $(call content,$(FLOW_SCRIPTS)/clock_tree.tcl) $(call content,$(LAYOUT_REPORTS))
 	$(call run_layout_stage,cts)
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(call content,$(FLOW_SCRIPTS)/route.tcl) $(call content,$(LAYOUT_REPORTS))
@@ -241,6 +242,27 @@ clock-check-bad: $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef | $(FLOW_LEFS) $(FL
 	grep -q '^CLOCK CHECK FAIL' $(CLOCK_BAD_REPORT)
 	grep -qE '^FAULT insertion [0-9.]+ ns over 2.000 ns at ' $(CLOCK_BAD_REPORT)
 	! grep '^FAULT' $(CLOCK_BAD_REPORT) | grep -vE '^FAULT insertion [0-9.]+ ns over 2.000 ns at '
+
+# The tree is judged at its own stage as well, on placement parasitics, in both modes at ss and ff.
+CTS_CHECK_DIR := $(CLOCK_CHECK_DIR)/cts
+CTS_CHECK_REPORTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(CTS_CHECK_DIR)/clocks_$(mode)_$(corner).rpt))
+
+.PHONY: clock-check-cts
+
+clock-check-cts: $(CTS_CHECK_REPORTS)
+	@failed=0; for report in $^; do \
+	  if grep -q '^CLOCK CHECK PASS$$' $$report; then echo "pass  $$report"; \
+	  else failed=1; echo "FAIL  $$report"; grep '^FAULT' $$report | head -n 20; fi; done; exit $$failed
+
+$(CTS_CHECK_DIR)/clocks_%.rpt: $(FLOW_DIR)/6_cts.odb $(FLOORPLAN_LOG) $(call content,$(CHECK_SCRIPTS)/check_clocks.tcl)
+	mkdir -p $(CTS_CHECK_DIR)
+	rm -f $@ $(basename $@).latency
+	$(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_DB=$(FLOW_DIR)/6_cts.odb CHECK_MODE=$(word 1,$(subst _, ,$*)) \
+	  CHECK_CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) CHECK_SDC=$(abspath constraints/$(word 1,$(subst _, ,$*)).sdc) \
+	  CHECK_SPEF=placement CHECK_REPORT=$@ CHECK_LATENCY=$(basename $@).latency CHECK_FLOORPLAN_LOG=$(abspath $(FLOORPLAN_LOG)) \
+	  CHECK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(PNR) -exit $(CHECK_SCRIPTS)/check_clocks.tcl > $(basename $@).log 2>&1; echo $$? > $(basename $@).status
+	grep -qE '^CLOCK CHECK (PASS|FAIL)' $@ 2>/dev/null || { tail -n 30 $(basename $@).log; exit 1; }
 
 # latency for the top's balancing, from the same sessions, with the database and parasitics
 # that they read named by their checksums
