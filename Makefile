@@ -172,7 +172,7 @@ scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/final/shift.log
 
 # the whole block from the sources to GDS, the project's own checks, then the sign-off command
-signoff: layout scan-sim-final four-state clock-check-cts clock-check clock-check-bad handoff handoff-bad
+signoff: layout cell-report scan-sim-final four-state clock-check-cts clock-check clock-check-bad handoff handoff-bad
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 clean: flow-clean

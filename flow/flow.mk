@@ -185,6 +185,16 @@ $(FLOW_DIR)/larache_rx_routed.png: $(FLOW_DIR)/larache_rx.odb $(call content,$(F
 	  || (tail -n 30 $(FLOW_DIR)/logs/route_picture.log; exit 1)
 	test -s $@
 
+# placed cells by kind, at detailed placement and on the routed layout
+CELL_REPORTS := $(FLOW_DIR)/reports/cells_5_detail_place.rpt $(FLOW_DIR)/reports/cells_larache_rx.rpt
+
+.PHONY: cell-report
+cell-report: $(CELL_REPORTS)
+
+$(FLOW_DIR)/reports/cells_%.rpt: $(FLOW_DIR)/%.odb $(call content,$(FLOW_ROOT)/scripts/cell_breakdown.tcl)
+	$(FLOW_ENV) BREAKDOWN_DB=$< BREAKDOWN_REPORT=$@ $(PNR) -exit $(FLOW_ROOT)/scripts/cell_breakdown.tcl \
+	  > $(FLOW_DIR)/logs/cells_$*.log 2>&1 || (tail -n 30 $(FLOW_DIR)/logs/cells_$*.log; exit 1)
+
 # clock tree on the final layout, one session for each mode and corner
 FINAL_DB ?= $(FLOW_DIR)/larache_rx.odb
 FLOORPLAN_LOG ?= $(FLOW_DIR)/logs/floorplan.log
