@@ -4,8 +4,15 @@ Integration notes
 Larache-RX is delivered as one hard block, ``larache_rx``, for each of the
 SoC's four uplink carriers. Each instance needs clk_fast from the SoC clock
 generator, the same div_sync pulse as its channelizer and FEC decoder
-neighbours, pclk and the two resets. The views handed over are built by
-``make handoff`` and listed below.
+neighbours, pclk and the two resets. Unless a figure names another run, the
+layout figures below are those of the routed layout of commit 4f682e3 and
+its sign-off run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the routed database into
+build/handoff.
 
 .. list-table::
    :header-rows: 1
@@ -14,60 +21,220 @@ neighbours, pclk and the two resets. The views handed over are built by
      - file
      - content
    * - layout
-     - build/handoff/larache_rx.gds
-     - the block's GDS, pins on met4 and met5 as in the LEF
+     - larache_rx.gds
+     - the block's GDS, with pin shapes as in the LEF
    * - abstract
-     - build/handoff/larache_rx.lef
-     - outline, pins, obstructions
-   * - timing
-     - build/handoff/larache_rx_CORNER.lib
-     - one Liberty view for each corner, each written in a run of its own
+     - larache_rx.lef
+     - outline of 3,057.62 x 1,841.44 um, pins, and obstructions on li1
+       to met5
    * - netlist
-     - build/handoff/larache_rx.v
+     - larache_rx.v
      - the final netlist with scan
+   * - timing
+     - larache_rx_CORNER.lib
+     - one Liberty view of func mode for each of ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95, each written in a session of its own
    * - parasitics
-     - build/handoff/larache_rx_CORNER.spef
-     - extracted from the final layout
+     - larache_rx_CORNER.spef
+     - extracted from the routed layout, one file for each corner
    * - constraints
-     - constraints/func.sdc, constraints/shift.sdc
-     - one file for each mode
+     - func.sdc, shift.sdc
+     - one file for each mode, written from a timing session on the routed
+       database with every port delay resolved against its reference pin,
+       so that neither needs a file from outside the hand-off
    * - clock latency
-     - build/handoff/clock_latency.rpt
-     - insertion delay for each domain and corner, read from the routed
-       database
+     - clock_latency.rpt
+     - insertion delay for each corner, mode and domain, with each SRAM
+       clock pin and divider gate, measured on the routed database
+
+Each view is read back before ``make handoff`` passes. The two SDC files
+are read in a fresh session that has only the hand-off netlist and SPEF and
+the Liberty views of the kit and the SRAMs, and must give the same clocks,
+constrained ports and worst setup and hold slack as the project's own
+constraints on the same database. The latency report names the database and
+the SPEF that it was measured on by their sha256 checksums, and every row is
+checked again on the routed database in a fresh session.
+
+The SRAMs have a typical Liberty view only, and the flow derates their arcs
+by 1.9 late at ss and 0.65 early at ff. Every figure that passes through an
+SRAM arc or its power is therefore an estimate: the Liberty views, the setup
+and hold slack, the power and the static IR drop below. The clock latency
+report rests on the standard cells and the extracted wires, with the SRAM
+clock pins' input capacitance taken from the typical view.
+
+Pins and power
+--------------
+
+Signal pins are on met2 on the north and south edges and on met3 on the
+west and east edges. The block routes its own signals on met1 to met4 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - met3
+     - smp_valid, smp_data, smp_ready
+   * - east
+     - met3
+     - sym_valid, sym_data, sym_first, sym_last, sym_ready
+   * - north
+     - met2
+     - apb_*, pclk, presetn
+   * - south
+     - met2
+     - clk_fast and div_sync near the middle, rst_n, scan_mode, scan_en,
+       scan_in, scan_out
+
+The supply pins VPWR and VGND are the block's horizontal met5 straps. Each
+strap is 3.2 um wide and runs the full width of the block, from x = 0 to
+x = 3,057.62 um. Straps of one net repeat every 54.4 um, and VPWR and VGND
+alternate at 27.2 um. In the block's own coordinates the strap centre lines
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - first centre line
+     - pitch
+     - last centre line
+     - straps
+   * - VPWR
+     - y = 27.2 um
+     - 54.4 um
+     - y = 1,822.4 um
+     - 34
+   * - VGND
+     - y = 54.4 um
+     - 54.4 um
+     - y = 1,795.2 um
+     - 33
+
+The top continues these straps at the same width, pitch and offset and
+connects every one of them at the block's west and east edges. VGND also
+has one short met5 strap at y = 18.7 um, from x = 59.92 to 1,524.32 um,
+below the raw ring macros. It reaches neither edge and is joined to the
+block's grid inside the block, so it needs no connection from the top. Below
+met5 the block has met4 straps (1.6 um wide, 27.6 um pitch) and met1 rails,
+which are not pins. These figures are set by the flow's power grid settings
+and were checked against the routed DEF.
+
+The static IR-drop limit of 3% of the supply applies to each rail from the
+top's supply pads to every cell, and the drops of the top and the block add,
+so the limit is shared between them. The sign-off run of commit 4f682e3
+gives the block's own static drop on its workload run (tt_025C_1v80, func
+mode), with the supplies taken as ideal at every met5 pin shape. Those
+shapes are the whole straps, so the drop along the met5 straps themselves
+falls in the top's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - left to the top at the block's straps
+   * - VPWR
+     - 1.09 mV (0.060%)
+     - 52.9 mV (2.94%)
+   * - VGND
+     - 0.95 mV (0.053%)
+     - 53.1 mV (2.95%)
+
+The same run gives 135.6 mW for the block, with each SRAM taken at 6 mW at
+clk_mem in addition to what its typical Liberty view states. The SRAMs then
+account for 68.2 mW of the total, 48.0 mW of it from the 6 mW figure. Both
+the power and the drop are estimates.
 
 Clocks
 ------
 
 clk_fast enters in the middle of the south edge and feeds one tree that
-reaches every sink of the block, the divider gates and all SRAM clock pins
-included. The block's insertion delay from the clk_fast pin is at most
-3.5 ns at every corner, and the clock latency report gives the figure for
-each domain. The top balances the block against its neighbours with these
-figures.
-
-clk_mem and clk_sym are made inside the block and are not ports. The sample
-port and the symbol port are timed against clk_sym, which is the block's own
-divide-by-4 of clk_fast. The neighbours must use the same divide-by-4 phase,
-which all of them take from div_sync. After power-up div_sync must pulse
-at least once while rst_n is low, sixteen or more clk_fast cycles after rst_n
-falls and twelve or more before it rises, so the power-up reset lasts at
-least 32 clk_fast cycles. It may pulse again at any time. A pulse in a
-different phase realigns the block by lengthening its divided clocks and
-sets the PHASE_SLIP status bit. In that case one candidate transfer of the
-search can be lost, which PHASE_SLIP reports.
-
-pclk is asynchronous to clk_fast. Every crossing between them goes through a
+reaches every sink of the block, the divider gates and all sixteen SRAM clock
+pins included. clk_mem and clk_sym are made inside the block and are not
+ports. pclk has its own tree from the north edge and is asynchronous to
+clk_fast. Every crossing between pclk and the other clocks goes through a
 synchronizer or a handshake inside the block.
+
+The insertion delay from the clk_fast pin is at most 3.5 ns to every sink at
+every corner. For the routed layout of commit 4f682e3 the latency report
+gives:
+
+.. list-table:: late rising arrival from the clock's pin, func mode (ns)
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - ss mean / max
+     - tt mean / max
+     - ff mean / max
+   * - clk_fast
+     - 5,802
+     - 3.247 / 3.350
+     - 1.769 / 1.812
+     - 1.174 / 1.203
+   * - clk_mem
+     - 2,981
+     - 3.321 / 3.406
+     - 1.802 / 1.843
+     - 1.200 / 1.231
+   * - clk_sym
+     - 44
+     - 3.279 / 3.460
+     - 1.782 / 1.869
+     - 1.181 / 1.224
+   * - pclk
+     - 233
+     - 1.101 / 1.133
+     - 0.602 / 0.624
+     - 0.404 / 0.420
+
+In shift mode all 9,060 sinks are on clk_fast, at 3.271 ns mean and 3.460 ns
+latest at ss. The Liberty views time every arc from the block's clock pins
+through the block's own propagated tree, so their arcs already contain this
+insertion delay. The top must not add the report's figures to them as clock
+latency. The report is for the top's clock tree, which balances the
+neighbours' sinks against the block's clk_fast pin as a sink that is already
+this late.
+
+The sample port and the symbol port are timed against clk_sym, the block's
+own divide-by-4 of clk_fast. The neighbours must use the same divide-by-4
+phase, which all of them take from div_sync. When div_sync is high at
+clk_fast edge ``e``, clk_sym rises at edges ``e + 3 + 4m``. After power-up
+div_sync must pulse at least once while rst_n is low, no earlier than 16
+clk_fast periods after rst_n falls and at least 12 before it rises. It may
+pulse again at any time. A pulse in a different phase realigns the block by
+lengthening its divided clocks and sets the PHASE_SLIP status bit. In that
+case one candidate transfer of the search can be lost, which PHASE_SLIP
+reports.
 
 Resets
 ------
 
-rst_n and presetn are independent and may be asserted at any time. rst_n
-must stay low for at least 16 clk_fast periods and presetn for at least
-3 pclk periods. The block's ports are closed while the logic behind them is
-in reset (smp_ready and sym_valid low during rst_n, apb_pready low during
-presetn).
+rst_n and presetn are independent and may be asserted at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - ports while asserted
+   * - rst_n
+     - 16 clk_fast periods (162.8 ns), and 28 clk_fast periods (284.8 ns)
+       for the reset that carries the first div_sync pulse after power-up
+     - smp_ready and sym_valid low from the second clk_sym edge after rst_n
+       falls
+   * - presetn
+     - 3 pclk periods (60 ns)
+     - apb_pready low and apb_prdata zero
+
+The block samples rst_n in a two-flop clk_sym synchronizer, so 16 clk_fast
+periods (four clk_sym periods) hold every domain in reset for at least three
+clk_sym periods, whatever the phase at which rst_n falls. The reset that
+carries the first div_sync pulse is longer because the pulse must come 16
+clk_fast periods after its fall and 12 before its rise.
 
 Port budgets
 ------------
@@ -76,47 +243,101 @@ Port budgets
    :header-rows: 1
 
    * - interface
+     - mode
      - clock
      - input delay
      - output delay
    * - smp_valid, smp_data, smp_ready
+     - func
      - clk_sym
      - 16 ns
      - 16 ns
    * - sym_valid, sym_data, sym_first, sym_last, sym_ready
+     - func
      - clk_sym
      - 20 ns
      - 20 ns
    * - apb_*
+     - func
      - pclk
      - 9 ns
      - 9 ns
    * - div_sync
+     - func
      - clk_fast
      - 5.0 ns
      -
-   * - scan_in, scan_out (shift mode)
+   * - scan_in
+     - func
+     - clk_fast
+     - 4.07 ns
+     -
+   * - scan_in, scan_out, and every functional data port
+     - shift
      - clk_fast at 40 ns
      - 16 ns
      - 16 ns
 
-The budgets count from the mean clock arrival at the port registers. Minimum
-delays are 0 ns. Each port is taken as driven by a sky130_fd_sc_hd__buf_4 and
-loaded with 10 fF.
-
-Power
------
-
-The block's VPWR and VGND pins are its met5 straps, which run the full width
-of the block at a pitch and offset that the top continues. The top must
-connect every strap. The block's own static drop at its workload is reported
-in the sign-off figures, and the top's drop adds to it.
+The budgets count from the mean clock arrival at the port registers.
+Minimum delays are 0 ns. Each port is taken as driven by a
+sky130_fd_sc_hd__buf_4 and loaded with 10 fF. In func mode the chain heads
+still see scan_in, so it keeps 40% of the clk_fast period, while scan_out
+is not timed because the top does not read it outside test.
 
 Test
 ----
 
-In scan shift mode (scan_mode = 1, scan_en = 1) every flop shifts on
-clk_fast at up to 25 MHz through eight chains from scan_in to scan_out. The
-reset synchronizers are bypassed and every domain reset follows rst_n, which
-must be held high while shifting. scan_mode must be 0 in operation, when
-scan_out carries no meaning.
+Every flop of the block is on one of eight scan chains, except the eight
+flops of the reset synchronizers, which scan_mode bypasses. Each chain lies
+within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - flops
+   * - 0
+     - clk_fast
+     - 1,449
+   * - 1 to 3
+     - clk_fast
+     - 1,450 each
+   * - 4 and 5
+     - clk_mem
+     - 1,482 each
+   * - 6
+     - pclk
+     - 231
+   * - 7
+     - clk_sym
+     - 42
+
+These lengths are those of the scan stitching in the build of commit
+4f682e3, 9,036 flops in all.
+
+In shift mode every chain shifts on the clk_fast pin at up to 25 MHz
+(40 ns). The divider gates are held open and the pclk domain is switched to
+clk_fast, so pclk and div_sync take no part in the shift. While the chains
+shift the tester must hold these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - level
+     - reason
+   * - scan_mode
+     - 1
+     - opens the divider gates, moves the pclk domain to clk_fast and takes
+       every domain reset straight from rst_n
+   * - scan_en
+     - 1
+     - every scan flop takes its chain neighbour
+   * - rst_n, presetn
+     - 1
+     - in scan_mode they reach the flops' asynchronous clears directly
+
+In operation scan_mode and scan_en must both be held at 0, and scan_out
+then carries no meaning.
