@@ -126,10 +126,11 @@ high at clk_fast edge ``e``, clk_sym rises at edges ``e + 3 + 4m``. A pulse
 that disagrees with the running phase realigns the clocks by lengthening
 them, and sets PHASE_SLIP. After power-up, div_sync must pulse at least
 once while rst_n is low, sixteen or more clk_fast cycles after rst_n falls
-and twelve or more before it rises, so that reset lasts at least 32
-clk_fast cycles. A realigning pulse while rst_n is low does not set
-PHASE_SLIP and may shorten one pulse of the divided clocks instead of
-lengthening it, while every domain is held in reset.
+and twelve or more before it rises. A realigning pulse from the sixteenth
+clk_fast cycle of rst_n on, when every domain is held in reset, leaves
+PHASE_SLIP clear and may shorten one pulse of the divided clocks instead of
+lengthening it. Within the first sixteen cycles of rst_n the shortened pulse
+can still reach running logic, so no realigning pulse may come there.
 
 Resets
 ------
@@ -142,7 +143,8 @@ Resets
      - ports while asserted
      - after release
    * - rst_n
-     - 16 clk_fast periods
+     - 16 clk_fast periods (162.8 ns), and 28 clk_fast periods (284.8 ns)
+       for the reset that carries the first div_sync pulse after power-up
      - smp_ready and sym_valid low from the second clk_sym edge after rst_n
        falls. APB works normally
      - the receiver starts empty and takes the register file's

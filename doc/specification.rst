@@ -90,10 +90,10 @@ come after power-up while rst_n is low, no earlier than sixteen clk_fast
 periods after rst_n falls and at least twelve before it rises, so that every
 domain is already held in reset when the guard, which rst_n clears, lets a
 realignment shorten a divided-clock pulse, and the divided clocks run in
-phase with the neighbours' before either port opens. A reset that carries
-this first pulse must therefore last at least 32 clk_fast periods. The counter value after each clk_fast
-edge (``phase``) also serves the read capture and the peak unit as their
-holding enables. Their decode assumes a clk_mem edge after every phase of 1
+phase with the neighbours' before either port opens. This sets the longer
+minimum length of that reset in the table of the Resets section. The
+counter value after each clk_fast edge (``phase``) also serves the read
+capture and the peak unit as their holding enables. Their decode assumes a clk_mem edge after every phase of 1
 or 3, so it does not allow for a pulse that the guard leaves out.
 
 The planned clock gates for the dechirp lanes, the segment correlator and
@@ -140,7 +140,9 @@ rises, before any domain reset ends.
      - cleared
      - kept
    * - rst_n
-     - 4 clk_sym periods (16 clk_fast periods, 162.8 ns)
+     - 16 clk_fast periods (4 clk_sym periods, 162.8 ns), and 28 clk_fast
+       periods (284.8 ns) for the reset that carries the first div_sync
+       pulse after power-up
      - port registers, raw and residual ring pointers, moves, search,
        boundary flags, candidate and packet valid flags, tracker, canceller,
        symbol queue, counters, PHASE_SLIP, divider guard. The core's copy of
@@ -152,6 +154,17 @@ rises, before any domain reset ends.
      - 3 pclk periods (60 ns)
      - every APB register to its reset value, the counter snapshot
      - the receiver, which goes on running
+
+rst_n is asynchronous to clk_sym, so the first and the last clk_sym edge
+within a reset may see either level. Four clk_sym periods give at least three
+edges that see rst_n low, which hold the port registers, and one register
+later the clk_mem and clk_fast domains, in reset for at least three clk_sym
+periods. The reset that carries the first div_sync pulse must also give
+that pulse 16 clk_fast periods after its fall and 12 before its rise.
+presetn clears the register file and its synchronizer at once, and the
+release always takes two pclk edges, so any length clears them. The 3 pclk
+periods are set for the APB master, which then sees apb_pready low at two
+pclk edges at least.
 
 Either reset may be asserted alone at any time. From the second clk_sym
 edge after rst_n falls, smp_ready and sym_valid are low, and while presetn
