@@ -25,21 +25,21 @@ First review
      - The residual ring delays such a write by one cycle. Slots have a
        fixed length, so the order of reads and writes on every row follows
        from the move time and the model reproduces it.
-     - RTL assertion on the two ports; bench run ``collision``
+     - RTL assertion on the two ports; bench run ``case`` (case collision)
    * - DR-02
      - A burst one sample after a stronger one in another bin is not a
        local maximum and was dropped as its duplicate.
      - serious
      - The peak unit also keeps bins over threshold at least two bins from
        the best, and a duplicate must lie within two samples and one bin.
-     - bench run ``review`` (case near_pair)
+     - bench run ``case`` (case near_pair)
    * - DR-03
      - A burst at offset 2,047 of one window and 1,024 of the next was
        found twice, and one at 2,047.5 in neither.
      - serious
      - Offsets 1,023 and 2,048 are computed as neighbours only, with a
        strict comparison before and a non-strict one after.
-     - bench run ``review`` (case window_edges)
+     - bench run ``case`` (case window_edges)
    * - DR-04
      - With sym_ready low the tracker stalled the loop and then the sample
        port.
@@ -85,7 +85,7 @@ First review
        clk_fast period off the neighbours.
      - minor
      - Realign by lengthening the divided clocks and set PHASE_SLIP.
-     - bench run ``divsync``
+     - bench run ``phase``
    * - DR-11
      - rst_n dropped the port flags at any point of the neighbours' clk_sym
        cycle.
@@ -103,7 +103,7 @@ First review
      - A candidate starts at window offset 1,023 at most when it is
        tracked, so a packet ends at 4,094 at the latest. Assertions check
        that no tracker or canceller access leaves the window.
-     - RTL assertion; case window_edges
+     - RTL assertion; bench run ``case`` (case window_edges)
    * - DR-14
      - search_cycles left out the move's own delay.
      - minor
@@ -155,7 +155,7 @@ Second review
      - serious
      - After each packet the tracker also drops candidates within two
        samples of it, in any bin, at no more than half its magnitude.
-     - bench run ``review`` (case leakage)
+     - bench run ``case`` (case leakage)
    * - R2-3
      - rst_n cleared the clk_mem logic while the clk_sym port registers,
        behind their synchronizer, still accepted samples, and cleared flops
@@ -172,7 +172,9 @@ Second review
      - serious
      - The interface requires the first pulse while rst_n is low, twelve or
        more clk_fast cycles before its release.
-     - bench runs follow the rule; ``divsync`` checks realignment
+     - every bench run powers up by the rule, the four-state simulation
+       gives the pulse at its shortest spacing, and bench run ``phase``
+       checks realignment
    * - R2-5
      - A move did not wait for the search, so a source catching up after a
        pause moved the window in mid-search.
@@ -188,4 +190,70 @@ Second review
      - The search keeps the comparison of offsets 2,048 and 2,047 for each
        hypothesis and bin and uses it in place of the next search's
        comparison of 1,024 and 1,023.
-     - bench run ``review`` (case window_edges)
+     - bench run ``case`` (case window_edges)
+
+Bench runs
+----------
+
+The testbench has eleven runs, each named by its test and case. Every run
+that feeds a case checks the soft symbols and counters exactly against the
+reference model's output for that case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - run
+     - case
+     - what it checks
+   * - ``workload``
+     - workload
+     - twelve bursts over four windows at full span, and the throughput
+       figures search_cycles and track_cycles
+   * - ``resets``
+     - basic
+     - rst_n alone in mid-packet at minimum length with no div_sync after
+       it, rst_n during sampling with an access on both ports in the first
+       cycle after it, each reset alone after an odd and an even number of
+       configuration writes, minimum-length resets alone and together from
+       each clk_fast phase and each pclk cycle of a configuration transfer,
+       and the port flags against clk_sym edges
+   * - ``backpressure``
+     - collision, then overload_bank
+     - random gaps and bursts on both ports with the exact result, then
+       sym_ready low for a whole window advance: the window still moves,
+       no packet completes, CAND_DROPPED counts, and the waiting packets
+       come out whole
+   * - ``phase``
+     - basic
+     - an aligned div_sync pulse changes nothing, a pulse in each wrong
+       phase sets PHASE_SLIP while both ports work, a slip in mid-packet,
+       and rst_n clearing PHASE_SLIP
+   * - ``overload``
+     - overload_bank
+     - candidates lost to a full bank are counted, and at full rate the
+       candidates left at each move are dropped and counted while the
+       packets that come are whole
+   * - ``apb``
+     -
+     - register map, reset values, field masks, apb_pslverr on unmapped
+       addresses, CONFIG_BUSY, counters across presetn and rst_n, and no
+       response during presetn
+   * - ``case``
+     - collision
+     - a search that reads rows while the canceller writes them, with
+       same-cycle collisions on one row
+   * - ``case``
+     - near_pair
+     - a burst one sample after a stronger one in another bin, both tracked
+   * - ``case``
+     - window_edges
+     - bursts at window offsets 2,047.5, 1,024, 2,047 and 2,047.5, each
+       tracked exactly once
+   * - ``case``
+     - leakage
+     - a strong burst half a bin off centre gives one packet
+   * - ``case``
+     - full_bank
+     - a bank of 128 filled over noise, the rest lost and counted, and the
+       whole bank tracked strongest first
