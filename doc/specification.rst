@@ -485,7 +485,8 @@ and five channels of at least 45 um make 2,957 um, and with the core inset
 the die is about 3,000 um wide. About 0.46 mm2 of cells and 2.09 mm2 of
 SRAM at 46% then give a height near 1,850 um, an aspect ratio of about
 1.62:1. The exact outline is set from the first synthesis and kept from RTL
-freeze on.
+freeze on. It is 3,057.62 x 1,841.44 um (1.66:1), with a core of
+3,032.78 x 1,814.24 um.
 
 .. list-table::
    :header-rows: 1
@@ -536,14 +537,24 @@ needs few buffers. Shift mode uses the same tree. The SRAM clock pins at the
 row's ends are the longest branches, so logic is kept near the centre and
 the read capture flops sit along the macros that they serve.
 
+The tree builder does not keep the divider gates at one level. In the routed
+layout of commit 4f682e3 their clock pins are reached at 0.59 ns (clk_mem)
+and 1.78 ns (clk_sym) at ss, and the three domains of clk_fast end near
+3.3 ns, with the latest sink at 3.460 ns. The integration notes give the
+figures of each domain.
+
 Scan
 ----
 
 Eight chains are stitched by location after a first global placement, each
 within one clock domain, so no lockup latch is needed. Every flop is
 scanned, the phase counter included, except the reset synchronizers, which
-scan_mode bypasses. Chains are balanced within 10% in each domain's share,
-and no chain ends on a synchronizer's first stage. The scan ports stand in
+scan_mode bypasses. Each domain gets one chain, and each further chain goes
+to the domain whose chains are then the longest. With the flop counts of
+the design this gives four chains in clk_fast (scan_in[0] to [3]), two in
+clk_mem ([4] and [5]), one in pclk ([6]) and one in clk_sym ([7]). Chains
+are balanced within 10% in each domain's share, and no chain ends on a
+synchronizer's first stage. The integration notes list the chains' lengths. The scan ports stand in
 the RTL, with scan_out tied low until insertion.
 
 Unit interfaces
