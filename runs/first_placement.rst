@@ -58,9 +58,10 @@ Size and LANES
 
 With four lanes the placed design holds 38,289 logic cells (buffers
 included, without taps, end caps, fill or decap), against the planned
-38,000. Three lanes would remove about 4,100 cells and need three sweeps
-(246,496 clk_mem cycles of the 262,144 in an advance), five would add as
-many. LANES stays at 4. Utilization after placement is 47.8% against the
-starting 46.0%.
+38,000. Three lanes would remove about 4,100 cells and need three sweeps,
+which with the lanes' final 256 cycles end 246,752 clk_mem cycles after the
+move starts, of the 262,144 in an advance. Five would add as many cells.
+LANES stays at 4. Utilization after placement is 47.8% against the starting
+46.0%.
 
 Not yet in these runs: scan flops, the clock tree and routing.

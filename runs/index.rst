@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder at the commit
-given. Timing is at ss_100C_1v60 with 5% OCV and 3% setup uncertainty,
-with placement parasitics and ideal clocks until a clock tree exists.
+Each row is one run of the flow at the commit given. The run of 4f682e3
+used the working build, made stage by stage by the same make targets, and
+that of 4882c6d a clean checkout and build folder. Timing is at
+ss_100C_1v60 with 5% OCV and 3% setup uncertainty, with placement
+parasitics and ideal clocks until a clock tree exists.
 Cells are placed logic cells with buffers, without taps, end caps, fill or
 decap. A dash marks a figure that the stage reached does not give.
 
