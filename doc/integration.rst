@@ -206,10 +206,10 @@ clk_fast edge ``e``, clk_sym rises at edges ``e + 3 + 4m``. After power-up
 div_sync must pulse at least once while rst_n is low, no earlier than 16
 clk_fast periods after rst_n falls and at least 12 before it rises. It may
 pulse again at any time, except that a pulse in a different phase must not
-come within the first 16 clk_fast periods of rst_n. A pulse in a different phase realigns the block by
-lengthening its divided clocks and sets the PHASE_SLIP status bit. In that
-case one candidate transfer of the search can be lost, which PHASE_SLIP
-reports.
+come within the first 16 clk_fast periods of rst_n. Outside reset, a pulse
+in a different phase realigns the block by lengthening its divided clocks
+and sets the PHASE_SLIP status bit. In that case one candidate transfer of
+the search can be lost, which PHASE_SLIP reports.
 
 Resets
 ------
