@@ -119,9 +119,11 @@ set pin_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set pin_y [microns [$port_box yMax]]
 set trunk_start [list $pin_x [expr {$pin_y + $trunk_first_offset}]]
 set trunk_end [drive_pins_far clock_trunk [clock_loads [$port getNet]] $trunk_start $hub $clock_inverter]
-lappend drawn_nets [[[$block findInst clock_trunk_near] findITerm Y] getNet]
+set wide_nets [list [[[$block findInst clock_trunk_near] findITerm Y] getNet]]
+lappend drawn_nets {*}$wide_nets
 set trunk_net [output_net $trunk_end]
 lappend drawn_nets $trunk_net
+lappend wide_nets $trunk_net
 utl::report "clock trunk: from ([format %.1f $pin_x], [format %.1f $pin_y]) to ([format %.1f $hub_x], [format %.1f $hub_y])"
 
 # A group of sinks is halved across the longer side of its box, at the median while it is too
@@ -233,7 +235,7 @@ foreach iterm [clock_loads $trunk_net] {
 }
 draw_spokes clock_fast $fast_pins
 
-# drawn cells stay where they are, drawn nets get wide wires with double spacing
+# drawn cells stay where they are, the trunk gets wide wires with double spacing
 detailed_placement
 foreach inst $drawn_cells {
   $inst setPlacementStatus FIRM
@@ -241,8 +243,10 @@ foreach inst $drawn_cells {
 }
 create_ndr -name clock_trunk -width [list $min_clock_layer:$max_routing_layer *2] \
   -spacing [list $min_clock_layer:$max_routing_layer *2]
-foreach net [lsort -unique $drawn_nets] {
+foreach net $wide_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
+}
+foreach net [lsort -unique $drawn_nets] {
   set_dont_touch [get_nets [$net getName]]
 }
 utl::report "clock distribution: [llength $drawn_cells] cells drawn, [llength $tap_nets] taps for the leaves"
