@@ -103,7 +103,48 @@ decap. A dash marks a figure that the stage reached does not give.
      - 44,952
      - 49.3%
      - `first_signoff`_
+   * - 174aee7
+     - routed, GDS, clock check: drawn distribution (try C)
+     - +0.589 / 0 (flow)
+     - pclk +0.885 (flow)
+     - +0.133 at ff
+     - 572 edges over adjusted capacity, none short
+     - 0
+     - 44,739
+     - -
+     - `clock_tree`_
+   * - b42a7d0
+     - routed, GDS, clock check failed: insertion 3.520 ns (try D, repeaters)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clock_tree`_
+   * - 697b424
+     - routed, GDS, clock check: try C again
+     - +0.589 / 0 (flow)
+     - pclk +0.885 (flow)
+     - +0.133 at ff
+     - 572 edges over adjusted capacity, none short
+     - 0
+     - 44,739
+     - -
+     - `clock_tree`_
+   * - 017fe9d
+     - routed, GDS, clock check: wide wires on the trunk alone (try E), the layout
+     - +0.539 / 0 (flow)
+     - pclk +1.007 (flow)
+     - +0.146 at ff
+     - 322 edges over adjusted capacity, none short
+     - 0
+     - 44,573
+     - -
+     - `clock_tree`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
 .. _first_signoff: first_signoff.rst
+.. _clock_tree: clock_tree.rst
