@@ -38,17 +38,23 @@ build/handoff.
      - larache_rx_CORNER.spef
      - extracted from the routed layout, one file for each corner
    * - constraints
-     - func.sdc, shift.sdc
-     - one file for each mode, written from a timing session on the routed
-       database with every port delay resolved against its reference pin,
-       so that neither needs a file from outside the hand-off
+     - MODE_CORNER.sdc
+     - one file for each of the modes func and shift at each corner, written
+       from a timing session on the routed database with every port delay
+       resolved against its reference pin, so that none needs a file from
+       outside the hand-off
    * - clock latency
      - clock_latency.rpt
      - insertion delay for each corner, mode and domain, with each SRAM
        clock pin and divider gate, measured on the routed database
 
-Each view is read back before ``make handoff`` passes. The two SDC files
-are read in a fresh session that has only the hand-off netlist and SPEF and
+The constraints come in one file for each mode and corner because two of
+their values follow the corner: the derate of the SRAM arcs and the
+register whose clock arrival is nearest the mean, against which the port
+delays are written.
+
+Each view is read back before ``make handoff`` passes. Each SDC file is
+read in a fresh session that has only the hand-off netlist and SPEF and
 the Liberty views of the kit and the SRAMs, and must give the same clocks,
 constrained ports and worst setup and hold slack as the project's own
 constraints on the same database. The latency report names the database and

@@ -537,11 +537,18 @@ needs few buffers. Shift mode uses the same tree. The SRAM clock pins at the
 row's ends are the longest branches, so logic is kept near the centre and
 the read capture flops sit along the macros that they serve.
 
-The tree builder does not keep the divider gates at one level. In the routed
-layout of commit 4f682e3 their clock pins are reached at 0.59 ns (clk_mem)
-and 1.78 ns (clk_sym) at ss, and the three domains of clk_fast end near
-3.3 ns, with the latest sink at 3.460 ns. The integration notes give the
-figures of each domain.
+The distribution above the leaves is drawn from the floorplan. A pair of
+inverters carries clk_fast up the centre channel to a hub between the
+second and third residual macros, where both divider gates and the phase
+counter sit. From the hub each clock's sinks are reached by spokes, one
+buffer at the hub and one tap at the centroid of a group of at most 200
+sinks within 400 um, and three root buffers share each clock's spokes. The
+tree builder adds only the leaves under each tap. The taps are then
+balanced in shift mode at ss, where every sink is clocked from the
+clk_fast pin, by delay cells ahead of the early taps. The gates' delay is
+balanced this way too, so the three domains end at about 3.0 ns at ss
+rather than the planned 2.5 ns. The integration notes give the figures of
+each domain.
 
 Scan
 ----

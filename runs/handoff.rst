@@ -4,7 +4,7 @@ Hand-off views and their read-back
 The views for the SoC top are built by ``make handoff`` from the final
 routed database, and each is read back by what would consume it at the
 top. The run recorded here was made on the routed database with sha256
-``bd92071a71a69bb7`` (larache_rx.odb, the layout of the sign-off run),
+``8bd2202586c177e3`` (larache_rx.odb, the layout of commit 017fe9d),
 with its GDS and netlist, through ``make -j3`` with four threads a session.
 
 Constraints
@@ -25,7 +25,7 @@ Each written file is read in a fresh session that has only the hand-off
 netlist, the corner's hand-off SPEF and the Liberty of the kit and the
 SRAMs. Its clocks and port delays, as the timer writes them back, and its
 worst setup and hold slack must equal those of the project's constraints on
-the routed database, the slack within 1 ps. They were equal to 0.1 ps:
+the routed database, the slack within 1 ps. They were equal to 0.1 ps on the layout of commit 017fe9d:
 
 .. list-table::
    :header-rows: 1
@@ -40,38 +40,38 @@ the routed database, the slack within 1 ps. They were equal to 0.1 ps:
      - ss_100C_1v60
      - 4
      - 138
-     - 0.7814
-     - 0.5721
+     - 0.5388
+     - 0.5493
    * - func
      - tt_025C_1v80
      - 4
      - 138
-     - 3.0483
-     - 0.2713
+     - 2.8179
+     - 0.2697
    * - func
      - ff_n40C_1v95
      - 4
      - 138
-     - 3.7106
-     - 0.1324
+     - 3.5738
+     - 0.1459
    * - shift
      - ss_100C_1v60
      - 1
      - 136
-     - 13.6311
-     - 0.6238
+     - 13.9797
+     - 0.5535
    * - shift
      - tt_025C_1v80
      - 1
      - 136
-     - 16.0810
-     - 0.2761
+     - 16.2820
+     - 0.2539
    * - shift
      - ff_n40C_1v95
      - 1
      - 136
-     - 16.9559
-     - 0.1324
+     - 17.1077
+     - 0.1420
 
 Clock latency report
 --------------------
@@ -95,18 +95,15 @@ Liberty views and insertion delay
 
 The Liberty views already contain the block's insertion delay. They are
 written with propagated clocks on the extracted tree, so every arc counts
-from the clk_fast or pclk pin. At ss, the clk_fast to sym_valid arc starts
-at 4.48 ns, of which about 3.2 ns is the tree to the launching register
-(sym_valid arrives 5.04 ns after the clk_fast edge in the full timing of
-the routed database, with the port driver and the 5% derate). The input
-setup arcs are reduced by the same amount and the hold arcs raised by it
-(smp_valid: 0.42 ns setup, 1.23 ns hold at the smallest slew). Each view
-also carries min_clock_tree_path and max_clock_tree_path arcs on clk_fast
-and pclk with the tree's delay alone. A top that times the block by its
-Liberty view must therefore not add the latency report's figures as
-latency on the block's clock pins. The report serves the top's clock tree,
-which balances the block's clk_fast pin as a sink that already has that
-much delay behind it.
+from the clk_fast or pclk pin. At ss, the clk_fast to sym_valid arc of the
+layout of commit 017fe9d starts at 4.00 ns, of which about 3.0 ns is the
+tree to the launching register. The input setup arcs are reduced by the
+same amount and the hold arcs raised by it. Each view also carries
+min_clock_tree_path and max_clock_tree_path arcs on clk_fast and pclk with
+the tree's delay alone. A top that times the block by its Liberty view must
+therefore not add the latency report's figures as latency on the block's
+clock pins. The report serves the top's clock tree, which balances the
+block's clk_fast pin as a sink that already has that much delay behind it.
 
 Other views
 -----------
@@ -126,7 +123,7 @@ Other views
      - 142 ports, 142 pins, directions equal
    * - netlist and SPEF, each corner
      - the timer, report_parasitic_annotation
-     - 47,143 nets; the 154 drivers without parasitics drive nothing
+     - 46,776 nets; the 140 drivers without parasitics drive nothing
        (spare tie outputs, unread SRAM outputs and adder carries)
 
 Failing cases
@@ -148,12 +145,12 @@ tests/cases/handoff_bad:
        and -fall, 4 faults
    * - latency-check-bad
      - the func clk_mem mean at ss raised by 2 ps
-     - ``FAULT clk_mem: mean_ns 3.323 in the report, 3.3205 measured``,
+     - ``FAULT clk_mem: mean_ns 3.021 in the report, 3.0195 measured``,
        the only fault
    * - latency-check-bad
      - the report read against 6_cts.odb
-     - the database checksum and 30 rows, clk_fast mean 3.247 ns against
-       1.917 ns without routed wires
+     - the database checksum and 30 rows, clk_fast mean 2.989 ns against
+       2.186 ns without routed wires
    * - views-check-bad
      - pin("sym_last") renamed sym_lost in the ss view
      - the port missing and the pin extra, 2 faults
@@ -171,7 +168,8 @@ view, an unread file or a crash is never a pass.
 Run times
 ---------
 
-From an empty hand-off folder, ``make -j3 handoff`` took 38 s (37
+On the layout of commit 4f682e3, from an empty hand-off folder,
+``make -j3 handoff`` took 38 s (37
 sessions: extraction, the LEF and Liberty views, the clock checks, the
 constraints and every read-back), ``make -j3 handoff-bad`` 11 s and a
 ``make handoff`` with nothing to do 0.3 s.
@@ -182,4 +180,4 @@ Not covered
 The constraints are compared by clocks, port delays and worst slack, not by
 every exception or derate line. The Liberty check compares names and
 directions only; the arcs are judged by the statement above, not by a
-check. The failing cases run outside ``make signoff``.
+check. ``make signoff`` runs the failing cases too.
