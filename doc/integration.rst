@@ -5,7 +5,7 @@ Larache-RX is delivered as one hard block, ``larache_rx``, for each of the
 SoC's four uplink carriers. Each instance needs clk_fast from the SoC clock
 generator, the same div_sync pulse as its channelizer and FEC decoder
 neighbours, pclk and the two resets. Unless a figure names another run, the
-layout figures below are those of the routed layout of commit 4f682e3 and
+layout figures below are those of the routed layout of commit 1716522 and
 its sign-off run.
 
 Hand-off views
@@ -130,7 +130,7 @@ and were checked against the routed DEF.
 
 The static IR-drop limit of 3% of the supply applies to each rail from the
 top's supply pads to every cell, and the drops of the top and the block add,
-so the limit is shared between them. The sign-off run of commit 4f682e3
+so the limit is shared between them. The sign-off run of commit 1716522
 gives the block's own static drop on its workload run (tt_025C_1v80, func
 mode), with the supplies taken as ideal at every met5 pin shape. Those
 shapes are the whole straps, so the drop along the met5 straps themselves
@@ -146,10 +146,10 @@ falls in the top's share.
      - 1.09 mV (0.060%)
      - 52.9 mV (2.94%)
    * - VGND
-     - 0.95 mV (0.053%)
-     - 53.1 mV (2.95%)
+     - 1.65 mV (0.092%)
+     - 52.4 mV (2.91%)
 
-The same run gives 135.6 mW for the block, with each SRAM taken at 6 mW at
+The same run gives 144.1 mW for the block, with each SRAM taken at 6 mW at
 clk_mem in addition to what its typical Liberty view states. The SRAMs then
 account for 68.2 mW of the total, 48.0 mW of it from the 6 mW figure. Both
 the power and the drop are estimates.
@@ -165,7 +165,7 @@ clk_fast. Every crossing between pclk and the other clocks goes through a
 synchronizer or a handshake inside the block.
 
 The insertion delay from the clk_fast pin is at most 3.5 ns to every sink at
-every corner. For the routed layout of commit 4f682e3 the latency report
+every corner. For the routed layout of commit 1716522 the latency report
 gives:
 
 .. list-table:: late rising arrival from the clock's pin, func mode (ns)
@@ -178,27 +178,27 @@ gives:
      - ff mean / max
    * - clk_fast
      - 5,802
-     - 3.247 / 3.350
-     - 1.769 / 1.812
-     - 1.174 / 1.203
+     - 2.989 / 3.112
+     - 1.670 / 1.732
+     - 1.128 / 1.175
    * - clk_mem
      - 2,981
-     - 3.321 / 3.406
-     - 1.802 / 1.843
-     - 1.200 / 1.231
+     - 3.019 / 3.124
+     - 1.663 / 1.712
+     - 1.117 / 1.147
    * - clk_sym
      - 44
-     - 3.279 / 3.460
-     - 1.782 / 1.869
-     - 1.181 / 1.224
+     - 2.921 / 3.023
+     - 1.590 / 1.644
+     - 1.056 / 1.091
    * - pclk
      - 233
-     - 1.101 / 1.133
-     - 0.602 / 0.624
-     - 0.404 / 0.420
+     - 1.173 / 1.183
+     - 0.632 / 0.639
+     - 0.429 / 0.434
 
-In shift mode all 9,060 sinks are on clk_fast, at 3.271 ns mean and 3.460 ns
-latest at ss. The Liberty views time every arc from the block's clock pins
+In shift mode all 9,060 sinks are on clk_fast, at 2.999 ns mean and 3.124 ns
+latest at ss. Both divider gates' clock pins are reached at 0.615 ns at ss. The Liberty views time every arc from the block's clock pins
 through the block's own propagated tree, so their arcs already contain this
 insertion delay. The top must not add the report's figures to them as clock
 latency. The report is for the top's clock tree, which balances the
@@ -322,7 +322,7 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
      - 42
 
 These lengths are those of the scan stitching in the build of commit
-4f682e3, 9,036 flops in all.
+1716522, 9,036 flops in all.
 
 In shift mode every chain shifts on the clk_fast pin at up to 25 MHz
 (40 ns). The divider gates are held open and the pclk domain is switched to

@@ -153,6 +153,12 @@ Shift mode at ss gives the same latest sink, 3.124 ns, and a skew of
 sink at most 3.30 ns in both modes, gates within 0.1 ns of each other, skew
 within 0.6 ns, no more hold buffers) is met.
 
+The drawn distribution costs power. The sign-off of the layout of commit
+1716522 gives 25.0 mW of clock power against 15.5 mW for the tree builder's
+own tree (commit 4f682e3), from the 154 spoke cells driving long wires, the
+212 delay cells and more leaves, and the block's power rose from 135.6 to
+144.1 mW. Setup slack at ss rose from +0.645 to +0.798 ns.
+
 Hold buffers and the repair margin
 ----------------------------------
 
