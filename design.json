@@ -70,7 +70,8 @@
       "+test=case +case=tests/cases/near_pair",
       "+test=case +case=tests/cases/window_edges",
       "+test=case +case=tests/cases/leakage",
-      "+test=case +case=tests/cases/full_bank"
+      "+test=case +case=tests/cases/full_bank",
+      "+test=case +case=tests/cases/second_bank"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,7 @@ def quantize(signal):
 
 
 def make_samples(bursts, length, noise=0.0, seed=1):
-    """Sum of bursts and complex Gaussian noise (sigma per component), as 8-bit I and Q."""
+    """Sum of bursts and complex Gaussian noise (sigma per component, one value or one per sample), as 8-bit I and Q."""
     rng = np.random.default_rng(seed)
     total = np.zeros(length, dtype=complex)
     for burst in bursts:
@@ -74,7 +74,7 @@ def make_samples(bursts, length, noise=0.0, seed=1):
         if burst.phase == 0.0:
             burst.phase = float(rng.uniform(0, 2 * math.pi))
         total += render(burst, length)
-    if noise:
+    if np.any(noise):
         total += noise * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
     return quantize(total)
 

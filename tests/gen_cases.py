@@ -84,6 +84,15 @@ def case_full_bank():
                      "and the whole bank is then scanned and tracked, strongest first.")
 
 
+def case_second_bank():
+    bursts = [burst_at(4, 1030, frequency=-4 * BIN_HZ, rate=1000, amplitude=8)]
+    return dict(blocks=6, span=32, noise=4.0, noise_step=(2 * BLOCK, 20.0), seed=25, bursts=bursts,
+                threshold=0x0100,
+                text="Low noise up to sample 2,048 and strong noise after it: the first search finds one burst in "
+                     "bin -4 at the highest rate hypothesis, and the second search, consecutive to the first, "
+                     "fills the other bank, which is then scanned and tracked to its last entry.")
+
+
 def case_workload():
     rng = np.random.default_rng(17)
     bursts = []
@@ -108,6 +117,7 @@ CASES = {
     "leakage": case_leakage,
     "overload_bank": case_overload_bank,
     "full_bank": case_full_bank,
+    "second_bank": case_second_bank,
     "workload": case_workload,
 }
 
@@ -143,7 +153,11 @@ def generate(name, out_dir):
     spec = CASES[name]()
     config = Config(threshold=spec.get("threshold", 0x800), loop_gains=LOOP_GAINS, search_span=spec["span"])
     length = spec["blocks"] * BLOCK
-    samples_i, samples_q = make_samples(spec["bursts"], length, spec["noise"], spec["seed"])
+    noise = spec["noise"]
+    if "noise_step" in spec:
+        start, sigma = spec["noise_step"]
+        noise = np.where(np.arange(length) < start, noise, sigma)
+    samples_i, samples_q = make_samples(spec["bursts"], length, noise, spec["seed"])
     receiver = Receiver(config).run(samples_i, samples_q)
 
     symbols = receiver.symbol_words()
@@ -189,6 +203,8 @@ def generate(name, out_dir):
         "settle_cycles": settle,
         "candidate_banks": banks,
     }
+    if "noise_step" in spec:
+        summary["noise_step"] = {"from_sample": spec["noise_step"][0], "sigma": spec["noise_step"][1]}
     with open(case_dir / "case.json", "w") as handle:
         json.dump(summary, handle, indent=1)
         handle.write("\n")
