@@ -63,7 +63,7 @@
       "+test=workload +case=tests/cases/workload",
       "+test=resets +case=tests/cases/basic +seed=1",
       "+test=backpressure +case=tests/cases/collision +stall_case=tests/cases/overload_bank +seed=2",
-      "+test=phase +case=tests/cases/basic +seed=3",
+      "+test=phase +case=tests/cases/first_offset +seed=3",
       "+test=overload +case=tests/cases/overload_bank +seed=4",
       "+test=apb +seed=5",
       "+test=case +case=tests/cases/collision",

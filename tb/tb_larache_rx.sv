@@ -1366,9 +1366,9 @@ module tb_larache_rx;
     apb_check(ADDR_STATUS, 0, STATUS_PHASE_SLIP);
     apb_check(ADDR_STATUS, 0, STATUS_PHASE_SLIP);
 
-    // each wrong phase in turn, while both ports work
+    // each wrong phase in turn, while both ports work and before the first search
     for (int phase = 1; phase < 4; phase++) begin
-      wait_fast(random_range(2000, 6000));
+      wait_fast(random_range(500, 2000));
       sync_request = phase;
       wait_fast(8);
       if (sync_request != -1) begin
@@ -1376,6 +1376,23 @@ module tb_larache_rx;
       end
       apb_poll(ADDR_STATUS, STATUS_PHASE_SLIP, STATUS_PHASE_SLIP, 1000, "PHASE_SLIP after a realigning div_sync");
     end
+
+    // A pulse in phase 1 lengthens clk_mem by one clk_fast cycle. It is given early in the first search, which
+    // then ends in the other clk_fast phase than it began, and the search after it must be unchanged.
+    while (block_done[3] == 0) begin
+      wait_fast(64);
+      if (fast_cycle > case_budget) begin
+        fail("fourth block not taken");
+        break;
+      end
+    end
+    wait_fast(2000 - int'(fast_cycle - block_done[3]));
+    sync_request = 1;
+    wait_fast(8);
+    if (sync_request != -1) begin
+      fail("div_sync request in the first search not taken");
+    end
+
     wait_mid_packet(case_budget, "packet for a slip in mid-packet");
     sync_request = 2;
     run_exact_case(0);

@@ -31,6 +31,17 @@ def case_basic():
                 text="One strong burst at offset 1,034 of window 4, bin 3, tracked after move 5.")
 
 
+def case_first_offset():
+    bursts = [
+        burst_at(4, 1034, frequency=3 * BIN_HZ + 60, rate=700, amplitude=40),
+        burst_at(5, 1024, frequency=5 * BIN_HZ, rate=-300, amplitude=36),
+    ]
+    return dict(blocks=6, span=32, noise=4.0, seed=12, bursts=bursts,
+                text="Burst A as in the basic case, and burst B at the first offset (1,024) of the search over "
+                     "window 5, which follows the search over window 4; at this span B is found without the "
+                     "boundary flags of the previous search, which would drop it.")
+
+
 def case_collision():
     bursts = [
         burst_at(4, 1029, frequency=-2 * BIN_HZ + 40, rate=-500, amplitude=36),
@@ -111,6 +122,7 @@ def case_workload():
 
 CASES = {
     "basic": case_basic,
+    "first_offset": case_first_offset,
     "collision": case_collision,
     "near_pair": case_near_pair,
     "window_edges": case_window_edges,
