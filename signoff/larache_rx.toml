@@ -16,13 +16,17 @@ sdc = ["constraints/shift.sdc"]
 
 # The kit's SRAM LEFs give no antenna gate area, so the flow reads copies with
 # ANTENNAGATEAREA on every input pin and the antenna check reads the same copies.
+# The kit's simulation models return the old word when port 1 reads the word that port 0
+# writes in the same cycle, which the macros leave undefined; the bench's models stop there.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = "tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 
 # The kit's SRAM views hold address and mask slew to 0.04 ns, which no cell meets. A strong
 # driver is placed beside each pin and the pins are held to the constraints' own limit.
