@@ -100,6 +100,7 @@ module tb_larache_rx;
   int seed;
   real period_ns;
   real half_fast;
+  real half_pclk;
 
   logic [31:0] cfg_threshold;
   logic [31:0] cfg_loop_gains;
@@ -233,7 +234,7 @@ module tb_larache_rx;
     pclk = 0;
     #3.3;
     forever begin
-      #10 pclk = ~pclk;
+      #(half_pclk) pclk = ~pclk;
     end
   end
 
@@ -547,6 +548,34 @@ module tb_larache_rx;
     end
     if (answered && waits > 0) begin
       fail($sformatf("apb_pready late by %0d cycles at address 0x%03x", waits, address));
+    end
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  // two writes back to back, the second setup phase in the cycle after the first access
+  task automatic apb_write_pair(input logic [11:0] address, input logic [31:0] first, input logic [31:0] second);
+    @(negedge pclk);
+    apb_paddr = address;
+    apb_pwrite = 1;
+    apb_pwdata = first;
+    apb_psel = 1;
+    apb_penable = 0;
+    @(negedge pclk);
+    apb_penable = 1;
+    #8;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("first write of a pair to 0x%03x not answered at once", address));
+    end
+    @(negedge pclk);
+    apb_pwdata = second;
+    apb_penable = 0;
+    @(negedge pclk);
+    apb_penable = 1;
+    #8;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("second write of a pair to 0x%03x not answered at once", address));
     end
     @(negedge pclk);
     apb_psel = 0;
@@ -1587,6 +1616,34 @@ module tb_larache_rx;
     values[11] = 0;
     values[5] = STATUS_RUNNING;
     check_all_registers(values, 32'hffffffff);
+
+    threshold_pair();
+  endtask
+
+  // THRESHOLD written 0 and then 0xffff back to back early in a search. The receiver takes complete sets in write
+  // order, so it holds 0 until the second transfer. pclk is slowed to 1 us once the writes are in, which stretches
+  // that hold over several offsets of random samples, so candidates must be found in it and in no other time.
+  task automatic threshold_pair();
+    logic [31:0] data;
+    apb_write(ADDR_THRESHOLD, 32'hffff);
+    apb_write(ADDR_SEARCH_SPAN, 32'h20);
+    wait_config_idle("configuration before the threshold pair");
+    load_blank_source();
+    start_source(6 * BLOCK, 0, 0);
+    apb_poll(ADDR_MOVE_COUNT, 4, 32'hffffffff, 8 * 4 * BLOCK, "fourth move before the threshold pair");
+    wait_fast(1500);
+    apb_write_pair(ADDR_THRESHOLD, 0, 32'hffff);
+    @(negedge pclk);
+    half_pclk = 500.0;
+    wait_config_idle("second threshold transfer");
+    half_pclk = 10.0;
+    wait_fast(3 * (32 + 2) * 160 + 2 * SLOT_FAST);
+    read_counters();
+    if (counter_value[1][15:0] == 0) begin
+      fail("no candidate while THRESHOLD 0 was held between two transfers");
+    end
+    note($sformatf("%0d candidates while THRESHOLD 0 was held", counter_value[1][15:0]));
+    source_on = 0;
   endtask
 
   task automatic load_blank_source();
@@ -1614,6 +1671,7 @@ module tb_larache_rx;
     failures = 0;
     mismatches = 0;
     watchdog_limit = 2000000;
+    half_pclk = 10.0;
     phase_count = 0;
     phase_known = 0;
     sym_edge_last = 0;
