@@ -144,7 +144,19 @@ decap. A dash marks a figure that the stage reached does not give.
      - -
      - `clock_tree`_
 
+   * - f270334
+     - RTL checks only (bench and mutants): mutants 96.7% all, 95.0% control
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mutants`_
+
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
 .. _first_signoff: first_signoff.rst
 .. _clock_tree: clock_tree.rst
+.. _mutants: mutants.rst

@@ -1,0 +1,120 @@
+Mutants after RTL freeze
+========================
+
+At the freeze the sign-off's mutant check left seven of its fifty mutants
+alive (`rtl_freeze`_). The RTL was not changed. Each survivor was traced to
+its change in the mutated design, and five now fail a bench run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run saw it
+     - run that fails now
+   * - 21 (all)
+     - ``cancel_write & p1_read`` stuck at 0 in residual_ring, so a
+       canceller write is never slipped past a search read of its row
+     - the kit's SRAM simulation model returns the old word when port 1
+       reads the word that port 0 writes in the same cycle, which is what
+       the slip provides, so the ring simulated the same without it
+     - ``apb`` and both collision runs, on the bench's own SRAM models,
+       which end the run with an error on such a read
+   * - 22 (all)
+     - entry 93 of the tracker's bank 1 never set valid
+     - only the bank of the first search was ever tracked to its end
+     - ``case second_bank`` (DUP_COUNT is 86, expected 87)
+   * - 26 (all)
+     - bit 5 of the cleared address stuck at 0, so entry 121 of bank 1
+       stays valid after it is chosen or dropped
+     - as for 22
+     - ``case second_bank`` (symbols of packet 12 differ)
+   * - 99 (control)
+     - the peak unit's full_span inverted on every clk_fast edge after the
+       search start, in place of being held
+     - every point of a search that reads the flag lies a fixed number of
+       clk_fast cycles after its start, where the toggling flag has the
+       frozen value
+     - ``phase``: a div_sync pulse in phase 1 lengthens clk_mem by one
+       clk_fast cycle early in the first search, and burst B of the new
+       first_offset case, at offset 1,024 of the next search, is then
+       lost (80 of 160 symbols)
+   * - 104 (control)
+     - the pclk-side copy of THRESHOLD loaded in every pclk cycle, not only
+       at the start of a transfer
+     - no run wrote THRESHOLD again before the receiver had taken the
+       previous transfer
+     - ``apb``: 0 and then 0xffff written back to back early in a search,
+       with pclk slowed to 1 us while the second transfer waits. The
+       receiver must hold 0 for that time and finds 7 to 14 candidates
+       over seeds 1 to 9, and none with the mutant
+
+The second_bank case has low noise up to sample 2,048 and a noise sigma of
+20 after it, with a threshold of 0x100 and a span of 32. The first search
+finds one burst, and the second, consecutive to it, fills bank 1, which is
+then tracked to its last entry (42 packets). The bench's SRAM models behave
+as the kit's in every other respect and judge collisions from the 17th clock
+edge, once the resets have acted, because the macro pins follow a random
+start before that.
+
+Survivors
+---------
+
+Two mutants survive. Neither changes a port in any run that the design can
+see, but neither has been proved equivalent.
+
+Mutant 23 (all) stops lane 3 from writing a magnitude into entry 5 of its
+high-bin queue in a cycle in which the queue also shifts. That takes a push
+at entry 5 in the cycle of a pop, which a cycle model of the queue reaches
+only with offsets 136 clk_fast cycles apart, while the search gives them 160
+apart. The equivalence check of a lane whose segments come at least 160
+cycles apart, frozen against mutated, ended without a verdict.
+
+Mutant 103 (control) loads the peak unit's transfer address and data at
+every clk_mem edge at which write_bin is high, not only when a candidate is
+decided. The extra loads happen only in edges that also clear the transfer's
+write, so the candidate table and the tracker's flags receive them with
+cand_write low. The check of the peak unit with cand_addr and cand_data
+masked by cand_write, frozen against mutated, ended without a verdict:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+   used up its share at 249 s; no-proof no relation between the registers was found
+
+Results
+-------
+
+.. list-table:: sign-off mutant check, ``--only lock,design,bench,mutants``
+   :header-rows: 1
+
+   * - commit
+     - all
+     - control
+     - bench runs
+     - bench time
+   * - cfe4046 (before)
+     - 86.7% (26 of 30)
+     - 85.0% (17 of 20)
+     - 11
+     - 34.0 s
+   * - f270334 (after)
+     - 96.7% (29 of 30)
+     - 95.0% (19 of 20)
+     - 12
+     - 40.2 s
+
+The bench time is the sum of the runs' own times as the check measures them,
+with four runs side by side. Two other runs of the bench check at f270334
+gave 39.1 s and 37.2 s. Over 40 s the check passes with the note "the runs
+took 40 s in all; over 40 s makes gatesim and mutants slow", and the time
+limit of a mutant run follows that run's own time. ``seconds`` in
+design.json is not a bar of the check: set to 20, the bench still passed.
+The second_bank run (2.7 s) and the longer apb run (0.4 s) make the
+increase; no run was shortened.
+
+The coverage check at f270334 gives 99.9% of lines and 98.2% of branches,
+against 99.9% and 98.1% at the freeze. Not run here: gatesim, which also
+takes the bench's SRAM models.
+
+.. _rtl_freeze: rtl_freeze.rst
