@@ -74,13 +74,10 @@ Mutant 103 (control) loads the peak unit's transfer address and data at
 every clk_mem edge at which write_bin is high, not only when a candidate is
 decided. The extra loads happen only in edges that also clear the transfer's
 write, so the candidate table and the tracker's flags receive them with
-cand_write low. The check of the peak unit with cand_addr and cand_data
-masked by cand_write, frozen against mutated, ended without a verdict:
-
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-   used up its share at 249 s; no-proof no relation between the registers was found
+cand_write low. The equivalence check of the peak unit with cand_addr and
+cand_data masked by cand_write, frozen against mutated, found no relation
+between the registers within its budget and ended without a verdict. The
+lines of both checks are kept with the tools (``tools/excerpts``).
 
 Results
 -------
