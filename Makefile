@@ -122,6 +122,25 @@ equiv-bad: $(PLACED_NETLIST)
 	$(call equiv_inputs,$(EQUIV_BAD_DIR),$(EQUIV_BAD_DIR)/$(TOP).v,$(SCAN_PORTS))
 	$(call equiv_differs,$(EQUIV_BAD_DIR),apb_prdata)
 
+# Mutant 103 of the sign-off's draw loads the peak unit's transfer address and data at every clk_mem edge with
+# write_bin. The proof shows the peak unit's outputs unchanged whenever cand_write is high. The second target gives
+# it a mutant whose address reaches cand_addr, and the proof must then fail on the transfer's address.
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	rm -rf $(MUTANT_PROOF_DIR)/peak_transfer
+	python3 tests/mutants/peak_copies.py $(MUTANT_PROOF_DIR)/peak_transfer
+	cd $(MUTANT_PROOF_DIR)/peak_transfer && sby -f peak_transfer.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/peak_transfer/sby.log
+
+mutant-proofs-bad:
+	rm -rf $(MUTANT_PROOF_DIR)/peak_visible
+	python3 tests/mutants/peak_copies.py $(MUTANT_PROOF_DIR)/peak_visible --visible
+	cd $(MUTANT_PROOF_DIR)/peak_visible && { sby -f peak_transfer.sby > sby.log 2>&1; true; }
+	! grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/peak_visible/sby.log
+	grep -q 'failed assertion peak_transfer_miter.pending_transfer_alike' $(MUTANT_PROOF_DIR)/peak_visible/sby.log
+
 # testbench on the RTL, one seed
 BENCH_SEED ?= 1
 
@@ -176,4 +195,4 @@ signoff: layout cell-report scan-sim-final four-state clock-check-cts clock-chec
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 clean: flow-clean
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR)
