@@ -60,24 +60,38 @@ start before that.
 Survivors
 ---------
 
-Two mutants survive. Neither changes a port in any run that the design can
-see, but neither has been proved equivalent.
+Two mutants survive the sign-off's check. Neither changes a port in any run
+that the design can see.
+
+Mutant 103 (control) loads the peak unit's transfer address and data at
+every clk_mem edge at which write_bin is high, not only when a candidate is
+decided. The extra loads happen only in edges that also clear the
+transfer's write, so the candidate table and the tracker's flags receive
+them with cand_write low. The equivalence check of the peak unit with
+cand_addr and cand_data masked by cand_write, frozen against mutated, found
+no relation between the registers within its budget and ended without a
+verdict. A property proof then stands in for it (``make mutant-proofs``). A
+miter of the frozen and the mutated peak unit, both without their
+assertions and started from zeros, proves by induction of depth 2, under
+any interleaving of clk_fast and clk_mem and any phase input, that
+cand_write, search_done and the two events are equal, and that cand_addr and
+cand_data are equal whenever cand_write is high. The block reads them only
+then, as the candidate table's write enable and chip select and the flags'
+set condition are cand_write. The mutant is therefore equivalent at the
+block's ports. ``make mutant-proofs-bad`` gives the miter a mutant whose
+address reaches cand_addr, and the proof fails on the pending transfer's
+address, as it must.
 
 Mutant 23 (all) stops lane 3 from writing a magnitude into entry 5 of its
 high-bin queue in a cycle in which the queue also shifts. That takes a push
 at entry 5 in the cycle of a pop, which a cycle model of the queue reaches
 only with offsets 136 clk_fast cycles apart, while the search gives them 160
 apart. The equivalence check of a lane whose segments come at least 160
-cycles apart, frozen against mutated, ended without a verdict.
-
-Mutant 103 (control) loads the peak unit's transfer address and data at
-every clk_mem edge at which write_bin is high, not only when a candidate is
-decided. The extra loads happen only in edges that also clear the transfer's
-write, so the candidate table and the tracker's flags receive them with
-cand_write low. The equivalence check of the peak unit with cand_addr and
-cand_data masked by cand_write, frozen against mutated, found no relation
-between the registers within its budget and ended without a verdict. The
-lines of both checks are kept with the tools (``tools/excerpts``).
+cycles apart, frozen against mutated, ended without a verdict. A property
+check by PDR that entry 5 is never pushed in the cycle of a pop, on lane 3
+alone with the same spacing of segments, reached frame 174 in 15 minutes
+without a verdict. The mutant stands as an unproved survivor. The lines of both equivalence checks are kept with the
+tools (``tools/excerpts``).
 
 Results
 -------
@@ -100,6 +114,9 @@ Results
      - 95.0% (19 of 20)
      - 12
      - 40.2 s
+
+Mutant 103 counts as a survivor in both rows, since the sign-off's own
+proof does not decide it.
 
 The bench time is the sum of the runs' own times as the check measures them,
 with four runs side by side. Two other runs of the bench check at f270334
