@@ -1406,8 +1406,8 @@ module tb_larache_rx;
       apb_poll(ADDR_STATUS, STATUS_PHASE_SLIP, STATUS_PHASE_SLIP, 1000, "PHASE_SLIP after a realigning div_sync");
     end
 
-    // A pulse in phase 1 lengthens clk_mem by one clk_fast cycle. It is given early in the first search, which
-    // then ends in the other clk_fast phase than it began, and the search after it must be unchanged.
+    // A pulse in phase 1 lengthens clk_mem by one clk_fast cycle. Given early in the first search, it makes that
+    // search end an odd number of clk_fast cycles after its start, and the search after it must be unchanged.
     while (block_done[3] == 0) begin
       wait_fast(64);
       if (fast_cycle > case_budget) begin
@@ -1624,7 +1624,6 @@ module tb_larache_rx;
   // order, so it holds 0 until the second transfer. pclk is slowed to 1 us once the writes are in, which stretches
   // that hold over several offsets of random samples, so candidates must be found in it and in no other time.
   task automatic threshold_pair();
-    logic [31:0] data;
     apb_write(ADDR_THRESHOLD, 32'hffff);
     apb_write(ADDR_SEARCH_SPAN, 32'h20);
     wait_config_idle("configuration before the threshold pair");
