@@ -141,6 +141,25 @@ mutant-proofs-bad:
 	! grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/peak_visible/sby.log
 	grep -q 'failed assertion peak_transfer_miter.pending_transfer_alike' $(MUTANT_PROOF_DIR)/peak_visible/sby.log
 
+# Mutant 23 changes lane 3 only where entry 5 of its high-bin queue is pushed in the cycle of a pop. The check asks
+# whether that cycle is reachable with segments at least 160 clk_fast cycles apart, as the search gives them, and must
+# find it at 136.
+LANE_CHECK_SECONDS ?= 1800
+
+.PHONY: mutant-lane-check mutant-lane-check-bad
+mutant-lane-check:
+	rm -rf $(MUTANT_PROOF_DIR)/lane_queue
+	python3 tests/mutants/lane_copy.py $(MUTANT_PROOF_DIR)/lane_queue
+	cd $(MUTANT_PROOF_DIR)/lane_queue && timeout $(LANE_CHECK_SECONDS) sby -f lane_queue.sby > sby.log 2>&1 \
+	  || { tail -n 20 sby.log; exit 1; }
+	grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/lane_queue/sby.log
+
+mutant-lane-check-bad:
+	rm -rf $(MUTANT_PROOF_DIR)/lane_queue_136
+	python3 tests/mutants/lane_copy.py $(MUTANT_PROOF_DIR)/lane_queue_136 --spacing 136
+	cd $(MUTANT_PROOF_DIR)/lane_queue_136 && { timeout $(LANE_CHECK_SECONDS) sby -f lane_queue.sby > sby.log 2>&1; true; }
+	grep -q 'failed assertion lane_queue_check.push_meets_pop_at_five' $(MUTANT_PROOF_DIR)/lane_queue_136/sby.log
+
 # testbench on the RTL, one seed
 BENCH_SEED ?= 1
 
