@@ -88,9 +88,12 @@ at entry 5 in the cycle of a pop, which a cycle model of the queue reaches
 only with offsets 136 clk_fast cycles apart, while the search gives them 160
 apart. The equivalence check of a lane whose segments come at least 160
 cycles apart, frozen against mutated, ended without a verdict. A property
-check by PDR that entry 5 is never pushed in the cycle of a pop, on lane 3
-alone with the same spacing of segments, reached frame 174 in 15 minutes
-without a verdict. The mutant stands as an unproved survivor. The lines of both equivalence checks are kept with the
+check by PDR asks the same of lane 3 alone, namely whether entry 5 is ever
+pushed in the cycle of a pop (``make mutant-lane-check``). With segments at
+least 136 cycles apart it finds that cycle at step 162
+(``make mutant-lane-check-bad``), which confirms the cycle model. With the
+search's 160 cycles it gave no verdict within 25 minutes, so the mutant
+stands as an unproved survivor. The lines of both equivalence checks are kept with the
 tools (``tools/excerpts``).
 
 Results
