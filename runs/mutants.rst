@@ -93,8 +93,8 @@ pushed in the cycle of a pop (``make mutant-lane-check``). With segments at
 least 136 cycles apart it finds that cycle at step 162
 (``make mutant-lane-check-bad``), which confirms the cycle model. With the
 search's 160 cycles it gave no verdict within 25 minutes, so the mutant
-stands as an unproved survivor. The lines of both equivalence checks are kept with the
-tools (``tools/excerpts``).
+stands as an unproved survivor. The lines of both equivalence checks are
+kept with the tools (``tools/excerpts``).
 
 Results
 -------
@@ -122,8 +122,8 @@ Mutant 103 counts as a survivor in both rows, since the sign-off's own
 proof does not decide it.
 
 The bench time is the sum of the runs' own times as the check measures them,
-with four runs side by side. Two other runs of the bench check at f270334
-gave 39.1 s and 37.2 s. Over 40 s the check passes with the note "the runs
+with four runs side by side, and it follows the machine's load. Other runs
+of the bench check gave 37.2 s and 39.1 s at edf0dc1 and 39.3 s at fdab70c. Over 40 s the check passes with the note "the runs
 took 40 s in all; over 40 s makes gatesim and mutants slow", and the time
 limit of a mutant run follows that run's own time. ``seconds`` in
 design.json is not a bar of the check: set to 20, the bench still passed.
