@@ -195,9 +195,11 @@ Second review
 Bench runs
 ----------
 
-The testbench has eleven runs, each named by its test and case. Every run
+The testbench has twelve runs, each named by its test and case. Every run
 that feeds a case checks the soft symbols and counters exactly against the
-reference model's output for that case.
+reference model's output for that case. The runs use the bench's own SRAM
+models, which behave as the kit's except that they stop with an error when
+one port reads a word that the other writes in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -225,10 +227,12 @@ reference model's output for that case.
        no packet completes, CAND_DROPPED counts, and the waiting packets
        come out whole
    * - ``phase``
-     - basic
+     - first_offset
      - an aligned div_sync pulse changes nothing, a pulse in each wrong
-       phase sets PHASE_SLIP while both ports work, a slip in mid-packet,
-       and rst_n clearing PHASE_SLIP
+       phase sets PHASE_SLIP while both ports work, a slip early in the
+       first search that lengthens clk_mem before a burst at the next
+       search's first offset, a slip in mid-packet, and rst_n clearing
+       PHASE_SLIP
    * - ``overload``
      - overload_bank
      - candidates lost to a full bank are counted, and at full rate the
@@ -237,8 +241,9 @@ reference model's output for that case.
    * - ``apb``
      -
      - register map, reset values, field masks, apb_pslverr on unmapped
-       addresses, CONFIG_BUSY, counters across presetn and rst_n, and no
-       response during presetn
+       addresses, CONFIG_BUSY, counters across presetn and rst_n, no
+       response during presetn, and THRESHOLD written twice back to back
+       during a search with pclk slowed while the second transfer waits
    * - ``case``
      - collision
      - a search that reads rows while the canceller writes them, with
@@ -257,3 +262,7 @@ reference model's output for that case.
      - full_bank
      - a bank of 128 filled over noise, the rest lost and counted, and the
        whole bank tracked strongest first
+   * - ``case``
+     - second_bank
+     - a consecutive search fills the other bank, which is tracked to its
+       last entry
