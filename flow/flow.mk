@@ -351,6 +351,12 @@ latency-check-bad: $(LATENCY_REPORT) | $(FLOW_LEFS) $(FLOW_LIBS)
 	$(call run_check,check_latency,$(HANDOFF_BAD_DIR)/latency_cts.rpt,$(call latency_variables,func,ss_100C_1v60,$(LATENCY_REPORT)) CHECK_DB=$(abspath $(CTS_DB)))
 	$(call failed_with,$(HANDOFF_BAD_DIR)/latency_cts.rpt,$(HANDOFF_BAD_CASE)/latency_cts.txt)
 
+# Files that a stage writes beside its database are made with it, so that a parallel make
+# finds a rule for them.
+$(FLOW_DIR)/logs/floorplan.log: $(FLOW_DIR)/1_floorplan.odb ;
+$(FLOW_DIR)/larache_rx.v $(FLOW_DIR)/larache_rx.def: $(FLOW_DIR)/larache_rx.odb ;
+$(FLOW_DIR)/5_detail_place.def: $(FLOW_DIR)/5_detail_place.odb ;
+
 # views for the SoC top
 HANDOFF_GDS ?= $(FLOW_DIR)/larache_rx.gds
 HANDOFF_NETLIST ?= $(FLOW_DIR)/larache_rx.v
