@@ -154,6 +154,16 @@ decap. A dash marks a figure that the stage reached does not give.
      - -
      - -
      - `mutants`_
+   * - 1716522
+     - routed, GDS, whole sign-off with --record: SIGNOFF PASS
+     - +0.798 / 0 (sign-off)
+     - pclk +1.007 (flow)
+     - +0.127 at ff
+     - 322 edges over adjusted capacity, none short
+     - 0
+     - 44,573
+     - 49.4%
+     - `clock_tree`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
