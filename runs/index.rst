@@ -164,9 +164,21 @@ decap. A dash marks a figure that the stage reached does not give.
      - 44,573
      - 49.4%
      - `clock_tree`_
+   * - 3b639e1
+     - release 1.0 from a clean checkout: make signoff, make handoff and
+       signoff run --release, each SIGNOFF PASS or passed
+     - +0.798 / 0 (sign-off)
+     - pclk +1.007 (flow)
+     - +0.127 at ff
+     - 322 edges over adjusted capacity, none short
+     - 0
+     - 44,573
+     - 49.4%
+     - `release_1.0`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
 .. _first_signoff: first_signoff.rst
 .. _clock_tree: clock_tree.rst
 .. _mutants: mutants.rst
+.. _release_1.0: release_1.0.rst
