@@ -29,7 +29,10 @@ an empty build folder, in three steps:
 The layout built there equals the one that recorded runs/signoff.csv: the
 routed DEF and the database have the same sha256 (the latency report names
 the database as ``8bd2202586c177e3``), and the clock check reports are
-equal line for line.
+equal line for line. Every figure of runs/signoff.csv, recorded on that
+layout in the working checkout of commit 1716522, equals the release run's
+to the file's last digit, so a record from the release run would write the
+same file.
 
 Sign-off
 --------
