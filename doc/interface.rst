@@ -196,7 +196,8 @@ read-only register is ignored without an error.
      - RW
      - 0x00000001
      - bit 0 ENABLE. With 1 the search and tracking run, and with 0 blocks
-       are still moved but no search or slot starts
+       are still moved but no search or slot starts. Bit 1 CLEAR_COUNTS
+       (write only, reads 0). Writing 1 clears the six counters
    * - 0x008
      - THRESHOLD
      - RW
@@ -259,6 +260,8 @@ and cleared by rst_n only. CONFIG_BUSY is high from a write to CTRL,
 THRESHOLD, LOOP_GAINS or SEARCH_SPAN until the register file has seen the
 receiver take the new values, from presetn until the reset values have been
 taken, and from rst_n until the first transfer after it has been taken.
+After a write of CLEAR_COUNTS it also stays high until the register file
+holds a counter snapshot taken after the clear (see below).
 
 Configuration transfer
    The register file sends CTRL, THRESHOLD, LOOP_GAINS and SEARCH_SPAN to
@@ -274,12 +277,23 @@ Configuration transfer
    gains and SOFT_SHIFT apply from the next packet.
 
 Counters
-   The counters count up to 65,535 and stay there until rst_n. Each read
-   returns the snapshot that the receiver last sent, and all six registers
-   in one snapshot belong to the same cycle. A new snapshot arrives about
-   every 11 pclk cycles while both sides are out of reset. During rst_n the
-   registers keep the last snapshot, and the first snapshot after rst_n
-   shows the counts since its release.
+   The counters count up to 65,535 and stay there until rst_n or a clear.
+   Each read returns the snapshot that the receiver last sent, and all six
+   registers in one snapshot belong to the same cycle. A new snapshot
+   arrives about every 11 pclk cycles while both sides are out of reset.
+   During rst_n the registers keep the last snapshot, and the first
+   snapshot after rst_n shows the counts since its release.
+
+Counter clear
+   A write of CTRL with bit 1 set marks a clear, which travels with the
+   next configuration transfer, together with ENABLE and the other
+   registers of that transfer. The receiver clears all six counters in the
+   clk_mem cycle after it takes the transfer. An event in that cycle is
+   counted from zero, so each counter then shows the events from the clear
+   cycle on. CONFIG_BUSY stays high until a snapshot that the register file
+   requested after the receiver took the transfer has arrived, so a counter
+   read after CONFIG_BUSY has been seen low returns counts from the clear
+   cycle on (plus the events since). The clear was added in release 1.1.
 
 Shared resources
 ----------------
@@ -328,5 +342,30 @@ the outcome.
        within an offset
    * - a counter at 65,535 and a further event
      - the counter stays at 65,535
+   * - a counter event in the clk_mem cycle of a clear
+     - the event is counted, so the counter holds 1 (CAND_DROPPED the
+       candidates dropped at that move) after the clear
+   * - a clear of a counter at 65,535
+     - the counter returns to 0, or to the count of an event in the clear
+       cycle, and counts again
+   * - a CLEAR_COUNTS write while a transfer is in progress
+     - the clear is sent by the second transfer when the first ends, as a
+       configuration write is, and CONFIG_BUSY stays high until its snapshot
+       has arrived
+   * - two CLEAR_COUNTS writes back to back
+     - both before the next transfer starts give one clear. If the second
+       comes after the transfer that carries the first has started, a
+       second transfer carries it and the counters are cleared twice
+   * - a CLEAR_COUNTS write during rst_n
+     - taken by the register file, and applied by the first transfer after
+       rst_n ends, which the receiver takes before it runs. The counters
+       read 0, as after any rst_n
+   * - a CLEAR_COUNTS write during presetn
+     - not answered and not taken (apb_pready low), as every access in
+       presetn
+   * - presetn while a transfer that carries a clear is in progress
+     - the clear is applied if the receiver has already seen the request,
+       and dropped otherwise. CONFIG_BUSY is high from presetn until the
+       reset values have been taken
    * - candidate for a full bank
      - lost and counted in CAND_LOST

@@ -435,13 +435,30 @@ Counters
 
 The counters (PKT_COUNT, CAND_COUNT, CAND_LOST, CAND_DROPPED, DUP_COUNT and
 MOVE_COUNT) are 16 bits wide, count in clk_mem, stop at 65,535 and are
-cleared by rst_n. PKT_COUNT counts at packet_done, CAND_COUNT and CAND_LOST
+cleared by rst_n and by CLEAR_COUNTS. PKT_COUNT counts at packet_done, CAND_COUNT and CAND_LOST
 at each candidate written or lost, DUP_COUNT at each entry that the scan
 drops, and MOVE_COUNT and CAND_DROPPED in the cycle before ``M``. The
 register file reads them through a snapshot that it requests again as soon
 as the previous one has arrived. A round of the four-phase handshake takes
 about eleven pclk cycles, so a read returns a consistent set that is less
 than half a microsecond old while the receiver is out of reset.
+
+A write of 1 to CTRL bit 1 (CLEAR_COUNTS) sets a clear flag in the pclk
+register file, which the next configuration transfer copies with the other
+registers and then drops. A clear written while the transfer copies the
+registers stays set for the next one. The receiver takes the copied flag
+with the configuration into a clk_mem register, which is high for exactly
+one cycle after the load. In that cycle each counter takes its increment
+from zero instead of from its value (``count' = sat(clear ? inc : count +
+inc)``), so an event in the clear cycle is counted and a saturated counter
+returns to counting. In the register file, a transfer that carries a clear
+keeps CONFIG_BUSY high through three steps: until the register file has seen
+the receiver take it, then until the next snapshot request is raised, and
+then until that snapshot has been copied. A snapshot requested after the
+acknowledge has been seen is loaded at least one clk_mem cycle after the
+clear, so the first copy that CONFIG_BUSY lets through shows the counts from
+the clear on. A new clear transfer starts the three steps again, and presetn
+ends them.
 
 Sizes and margins
 -----------------
