@@ -197,7 +197,8 @@ read-only register is ignored without an error.
      - 0x00000001
      - bit 0 ENABLE. With 1 the search and tracking run, and with 0 blocks
        are still moved but no search or slot starts. Bit 1 CLEAR_COUNTS
-       (write only, reads 0). Writing 1 clears the six counters
+       (write only, reads 0). Writing 1 clears the six counters. ENABLE is
+       written too, so 0x3 clears the counters of a running receiver
    * - 0x008
      - THRESHOLD
      - RW
@@ -260,8 +261,9 @@ and cleared by rst_n only. CONFIG_BUSY is high from a write to CTRL,
 THRESHOLD, LOOP_GAINS or SEARCH_SPAN until the register file has seen the
 receiver take the new values, from presetn until the reset values have been
 taken, and from rst_n until the first transfer after it has been taken.
-After a write of CLEAR_COUNTS it also stays high until the register file
-holds a counter snapshot taken after the clear (see below).
+After a write of CLEAR_COUNTS, and after presetn, it also stays high until
+the register file holds a counter snapshot requested after the receiver
+took the transfer (see below).
 
 Configuration transfer
    The register file sends CTRL, THRESHOLD, LOOP_GAINS and SEARCH_SPAN to
@@ -293,7 +295,10 @@ Counter clear
    cycle on. CONFIG_BUSY stays high until a snapshot that the register file
    requested after the receiver took the transfer has arrived, so a counter
    read after CONFIG_BUSY has been seen low returns counts from the clear
-   cycle on (plus the events since). The clear was added in release 1.1.
+   cycle on (plus the events since). A write with bit 1 at 0 clears
+   nothing and does not cancel a clear already written, though it starts a
+   transfer as every CTRL write does. The clear cycle cannot be seen at the
+   ports. The clear was added in release 1.1.
 
 Shared resources
 ----------------
@@ -353,19 +358,27 @@ the outcome.
        configuration write is, and CONFIG_BUSY stays high until its snapshot
        has arrived
    * - two CLEAR_COUNTS writes back to back
-     - both before the next transfer starts give one clear. If the second
-       comes after the transfer that carries the first has started, a
-       second transfer carries it and the counters are cleared twice
+     - with no transfer in progress, each write starts its own transfer and
+       the counters are cleared twice. Two writes while an earlier transfer
+       is in progress give one clear, carried by the next transfer
    * - a CLEAR_COUNTS write during rst_n
-     - taken by the register file, and applied by the first transfer after
-       rst_n ends, which the receiver takes before it runs. The counters
-       read 0, as after any rst_n
+     - taken by the register file. The transfer that carries it is taken
+       when rst_n ends, before the receiver counts anything, so the counters
+       read 0 once CONFIG_BUSY is low
+   * - rst_n while a transfer that carries a clear is in progress
+     - the transfer is taken when rst_n ends, once or, if rst_n came between
+       the receiver taking it and the register file seeing the acknowledge,
+       twice. Either way the counters read the counts since the release once
+       CONFIG_BUSY is low
    * - a CLEAR_COUNTS write during presetn
-     - not answered and not taken (apb_pready low), as every access in
-       presetn
-   * - presetn while a transfer that carries a clear is in progress
-     - the clear is applied if the receiver has already seen the request,
-       and dropped otherwise. CONFIG_BUSY is high from presetn until the
-       reset values have been taken
+     - a write that the master gives up while apb_pready is low is not
+       taken. A write still held when presetn ends is answered after one or
+       two wait states and taken, clear included
+   * - presetn while a clear waits for its transfer or is in transfer
+     - a clear not yet sent is dropped. One in transfer is applied if the
+       receiver has already seen the request, and dropped otherwise, so
+       software writes it again. CONFIG_BUSY is high from presetn until the
+       reset values have been taken and a snapshot requested after the
+       release has arrived
    * - candidate for a full bank
      - lost and counted in CAND_LOST

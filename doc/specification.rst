@@ -145,14 +145,16 @@ rises, before any domain reset ends.
        pulse after power-up
      - port registers, raw and residual ring pointers, moves, search,
        boundary flags, candidate and packet valid flags, tracker, canceller,
-       symbol queue, counters, PHASE_SLIP, divider guard. The core's copy of
+       symbol queue, counters, cfg_clear, PHASE_SLIP, divider guard. The core's copy of
        the configuration returns to the register reset values and is marked
        not loaded
      - phase counter, register file with its counter snapshot, SRAM
        contents (never trusted)
    * - presetn
      - 3 pclk periods (60 ns)
-     - every APB register to its reset value, the counter snapshot
+     - every APB register to its reset value, the counter snapshot, a clear
+       not yet sent (dropped). The clear wait is set to wait for a snapshot
+       requested after the release
      - the receiver, which goes on running
 
 rst_n is asynchronous to clk_sym, so the first and the last clk_sym edge
@@ -447,18 +449,25 @@ A write of 1 to CTRL bit 1 (CLEAR_COUNTS) sets a clear flag in the pclk
 register file, which the next configuration transfer copies with the other
 registers and then drops. A clear written while the transfer copies the
 registers stays set for the next one. The receiver takes the copied flag
-with the configuration into a clk_mem register, which is high for exactly
-one cycle after the load. In that cycle each counter takes its increment
-from zero instead of from its value (``count' = sat(clear ? inc : count +
-inc)``), so an event in the clear cycle is counted and a saturated counter
-returns to counting. In the register file, a transfer that carries a clear
-keeps CONFIG_BUSY high through three steps: until the register file has seen
-the receiver take it, then until the next snapshot request is raised, and
-then until that snapshot has been copied. A snapshot requested after the
-acknowledge has been seen is loaded at least one clk_mem cycle after the
-clear, so the first copy that CONFIG_BUSY lets through shows the counts from
-the clear on. A new clear transfer starts the three steps again, and presetn
-ends them.
+with the configuration into a clk_mem register (cfg_clear), which is high
+for exactly one cycle after the load. In that cycle each of the six
+counters takes its increment from zero instead of from its value
+(``count' = sat(clear ? inc : count + inc)``, with ``inc`` zero in a cycle
+without an event, and for MOVE_COUNT and CAND_DROPPED in every cycle
+without a move), so an event in the clear cycle is counted and a saturated
+counter returns to counting.
+
+In the register file, a clear wait keeps CONFIG_BUSY high through three
+steps: until the register file has seen the receiver take the transfer
+that carries the clear (sent), then until the next snapshot request is
+raised (seen), and then until that snapshot has been copied (requested). A
+snapshot requested after the acknowledge has been seen is loaded at least
+two clk_mem cycles after the clear, so the first copy that CONFIG_BUSY lets
+through shows the counts from the clear on. Each transfer that carries a
+clear restarts the wait at sent, whatever step it is in. presetn sets the
+wait to seen, so that after presetn too CONFIG_BUSY stays high until a
+snapshot requested after the release has arrived. With both sides out of
+reset the wait lasts about 30 pclk cycles after the write.
 
 Sizes and margins
 -----------------
@@ -1095,6 +1104,12 @@ offset's index until bin 15 arrives.
      - clk_mem
      - a transfer has been taken since rst_n. While it is low the register
        file starts a transfer
+   * - cfg_clear
+     - apb_regs to scheduler
+     - 1
+     - clk_mem
+     - high for the one cycle after the receiver takes a transfer that
+       carries a clear (release 1.1)
    * - running
      - scheduler to apb_regs
      - 1

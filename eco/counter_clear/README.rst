@@ -25,15 +25,17 @@ RTL and the testbench, which make applies to a copy under the build folder.
        other ``send_*`` copies) takes it at the start of a transfer.
        ``cfg_clear`` (clk_mem, cleared by rst_n) is ``send_clear`` in the
        cycle after the receiver takes a transfer and low otherwise.
-       ``clear_wait`` (two pclk flops, cleared by presetn) steps from idle to
-       sent at the start of a transfer that carries a clear, to seen when
-       the acknowledge has been seen, to requested when the next snapshot
-       request rises, and back to idle when that snapshot is copied.
-       CONFIG_BUSY is also high while it is not idle. CTRL still reads
-       ENABLE alone
+       ``clear_wait`` (two pclk flops, set to seen by presetn) steps to
+       sent from any state at the start of a transfer that carries a clear,
+       from sent to seen when the acknowledge has been seen, from seen to
+       requested when the next snapshot request rises, and from requested
+       to idle when that snapshot is copied. CONFIG_BUSY is also high while
+       it is not idle. CTRL still reads ENABLE alone
    * - scheduler
-     - each counter adds its increment to zero instead of its value while
-       ``cfg_clear`` is high
+     - all six counters take ``sat(cfg_clear ? inc : count + inc)``, with
+       ``inc`` zero without an event (for MOVE_COUNT and CAND_DROPPED, in
+       every cycle without ``move_go``). The assertion that no counter
+       wraps leaves out the clear cycle
    * - larache_rx
      - ``cfg_clear`` from the register file to the scheduler
    * - testbench
@@ -73,6 +75,9 @@ Steps on the routed database
 Scan
 ----
 
-The new flops stay out of the scan chains, so the chains, their lengths and
-the test patterns of release 1.0 are unchanged. They are five control flops
-in the register file, whose stuck-at faults the functional tests reach.
+As every other flop outside the reset synchronizers, the five new flops are
+scan flops on a chain of their own domain: each is swapped for its scan
+twin and goes into the link of a chain of its domain where it adds the
+least wire. The chains grow by five flops in all, and the test patterns
+must be generated again from the release 1.1 netlist, since the counters'
+cones have changed too.
