@@ -33,6 +33,9 @@ include flow/flow.mk
 # four-state simulation of the outputs after reset
 include tests/four_state/four_state.mk
 
+# release 1.1: the counter clear as a functional ECO on release 1.0's routed database
+include eco/counter_clear/eco.mk
+
 .PHONY: all synth equiv bench signoff-early clean FORCE
 .DELETE_ON_ERROR:
 
