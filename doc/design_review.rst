@@ -192,6 +192,76 @@ Second review
        comparison of 1,024 and 1,023.
      - bench run ``case`` (case window_edges)
 
+Counter clear review
+--------------------
+
+Before the RTL of release 1.1 was written, the counter clear's text in the
+interface and the specification and the patch plan were worked through by
+concrete cases, edge by edge, against the configuration transfer, the
+snapshot handshake and both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CC-01
+     - The plan left the five new flops out of the scan chains. In test
+       mode cfg_clear would take pattern data and the unknown send_clear and
+       feed all 96 counter flops, so the counters' capture would be unknown
+       to pattern generation, and the rule that every flop outside the
+       reset synchronizers is scanned would break.
+     - serious
+     - Each new flop is swapped for its scan twin and linked into a chain of
+       its own domain (cfg_clear into a clk_mem chain, the four pclk flops
+       into the pclk chain). Test patterns are generated again from the
+       release 1.1 netlist.
+     - the shift simulation through every chain of the ECO netlist and the
+       chain check of the ECO layout
+   * - CC-02
+     - The plan's clear wait started only from idle. With a second clear
+       written while the first was in transfer, CONFIG_BUSY could fall on
+       a snapshot taken between the two clears.
+     - moderate
+     - A transfer that carries a clear restarts the wait at its first step
+       from any step.
+     - bench run ``apb``
+   * - CC-03
+     - The counters' assertion that no counter wraps fires at every clear,
+       and the plan's wording left MOVE_COUNT and CAND_DROPPED uncleared in
+       a clear cycle without a move.
+     - minor
+     - The assertion leaves out the clear cycle, and all six counters take
+       ``sat(clear ? inc : count + inc)`` with ``inc`` zero without an
+       event.
+     - bench runs ``apb`` and ``overload``
+   * - CC-04
+     - After presetn, CONFIG_BUSY fell once the reset values had been
+       taken, before any snapshot had arrived, so counters read 0 although
+       the receiver had counted since the clear.
+     - minor
+     - presetn sets the clear wait to its second step, so CONFIG_BUSY also
+       waits for a snapshot requested after the release.
+     - bench run ``apb``
+   * - CC-05
+     - The interface said that a clear written during presetn is never
+       taken. A write that the master holds through the release is answered
+       and taken.
+     - minor
+     - The row now gives both outcomes.
+     - bench run ``apb``
+   * - CC-06
+     - The unit interface table, the reset table, the integration notes and
+       the shared-resources table had no entry for the clear, the clear
+       state or rst_n during a clear's transfer.
+     - minor
+     - Entries added.
+     - reading
+
 Bench runs
 ----------
 
