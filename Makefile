@@ -27,6 +27,12 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 include tools/tools.mk
 
+# The routed layout's own checks and views default to release 1.1, the counter clear ECO on
+# release 1.0's routed database. The targets that end in -1.0 give release 1.0's.
+FINAL_DB ?= $(BUILD)/eco_counter_clear/flow/$(TOP).odb
+HANDOFF_GDS ?= $(BUILD)/eco_counter_clear/flow/$(TOP).gds
+HANDOFF_NETLIST ?= $(BUILD)/eco_counter_clear/flow/$(TOP).v
+
 # floorplan to placement, written against SYNTH_NETLIST, FUNC_SDC and PNR
 include flow/flow.mk
 
@@ -195,8 +201,9 @@ ci: model-test signoff-ci flow-ci
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-signoff-ci:
+signoff-ci: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_counter_clear
 
 flow-ci: place check-floorplan check-floorplan-bad
 	$(MAKE) equiv equiv-placed equiv-bad
@@ -212,9 +219,27 @@ scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 	$(call simulate,$(SCAN_DIR)/final/shift.log,$(SCAN_DIR)/final/files.f,scan_shift_tb,1,+lengths=$(SCAN_DIR)/final/lengths.hex)
 	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/final/shift.log
 
-# the whole block from the sources to GDS, the project's own checks, then the sign-off command
-signoff: layout cell-report scan-sim-final four-state clock-check-cts clock-check clock-check-bad handoff handoff-bad
+# Release 1.0 from the sources to GDS with the project's own checks and the sign-off, then
+# release 1.1 by the ECO on its routed database, with the same checks and its own sign-off.
+RELEASE_1_0_VARIABLES = FINAL_DB=$(FLOW_DIR)/$(TOP).odb HANDOFF_GDS=$(FLOW_DIR)/$(TOP).gds \
+  HANDOFF_NETLIST=$(FLOW_DIR)/$(TOP).v HANDOFF_DIR=$(CURDIR)/$(BUILD)/handoff_1.0 \
+  CLOCK_CHECK_DIR=$(CURDIR)/$(BUILD)/clock_check_1.0
+
+.PHONY: signoff-1.0 signoff-1.1 checks-1.0 handoff-1.0
+checks-1.0: layout cell-report scan-sim-final four-state clock-check-cts
+	$(MAKE) clock-check clock-check-bad handoff handoff-bad $(RELEASE_1_0_VARIABLES)
+
+handoff-1.0:
+	$(MAKE) handoff $(RELEASE_1_0_VARIABLES)
+
+signoff-1.0: checks-1.0
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
+signoff-1.1: signoff-1.0 eco-checks eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)_counter_clear
+
+signoff: signoff-1.0 signoff-1.1
+
 clean: flow-clean
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR) \
+	  $(BUILD)/handoff_1.0 $(BUILD)/clock_check_1.0 $(ECO_BUILD)

@@ -136,13 +136,9 @@ $(ECO_EQUIV_DIR)/equiv.pass: $(ECO_FLOW_DIR)/$(TOP).v $(ECO_NETLIST) $(EQUIV_JOB
 
 eco-equiv: $(ECO_EQUIV_DIR)/equiv.pass
 
-# the project's own checks on the ECO layout: the same targets, pointed at its database and views
-ECO_CHECK_VARIABLES = FINAL_DB=$(ECO_DB) CLOCK_CHECK_DIR=$(CURDIR)/$(ECO_BUILD)/clock_check \
-  HANDOFF_DIR=$(CURDIR)/$(ECO_BUILD)/handoff HANDOFF_GDS=$(ECO_FLOW_DIR)/$(TOP).gds \
-  HANDOFF_NETLIST=$(ECO_FLOW_DIR)/$(TOP).v
-
-eco-checks: eco-layout $(ECO_TIMING_REPORTS) eco-equiv
-	$(MAKE) clock-check clock-check-bad handoff handoff-bad $(ECO_CHECK_VARIABLES)
+# the project's own checks on the ECO layout, whose database and views are the default ones
+eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_FLOW_DIR)/$(TOP)_routed.png eco-equiv
+	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 	$(MAKE) scan-sim-final FINAL_NETLIST=$(ECO_FLOW_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_FLOW_DIR)/reports/scan_chains.json \
 	  SCAN_DIR=$(ECO_BUILD)/scan
 	$(MAKE) four-state four-state-bad RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_DIR=$(ECO_BUILD)/four_state
