@@ -40,6 +40,8 @@ CANCEL_READ = 322
 CANCEL_WRITE = 325
 ROW_FRAME = 8
 PACKET_ROWS = 385
+PACKET_DONE = 3330
+COUNTER_MAX = 65535
 
 RATE_START = (-3728, -2663, -1598, -533, 533, 1598, 2663, 3728)
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
@@ -510,6 +512,11 @@ def scan(bank, valid, previous):
 
 # receiver
 
+def counter_step(count, increment, clear=False):
+    """One clk_mem cycle of a counter: an event in the cycle of a clear counts from zero."""
+    return min(COUNTER_MAX, (0 if clear else count) + increment)
+
+
 @dataclass
 class Counters:
     packets: int = 0
@@ -520,8 +527,13 @@ class Counters:
     moves: int = 0
 
     def as_list(self):
-        return [min(65535, value) for value in
-                (self.packets, self.candidates, self.lost, self.dropped, self.duplicates, self.moves)]
+        return [self.packets, self.candidates, self.lost, self.dropped, self.duplicates, self.moves]
+
+    def add(self, name, increment):
+        setattr(self, name, counter_step(getattr(self, name), increment))
+
+    def clear(self):
+        self.packets = self.candidates = self.lost = self.dropped = self.duplicates = self.moves = 0
 
 
 @dataclass
@@ -535,8 +547,11 @@ class Advance:
 
 
 class Receiver:
-    def __init__(self, config):
+    def __init__(self, config, clear_after_packet=None):
         self.config = config
+        self.clear_after_packet = clear_after_packet
+        self.clear_move = None
+        self.move_index = 0
         self.window_i = np.zeros(WINDOW, dtype=np.int64)
         self.window_q = np.zeros(WINDOW, dtype=np.int64)
         self.counters = Counters()
@@ -548,11 +563,12 @@ class Receiver:
         self.packets = []
 
     def move(self, block_i, block_q, last=False):
-        self.counters.moves += 1
-        m = self.counters.moves
+        self.counters.add("moves", 1)
+        self.move_index += 1
+        m = self.move_index
         advance = Advance(m)
         if self.tracker_bank is not None:
-            self.counters.dropped += sum(self.tracker_bank[1])
+            self.counters.add("dropped", sum(self.tracker_bank[1]))
         self.tracker_bank = self.searched_bank
         self.searched_bank = None
 
@@ -562,12 +578,11 @@ class Receiver:
         searching = bool(self.config.enable) and m >= 4
         history = RowHistory(self.window_i, self.window_q, searching, self.config.span, self.config.sweeps)
 
+        search_finish = search_finish_cycle(self.config.span, self.config.sweeps) if searching else 0
         if self.config.enable and self.tracker_bank is not None:
-            finish = search_finish_cycle(self.config.span, self.config.sweeps) if searching else 0
             # after the last block no move ever comes, so the slots run until a scan is empty
-            if last:
-                finish = None
-            self.run_slots(self.tracker_bank, history, advance, finish)
+            finish = None if last else search_finish
+            self.run_slots(self.tracker_bank, history, advance, finish, search_finish)
 
         if searching:
             flags = self.rising_flags if self.last_search_move == m - 1 else None
@@ -575,8 +590,10 @@ class Receiver:
             result.window = m
             self.rising_flags = result.rising_flags
             self.last_search_move = m
-            self.counters.candidates += len(result.bank)
-            self.counters.lost += result.lost
+            # a clear in this advance's slots comes after the search's last candidate write
+            if self.clear_move != m:
+                self.counters.add("candidates", len(result.bank))
+                self.counters.add("lost", result.lost)
             self.searched_bank = (result.bank, [True] * len(result.bank))
             advance.search = result
             advance.last_cycle = max(advance.last_cycle, search_end_cycle(self.config.span, self.config.sweeps))
@@ -584,7 +601,7 @@ class Receiver:
             self.rising_flags = None
         self.advances.append(advance)
 
-    def run_slots(self, tracked_bank, history, advance, search_finish):
+    def run_slots(self, tracked_bank, history, advance, move_finish, search_finish):
         # the testbench completes the next block once this advance's packets are out, so
         # after the last packet the move is due as soon as the search has finished, and a
         # due move wins over the next slot; what is then left is dropped at the move
@@ -593,11 +610,11 @@ class Receiver:
         j = 0
         while True:
             slot_start = SLOT_START + SLOT_CYCLES * j
-            move_due = search_finish is not None and search_finish <= slot_start
+            move_due = move_finish is not None and move_finish <= slot_start
             if j > 0 and move_due and scan_would_choose(bank, valid, previous) is None:
                 break
             chosen, dropped = scan(bank, valid, previous)
-            self.counters.duplicates += dropped
+            self.counters.add("duplicates", dropped)
             advance.slots += 1
             if chosen is None:
                 advance.last_cycle = max(advance.last_cycle, slot_start + SCAN_CYCLES)
@@ -610,9 +627,19 @@ class Receiver:
             advance.collisions.extend(packet.collisions)
             advance.tracked.append(packet)
             self.packets.append(packet)
-            self.counters.packets += 1
+            self.counters.add("packets", 1)
+            if self.clear_after_packet == len(self.packets) - 1:
+                self.clear_counters(advance.move, slot_start + PACKET_DONE, search_finish)
             previous = candidate
             j += 1
+
+    def clear_counters(self, move, cycle, search_finish):
+        """CLEAR_COUNTS in the quiet cycles between a packet's last symbol and the next scan."""
+        if search_finish > cycle:
+            raise ValueError(f"clear at cycle {cycle} of move {move} falls within the search, which ends at "
+                             f"{search_finish}")
+        self.counters.clear()
+        self.clear_move = move
 
     def run(self, samples_i, samples_q):
         blocks = len(samples_i) // BLOCK

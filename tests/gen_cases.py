@@ -98,7 +98,7 @@ def case_full_bank():
 def case_second_bank():
     bursts = [burst_at(4, 1030, frequency=-4 * BIN_HZ, rate=1000, amplitude=8)]
     return dict(blocks=6, span=32, noise=4.0, noise_step=(2 * BLOCK, 20.0), seed=25, bursts=bursts,
-                threshold=0x0100,
+                threshold=0x0100, clear_after_packet=2,
                 text="Low noise up to sample 2,048 and strong noise after it: the first search finds one burst in "
                      "bin -4 at the highest rate hypothesis, and the second search, consecutive to the first, "
                      "fills the other bank, which is then scanned and tracked to its last entry.")
@@ -220,6 +220,15 @@ def generate(name, out_dir):
     with open(case_dir / "case.json", "w") as handle:
         json.dump(summary, handle, indent=1)
         handle.write("\n")
+
+    # the same case with CLEAR_COUNTS after the given packet's last symbol, for the bench's clear in mid-traffic
+    if "clear_after_packet" in spec:
+        packet = spec["clear_after_packet"]
+        cleared = Receiver(config, clear_after_packet=packet).run(samples_i, samples_q)
+        if cleared.symbol_words() != symbols:
+            raise RuntimeError(f"{name}: the clear changed the symbols")
+        write_hex(case_dir / "clear.hex", [packet] + cleared.counters.as_list(), 8)
+        print(f"  clear after packet {packet}: counters {cleared.counters.as_list()}")
 
     print(f"{name}: samples {length} symbols {len(symbols)} blocks {spec['blocks']} span {config.span} "
           f"threshold 0x{config.threshold:x}")

@@ -8,8 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.bursts import Burst, make_samples, soft_to_symbol  # noqa: E402
 from model.larache_model import (  # noqa: E402
-    BLOCK, Candidate, Config, Oscillator, PILOT_CHIPS, PREAMBLE, Receiver, cordic_angle, phase_error,
-    search_read_row, track,
+    BLOCK, COUNTER_MAX, Candidate, Config, Oscillator, PILOT_CHIPS, PREAMBLE, Receiver, cordic_angle,
+    counter_step, phase_error, search_read_row, track,
 )
 
 GAINS = 0x040E0901
@@ -143,3 +143,41 @@ def test_one_candidate_per_sweep():
     assert search.lost == 0
     assert len(search.bank) == config.sweeps * len(tracked)
     assert len(tracked) >= 20
+
+
+def test_counter_step_with_clear():
+    assert counter_step(500, 0) == 500
+    assert counter_step(500, 1) == 501
+    assert counter_step(500, 0, clear=True) == 0
+    assert counter_step(500, 1, clear=True) == 1
+    assert counter_step(COUNTER_MAX, 1) == COUNTER_MAX
+    assert counter_step(COUNTER_MAX, 0, clear=True) == 0
+    assert counter_step(COUNTER_MAX, 1, clear=True) == 1
+    assert counter_step(65500, 128) == COUNTER_MAX
+    assert counter_step(65500, 128, clear=True) == 128
+
+
+def two_burst_samples():
+    bursts = [clean_burst(start=BLOCK + 5, frequency=-4 * 375 + 30, rate=-400),
+              clean_burst(start=BLOCK + 25, frequency=5 * 375 - 20, rate=300, amplitude=36)]
+    return make_samples(bursts, 5 * BLOCK, 2.0, 3)
+
+
+def test_clear_between_slots_keeps_only_later_events():
+    samples_i, samples_q = two_burst_samples()
+    config = Config(loop_gains=GAINS, search_span=32)
+    plain = Receiver(config).run(samples_i, samples_q)
+    cleared = Receiver(config, clear_after_packet=1).run(samples_i, samples_q)
+    assert len(plain.packets) == 2
+    assert cleared.symbol_words() == plain.symbol_words()
+
+    # the clear follows the search and the last move, so only the later scans count
+    packets, candidates, lost, dropped, duplicates, moves = cleared.counters.as_list()
+    assert (packets, candidates, lost, dropped, moves) == (0, 0, 0, 0, 0)
+    assert duplicates == 1 and plain.counters.duplicates == 2
+
+
+def test_clear_within_a_search_is_refused():
+    samples_i, samples_q = two_burst_samples()
+    with pytest.raises(ValueError):
+        Receiver(Config(loop_gains=GAINS, search_span=32), clear_after_packet=0).run(samples_i, samples_q)
