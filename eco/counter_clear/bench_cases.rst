@@ -1,8 +1,9 @@
 Counter clear testbench cases
 =============================
 
-The testbench change for CLEAR_COUNTS is ``bench.patch``, a patch for
-``patch -p1`` against the release 1.0 testbench (``tb/tb_larache_rx.sv``).
+The testbench change for CLEAR_COUNTS is the testbench part of
+``counter_clear.patch``, which also holds the RTL change and applies with
+``patch -p1`` to release 1.0's sources (``tb/tb_larache_rx.sv`` here).
 It adds no run. Each case joins one of the twelve runs of release 1.0, and
 every case reads all six counters after its clear. The counts after the clear
 in mid-traffic come from the reference model (``clear.hex`` of the

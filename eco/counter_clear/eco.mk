@@ -94,7 +94,11 @@ $(ECO_FLOW_DIR)/eco_2_hold.odb: $(ECO_FLOW_DIR)/eco_1_patch.odb $(call content,$
 $(ECO_FLOW_DIR)/eco_3_route.odb: $(ECO_FLOW_DIR)/eco_2_hold.odb $(call content,$(ECO_SCRIPTS)/route.tcl)
 	$(call eco_stage,route)
 
-$(ECO_DB): $(ECO_FLOW_DIR)/eco_3_route.odb $(ECO_FLOW_DIR)/reports/scan_chains.json $(call content,$(ECO_SCRIPTS)/finish.tcl)
+# the last slew misses on the new nets, found on extracted wires and mended on the routed database
+$(ECO_FLOW_DIR)/eco_4_repair.odb: $(ECO_FLOW_DIR)/eco_3_route.odb $(call content,$(ECO_SCRIPTS)/repair.tcl)
+	$(call eco_stage,repair)
+
+$(ECO_DB): $(ECO_FLOW_DIR)/eco_4_repair.odb $(ECO_FLOW_DIR)/reports/scan_chains.json $(call content,$(ECO_SCRIPTS)/finish.tcl)
 	$(call eco_stage,finish)
 
 $(ECO_FLOW_DIR)/$(TOP).v $(ECO_FLOW_DIR)/$(TOP).def: $(ECO_DB) ;
@@ -136,8 +140,27 @@ $(ECO_EQUIV_DIR)/equiv.pass: $(ECO_FLOW_DIR)/$(TOP).v $(ECO_NETLIST) $(EQUIV_JOB
 
 eco-equiv: $(ECO_EQUIV_DIR)/equiv.pass
 
+# The counters' rule, count' = sat(clear ? inc : count + inc), proved on the patched scheduler
+# from any state, which covers saturated counters and an event in the clear cycle. The second
+# target gives it a scheduler whose clear keeps a saturated PKT_COUNT, and must fail there.
+ECO_PROOF_DIR := $(ECO_BUILD)/proof
+
+.PHONY: eco-counter-proof eco-counter-proof-bad
+eco-counter-proof: $(ECO_SOURCE)/applied
+	rm -rf $(ECO_PROOF_DIR)/rule
+	python3 $(ECO_SCRIPTS)/proof/counter_rule.py $(ECO_PROOF_DIR)/rule --scheduler $(ECO_SOURCE)/rtl/scheduler.sv
+	cd $(ECO_PROOF_DIR)/rule && sby -f counter_rule.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	grep -q 'DONE (PASS' $(ECO_PROOF_DIR)/rule/sby.log
+
+eco-counter-proof-bad: $(ECO_SOURCE)/applied
+	rm -rf $(ECO_PROOF_DIR)/kept
+	python3 $(ECO_SCRIPTS)/proof/counter_rule.py $(ECO_PROOF_DIR)/kept --kept-when-saturated --scheduler $(ECO_SOURCE)/rtl/scheduler.sv
+	cd $(ECO_PROOF_DIR)/kept && { sby -f counter_rule.sby > sby.log 2>&1; true; }
+	! grep -q 'DONE (PASS' $(ECO_PROOF_DIR)/kept/sby.log
+	grep -q 'failed assertion counter_rule.packets' $(ECO_PROOF_DIR)/kept/sby.log
+
 # the project's own checks on the ECO layout, whose database and views are the default ones
-eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_FLOW_DIR)/$(TOP)_routed.png eco-equiv
+eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_FLOW_DIR)/$(TOP)_routed.png eco-equiv eco-counter-proof eco-counter-proof-bad
 	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 	$(MAKE) scan-sim-final FINAL_NETLIST=$(ECO_FLOW_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_FLOW_DIR)/reports/scan_chains.json \
 	  SCAN_DIR=$(ECO_BUILD)/scan

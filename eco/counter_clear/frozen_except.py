@@ -19,7 +19,8 @@ def main():
              f"# {len(flops)} added flops join the clock tree's sinks, and {len(removed)} gates of the",
              "# counters' and STATUS read's old cones were left without loads and removed",
              "except = ["]
-    lines += [f'  "{name}",' for name in flops + removed]
+    # literal strings, since the database escapes bit selects with a backslash
+    lines += [f"  '{name}'," for name in flops + removed]
     lines += ["]", "# END except"]
     text = open(args.config).read()
     begin = text.index("# BEGIN except")

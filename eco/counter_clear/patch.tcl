@@ -155,7 +155,8 @@ foreach line $cone_lines {
     if {$master == "NULL"} {
       utl::error ECO 7 "no scan twin of $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    # escaped bit selects, as the database's other register names have them
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     lappend new_insts $inst
     lappend added_registers $inst
   } else {
