@@ -151,7 +151,19 @@ dict for {net -} $touched {
   }
 }
 global_route -end_incremental
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+# Antennas are repaired on the nets still to be routed alone: the routed nets of the database
+# keep their wires, which its own check passed, and are held while the repair runs.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin -spare_given
+foreach net $held {
+  $net setDoNotTouch 0
+}
 filler_placement [concat $decap_masters $fill_masters]
 global_connect
 detailed_route -output_drc $flow_dir/reports/repair_drc.rpt -verbose 1

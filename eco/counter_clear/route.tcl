@@ -19,8 +19,19 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion.rpt
 save_stage eco_3_global_route
 
-# antennas on the new and rerouted nets
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+# Antennas are repaired on the nets still to be routed alone: the routed nets of the database
+# keep their wires, which its own check passed, and are held while the repair runs.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin -spare_given
+foreach net $held {
+  $net setDoNotTouch 0
+}
 check_placement -verbose
 
 # decap and fill back before detailed routing, as in the frozen flow
