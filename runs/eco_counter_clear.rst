@@ -3,7 +3,7 @@ Counter clear ECO
 
 Release 1.1 adds CLEAR_COUNTS to release 1.0 as a functional ECO on release
 1.0's routed database (eco/counter_clear). The runs below were made in the
-working checkout between commits 987afd2 and c860f75. Each stage ran from
+working checkout between commits 987afd2 and 2629c8f. Each stage ran from
 the database of the stage before: the patch, the repair of the new nets,
 incremental global and detailed routing, the slew repair on extracted
 wires, fill, and the GDS. The whole ECO layout takes about two minutes.
@@ -41,10 +41,8 @@ data or enable pin of an unchanged register.
      - 301
    * - buffers for slew and capacitance on the new nets, hold buffers
      - 64 and 2
-   * - antenna load cells and diodes from the antenna repair
-     - 71 and 3
    * - cells added in all (the sign-off's cells_added)
-     - 548
+     - 473
 
 Every new cell was placed at the mean of its connections (on a net of the
 database only its driver counts) and legalized with every other cell
@@ -96,8 +94,18 @@ What failed on the way
        to u_scheduler.pkt_count[11])
      - the placement estimate had 0.555 ns. The margin was widened to 40%
        (2 pins left, 0.790 ns), and a repair stage on extracted wires
-       resizes each new driver above 0.6 ns: three (o211ai_1, nor2b_1 and
-       buf_1) took the next size, and the electrical check passed
+       resizes each new driver above 0.6 ns: in the layout five (o211ai_1,
+       two nor2_1, nor2b_1 and buf_1) took the next size, and the
+       electrical check passed
+   * - antenna repair over the whole design
+     - the global router's check on fresh global routes of every net gave
+       321 nets, and its repair added 68 load gates and 3 diodes on nets of
+       release 1.0 and moved 239 of them to other layers (548 cells added,
+       1,410 nets rerouted)
+     - the routed nets of the database keep their wires, which release
+       1.0's own check passed, so the repair now holds them and treats only
+       the nets still to be routed: 0 violations there, 473 cells added and
+       1,137 nets rerouted, and the antenna check passes
    * - hold repair after the slew repair
      - 10 func-mode hold misses from scan_in ports in the estimate
      - the shift scene was added before the constraints were read again.
@@ -119,24 +127,24 @@ layout's sign-off, see below), in ns:
      - hold after
    * - func ss
      - +0.798
-     - SETUP_FUNC_SS
+     - +0.800
      - +0.503
-     - HOLD_FUNC_SS
+     - +0.502
    * - func ff
      - +3.535
-     - SETUP_FUNC_FF
+     - +3.521
      - +0.131
-     - HOLD_FUNC_FF
+     - +0.132
    * - shift ss
      - +14.038
-     - SETUP_SHIFT_SS
+     - +14.035
      - +0.512
-     - HOLD_SHIFT_SS
+     - +0.514
    * - shift ff
      - +17.075
-     - SETUP_SHIFT_FF
+     - +17.075
      - +0.127
-     - HOLD_SHIFT_FF
+     - +0.132
 
 In the flow's own report at ss the clk_mem setup slack fell from +2.230 to
 +0.965 ns: the new move counter's increment is a ripple chain from the
@@ -177,13 +185,72 @@ eco/counter_clear/frozen_except.py from the ECO's reports.
 
 .. code-block:: text
 
-   FROZEN_FIGURES
+   PASS  frozen       9 of 9 items passed, 261 s
+           note: placement: frozen.except allows 301 changes
+           note: clock_tree: frozen.except allows 5 changes
+   cells_added=473 cells_removed=301 cells_resized=0 cells_moved=0 nets_rerouted=1137
 
-nets_rerouted counts every net whose wires differ. The router also
-rerouted neighbours of the changed nets, and the global router's antenna
-repair moved 299 nets to other layers.
+nets_rerouted counts every net whose wires differ from release 1.0's. Of
+the 1,137, 169 gained or lost a pin and 414 are new. The rest are
+neighbours that the detailed router moved while it fitted the new wires in.
+The goals of the configuration hold: cells_added at most 800 (473, 1.1% of
+the 44,573 routed cells of release 1.0) and cells_moved 0.
 
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``signoff run signoff/larache_rx_counter_clear.toml --record`` on the ECO
+layout of commit 2629c8f gave SIGNOFF PASS with 30 checks passed and wrote
+the configuration's rows of runs/signoff.csv. The report's lines are in
+runs/excerpts/signoff_counter_clear_2629c8f.txt.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 261 s
+   PASS  equiv        6 of 6 items passed, 524 s
+   PASS  mutants      2 of 2 items passed, 654 s
+   PASS  rtl          7 of 7 items passed, 728 s
+   PASS  lvs          11 of 11 items passed, 939 s
+   PASS  drc          3 of 3 items passed, 1574 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS larache_rx_counter_clear: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (ECO)
+   * - worst setup, hold (ns)
+     - +0.798, +0.127
+     - +0.800, +0.132
+   * - placed cells
+     - 44,573
+     - 44,747
+   * - utilization
+     - 49.37%
+     - 49.39%
+   * - power (6 mW for each SRAM), clock power
+     - 144.1 mW, 25.0 mW
+     - 144.2 mW, 25.0 mW
+   * - static drop, VGND
+     - 1.65 mV (0.092%)
+     - 1.65 mV (0.092%)
+   * - wire length
+     - 2,278,564 um
+     - 2,306,910 um
+   * - coverage, lines and branches
+     - 99.9%, 98.1%
+     - 99.9%, 98.3%
+   * - mutants caught, all and control
+     - 96.7%, 95.0%
+     - 96.7%, 95.0% (survivors 23 and 103, as in release 1.0)
+
+The equivalence check of the final netlist against the patched RTL (rtl)
+notes that 588 of its 27,670 compare points, the lanes' multipliers, rest
+on 20,000 random cycles rather than a proof. The check against the ECO's
+synthesized netlist (equiv) and the project's own equivalence check of the
+ECO netlist are full proofs.
+
+Timing, power and drop that pass through the SRAMs' typical-only views are
+estimates.
