@@ -103,6 +103,9 @@ $(ECO_DB): $(ECO_FLOW_DIR)/eco_4_repair.odb $(ECO_FLOW_DIR)/reports/scan_chains.
 
 $(ECO_FLOW_DIR)/$(TOP).v $(ECO_FLOW_DIR)/$(TOP).def: $(ECO_DB) ;
 
+# the frozen flow writes its chains with the global placement
+$(ECO_START_CHAINS): $(FLOW_DIR)/4_global_place.odb ;
+
 $(ECO_FLOW_DIR)/$(TOP).gds: $(ECO_DB) $(call content,$(FLOW_SCRIPTS)/gds.py)
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py --def $(ECO_FLOW_DIR)/$(TOP).def --top $(TOP) \
 	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
