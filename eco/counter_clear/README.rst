@@ -56,21 +56,52 @@ patched RTL shows whether the list is complete.
 Steps on the routed database
 ----------------------------
 
-#. The patched RTL is synthesized with the frozen design's synthesis script
-   and constraints.
-#. For each listed register, its fan-in cone in the new netlist is copied
-   into a copy of the routed release 1.0 database, back to the outputs of
-   other registers, ports and SRAMs, and to the nets that already reach a
-   clock or reset pin. Register names match. Copied gates and nets get new
-   names. A listed register that exists already keeps its cell, and only
-   its data pin moves to the new cone.
-#. Gates that are left without loads are removed, repeatedly.
-#. New cells are placed at the centre of their connections and legalized
-   with every other cell locked. New flops take their clock from the leaf
-   net of the nearest flop of their own domain.
-#. Hold is repaired on the new paths only. Then incremental global and
-   detailed routing, antenna repair, fill and the GDS, each stage saving a
-   database.
+``make eco-layout`` runs the stages below in build/eco_counter_clear/flow,
+each from the database of the one before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - cones
+     - cones.py
+     - reads the netlist synthesized from the patched RTL and the netlist of
+       release 1.0's routed database. For each register in
+       ``registers.txt`` and each added one it collects the fan-in cone,
+       back to other registers, ports, SRAMs and the nets that already
+       reach a clock, reset, data or enable pin of an unchanged register.
+       Register names match. Clock nets are taken at a leaf of the routed
+       tree
+   * - eco_1_patch
+     - patch.tcl
+     - creates the copied gates and nets under new names, rewires the data
+       pins of the changed registers, adds the new registers as scan twins,
+       links each into the chain of its domain where it adds the least wire,
+       removes the gates left without loads, places the new cells at the
+       mean of their connections and legalizes them with every other cell
+       locked
+   * - eco_2_hold
+     - hold.tcl
+     - repairs slew and capacitance, then hold, on the new nets and cells
+       and on the nets that gained or lost a pin, with all else held
+   * - eco_3_route
+     - route.tcl
+     - incremental global routing, antenna repair on the nets still to be
+       routed, decap and fill, detailed routing
+   * - eco_4_repair
+     - repair.tcl
+     - on extracted wires at ss, gives each new driver above 0.6 ns of slew
+       the next drive strength, and routes its nets again
+   * - larache_rx
+     - finish.tcl
+     - fill, supplies and the netlists. The GDS is merged by the frozen
+       flow's script
+
+``frozen_except.py`` writes the removed gates and the added flops into the
+``[frozen]`` table of signoff/larache_rx_counter_clear.toml. The record of
+the runs is runs/eco_counter_clear.rst.
 
 Scan
 ----

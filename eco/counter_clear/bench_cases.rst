@@ -196,7 +196,13 @@ full-span search loses about 7,700, and 65,535 takes about 8.5 searches, or
 simulated millisecond (the window_edges run), so saturation would add 13 to
 18 s to runs that are already near 40 s together. Every other counter is
 slower to saturate, since MOVE_COUNT needs 65,535 blocks and PKT_COUNT as
-many slots. The rule at 65,535 is covered by the model test only.
+many slots. In the bench's terms the rule at 65,535 is covered by the model test only.
+
+The rule itself, saturated counters and an event in the clear cycle
+included, is proved for all six counters from any state by
+``make eco-counter-proof`` (SymbiYosys with z3, on the patched scheduler),
+which fails as it must on a scheduler whose clear keeps a saturated
+PKT_COUNT (``make eco-counter-proof-bad``). The proof is not a bench run.
 
 The clk_mem cycle of a clear cannot be seen at the ports, since it lies
 behind the configuration handshake's synchronizers. A clear that wins over
@@ -205,7 +211,8 @@ correct clear one cycle later, so no port-level test can tell them apart. A
 copy of the patched scheduler with that fault passes the sweep. The sweep
 does catch a clear that is lost, or kept from one counter, when it meets a
 move. Events of the other four counters in the clear cycle are not swept,
-since their times are not fixed against a port.
+since their times are not fixed against a port. The proof above covers
+both for every counter.
 
 "Two clears during one transfer" gives the same counts as two clears, since
 no event falls between them, so the merging of the two clears is not
