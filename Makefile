@@ -208,6 +208,7 @@ signoff-ci: eco-sources
 flow-ci: place check-floorplan check-floorplan-bad
 	$(MAKE) equiv equiv-placed equiv-bad
 	$(MAKE) signoff-early EARLY_INPUT=$(PLACED_DEF)
+	$(MAKE) eco-chain-check
 
 # shift through every chain of the final netlist, hold buffers on the links included
 FINAL_NETLIST := $(FLOW_DIR)/$(TOP).v

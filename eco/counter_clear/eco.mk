@@ -162,13 +162,18 @@ eco-counter-proof-bad: $(ECO_SOURCE)/applied
 	! grep -q 'DONE (PASS' $(ECO_PROOF_DIR)/kept/sby.log
 	grep -q 'failed assertion counter_rule.packets' $(ECO_PROOF_DIR)/kept/sby.log
 
+# the chains of the ECO layout, held to the floorplan and scan targets as the placed layout is
+.PHONY: eco-chain-check
+eco-chain-check: $(ECO_FLOW_DIR)/$(TOP).def
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(ECO_FLOW_DIR)/$(TOP).def
+
 # the project's own checks on the ECO layout, whose database and views are the default ones
 eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_FLOW_DIR)/$(TOP)_routed.png eco-equiv eco-counter-proof eco-counter-proof-bad
 	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 	$(MAKE) scan-sim-final FINAL_NETLIST=$(ECO_FLOW_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_FLOW_DIR)/reports/scan_chains.json \
 	  SCAN_DIR=$(ECO_BUILD)/scan
 	$(MAKE) four-state four-state-bad RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_DIR=$(ECO_BUILD)/four_state
-	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(ECO_FLOW_DIR)/$(TOP).def
+	$(MAKE) eco-chain-check
 
 eco-signoff: eco-checks eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)_counter_clear
