@@ -229,7 +229,8 @@ snapshot handshake and both resets.
      - moderate
      - A transfer that carries a clear restarts the wait at its first step
        from any step.
-     - bench run ``apb``
+     - bench run ``apb`` (a clear written during a transfer, two clears
+       during one transfer, each read right after CONFIG_BUSY falls)
    * - CC-03
      - The counters' assertion that no counter wraps fires at every clear,
        and the plan's wording left MOVE_COUNT and CAND_DROPPED uncleared in
@@ -238,7 +239,9 @@ snapshot handshake and both resets.
      - The assertion leaves out the clear cycle, and all six counters take
        ``sat(clear ? inc : count + inc)`` with ``inc`` zero without an
        event.
-     - bench runs ``apb`` and ``overload``
+     - ``make eco-counter-proof`` (all six counters from any state); bench
+       runs ``apb`` (clears without a move) and ``overload`` (a clear swept
+       across a move)
    * - CC-04
      - After presetn, CONFIG_BUSY fell once the reset values had been
        taken, before any snapshot had arrived, so counters read 0 although
@@ -246,14 +249,16 @@ snapshot handshake and both resets.
      - minor
      - presetn sets the clear wait to its second step, so CONFIG_BUSY also
        waits for a snapshot requested after the release.
-     - bench run ``apb``
+     - bench run ``apb`` (a write given up during presetn, then the first
+       counter read after CONFIG_BUSY falls)
    * - CC-05
      - The interface said that a clear written during presetn is never
        taken. A write that the master holds through the release is answered
        and taken.
      - minor
      - The row now gives both outcomes.
-     - bench run ``apb``
+     - bench run ``apb`` (a CTRL write of 0x3 given up during presetn and
+       one held through its release)
    * - CC-06
      - The unit interface table, the reset table, the integration notes and
        the shared-resources table had no entry for the clear, the clear

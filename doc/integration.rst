@@ -5,14 +5,45 @@ Larache-RX is delivered as one hard block, ``larache_rx``, for each of the
 SoC's four uplink carriers. Each instance needs clk_fast from the SoC clock
 generator, the same div_sync pulse as its channelizer and FEC decoder
 neighbours, pclk and the two resets. Unless a figure names another run, the
-layout figures below are those of the routed layout of commit 1716522 and
-its sign-off run.
+layout figures below are those of the routed layout of release 1.0 (commit
+1716522) and its sign-off run, and the section on release 1.1 gives what
+the counter clear changed.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the counter clear (CTRL bit 1,
+CLEAR_COUNTS, described in the interface document), made as a functional
+ECO on release 1.0's routed database. For the top:
+
+- Pins, pin order, outline, the met5 supply straps and via4 are those of
+  release 1.0, unchanged as the sign-off's frozen check shows. The LEF's
+  pins and outline are the same.
+- Every start cell of release 1.0 keeps its place. The ECO added 473 cells
+  (5 flops, 402 gates of the new cones and 66 buffers) and removed 301
+  gates of the old counter cones, all north-west of the candidate table.
+- Clock latency is that of release 1.0 within the latency report's
+  figures: no clk_fast, clk_mem or clk_sym row moved by more than 5 ps.
+  pclk has 237 sinks (233 before), at 1.183 / 1.207 ns mean / max at ss,
+  0.638 / 0.652 at tt and 0.433 / 0.443 at ff, at most 24 ps later than in
+  release 1.0.
+- Timing: worst setup +0.800 ns (func, ss) and hold +0.132 ns (ff). Power
+  144.2 mW and the static drop of 1.65 mV on VGND are as before.
+- Chains 5 and 6 are one and four flops longer (1,483 and 235), 9,041 scan
+  flops in all, and the test patterns must be generated again from the
+  release 1.1 netlist.
+- Every view (GDS, LEF, Liberty, SPEF, netlist, constraints and the latency
+  report) is written from the ECO database by ``make handoff`` into
+  build/handoff, with the same read-back checks. ``make handoff-1.0``
+  still writes release 1.0's views into build/handoff_1.0.
+
+The ECO's record is runs/eco_counter_clear.rst.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into
-build/handoff.
+``make handoff`` writes every view of release 1.1 from the routed database
+into build/handoff.
 
 .. list-table::
    :header-rows: 1
@@ -313,16 +344,17 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
      - 1,450 each
    * - 4 and 5
      - clk_mem
-     - 1,482 each
+     - 1,482 and 1,483 (1,482 each in release 1.0)
    * - 6
      - pclk
-     - 231
+     - 235 (231 in release 1.0)
    * - 7
      - clk_sym
      - 42
 
 These lengths are those of the scan stitching in the build of commit
-1716522, 9,036 flops in all.
+1716522, 9,036 flops in all, with the five flops of the counter clear ECO
+linked in for release 1.1 (9,041).
 
 In shift mode every chain shifts on the clk_fast pin at up to 25 MHz
 (40 ns). The divider gates are held open and the pclk domain is switched to

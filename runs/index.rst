@@ -176,9 +176,45 @@ decap. A dash marks a figure that the stage reached does not give.
      - 49.4%
      - `release_1.0`_
 
+   * - 987afd2
+     - counter clear ECO, first layout: trial sign-off failed parasitics
+       (8 nets) and electrical (slew 4.38 ns, 291 fF)
+     - +0.536 / 0 (flow)
+     - clk_mem +0.609 (flow)
+     - +0.146 at ff (flow)
+     - 64 edges over adjusted capacity, none short
+     - 0
+     - -
+     - -
+     - `eco_counter_clear`_
+   * - 2629c8f
+     - counter clear ECO layout (release 1.1), whole sign-off with
+       --record: SIGNOFF PASS, 473 cells added, none moved
+     - +0.800 / 0 (sign-off)
+     - clk_mem +0.965 (flow)
+     - +0.132 at ff
+     - 67 edges over adjusted capacity, none short
+     - 0
+     - 44,747
+     - 49.4%
+     - `eco_counter_clear`_
+   * - 6504575
+     - release 1.1 from a clean checkout: make signoff (release 1.0 and
+       the ECO), make handoff and signoff run --release on both
+     - RELEASE_ROW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `release_1.1`_
+
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
 .. _first_signoff: first_signoff.rst
 .. _clock_tree: clock_tree.rst
 .. _mutants: mutants.rst
 .. _release_1.0: release_1.0.rst
+.. _eco_counter_clear: eco_counter_clear.rst
+.. _release_1.1: release_1.1.rst
