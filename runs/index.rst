@@ -201,13 +201,13 @@ decap. A dash marks a figure that the stage reached does not give.
    * - 6504575
      - release 1.1 from a clean checkout: make signoff (release 1.0 and
        the ECO), make handoff and signoff run --release on both
-     - RELEASE_ROW
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - +0.800 / 0 (sign-off)
+     - clk_mem +0.965 (flow)
+     - +0.132 at ff
+     - 67 edges over adjusted capacity, none short
+     - 0
+     - 44,747
+     - 49.4%
      - `release_1.1`_
 
 .. _first_placement: first_placement.rst
