@@ -27,20 +27,11 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 include tools/tools.mk
 
-# The routed layout's own checks and views default to release 1.1, the counter clear ECO on
-# release 1.0's routed database. The targets that end in -1.0 give release 1.0's.
-FINAL_DB ?= $(BUILD)/eco_counter_clear/flow/$(TOP).odb
-HANDOFF_GDS ?= $(BUILD)/eco_counter_clear/flow/$(TOP).gds
-HANDOFF_NETLIST ?= $(BUILD)/eco_counter_clear/flow/$(TOP).v
-
 # floorplan to placement, written against SYNTH_NETLIST, FUNC_SDC and PNR
 include flow/flow.mk
 
 # four-state simulation of the outputs after reset
 include tests/four_state/four_state.mk
-
-# release 1.1: the counter clear as a functional ECO on release 1.0's routed database
-include eco/counter_clear/eco.mk
 
 .PHONY: all synth equiv bench signoff-early clean FORCE
 .DELETE_ON_ERROR:
@@ -169,6 +160,25 @@ mutant-lane-check-bad:
 	cd $(MUTANT_PROOF_DIR)/lane_queue_136 && { timeout $(LANE_CHECK_SECONDS) sby -f lane_queue.sby > sby.log 2>&1; true; }
 	grep -q 'failed assertion lane_queue_check.push_meets_pop_at_five' $(MUTANT_PROOF_DIR)/lane_queue_136/sby.log
 
+# The counter clear's rule in the scheduler: each of the six counters takes sat(clear ? inc : count + inc),
+# the rule at 65,535 and an event in the clear cycle included, which no bench run reaches. The second target
+# gives the proof a scheduler whose clear leaves a saturated PKT_COUNT as it is, and the proof must fail there.
+COUNTER_PROOF_DIR := $(BUILD)/counter_proof
+
+.PHONY: counter-proof counter-proof-bad
+counter-proof:
+	rm -rf $(COUNTER_PROOF_DIR)/rule
+	python3 tests/proofs/counter_clear/counter_rule.py $(COUNTER_PROOF_DIR)/rule --scheduler rtl/scheduler.sv
+	cd $(COUNTER_PROOF_DIR)/rule && sby -f counter_rule.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	grep -q 'DONE (PASS' $(COUNTER_PROOF_DIR)/rule/sby.log
+
+counter-proof-bad:
+	rm -rf $(COUNTER_PROOF_DIR)/kept
+	python3 tests/proofs/counter_clear/counter_rule.py $(COUNTER_PROOF_DIR)/kept --kept-when-saturated --scheduler rtl/scheduler.sv
+	cd $(COUNTER_PROOF_DIR)/kept && { sby -f counter_rule.sby > sby.log 2>&1; true; }
+	! grep -q 'DONE (PASS' $(COUNTER_PROOF_DIR)/kept/sby.log
+	grep -q 'failed assertion counter_rule.packets' $(COUNTER_PROOF_DIR)/kept/sby.log
+
 # testbench on the RTL, one seed
 BENCH_SEED ?= 1
 
@@ -196,19 +206,17 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(FLOW_DIR)/5_detail_place.def
 
 .PHONY: ci model-test signoff-ci flow-ci
-ci: model-test signoff-ci eco-counter-proof eco-counter-proof-bad flow-ci
+ci: model-test signoff-ci counter-proof counter-proof-bad flow-ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-signoff-ci: eco-sources
+signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_counter_clear
 
 flow-ci: place check-floorplan check-floorplan-bad
 	$(MAKE) equiv equiv-placed equiv-bad
 	$(MAKE) signoff-early EARLY_INPUT=$(PLACED_DEF)
-	$(MAKE) eco-chain-check
 
 # shift through every chain of the final netlist, hold buffers on the links included
 FINAL_NETLIST := $(FLOW_DIR)/$(TOP).v
@@ -220,27 +228,13 @@ scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 	$(call simulate,$(SCAN_DIR)/final/shift.log,$(SCAN_DIR)/final/files.f,scan_shift_tb,1,+lengths=$(SCAN_DIR)/final/lengths.hex)
 	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/final/shift.log
 
-# Release 1.0 from the sources to GDS with the project's own checks and the sign-off, then
-# release 1.1 by the ECO on its routed database, with the same checks and its own sign-off.
-RELEASE_1_0_VARIABLES = FINAL_DB=$(FLOW_DIR)/$(TOP).odb HANDOFF_GDS=$(FLOW_DIR)/$(TOP).gds \
-  HANDOFF_NETLIST=$(FLOW_DIR)/$(TOP).v HANDOFF_DIR=$(CURDIR)/$(BUILD)/handoff_1.0 \
-  CLOCK_CHECK_DIR=$(CURDIR)/$(BUILD)/clock_check_1.0
+# the block from the sources to GDS with the project's own checks, then the whole sign-off
+.PHONY: checks
+checks: layout cell-report scan-sim-final four-state clock-check-cts counter-proof counter-proof-bad
+	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 
-.PHONY: signoff-1.0 signoff-1.1 checks-1.0 handoff-1.0
-checks-1.0: layout cell-report scan-sim-final four-state clock-check-cts
-	$(MAKE) clock-check clock-check-bad handoff handoff-bad $(RELEASE_1_0_VARIABLES)
-
-handoff-1.0:
-	$(MAKE) handoff $(RELEASE_1_0_VARIABLES)
-
-signoff-1.0: checks-1.0
+signoff: checks
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
-signoff-1.1: signoff-1.0 eco-checks eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)_counter_clear
-
-signoff: signoff-1.0 signoff-1.1
-
 clean: flow-clean
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR) \
-	  $(BUILD)/handoff_1.0 $(BUILD)/clock_check_1.0 $(ECO_BUILD)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR) $(COUNTER_PROOF_DIR)

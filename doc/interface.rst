@@ -298,7 +298,7 @@ Counter clear
    cycle on (plus the events since). A write with bit 1 at 0 clears
    nothing and does not cancel a clear already written, though it starts a
    transfer as every CTRL write does. The clear cycle cannot be seen at the
-   ports. The clear was added in release 1.1.
+   ports.
 
 Shared resources
 ----------------

@@ -590,12 +590,9 @@ are balanced within 10% in each domain's share, and no chain ends on a
 synchronizer's first stage. The integration notes list the chains' lengths. The scan ports stand in
 the RTL, with scan_out tied low until insertion.
 
-In release 1.1 the counter clear ECO adds five flops, which follow the same
-rule. Each is the scan twin of its synthesized cell and is linked into a
-chain of its own domain at the link where it adds the least wire: cfg_clear
-into chain 5 (clk_mem) and clear_request, send_clear and the two clear_wait
-flops into chain 6 (pclk). The other chains and the order of every flop
-already on a chain are those of release 1.0.
+The counter clear's five flops (cfg_clear in clk_mem; clear_request,
+send_clear and the two clear_wait flops in pclk) are scan flops like any
+other and follow the same rule.
 
 Unit interfaces
 ---------------
@@ -1116,7 +1113,7 @@ offset's index until bin 15 arrives.
      - 1
      - clk_mem
      - high for the one cycle after the receiver takes a transfer that
-       carries a clear (release 1.1)
+       carries a clear
    * - running
      - scheduler to apb_regs
      - 1

@@ -20,6 +20,7 @@ module apb_regs (
   output logic [3:0]  cfg_soft_shift,
   output logic [10:0] cfg_span,
   output logic        cfg_loaded,
+  output logic        cfg_clear,
   input  logic        running,
   input  logic [15:0] pkt_count,
   input  logic [15:0] cand_count,
@@ -35,6 +36,10 @@ module apb_regs (
   localparam logic [15:0] THRESHOLD_RESET = 16'h0800;
   localparam logic [15:0] GAINS_RESET = 16'h4e91;
   localparam logic [10:0] SPAN_RESET = 11'd1024;
+  localparam logic [1:0] CLEAR_IDLE = 2'd0;
+  localparam logic [1:0] CLEAR_SENT = 2'd1;
+  localparam logic [1:0] CLEAR_SEEN = 2'd2;
+  localparam logic [1:0] CLEAR_REQUESTED = 2'd3;
 
   // register file
   logic        ctrl_enable;
@@ -69,6 +74,14 @@ module apb_regs (
   logic [15:0] send_gains;
   logic [10:0] send_span;
   logic        config_busy;
+
+  // counter clear
+  logic        clear_write;
+  logic        clear_request;
+  logic        send_clear;
+  logic [1:0]  clear_wait;
+  logic        snap_start;
+  logic        snap_copy;
 
   // counter snapshot handshake
   logic        snap_req;
@@ -107,6 +120,7 @@ module apb_regs (
   end
 
   assign config_write = access && apb_pwrite && word >= 10'h001 && word <= 10'h004;
+  assign clear_write = access && apb_pwrite && word == 10'h001 && apb_pwdata[1];
 
   always_ff @(posedge pclk_core or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
@@ -167,7 +181,7 @@ module apb_regs (
 
   assign send_idle = !cfg_req && !ack_seen_pclk;
   assign send_start = apb_live && send_idle && (cfg_pending || !held_seen_pclk);
-  assign config_busy = cfg_pending || cfg_req || !held_seen_pclk;
+  assign config_busy = cfg_pending || cfg_req || !held_seen_pclk || clear_wait != CLEAR_IDLE;
 
   // A transfer is pending when presetn ends, so the receiver takes the reset
   // values once the register file runs again.
@@ -201,6 +215,48 @@ module apb_regs (
       send_threshold <= threshold;
       send_gains <= {gain_soft_shift, gain_kr, gain_kf, gain_kp};
       send_span <= span;
+      send_clear <= clear_request;
+    end
+  end
+
+  // A clear written in the cycle in which a transfer starts waits for the next one.
+  always_ff @(posedge pclk_core or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      clear_request <= 1'b0;
+    end else if (clear_write) begin
+      clear_request <= 1'b1;
+    end else if (send_start) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  // CONFIG_BUSY stays high after a clear until a snapshot requested after the receiver
+  // took it has been copied. presetn starts the wait at its second step, so that the
+  // counters read after presetn come from the receiver too.
+  always_ff @(posedge pclk_core or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      clear_wait <= CLEAR_SEEN;
+    end else if (send_start && clear_request) begin
+      clear_wait <= CLEAR_SENT;
+    end else begin
+      case (clear_wait)
+        CLEAR_SENT: begin
+          if (cfg_req && ack_seen_pclk) begin
+            clear_wait <= CLEAR_SEEN;
+          end
+        end
+        CLEAR_SEEN: begin
+          if (snap_start) begin
+            clear_wait <= CLEAR_REQUESTED;
+          end
+        end
+        CLEAR_REQUESTED: begin
+          if (snap_copy) begin
+            clear_wait <= CLEAR_IDLE;
+          end
+        end
+        default: ;
+      endcase
     end
   end
 
@@ -228,6 +284,14 @@ module apb_regs (
       cfg_span <= (send_span == 11'd0 || send_span > SPAN_RESET) ? SPAN_RESET : send_span;
     end else if (!req_seen_mem && cfg_ack) begin
       cfg_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      cfg_clear <= 1'b0;
+    end else begin
+      cfg_clear <= req_seen_mem && !cfg_ack && send_clear;
     end
   end
 
@@ -278,15 +342,18 @@ module apb_regs (
     .sync_out(snap_ack_seen_pclk)
   );
 
+  assign snap_start = !snap_req && !snap_ack_seen_pclk && apb_live;
+  assign snap_copy = snap_req && snap_ack_seen_pclk;
+
   always_ff @(posedge pclk_core or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       snap_req <= 1'b0;
       for (int i = 0; i < 6; i++) begin
         snapshot_copy[i] <= '0;
       end
-    end else if (!snap_req && !snap_ack_seen_pclk && apb_live) begin
+    end else if (snap_start) begin
       snap_req <= 1'b1;
-    end else if (snap_req && snap_ack_seen_pclk) begin
+    end else if (snap_copy) begin
       snap_req <= 1'b0;
       snapshot_copy <= snapshot;
     end

@@ -75,6 +75,7 @@ module larache_rx #(
   logic [3:0]  cfg_soft_shift;
   logic [10:0] cfg_span;
   logic        cfg_loaded;
+  logic        cfg_clear;
   logic        running;
   logic [15:0] pkt_count;
   logic [15:0] cand_count;
@@ -104,6 +105,7 @@ module larache_rx #(
     .cfg_soft_shift (cfg_soft_shift),
     .cfg_span       (cfg_span),
     .cfg_loaded     (cfg_loaded),
+    .cfg_clear      (cfg_clear),
     .running        (running),
     .pkt_count      (pkt_count),
     .cand_count     (cand_count),
@@ -405,6 +407,7 @@ module larache_rx #(
     .cfg_enable       (cfg_enable),
     .cfg_span         (cfg_span),
     .cfg_loaded       (cfg_loaded),
+    .cfg_clear        (cfg_clear),
     .block_full       (block_full),
     .block_next       (block_next),
     .move_start       (move_start),

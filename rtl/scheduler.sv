@@ -7,6 +7,7 @@ module scheduler #(
   input  logic        cfg_enable,
   input  logic [10:0] cfg_span,
   input  logic        cfg_loaded,
+  input  logic        cfg_clear,
 
   input  logic [1:0]  block_full,
   input  logic        block_next,
@@ -265,12 +266,12 @@ module scheduler #(
 
   // counters
   always_comb begin
-    pkt_next = saturate_add(pkt_count, {7'b0, packet_done});
-    cand_next = saturate_add(cand_count, {7'b0, ev_candidate});
-    lost_next = saturate_add(cand_lost, {7'b0, ev_cand_lost});
-    dup_next = saturate_add(dup_count, {7'b0, ev_duplicate});
-    dropped_next = move_go ? saturate_add(cand_dropped, bank_valid_count) : cand_dropped;
-    moves_next = move_go ? saturate_add(move_count, 8'd1) : move_count;
+    pkt_next = saturate_add(cfg_clear ? 16'd0 : pkt_count, {7'b0, packet_done});
+    cand_next = saturate_add(cfg_clear ? 16'd0 : cand_count, {7'b0, ev_candidate});
+    lost_next = saturate_add(cfg_clear ? 16'd0 : cand_lost, {7'b0, ev_cand_lost});
+    dup_next = saturate_add(cfg_clear ? 16'd0 : dup_count, {7'b0, ev_duplicate});
+    dropped_next = saturate_add(cfg_clear ? 16'd0 : cand_dropped, move_go ? bank_valid_count : 8'd0);
+    moves_next = saturate_add(cfg_clear ? 16'd0 : move_count, {7'b0, move_go});
   end
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
@@ -288,7 +289,7 @@ module scheduler #(
       cand_dropped <= dropped_next;
       dup_count <= dup_next;
       move_count <= moves_next;
-      if (rst_mem_n === 1'b1) begin
+      if (rst_mem_n === 1'b1 && !cfg_clear) begin
         counters_never_wrap: assert (pkt_next >= pkt_count && cand_next >= cand_count
                                      && lost_next >= cand_lost && dropped_next >= cand_dropped
                                      && dup_next >= dup_count && moves_next >= move_count);
