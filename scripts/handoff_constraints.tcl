@@ -27,6 +27,7 @@ if {![file readable $::env(CHECK_SPEF)]} {
   error "no parasitics file $::env(CHECK_SPEF)"
 }
 read_spef $::env(CHECK_SPEF)
+trace_constraint_commands
 read_sdc -mode $mode $::env(CHECK_SDC)
 
 # The SRAM derate and each budget's reference pin follow the corner, so every corner gets a
