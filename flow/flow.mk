@@ -456,17 +456,55 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 handoff-check: $(HANDOFF_CHECKS)
 
 # Each read-back check must fail on a view with one fault written into it, with a verdict and
-# that fault: a port delay left out of the constraints, a pin renamed in the Liberty view, one
-# net's parasitics left out of the SPEF and one pin moved in the LEF.
-.PHONY: constraints-check-bad views-check-bad
+# that fault: a port delay, an exception or an SRAM derate changed in the constraints, a pin
+# renamed in the Liberty view, one net's parasitics left out of the SPEF and one pin moved in the LEF.
+.PHONY: constraints-check-bad constraints-port-bad constraints-exception-bad constraints-derate-bad views-check-bad
 handoff-bad: constraints-check-bad latency-check-bad views-check-bad
+constraints-check-bad: constraints-port-bad constraints-exception-bad constraints-derate-bad
 
-constraints-check-bad: $(HANDOFF_DIR)/func_ss_100C_1v60.sdc $(HANDOFF_DIR)/larache_rx.v
+# $(call constraints_bad,CASE): the check run on the func constraints at ss as CASE changed them
+define constraints_bad
+	$(call run_check,check_constraints,$(HANDOFF_BAD_DIR)/constraints_$(1).rpt,$(call constraint_variables,func,ss_100C_1v60,$(HANDOFF_BAD_DIR)/func_ss_100C_1v60_$(1).sdc))
+endef
+
+# $(call differs_by,REPORT,COUNT): the lines missing, extra or unparsed number exactly COUNT
+differs_by = test "$$(grep -cE '^FAULT (missing|extra|unparsed) ' $(1))" -eq $(2)
+
+# The -max input delay of sym_ready is left out. The writer then gives its -min delay as one
+# line for each edge, so the fault is every line of sym_ready.
+constraints-port-bad: $(HANDOFF_DIR)/func_ss_100C_1v60.sdc $(HANDOFF_DIR)/larache_rx.v
 	mkdir -p $(HANDOFF_BAD_DIR)
-	grep -v -E '^set_input_delay .* -max .*\[get_ports \{sym_ready\}\]$$' $< > $(HANDOFF_BAD_DIR)/func_ss_100C_1v60.sdc
-	test "$$(diff $< $(HANDOFF_BAD_DIR)/func_ss_100C_1v60.sdc | grep -c '^<')" -eq 1
-	$(call run_check,check_constraints,$(HANDOFF_BAD_DIR)/constraints.rpt,$(call constraint_variables,func,ss_100C_1v60,$(HANDOFF_BAD_DIR)/func_ss_100C_1v60.sdc))
-	$(call failed_with,$(HANDOFF_BAD_DIR)/constraints.rpt,$(HANDOFF_BAD_CASE)/constraints.txt)
+	grep -v -E '^set_input_delay .* -max .*\[get_ports \{sym_ready\}\]$$' $< > $(HANDOFF_BAD_DIR)/func_ss_100C_1v60_port.sdc
+	test "$$(diff $< $(HANDOFF_BAD_DIR)/func_ss_100C_1v60_port.sdc | grep -c '^<')" -eq 1
+	$(call constraints_bad,port)
+	$(call failed_with,$(HANDOFF_BAD_DIR)/constraints_port.rpt,$(HANDOFF_BAD_CASE)/constraints.txt)
+	! grep -E '^FAULT (missing|extra|unparsed) ' $(HANDOFF_BAD_DIR)/constraints_port.rpt | grep -v '\[get_ports {sym_ready}\]$$'
+	! grep -E '^FAULT [a-z]+ slack ' $(HANDOFF_BAD_DIR)/constraints_port.rpt
+
+# the bound on the reset ports' wires is left out
+constraints-exception-bad: $(HANDOFF_DIR)/func_ss_100C_1v60.sdc $(HANDOFF_DIR)/larache_rx.v
+	mkdir -p $(HANDOFF_BAD_DIR)
+	perl -0777 -pe 's/^set_max_delay -ignore_clock_latency\\\n\s+-from \[list \[get_ports \{presetn\}\]\\\n\s+\[get_ports \{rst_n\}\]\] 10\.0000\n//m' \
+	  $< > $(HANDOFF_BAD_DIR)/func_ss_100C_1v60_exception.sdc
+	test "$$(grep -c '^set_max_delay ' $(HANDOFF_BAD_DIR)/func_ss_100C_1v60_exception.sdc)" -eq "$$(($$(grep -c '^set_max_delay ' $<) - 1))"
+	$(call constraints_bad,exception)
+	$(call failed_with,$(HANDOFF_BAD_DIR)/constraints_exception.rpt,/dev/null)
+	grep -qxF 'FAULT missing exception set_max_delay -ignore_clock_latency -from [list [get_ports {presetn}] [get_ports {rst_n}]] 10.0000' \
+	  $(HANDOFF_BAD_DIR)/constraints_exception.rpt
+	$(call differs_by,$(HANDOFF_BAD_DIR)/constraints_exception.rpt,1)
+
+# the late derate of the 512-word SRAM at ss goes from 1.9 to 1.8
+constraints-derate-bad: $(HANDOFF_DIR)/func_ss_100C_1v60.sdc $(HANDOFF_DIR)/larache_rx.v
+	mkdir -p $(HANDOFF_BAD_DIR)
+	sed -e 's/^\(set_timing_derate -cell_delay -late\) 1\.9000 \(.*_32x512_8}\]\)$$/\1 1.8000 \2/' $< > $(HANDOFF_BAD_DIR)/func_ss_100C_1v60_derate.sdc
+	test "$$(diff $< $(HANDOFF_BAD_DIR)/func_ss_100C_1v60_derate.sdc | grep -c '^<')" -eq 1
+	$(call constraints_bad,derate)
+	$(call failed_with,$(HANDOFF_BAD_DIR)/constraints_derate.rpt,/dev/null)
+	grep -qE '^FAULT missing derate set_timing_derate -cell_delay -late 1\.9000 \[get_lib_cells \{[^ ]*_32x512_8\}\]$$' \
+	  $(HANDOFF_BAD_DIR)/constraints_derate.rpt
+	grep -qE '^FAULT extra derate set_timing_derate -cell_delay -late 1\.8000 \[get_lib_cells \{[^ ]*_32x512_8\}\]$$' \
+	  $(HANDOFF_BAD_DIR)/constraints_derate.rpt
+	$(call differs_by,$(HANDOFF_BAD_DIR)/constraints_derate.rpt,2)
 
 views-check-bad: $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.lib $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef \
   $(HANDOFF_DIR)/larache_rx.lef $(HANDOFF_DIR)/larache_rx.gds $(HANDOFF_DIR)/larache_rx.v
