@@ -86,9 +86,13 @@ delays are written.
 
 Each view is read back before ``make handoff`` passes. Each SDC file is
 read in a fresh session that has only the hand-off netlist and SPEF and
-the Liberty views of the kit and the SRAMs, and must give the same clocks,
-constrained ports and worst setup and hold slack as the project's own
-constraints on the same database. The latency report names the database and
+the Liberty views of the kit and the SRAMs. Written out again by the timer,
+it must hold every command of the project's own constraints on the same
+database, line for line: clocks and generated clocks, latencies and
+uncertainties, port delays, driving cells and loads, case analysis, false
+paths, multicycles and max delays, clock groups, derates (the SRAM derate
+of the corner included) and design rules. The worst setup and hold slack
+must also be the same. The latency report names the database and
 the SPEF that it was measured on by their sha256 checksums, and every row is
 checked again on the routed database in a fresh session.
 

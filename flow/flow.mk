@@ -393,7 +393,7 @@ $(HANDOFF_DIR)/larache_rx_%.lib: $(HANDOFF_DIR)/larache_rx_%.spef $(VIEW_SDC) $(
 
 # Constraints for the top are written from a timing session on the routed database, one mode
 # and corner a session, with every port budget resolved against its reference pin. The session
-# also keeps the clocks, port delays and worst slack that the project's constraints give there.
+# also keeps every command that the project's constraints give there, and the worst slack.
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)_$(2).sdc: $(HANDOFF_DIR)/larache_rx_$(2).spef $(call content,constraints/$(1).sdc) \
   $(call content,$(CHECK_SCRIPTS)/handoff_constraints.tcl) $(call content,$(CHECK_SCRIPTS)/constraint_summary.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)

@@ -73,6 +73,98 @@ the routed database, the slack within 1 ps. They were equal to 0.1 ps on the lay
      - 17.1077
      - 0.1420
 
+Every command compared
+----------------------
+
+The check now compares every command, not only the clocks and port delays.
+Both sessions write their constraints out with write_sdc, and each command
+is read back into one line with its object lists sorted by full name, so a
+clock defined on a list of pins compares as one line whatever the order of
+its pins. The two sets must be equal line for line and as often as each
+line stands. A line that is no known SDC command, or does not parse, is a
+fault, and so is a command that the project's constraints ran (counted
+while they are read) but that left no line. Worst setup and hold slack are
+compared as before.
+
+On release 1.1's views (the layout of commit 2629c8f, from a clean build of
+commit 6504575), every mode and corner passed with these lines in both
+sets, the same at ss, tt and ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - command
+     - func
+     - shift
+   * - clock
+     - create_clock
+     - 2
+     - 1
+   * - clock
+     - create_generated_clock
+     - 2
+     - 0
+   * - clock
+     - set_clock_uncertainty
+     - 8
+     - 2
+   * - clock
+     - set_propagated_clock
+     - 4
+     - 1
+   * - port
+     - set_input_delay
+     - 150
+     - 148
+   * - port
+     - set_output_delay
+     - 124
+     - 124
+   * - environment
+     - set_driving_cell
+     - 80
+     - 80
+   * - environment
+     - set_load
+     - 62
+     - 62
+   * - environment
+     - current_design
+     - 1
+     - 1
+   * - case
+     - set_case_analysis
+     - 2
+     - 4
+   * - exception
+     - set_false_path
+     - 4
+     - 0
+   * - exception
+     - set_max_delay
+     - 3
+     - 0
+   * - derate
+     - set_timing_derate
+     - 6
+     - 6
+   * - rule
+     - set_max_transition
+     - 1
+     - 1
+   * - total
+     - every command
+     - 449
+     - 430
+
+The writer joins the equal cell and net derates of each side into one line,
+so the eight set_timing_derate commands of each mode become six lines. A
+generated clock defined by a name pattern on three pins of the clk_mem tree
+was also written and checked on the same layout: it compared as one line,
+and the same file with one of the three pins taken out failed on that line
+and on setup slack.
+
 Clock latency report
 --------------------
 
@@ -131,7 +223,8 @@ Failing cases
 
 ``make handoff-bad`` writes one fault into a copy of each view and requires
 the check to fail with a verdict and that fault, as listed in
-tests/cases/handoff_bad:
+tests/cases/handoff_bad or in the target itself. ``constraints-check-bad``
+runs the three cases of the constraints:
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +232,20 @@ tests/cases/handoff_bad:
    * - target
      - fault written
      - check's answer
-   * - constraints-check-bad
+   * - constraints-port-bad
      - the -max input delay of sym_ready left out of func_ss_100C_1v60.sdc
      - the line missing, and the -min delay written back split into -rise
-       and -fall, 4 faults
+       and -fall, 4 faults, all on sym_ready
+   * - constraints-exception-bad
+     - the set_max_delay of 10 ns from rst_n and presetn left out of
+       func_ss_100C_1v60.sdc
+     - that line missing, the only fault
+   * - constraints-derate-bad
+     - the late derate of the 512-word SRAM changed from 1.9 to 1.8 in
+       func_ss_100C_1v60.sdc
+     - the 1.9 line missing and the 1.8 line extra, 2 faults; the worst
+       setup path at ss does not pass through that SRAM, so the slack is
+       unchanged
    * - latency-check-bad
      - the func clk_mem mean at ss raised by 2 ps
      - ``FAULT clk_mem: mean_ns 3.021 in the report, 3.0195 measured``,
@@ -172,12 +275,16 @@ On the layout of commit 4f682e3, from an empty hand-off folder,
 ``make -j3 handoff`` took 38 s (37
 sessions: extraction, the LEF and Liberty views, the clock checks, the
 constraints and every read-back), ``make -j3 handoff-bad`` 11 s and a
-``make handoff`` with nothing to do 0.3 s.
+``make handoff`` with nothing to do 0.3 s. On release 1.1's views, with
+the comparison of every command, the six constraint files and their checks
+took 16 s through ``make -j2`` with four threads a session, and the three
+cases of ``make constraints-check-bad`` 1.5 s.
 
 Not covered
 -----------
 
-The constraints are compared by clocks, port delays and worst slack, not by
-every exception or derate line. The Liberty check compares names and
+Both sets of constraints are written by the same writer, so a setting that
+it leaves out of both is seen only where its whole command left no line.
+The Liberty check compares names and
 directions only; the arcs are judged by the statement above, not by a
 check. ``make signoff`` runs the failing cases too.
