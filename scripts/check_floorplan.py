@@ -260,7 +260,8 @@ def clock_domain(netlist, net, domains):
             net = net_of(netlist, inst, "CLK")
         elif pin == "X" and {"A0", "A1", "S"} <= netlist["directions"][master].keys():
             select = source(netlist, net_of(netlist, inst, "S"))
-            if select != ("PIN", "scan_mode", 0):
+            # synthesis may carry scan_mode through a pair of inverters
+            if select[:2] != ("PIN", "scan_mode") or select[2] % 2:
                 raise Broken(f"clock mux {printable(inst)} is not selected by scan_mode")
             net = net_of(netlist, inst, "A0")
         else:
