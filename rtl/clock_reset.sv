@@ -14,6 +14,8 @@ module clock_reset (
   output logic       rst_sym_n,
   output logic       rst_apb_n,
   output logic [1:0] phase,
+  output logic       mem_phase,
+  output logic       sym_phase,
   output logic       phase_slip
 );
 
@@ -52,6 +54,10 @@ module clock_reset (
 
   assign mem_enable = count[0] & ~mem_recent;
   assign sym_enable = (count == 2'd3) & ~(|sym_recent);
+
+  // the guarded phases, for gates that fold a divided clock's phase into their own enable
+  assign mem_phase = mem_enable;
+  assign sym_phase = sym_enable;
 
   always_ff @(posedge clk_fast or negedge guard_reset_n) begin
     if (!guard_reset_n) begin

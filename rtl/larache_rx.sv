@@ -46,6 +46,8 @@ module larache_rx #(
   logic       rst_sym_n;
   logic       rst_apb_n;
   logic [1:0] phase;
+  logic       mem_phase;
+  logic       sym_phase;
   logic       phase_slip;
 
   clock_reset u_clock_reset (
@@ -63,6 +65,8 @@ module larache_rx #(
     .rst_sym_n  (rst_sym_n),
     .rst_apb_n  (rst_apb_n),
     .phase      (phase),
+    .mem_phase  (mem_phase),
+    .sym_phase  (sym_phase),
     .phase_slip (phase_slip)
   );
 
