@@ -15,9 +15,14 @@ synthesize = SYNTH_TOP=$(TOP) SYNTH_DIR=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYN
   PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) \
   > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
 
-# simulation: $(call simulate,LOG,FILE_LIST,TOP,SEED,PLUSARGS)
-simulate = poppy sim -f $(2) --top $(3) --seed $(4) --threads $(TOOL_THREADS) $(5) \
+# simulation: $(call simulate,LOG,FILE_LIST,TOPS,SEED,PLUSARGS)
+simulate = poppy sim -f $(2) $(foreach top,$(3),--top $(top)) --seed $(4) --threads $(TOOL_THREADS) $(5) \
   > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+# simulation that also writes the switching activity of one scope as SAIF, over the whole run
+# $(call simulate_activity,LOG,FILE_LIST,TOPS,SEED,PLUSARGS,SAIF,SCOPE)
+simulate_activity = poppy sim -f $(2) $(foreach top,$(3),--top $(top)) --seed $(4) --threads $(TOOL_THREADS) \
+  --activity $(6) --activity-scope $(7) $(5) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
 # equivalence: the RTL as a flat word-level reference, then the netlist against it
 # $(call equiv_reference,OUT_FILE,FILE_LIST,REMOVED_PORTS)
