@@ -33,6 +33,9 @@ include flow/flow.mk
 # four-state simulation of the outputs after reset
 include tests/four_state/four_state.mk
 
+# open share of the clock gates in the workload run, with the power by unit
+include tests/gating/gating.mk
+
 .PHONY: all synth equiv bench signoff-early clean FORCE
 .DELETE_ON_ERROR:
 
@@ -237,4 +240,4 @@ signoff: checks
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 clean: flow-clean
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR) $(COUNTER_PROOF_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR) $(COUNTER_PROOF_DIR) $(GATING_DIR)
