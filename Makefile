@@ -36,6 +36,9 @@ include tests/four_state/four_state.mk
 # open share of the clock gates in the workload run, with the power by unit
 include tests/gating/gating.mk
 
+# workload power of a layout before routing
+include flow/power.mk
+
 .PHONY: all synth equiv bench signoff-early clean FORCE
 .DELETE_ON_ERROR:
 
