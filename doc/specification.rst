@@ -96,13 +96,320 @@ counter value after each clk_fast edge (``phase``) also serves the read
 capture and the peak unit as their holding enables. Their decode assumes a clk_mem edge after every phase of 1
 or 3, so it does not allow for a pulse that the guard leaves out.
 
-The planned clock gates for the dechirp lanes, the segment correlator and
-the tracker are not built, and these units run on the ungated clk_fast and
-clk_mem.
+In shift mode (scan_mode = 1) the test enable holds clk_mem, clk_sym and
+every clock gate below open, in shift and in capture, and a clock mux puts
+the pclk domain on clk_fast, so every scan flop shifts from the clk_fast
+pin through the same tree as in func mode.
 
-In shift mode (scan_mode = 1) the gates' test enable holds clk_mem and
-clk_sym on and a clock mux puts the pclk domain on clk_fast, so every scan
-flop shifts from the clk_fast pin.
+Clock gates
+~~~~~~~~~~~
+
+Every register bank that is idle for most of the workload sits behind a
+clock gate (sdlclkp behind the clock_gate wrapper). Each gate's CLK is the
+clk_fast tree, never a gated clock, and its test enable is scan_mode. A
+register is behind exactly one functional gate: its group gate, or else its
+unit gate, or else the divider gate u_gate_mem for the clk_mem registers
+that no other gate serves. A gate named ``u_cg_`` gives a clk_fast clock. A
+gate named ``u_cgm_`` gives a clk_mem clock, because its enable is the
+divider phase ``mem_phase`` (the enable of u_gate_mem, which clock_reset
+exports) and the unit's own condition in one cell. No gate is stacked
+behind another.
+
+A unit gate serves the unit's control registers and every register that has
+no group of its own, and it opens for every event that writes them. A group
+gate serves registers that share one load enable, and its enable is that
+load enable. Where every register of a group loads at each open edge, the
+registers are plain flops (dfxtp), otherwise they keep their own load
+enables behind the gate. The unit's condition is always part of a group's
+enable and is never a second gate above it.
+
+Every enable is a function of registers only, evaluated in the cycle before
+the edge that it passes. Each register changes only at an edge that its
+gate passes, so the gated design loads the same values at the same edges
+as the ungated one, and it needs no wake-up cycle. The open share is the
+fraction of clock edges that the gate passes in the testbench's workload
+run (1,868,880 clk_fast and 934,450 clk_mem edges). Bit counts are those of
+the RTL, per instance. Names are relative to larache_rx, and ``lane`` stands
+for ``gen_lane[i].u_lane`` (i = 0 to LANES - 1), whose four instances run
+in step.
+
+.. list-table:: Clock gates of the search units (clk_fast)
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - sinks
+     - bits
+     - open
+   * - lane.u_cg_lane
+     - ``seg_valid | busy | pick_valid | rotate_valid | multiply_valid |
+       product_valid | pair_done | spectrum_low_due | spectrum_high_due |
+       spectrum_valid | abs_valid | (low_count != 0) | (high_count != 0) |
+       (spacing != 0) | bin_valid``
+     - busy, step, hypothesis, the nine valid and due flags, low_count,
+       high_count, emitted, spacing, bin_valid
+     - 35
+     - 87.9%
+   * - lane.u_cg_pick
+     - ``busy``
+     - pick_odd, pick_first, pick_last, pick_re, pick_im, pick_ramp,
+       pick_twiddle_re, pick_twiddle_im (plain)
+     - 52
+     - 70.3%
+   * - lane.u_cg_rotate
+     - ``pick_valid``
+     - rotate_* data (plain)
+     - 49
+     - 70.3%
+   * - lane.u_cg_multiply
+     - ``rotate_valid``
+     - multiply_* data (plain)
+     - 91
+     - 70.3%
+   * - lane.u_cg_product
+     - ``multiply_valid``
+     - product_* data (plain)
+     - 47
+     - 70.3%
+   * - lane.u_cg_odd
+     - ``product_valid & product_odd``
+     - odd_re, odd_im (plain)
+     - 50
+     - 35.1%
+   * - lane.u_cg_even
+     - ``product_valid & ~product_odd``
+     - even_re, even_im (plain)
+     - 50
+     - 35.1%
+   * - lane.u_cg_hold
+     - ``pair_done``
+     - hold_even_re, hold_even_im, hold_odd_re, hold_odd_im (plain)
+     - 100
+     - 4.4%
+   * - lane.u_cg_spectrum
+     - ``spectrum_low_due | spectrum_high_due``
+     - spectrum_high, spectrum_re, spectrum_im (plain)
+     - 35
+     - 8.8%
+   * - lane.u_cg_magnitude
+     - ``spectrum_valid``
+     - abs_high, abs_re, abs_im (plain)
+     - 35
+     - 8.8%
+   * - lane.u_cg_low_queue
+     - ``low_push | low_pop``
+     - low_queue (own enables)
+     - 30
+     - 8.8%
+   * - lane.u_cg_high_queue
+     - ``high_push | high_pop``
+     - high_queue (own enables)
+     - 120
+     - 7.7%
+   * - lane.u_cg_bin
+     - ``emit``
+     - bin_index, bin_value (plain)
+     - 19
+     - 8.8%
+   * - u_correlator.u_cg_correlator
+     - ``row_valid | pick_valid | term_valid | sum_valid | seg_valid``
+     - pick_valid, term_valid, sum_valid, seg_valid
+     - 4
+     - 73.0%
+   * - u_correlator.u_cg_pick
+     - ``row_valid``
+     - pick_* data (plain)
+     - 86
+     - 35.7%
+   * - u_correlator.u_cg_term
+     - ``pick_valid``
+     - term_* data (plain)
+     - 90
+     - 35.7%
+   * - u_correlator.u_cg_sum
+     - ``term_valid``
+     - sum_* data (plain)
+     - 60
+     - 35.7%
+   * - u_correlator.u_cg_accumulator
+     - ``sum_valid``
+     - acc_i, acc_q (plain)
+     - 26
+     - 35.7%
+   * - u_correlator.u_cg_done
+     - ``sum_valid & sum_close``
+     - done_i, done_q (plain)
+     - 390
+     - 8.8%
+   * - u_correlator.u_cg_segment
+     - ``sum_valid & sum_last``
+     - seg_i, seg_q, seg_offset, seg_sweep (plain)
+     - 429
+     - 0.55%
+   * - u_read_capture.u_cg_capture
+     - ``read_valid & ~phase[0]`` (capture)
+     - row_data, row_tag, row_offset (plain)
+     - 155
+     - 35.7%
+   * - u_peak_unit.u_cg_peak
+     - ``search_start | start | seg_valid | arrive | merge_start |
+       merge_busy | merged | finalize | shift_due | shift_count[4] |
+       decide_due | done_due | xfer_write | xfer_lost | xfer_done``
+     - start, bank, span, sweeps, full_span, flags_ready, flags_use,
+       merge_start, merge_busy, merge_lane, merged, finalize, shift_due,
+       shift_count, decide_due, xfer_write, xfer_lost, xfer_done, count,
+       done_due
+     - 44
+     - 71.3%
+   * - u_peak_unit.u_cg_offset
+     - ``seg_valid | (arrive & bin == 15)``
+     - pending_offset, pending_sweep, offset, sweep (own enables)
+     - 26
+     - 1.1%
+   * - u_peak_unit.u_cg_history
+     - ``arrive``
+     - history and merge_last (plain), rise_current, over_current,
+       best_value, best_bin (own enables)
+     - 1,165
+     - 8.8%
+   * - u_peak_unit.u_cg_merge
+     - ``arrive | merge_start | merge_busy``
+     - maximum, maximum_value (plain, except the last lane's entry, which
+       holds during the merge), merge_found, merge_value,
+       merge_hypothesis, merged_last (own enables)
+     - 84
+     - 43.9%
+   * - u_peak_unit.u_cg_finalize
+     - ``finalize``
+     - kept_previous, rise_previous (plain)
+     - 128
+     - 0.55%
+   * - u_peak_unit.u_cg_boundary
+     - ``arrive & record``
+     - boundary_flags (own enables, asynchronous reset)
+     - 128
+     - 0.01%
+   * - u_peak_unit.u_cg_window
+     - ``shift``
+     - window_left, window_middle, window_right, decide_bin (plain),
+       saved_fifteen, saved_zero, window_last, window_offset (own enables)
+     - 107
+     - 9.9%
+   * - u_peak_unit.u_cg_transfer
+     - ``mem_edge & decide_due & write_bin``
+     - xfer_addr, xfer_data (plain)
+     - 40
+     - 0.01%
+
+.. list-table:: Clock gates of the clk_mem logic
+   :header-rows: 1
+
+   * - gate
+     - enable (each AND ``mem_phase``)
+     - sinks
+     - bits
+     - open
+   * - u_peak_unit.u_cgm_write
+     - ``xfer_write | xfer_lost | xfer_done | cand_write | ev_cand_lost |
+       search_done``
+     - cand_write, ev_cand_lost, search_done, cand_addr, cand_data
+     - 43
+     - 0.01%
+   * - u_tracker.u_cgm_tracker
+     - ``slot_start | slot_busy | packet_active | bank_clear``
+     - every tracker register outside u_cgm_flags
+     - 834
+     - 6.9%
+   * - u_tracker.u_cgm_flags
+     - ``cand_write | bank_clear | flag_clear |
+       (bank_valid_count != valid_count[slot_bank])``
+     - valid_flags, valid_count, bank_valid_count (asynchronous reset)
+     - 280
+     - 0.01%
+   * - u_canceller.u_cgm_canceller
+     - ``track_start | active | osc_load | symbol_done | cancel_read |
+       read_issued | row_ready | cancel_write | high_load``
+     - every canceller register
+     - 799
+     - 3.4%
+   * - u_block_mover.u_cgm_row
+     - ``read_last``
+     - row_low, row_high (own enables)
+     - 128
+     - 0.11%
+   * - u_residual_ring.u_cgm_slip
+     - ``collide``
+     - slip_row, slip_data (plain)
+     - 137
+     - 0.01%
+
+The tracker and canceller counts are those of release 1.0's netlist.
+Registers that only feed assertions (the checking and held flops) stay on
+the ungated clock of their domain and are removed by synthesis. Each
+unit's valid chain ahead of its data is behind the unit gate, except the
+read capture's row_valid, which stays on clk_fast because a gate for one
+flop costs more than it saves.
+
+Each SRAM wrapper gates its own two clock pins, with the port's own chip
+select as the enable. The macro then sees a clock edge only when it is
+selected, and it still reads at the rising edge and drives its data after
+the falling edge of that same pulse.
+
+.. list-table:: SRAM clock gates (clk_mem, each enable AND ``mem_phase``)
+   :header-rows: 1
+
+   * - gate
+     - pin
+     - enable
+     - open
+   * - u_residual_ring.u_bank0 to u_bank3, u_cgm_rw
+     - clk0
+     - ``p0_enable``
+     - 1.4%
+   * - u_residual_ring.u_bank0 to u_bank3, u_cgm_read
+     - clk1
+     - ``p1_read``
+     - 71.4%
+   * - u_raw_ram0.u_cgm_rw, u_raw_ram1.u_cgm_rw
+     - clk0
+     - ``raw0_enable0``, ``raw1_enable0``
+     - 0.33%
+   * - u_raw_ram0.u_cgm_read, u_raw_ram1.u_cgm_read
+     - clk1
+     - ``raw0_enable1``, ``raw1_enable1``
+     - 0.11%
+   * - u_candidate_ram.u_cgm_rw
+     - clk0
+     - ``cand_write``
+     - 0.002%
+   * - u_candidate_ram.u_cgm_read
+     - clk1
+     - ``cand_read``
+     - 0.19%
+   * - u_packet_ram.u_cgm_rw
+     - clk0
+     - ``symbol_write``
+     - 0.09%
+   * - u_packet_ram.u_cgm_read
+     - clk1
+     - ``~packet_csb1``
+     - 0.09%
+
+Unit gates sit at the hub in place of the root buffer that drives the
+unit's own spokes, so a closed unit gate stops its whole subtree. Group
+gates sit at leaf level beside their flops in place of the tap that drives
+them, and are fed by ungated clk_fast spokes. The SRAM gates sit at the
+hub in place of the spoke buffer of their pin. The remaining clk_mem logic
+(sample writer, mover control, residual ring, scheduler, symbol output and
+the core side of the register file), the phase counter and the clk_sym and
+pclk registers are not gated.
+
+Every enable is timed by the clock gating check at the gate's CLK pin,
+which the tree reaches before the flops, with setup at ss and hold at ff
+in both modes and no exception. An enable launched by a clk_mem register
+is checked at the next clk_fast edge, one clk_fast period after its
+launch, although the gate uses it only at the clk_mem edge after that.
+
 
 Resets
 ------
