@@ -175,10 +175,10 @@ A gate closing under an SRAM read in flight
    condition itself.
 
 A div_sync phase change while a gate is closed
-   Every u_cgm_ gate folds ``mem_phase``, which is the enable of
+   Every ``u_cgm_`` gate folds ``mem_phase``, which is the enable of
    u_gate_mem (``count[0] & ~mem_recent``), never ``count[0]``. A clk_mem
    pulse that the guard leaves out after a realignment is therefore left
-   out at every u_cgm_ gate too, and all clk_mem sinks see the same edges.
+   out at every ``u_cgm_`` gate too, and all clk_mem sinks see the same edges.
    A closed gate only removes edges, so a realignment cannot shorten a
    pulse at any gate. The peak unit's and read capture's clk_fast enables
    keep their decode of ``phase``, with the limitation that the Clocks
@@ -202,7 +202,7 @@ rst_n and presetn with gates closed
    clock, the reset synchronizers stay on the ungated divider clocks, and
    the phase counter and the divider gates are not gated, so every domain
    leaves reset as in release 1.1. Before the first div_sync pulse
-   ``mem_phase`` is unknown, but every u_cgm_ gate's other input is low in
+   ``mem_phase`` is unknown, but every ``u_cgm_`` gate's other input is low in
    reset, so its output stays low. presetn resets only the pclk side of
    the register file, which has no gate.
 
@@ -309,7 +309,7 @@ residual_ring.sv
    u_cgm_slip with no load enable.
 
 Constraints
-   clk_mem is also defined on the GCLK pin of every u_cgm_ gate by name
+   clk_mem is also defined on the GCLK pin of every ``u_cgm_`` gate by name
    pattern. The clock gating check needs no command of its own, because
    the sdlclkp cells carry their setup and hold arcs.
 
