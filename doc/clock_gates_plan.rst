@@ -1,10 +1,14 @@
 Clock gates of release 1.2
 ==========================
 
-Release 1.2 adds 90 clock gates to the block: 52 in the four dechirp
-lanes, 7 in the segment correlator, one in the read capture, 9 in the peak
-unit, 2 in the tracker, one each in the canceller, the mover and the
-residual ring, and 16 on the SRAM clock pins. The Clocks section of the
+Release 1.2 adds at least 98 clock gates to the block: 52 in the four
+dechirp lanes, 10 in the segment correlator, one in the read capture, 13 in
+the peak unit, 3 in the tracker, one each in the canceller and the mover,
+one to four in the residual ring, and 16 on the SRAM clock pins. A group
+gate with more sinks than one tap drives (200 within 400 um) is built as
+clones with the same enable, so the counts of the history, segment, done
+and flag gates, and of the slip gate, are set from the first placement
+(CG-02). The peak unit's clk_mem write stage is not gated (CG-01). The Clocks section of the
 specification lists each gate with its enable, its sinks and its open
 share. This note gives the figures behind that choice, how the design's
 hazards are handled, and what changes in the RTL.
@@ -93,11 +97,11 @@ the SRAM figures rest on a typical-only Liberty view.
      - 8.59
      - 0.80
      - 7.75
-   * - peak unit, clk_mem write stage (1)
+   * - peak unit, clk_mem write stage (none, CG-01)
      - 42
      - 0.08
-     - 0.00
      - 0.08
+     - 0.00
    * - tracker (2)
      - 1,114
      - 2.61
@@ -119,7 +123,7 @@ the SRAM figures rest on a typical-only Liberty view.
      - 3.97
      - 16.01
 
-The flop gates save about 29.2 mW and the SRAM gates about 16.0 mW, 45 mW
+The flop gates save about 29.1 mW and the SRAM gates about 16.0 mW, 45 mW
 in all against the 24.2 mW that the goal of 120 mW needs. The largest
 single gates are the peak unit's history (5.4 mW), the four residual clk0
 pins (5.3 mW together) and the lanes' high queues (2.2 mW together). The
@@ -131,10 +135,13 @@ remaining sedfxtp keeps its release 1.1 drive and activity.
 The clock tree gains too, since the leaf nets and buffers under a closed
 gate stop. About 4,400 clk_fast and 2,100 clk_mem sink-equivalents are
 closed on average. At the tree's average of about 1.5 uW per clk_fast sink
-and 0.75 uW per clk_mem sink that is up to 8 mW, of which the leaf level
-under the group gates is perhaps half, because their spokes stay ungated.
-This part, with the cheaper distribution, decides the clock_power_mw goal
-of 18 mW and is measured at the first trial clock tree.
+and 0.75 uW per clk_mem sink that is up to 8 mW. Only the leaf nets and
+taps under a group gate count as gated, because the spokes that feed group
+gates stay ungated to keep one gate level per sink. The spokes to the leaf
+u_cgm gates (tracker flags, mover, residual slip) carry clk_fast, twice the
+rate of the clk_mem spokes that fed those flops, and are charged against
+the gain (CG-06). This part, with the cheaper distribution, decides the
+clock_power_mw goal of 18 mW and is measured at the first trial clock tree.
 
 Cases
 -----
@@ -145,8 +152,8 @@ A unit woken in the cycle that it must take data
    the edge. The gate's latch takes the enable in the low phase before that
    edge, so the first edge that loads data is the first edge that the gate
    passes. The lane's enable holds ``seg_valid``, the correlator's
-   ``row_valid``, the read capture's ``read_valid``, the peak unit's
-   ``search_start`` and ``start``, the tracker's ``slot_start`` and the
+   ``row_valid``, the read capture's ``read_pending`` (CG-01), the peak
+   unit's ``start`` (CG-01), the tracker's ``slot_start`` and the
    canceller's ``track_start``, each of which is high in exactly the cycle
    before the unit's first load.
 
@@ -180,9 +187,11 @@ A div_sync phase change while a gate is closed
    pulse that the guard leaves out after a realignment is therefore left
    out at every ``u_cgm_`` gate too, and all clk_mem sinks see the same edges.
    A closed gate only removes edges, so a realignment cannot shorten a
-   pulse at any gate. The peak unit's and read capture's clk_fast enables
-   keep their decode of ``phase``, with the limitation that the Clocks
-   section already states.
+   pulse at any gate. The peak unit's clk_fast enables keep their decode of
+   ``phase``, with the limitation that the Clocks section already states.
+   The read capture follows the guarded phase through ``read_pending``
+   (CG-01), so after a left-out pulse it captures at the edge after the
+   read rather than one edge later.
 
 The scheduler's four-cycle residual write interlock
    The canceller's enable holds every stage of a row's read-to-write
@@ -211,7 +220,8 @@ Scan shift and capture through the gates
    gate passes clk_fast in shift and in capture and every flop shifts from
    the clk_fast pin through the same tree. Chains stay within one domain,
    and a gated flop is on the chain of its domain as before. In capture the
-   enable logic is not observed through the gates.
+   enable logic is not observed through the gates. This is accepted and
+   stated in the specification's scan section (CG-04).
 
 A configuration transfer or a counter clear while the tracker is gated
    The configuration registers and the counters are in the register file's
@@ -227,8 +237,8 @@ The last row of a sweep and the last symbol of a slot
    pipeline flag, queue count or ``spacing`` is non-zero, and the peak
    unit's gate stays open through the last merge, the two circular shifts
    of bins 15 and 0 (``shift_count[4]``), the decisions and ``xfer_done``.
-   u_peak_unit.u_cgm_write then passes the edge that moves ``search_done``
-   to the scheduler. In a slot the last symbol and the last canceller write
+   The ungated clk_mem write stage then moves ``search_done`` to the
+   scheduler (CG-01). In a slot the last symbol and the last canceller write
    fall about 3,000 clk_mem cycles before slot_cycle 6,399. After the slot
    ends ``packet_active`` still keeps u_cgm_tracker open for the one edge
    that clears it, and a slot ended by give_up at cycle 131 closes the same
@@ -248,10 +258,11 @@ clock_reset.sv
 
 larache_rx.sv
    scan_mode goes to every unit that holds a gate. mem_phase goes to the
-   peak unit, tracker, canceller, block mover, residual ring and the four
-   SRAM wrapper instances at the top. The tracker and canceller get
-   clk_fast in place of clk_mem for their gates, and keep clk_mem for their
-   assertions only.
+   read capture (in place of the peak unit, CG-01), tracker, canceller,
+   block mover, residual ring and the four SRAM wrapper instances at the
+   top, and the residual ring's ``p1_read`` to the read capture. The
+   tracker and canceller get clk_fast in place of clk_mem for their gates,
+   and keep clk_mem for their check blocks (CG-05).
 
 ram_512x32.sv, ram_256x32.sv
    New inputs clk_fast, mem_phase and scan_mode in place of clk. u_cgm_rw
@@ -271,33 +282,44 @@ dechirp_lane.sv
 segment_correlator.sv
    New input scan_mode. The four valid flops move to u_cg_correlator's
    clock. The pick, term and sum blocks, the accumulator, the done shift
-   registers and the hand-over register each get their own gate, and the
+   registers and the hand-over register each get their own gate, the last
+   two as clones (CG-02), and the
    accumulator and done registers are split into two always blocks. The
    row order checks stay on clk_fast.
 
 read_capture.sv
-   New input scan_mode. row_data, row_tag and row_offset move behind
-   u_cg_capture, enabled by ``capture``, with no load enable. row_valid
-   stays on clk_fast.
+   New inputs scan_mode, mem_phase and ``read_request`` (the residual
+   ring's ``p1_read``). A new clk_fast flop ``read_pending`` takes
+   ``mem_phase & read_request`` at every edge and replaces
+   ``read_valid & ~phase[0]`` as the capture condition. row_data, row_tag
+   and row_offset move behind u_cg_capture, enabled by ``read_pending``,
+   with no load enable. u_cg_capture sits at the hub in place of the root
+   buffer of the read capture's spokes. row_valid and read_pending stay on
+   clk_fast. capture_midway becomes ``read_pending |-> !mem_phase``, and
+   capture_data_stable is triggered by ``read_pending`` (CG-01, CG-05).
 
 peak_unit.sv
-   New inputs scan_mode and mem_phase. The set-up, merge control, shift
-   control and transfer control blocks move to u_cg_peak's clock. The
+   New input scan_mode. ``start`` stays on clk_fast, and the rest of the
+   set-up block, the merge control, shift control and transfer control
+   blocks move to u_cg_peak's clock, whose enable takes ``start`` in place
+   of ``search_start`` (CG-01). The
    arrive block is split by group (history, merge, finalize), and the
    offset, boundary, window and transfer data blocks each move behind
-   their gate. The clk_mem write stage moves behind u_cgm_write, whose CLK
-   is clk_fast. The held flops, offset_waiting and the checks stay on
-   clk_fast.
+   their gate, the history gate as clones (CG-02). The clk_mem write
+   stage stays on clk_mem, ungated (CG-01). The held flops,
+   offset_waiting and the checks stay on clk_fast.
 
 tracker.sv
    New inputs clk_fast, mem_phase and scan_mode. The valid flag block and
-   bank_valid_count move behind u_cgm_flags, and every other block behind
-   u_cgm_tracker. The assertion block and check_enable use the ungated
+   bank_valid_count move behind the u_cgm_flags clones (CG-02), and every
+   other block behind u_cgm_tracker. The assertion block and check_enable use the ungated
    clk_mem, since a candidate write comes while the slot gate is closed.
 
 canceller.sv
    New inputs clk_fast, mem_phase and scan_mode. Every always block moves
-   behind u_cgm_canceller. The level checks stay on clk_mem.
+   behind u_cgm_canceller except the check block (check_enable,
+   since_read, average_level, snapshot_level and the assertions), which
+   stays on clk_mem (CG-05).
 
 block_mover.sv
    New inputs clk_fast, mem_phase and scan_mode. The row_low and row_high
@@ -306,33 +328,31 @@ block_mover.sv
 residual_ring.sv
    New inputs clk_fast, mem_phase and scan_mode for u_cgm_slip and the
    four bank wrappers. The slip_row and slip_data block moves behind
-   u_cgm_slip with no load enable.
+   u_cgm_slip with no load enable, one clone for each bank if the first
+   placement puts the slip flops beside their banks (CG-02). ``p1_read``
+   becomes an output for the read capture (CG-01).
 
 Constraints
-   clk_mem is also defined on the GCLK pin of every ``u_cgm_`` gate by name
-   pattern. The clock gating check needs no command of its own, because
+   clk_mem is defined in one command on the GCLK pins of u_gate_mem and of
+   every ``u_cgm_`` gate, the latter by name pattern, since a second
+   command of the same name would replace the divider's definition. The
+   constraints check compares the pins matched with the gate table
+   (CG-03). The clock gating check needs no command of its own, because
    the sdlclkp cells carry their setup and hold arcs.
 
-Open questions
---------------
+Settled questions
+-----------------
 
-1. The correlator's unit gate serves only its four valid flops and saves
-   almost nothing, and the read capture has no unit gate beyond its group
-   gate. Both follow from every data register having a group gate of its
-   own. Is a unit gate still wanted for the correlator?
-2. The read capture's and the peak unit's enables read clk_mem registers
-   (``read_valid``, ``search_start``), and u_cgm_write's enable reads the
-   clk_fast transfer flags. Both are synchronous paths of one clk_fast
-   period, as the load enables they replace are, but they are not
-   registers of the gate's own domain in the strict sense.
-3. In capture the enable logic of a plain-flop group is observed by no
-   flop. An observation flop per unit, or scan_en as test enable, would
-   cover it, and the latter departs from the fixed conventions.
-4. The residual ring's port0_data (128 flops) loads at every clk_mem edge.
-   With the SRAM gates its source changes only after a port-0 read, so a
-   gate on a registered copy of ``tracker_read | cancel_read`` would save
-   about 0.25 mW more. It is left out to keep the port-0 path as it is.
-5. The 52 lane gates could be 20 if the pick to product stages shared one
-   gate per lane and the spectrum and magnitude stages another. That
-   costs about 0.8 mW and is the first fallback if the clock tree cannot
-   place the group gates within the skew budget.
+1. The correlator keeps its unit gate for its four valid flops. Its data
+   groups fold the unit's condition into their own enables, so its clock
+   stops whenever it is idle. u_cg_capture is the read capture's unit gate
+   at the hub (CG-02).
+2. The enables from the other domain are replaced: ``read_pending`` in the
+   read capture, ``start`` in the peak unit, and the write stage is not
+   gated (CG-01).
+3. scan_mode stays the test enable, and the unobserved enable logic in
+   capture is stated in the specification (CG-04).
+4. The residual ring's port0_data stays ungated.
+5. The 52 lane gates stay. Sharing one gate for the pick to product stages
+   of a lane remains the fallback if the tree cannot place them within the
+   skew budget.

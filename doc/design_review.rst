@@ -267,6 +267,184 @@ snapshot handshake and both resets.
      - Entries added.
      - reading
 
+Clock gate review
+-----------------
+
+Before the RTL of release 1.2 was written, the clock gate plan and the
+draft gate table of the specification were worked through by concrete
+cases, edge by edge, against the RTL of release 1.1. Each proposed enable
+was compared with every condition under which the RTL writes a register
+of its sinks. Edges are clk_fast edges, and ``k`` is a clk_mem edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-01
+     - Three enables are not registered state of their gate's own domain.
+       u_cg_capture takes ``read_valid`` and u_cg_peak ``search_start``,
+       both clk_mem registers, and u_cgm_write takes the clk_fast flags
+       ``xfer_write``, ``xfer_lost`` and ``xfer_done``. No register of the
+       read capture knows of a read before the capture edge ``k + 1``, so
+       the enable cannot simply be retimed there.
+     - moderate
+     - The read capture gets a clk_fast flop ``read_pending``, loaded at
+       every edge with ``mem_phase & p1_read`` (the port-1 chip select
+       that the residual ring exports). It is high exactly in the cycle
+       after each clk_mem edge that reads port 1, so it replaces
+       ``read_valid & ~phase[0]`` as the capture condition, as
+       u_cg_capture's enable and as the D of row_valid. After a left-out
+       clk_mem pulse it still captures at the edge after the read, one
+       edge earlier than the phase decode. The peak unit's ``start`` stays
+       on the ungated clk_fast, and u_cg_peak's enable takes ``start`` in
+       place of ``search_start``. u_cgm_write is dropped and the write
+       stage stays on clk_mem, because it saves 0.08 mW, less than the
+       clk_fast spoke that it would need.
+     - bench runs ``workload`` and ``phase`` (a slip in mid-search, where
+       the capture edge moves); the capture assertions restated on
+       ``read_pending`` (``read_pending |-> !mem_phase`` and the data
+       hold); the gating check
+   * - CG-02
+     - A group gate takes the place of one tap, and a tap drives at most
+       200 sinks within 400 um. u_peak_unit.u_cg_history has 1,165 sinks,
+       u_correlator.u_cg_segment 429, u_correlator.u_cg_done 390 and
+       u_tracker.u_cgm_flags 280. The read capture's 155 flops sit along
+       all four residual macros, 2,957 um of row, and
+       u_residual_ring.u_cgm_slip feeds the write data of all four banks.
+       One gate cannot hold these sinks within 0.75 ns of clock slew, and
+       a buffer tree below it adds a level that only those sinks carry.
+     - moderate
+     - A group gate whose sinks exceed one tap's group is built as clones
+       with the same enable, one for each group of at most 200 sinks
+       within 400 um, named ``_0``, ``_1`` and so on (at least 6 for
+       history, 3 for segment, 2 for done and 2 for the flags). u_cgm_slip
+       gets one clone for each bank if the first placement puts its sinks
+       beside the banks. u_cg_capture sits at the hub in place of the root
+       buffer of the read capture's spokes, where it serves as the read
+       capture's unit gate.
+     - the clock check at the first trial clock tree (clock slew at every
+       tree pin, each gate's insertion delay, skew) and on the routed
+       layout
+   * - CG-03
+     - The plan defines clk_mem on every u_cgm gate by a name pattern but
+       not in which command. A second ``create_generated_clock -name
+       clk_mem`` replaces the first, so the divider's clk_mem would lose
+       its definition, its sinks would be timed and chained as clk_fast,
+       and the scan domain walk would put clk_mem flops on clk_fast
+       chains.
+     - minor
+     - One command defines clk_mem on u_gate_mem's GCLK and on every
+       ``*u_cgm_*`` GCLK together, and the constraints check counts the
+       pins that it matches against the gate table.
+     - the constraints check; the scan domain report (flops behind
+       u_cgm gates counted in clk_mem)
+   * - CG-04
+     - With scan_mode as the test enable every gate is open in capture as
+       well as in shift, so the enable logic of the plain-flop groups
+       drives no observed flop. A stuck-at fault in an enable cone escapes
+       the patterns. In release 1.1 the same logic reached the flops'
+       load-enable muxes and was observed.
+     - minor
+     - None in the design. The fixed convention keeps every domain on
+       clk_fast in capture, which the single shift mode and its timing
+       rely on, and the specification sets no pattern coverage target.
+       The scan section of the specification states the escape and the
+       integration notes tell the top's test team.
+     - the shift simulation through every chain
+   * - CG-05
+     - The canceller row moves every always block behind u_cgm_canceller,
+       and only the level checks are named as staying on clk_mem.
+       check_enable, since_read and the level counters share one block
+       with no clear owner, and the read capture's two assertions name
+       ``capture``, which CG-01 removes.
+     - minor
+     - The canceller's check block (check_enable, since_read,
+       average_level, snapshot_level and the assertions) and the
+       tracker's check_enable and assertion block stay on the ungated
+       clk_mem. The read capture's assertions are restated on
+       ``read_pending``.
+     - every bench run, with the assertions active
+   * - CG-06
+     - The spokes that feed group gates stay ungated, so for the lanes,
+       the correlator and the peak unit only the leaf nets stop when the
+       unit is idle. The leaf u_cgm gates of the tracker flags, mover and
+       residual ring are fed by clk_fast spokes, which toggle twice as
+       often as the clk_mem spokes that fed those flops. The plan's tree
+       gain of up to 8 mW counts neither.
+     - minor
+     - The clock power estimate counts only the leaf nets and taps under
+       group gates as gated and charges each leaf u_cgm gate its clk_fast
+       spoke. The specification states which spokes stay ungated and why.
+     - the clock power at the first trial clock tree; the gating check's
+       power by unit
+
+The cases below were worked through and found safe.
+
+* A unit woken in the cycle that it must take data: every enable holds the
+  signal that is high in the cycle before the unit's first load
+  (``seg_valid``, ``row_valid``, ``bin_valid[0]``, ``start``, ``slot_start``,
+  ``track_start``, ``cand_write``, ``read_pending``), and the gate's latch
+  takes it in the low phase before that edge.
+* The tracker's state written while no slot runs: u_cgm_flags opens for
+  every write of valid_flags, valid_count and bank_valid_count in the RTL
+  (candidate write, bank clear, flag clear and a count that differs from
+  the selected bank's, which covers a change of slot_bank at the move),
+  and previous_valid's clear at the bank clear is in u_cgm_tracker's
+  enable. Every other tracker register changes only in a slot or at the
+  edge that clears packet_active.
+* A gate closing under an SRAM read in flight: the gate passes the whole
+  clk_fast high phase, so the macro always sees the falling edge of a read
+  or write, and after a closed edge dout holds. The read capture, port0_data,
+  the tracker's evaluate_word, the mover's row registers and the symbol
+  output take read data at the same edges as in release 1.1.
+* A div_sync phase change while a gate is closed: every u_cgm gate and every
+  SRAM gate folds ``mem_phase`` (``count[0] & ~mem_recent``) and so leaves
+  out exactly the pulses that u_gate_mem leaves out. The clk_fast gates that
+  decode ``phase`` (u_cg_window, u_cg_transfer) do so where the release 1.1
+  load enables did, so the known limit of that decode is unchanged.
+* The scheduler's four-cycle residual write interlock: the canceller's
+  enable holds every stage from ``cancel_read`` to ``cancel_write``,
+  slip_pending stays on clk_mem, and ``p0_enable`` holds ``slip_pending``, so
+  a slipped write still lands within 4 clk_mem cycles.
+* rst_n and presetn with gates closed: the resets are asynchronous, the
+  synchronizers, the guard and the phase counter stay on ungated clocks,
+  every enable is built from registers that rst_n clears, and before the
+  first div_sync pulse each u_cgm enable is an unknown phase AND a known 0.
+* Scan shift and capture: scan_mode opens every gate, so every flop shifts
+  from the clk_fast pin, and the scan domain walk finds a gated flop's
+  domain through the gate to the clock defined on it.
+* A configuration transfer or a counter clear while the tracker is gated:
+  the configuration registers and counters stay on the ungated clk_mem,
+  the tracker takes its gains only at ``choose`` and the peak unit reads
+  the threshold only at ``arrive``.
+* The last row of a sweep and the last symbol of a slot: the valid chains,
+  queue counts, ``spacing``, ``shift_count[4]``, ``decide_due``,
+  ``done_due`` and ``xfer_done`` keep the gates open through the tail of a
+  search, and a slot's last symbol and canceller write fall about 3,000
+  clk_mem cycles before slot_cycle 6,399.
+* Stacked gates: every gate's CLK is on the clk_fast tree, and group gates
+  are fed by ungated spokes, so no sink is behind two functional gates.
+* The SRAM models' first 16 port-1 edges, which they do not judge, are with
+  gated clk1 the first 16 reads of the first search, before any packet is
+  cancelled, and port_rows_differ keeps checking on the ungated clk_mem.
+* The enable timing of a hub gate: an enable launched at a leaf about
+  2 ns after the hub gate's clock pin still has about 8 ns at ss for an OR
+  of registers and about 1 mm of route, which the gating check confirms.
+* The gate cost of 5 uW in the estimate agrees with the kit's tt Liberty
+  for sdlclkp_4 at 98.304 MHz (about 2.8 uW closed, 7.7 uW open), and the
+  SRAM saving follows from 13.81 pJ per edge, twice a cycle at 49.152 MHz
+  (1.357 mW per 512x32 pin).
+* The correlator's unit gate serves only its four valid flops and saves
+  about what it costs. It is kept, because every data group of the
+  correlator already folds the unit's condition into its own enable, so
+  the unit's clock stops whenever it is idle, as the read capture's now
+  does through u_cg_capture at the hub.
+
 Bench runs
 ----------
 

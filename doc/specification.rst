@@ -92,9 +92,11 @@ domain is already held in reset when the guard, which rst_n clears, lets a
 realignment shorten a divided-clock pulse, and the divided clocks run in
 phase with the neighbours' before either port opens. This sets the longer
 minimum length of that reset in the table of the Resets section. The
-counter value after each clk_fast edge (``phase``) also serves the read
-capture and the peak unit as their holding enables. Their decode assumes a clk_mem edge after every phase of 1
-or 3, so it does not allow for a pulse that the guard leaves out.
+counter value after each clk_fast edge (``phase``) also serves the peak
+unit as its holding enable. Its decode assumes a clk_mem edge after every
+phase of 1 or 3, so it does not allow for a pulse that the guard leaves
+out. The read capture takes the guarded phase instead (``read_pending``,
+below), so it captures at the edge after every port-1 read.
 
 In shift mode (scan_mode = 1) the test enable holds clk_mem, clk_sym and
 every clock gate below open, in shift and in capture, and a clock mux puts
@@ -236,37 +238,37 @@ in step.
      - acc_i, acc_q (plain)
      - 26
      - 35.7%
-   * - u_correlator.u_cg_done
+   * - u_correlator.u_cg_done_0 to _1
      - ``sum_valid & sum_close``
      - done_i, done_q (plain)
      - 390
      - 8.8%
-   * - u_correlator.u_cg_segment
+   * - u_correlator.u_cg_segment_0 to _2
      - ``sum_valid & sum_last``
      - seg_i, seg_q, seg_offset, seg_sweep (plain)
      - 429
      - 0.55%
    * - u_read_capture.u_cg_capture
-     - ``read_valid & ~phase[0]`` (capture)
+     - ``read_pending``
      - row_data, row_tag, row_offset (plain)
      - 155
      - 35.7%
    * - u_peak_unit.u_cg_peak
-     - ``search_start | start | seg_valid | arrive | merge_start |
+     - ``start | seg_valid | arrive | merge_start |
        merge_busy | merged | finalize | shift_due | shift_count[4] |
        decide_due | done_due | xfer_write | xfer_lost | xfer_done``
-     - start, bank, span, sweeps, full_span, flags_ready, flags_use,
+     - bank, span, sweeps, full_span, flags_ready, flags_use,
        merge_start, merge_busy, merge_lane, merged, finalize, shift_due,
        shift_count, decide_due, xfer_write, xfer_lost, xfer_done, count,
        done_due
-     - 44
+     - 43
      - 71.3%
    * - u_peak_unit.u_cg_offset
      - ``seg_valid | (arrive & bin == 15)``
      - pending_offset, pending_sweep, offset, sweep (own enables)
      - 26
      - 1.1%
-   * - u_peak_unit.u_cg_history
+   * - u_peak_unit.u_cg_history_0 to _5
      - ``arrive``
      - history and merge_last (plain), rise_current, over_current,
        best_value, best_bin (own enables)
@@ -309,18 +311,12 @@ in step.
      - sinks
      - bits
      - open
-   * - u_peak_unit.u_cgm_write
-     - ``xfer_write | xfer_lost | xfer_done | cand_write | ev_cand_lost |
-       search_done``
-     - cand_write, ev_cand_lost, search_done, cand_addr, cand_data
-     - 43
-     - 0.01%
    * - u_tracker.u_cgm_tracker
      - ``slot_start | slot_busy | packet_active | bank_clear``
      - every tracker register outside u_cgm_flags
      - 834
      - 6.9%
-   * - u_tracker.u_cgm_flags
+   * - u_tracker.u_cgm_flags_0 to _1
      - ``cand_write | bank_clear | flag_clear |
        (bank_valid_count != valid_count[slot_bank])``
      - valid_flags, valid_count, bank_valid_count (asynchronous reset)
@@ -337,7 +333,7 @@ in step.
      - row_low, row_high (own enables)
      - 128
      - 0.11%
-   * - u_residual_ring.u_cgm_slip
+   * - u_residual_ring.u_cgm_slip, or _0 to _3
      - ``collide``
      - slip_row, slip_data (plain)
      - 137
@@ -347,8 +343,22 @@ The tracker and canceller counts are those of release 1.0's netlist.
 Registers that only feed assertions (the checking and held flops) stay on
 the ungated clock of their domain and are removed by synthesis. Each
 unit's valid chain ahead of its data is behind the unit gate, except the
-read capture's row_valid, which stays on clk_fast because a gate for one
-flop costs more than it saves.
+read capture's read_pending and row_valid and the peak unit's start, which
+stay on the ungated clk_fast. read_pending takes ``mem_phase & p1_read`` at
+every clk_fast edge, so it is high exactly in the cycle after each clk_mem
+edge that reads port 1, and start takes the clk_mem register search_start.
+Every enable is so built from registers of its gate's own domain and the
+divider phase. The peak unit's clk_mem write stage (cand_write,
+ev_cand_lost, search_done, cand_addr, cand_data) stays on the ungated
+clk_mem, because its gate would save less than the clk_fast spoke that it
+needs.
+
+A tap drives at most 200 sinks within 400 um, and a group gate takes the
+place of one tap. A group with more sinks, or with sinks spread wider, is
+therefore built as clones that share one enable, numbered from ``_0``. The
+clone counts in the tables are the least that the bit counts allow and are
+set from the first placement. The slip gate gets one clone for each bank
+if its flops are placed beside the banks.
 
 Each SRAM wrapper gates its own two clock pins, with the port's own chip
 select as the enable. The macro then sees a clock edge only when it is
@@ -396,9 +406,12 @@ the falling edge of that same pulse.
      - 0.09%
 
 Unit gates sit at the hub in place of the root buffer that drives the
-unit's own spokes, so a closed unit gate stops its whole subtree. Group
-gates sit at leaf level beside their flops in place of the tap that drives
-them, and are fed by ungated clk_fast spokes. The SRAM gates sit at the
+unit's own spokes, so a closed unit gate stops its whole subtree. The read
+capture's flops lie along all four residual macros, so u_cg_capture sits at
+the hub as the read capture's unit gate. Group gates sit at leaf level
+beside their flops in place of the tap that drives them, and are fed by
+ungated clk_fast spokes, so that no sink is behind two gates. Only the leaf
+nets below a group gate stop when it closes. The SRAM gates sit at the
 hub in place of the spoke buffer of their pin. The remaining clk_mem logic
 (sample writer, mover control, residual ring, scheduler, symbol output and
 the core side of the register file), the phase counter and the clk_sym and
@@ -409,6 +422,9 @@ which the tree reaches before the flops, with setup at ss and hold at ff
 in both modes and no exception. An enable launched by a clk_mem register
 is checked at the next clk_fast edge, one clk_fast period after its
 launch, although the gate uses it only at the clk_mem edge after that.
+clk_mem is defined in one command on the GCLK pins of u_gate_mem and of
+every ``u_cgm_`` gate, so that the flops behind these gates are timed and
+chained as clk_mem.
 
 
 Resets
@@ -900,6 +916,12 @@ the RTL, with scan_out tied low until insertion.
 The counter clear's five flops (cfg_clear in clk_mem; clear_request,
 send_clear and the two clear_wait flops in pclk) are scan flops like any
 other and follow the same rule.
+
+Every clock gate is open while scan_mode is high, in capture as well as in
+shift, so every domain captures on clk_fast through the same tree. The
+enable logic of a gate whose flops have no load enable of their own then
+reaches no observed flop, and stuck-at faults in it are not detected by
+the scan patterns.
 
 Unit interfaces
 ---------------
