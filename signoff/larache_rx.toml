@@ -133,3 +133,12 @@ names = [
   "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
 ]
 reason = "registers are word aligned, so address bits 1 and 0 are ignored, and LOOP_GAINS has no field in write data bits 23 to 20 and 31 to 28"
+
+# power on the sign-off's workload run, release 1.2's goals (release 1.1 gave 144.2 mW and 25.0 mW)
+[[goal]]
+figure = "power_mw"
+max = 120
+
+[[goal]]
+figure = "clock_power_mw"
+max = 18
