@@ -7,6 +7,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/spare_cells.sv",
     "rtl/clock_reset.sv",
     "rtl/ram_512x32.sv",
     "rtl/ram_256x32.sv",

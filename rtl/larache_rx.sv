@@ -556,4 +556,15 @@ module larache_rx #(
     .sym_ready          (sym_ready)
   );
 
+  // Spare cells for metal-only changes, one cluster a tile of the floorplan's grid. Clusters 0
+  // to 21 lie south of the residual row among the clk_mem units, 22 to 53 north of it among the
+  // search units on clk_fast.
+  spare_cells #(
+    .CLUSTERS      (54),
+    .FAST_CLUSTERS ({{32{1'b1}}, {22{1'b0}}})
+  ) spare_grid (
+    .clk_fast (clk_fast),
+    .clk_mem  (clk_mem)
+  );
+
 endmodule
