@@ -35,6 +35,9 @@ set_timing_derate -late 1.10
 # clock gates and the pclk mux stay as instantiated, since the clocks are defined on them
 set_dont_touch [get_cells *.u_cell]
 
+# spare cells stay as instantiated, each input on its cluster's tie cell
+set_dont_touch [get_cells spare_*]
+
 synthesize -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
