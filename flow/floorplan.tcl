@@ -37,11 +37,14 @@ proc master_size {inst} {
   list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
 }
 
+# Spare cells stay out of the sum, so the outline is the logic's and does not grow with them.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   lassign [master_size $inst] width height
-  if {[[$inst getMaster] isBlock]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[[$inst getMaster] isBlock]} {
     set macro_area [expr {$macro_area + $width * $height}]
   } else {
     set cell_area [expr {$cell_area + $width * $height}]

@@ -50,7 +50,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_LIBS) $(FLOW_LEFS) $(call c
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(call content,$(FLOW_SCRIPTS)/pdn.tcl) $(call content,$(FLOW_SCAN_SWAP)) $(call content,$(FLOW_SCAN_HELPERS))
 	$(call run_stage,pdn)
 
-$(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/2_pdn.odb $(call content,$(FLOW_SCRIPTS)/taps.tcl)
+$(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/2_pdn.odb $(call content,$(FLOW_SCRIPTS)/taps.tcl) $(call content,$(FLOW_SCRIPTS)/spare_cells.tcl)
 	$(call run_stage,taps)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_taps.odb $(call content,$(FUNC_SDC)) $(call content,$(FLOW_SCRIPTS)/global_place.tcl) $(call content,$(FLOW_SCAN_STITCH)) \

@@ -45,6 +45,10 @@ proc is_flop {inst} {
     && [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}
 }
 
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
 # clock name by the port or pin it is defined on
 proc clock_sources {} {
   set sources {}

@@ -16,7 +16,7 @@ proc distance {a b} {
 # scan flops by domain
 set domains {}
 foreach inst [$scan_block getInsts] {
-  if {[is_flop $inst] && [$inst findITerm SCD] ne "NULL"} {
+  if {[is_flop $inst] && [$inst findITerm SCD] ne "NULL" && ![is_spare $inst]} {
     dict lappend domains [clock_domain [$inst findITerm CLK] $sources] $inst
   }
 }

@@ -22,7 +22,13 @@ set swapped {}
 
 # SCE goes straight to scan_en. SCD takes the flop's own Q until the chains are stitched,
 # which holds the state in shift and adds no net that would pull the placement.
+# Spare flops are placed as scan flops and stay off the chains.
+set spares 0
 foreach inst [$scan_block getInsts] {
+  if {[is_spare $inst]} {
+    incr spares [is_flop $inst]
+    continue
+  }
   if {![is_flop $inst] || [dict exists $plain [$inst getName]]} { continue }
   set old_master [[$inst getMaster] getName]
   if {![dict exists $scan_masters $old_master]} {
@@ -71,6 +77,8 @@ foreach domain [lsort [dict keys $swapped]] {
   puts $report [format "%-10s %8d" $domain [llength [dict get $swapped $domain]]]
 }
 puts $report ""
+puts $report "spare flops, off the chains: $spares"
+puts $report ""
 puts $report "kept plain, reset synchronizers and reset pipeline"
 foreach name [lsort [dict keys $plain]] {
   set inst [dict get $plain $name]
@@ -86,4 +94,4 @@ foreach domain [lsort [dict keys $swapped]] {
 }
 close $report
 utl::report "scan swap: [join [lmap domain [lsort [dict keys $swapped]] {
-  format "%s %d" $domain [llength [dict get $swapped $domain]] }] {, }], [dict size $plain] kept plain"
+  format "%s %d" $domain [llength [dict get $swapped $domain]] }] {, }], [dict size $plain] kept plain, $spares spare flops left off"

@@ -47,6 +47,21 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set endcap_master sky130_fd_sc_hd__decap_3
 set tap_distance 14
 
+# spare cells, one cluster a tile, in the order that they stand in their row
+set spare_pitch 250
+set spare_search_step 10
+set spare_masters {
+  nand2 sky130_fd_sc_hd__nand2_2
+  nor2 sky130_fd_sc_hd__nor2_2
+  inv sky130_fd_sc_hd__inv_2
+  tie sky130_fd_sc_hd__conb_1
+  a21oi sky130_fd_sc_hd__a21oi_2
+  o21ai sky130_fd_sc_hd__o21ai_2
+  mux2 sky130_fd_sc_hd__mux2_2
+  buffer sky130_fd_sc_hd__buf_4
+  flop sky130_fd_sc_hd__sdfrtp_1
+}
+
 # placement
 set min_routing_layer met1
 set max_routing_layer met4
