@@ -91,6 +91,29 @@ check-floorplan-bad:
 	grep -v '^#' $(FLOORPLAN_BAD_CASE)/expected.txt | while read -r line; do \
 	  grep -qF -- "$$line" $(FLOW_DIR)/check_floorplan_bad.log || { echo "missing: $$line"; exit 1; }; done
 
+# The placed layout with one spare cell unfixed, one spare input moved to the next cluster's tie
+# and one spare flop's reset tied low must fail on those three faults alone.
+SPARE_BAD_DEF := $(FLOW_DIR)/spare_bad/5_detail_place.def
+SPARE_BAD_EDITS := -e 's/(- spare_grid\.cluster\\\[7\\\]\.mux2 \S+ \+ )FIXED/$${1}PLACED/;' \
+  -e 's/ \( spare_grid\.cluster\\\[7\\\]\.nand2 A \)//;' \
+  -e 's/(\( spare_grid\.cluster\\\[8\\\]\.tie LO \))/$$1 ( spare_grid.cluster\\[7\\].nand2 A )/;' \
+  -e 's/ \( spare_grid\.cluster\\\[9\\\]\.flop RESET_B \)//;' \
+  -e 's/(\( spare_grid\.cluster\\\[9\\\]\.tie LO \))/$$1 ( spare_grid.cluster\\[9\\].flop RESET_B )/;'
+SPARE_BAD_FAULTS := 'spare spare_grid.cluster[7].mux2 is not fixed' \
+  'spare spare_grid.cluster[7].nand2 A is not tied to LO of spare_grid.cluster[7].tie' \
+  'spare spare_grid.cluster[9].flop RESET_B is not tied to HI of spare_grid.cluster[9].tie'
+
+.PHONY: check-floorplan-spare-bad
+check-floorplan-spare-bad: $(FLOW_DIR)/5_detail_place.odb
+	mkdir -p $(dir $(SPARE_BAD_DEF))
+	perl -0777 -p $(SPARE_BAD_EDITS) $(FLOW_DIR)/5_detail_place.def > $(SPARE_BAD_DEF)
+	! cmp -s $(FLOW_DIR)/5_detail_place.def $(SPARE_BAD_DEF)
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(SPARE_BAD_DEF) \
+	  > $(dir $(SPARE_BAD_DEF))/check.log; test $$? -eq 1
+	test "$$(grep -c '^FAIL' $(dir $(SPARE_BAD_DEF))/check.log)" -eq 3
+	for fault in $(SPARE_BAD_FAULTS); do \
+	  grep -qxF -- "FAIL $$fault" $(dir $(SPARE_BAD_DEF))/check.log || { echo "missing: $$fault"; exit 1; }; done
+
 # scan shift simulation of the placed netlist
 SCAN_DIR := $(FLOW_DIR)/scan
 SCAN_CHAINS := $(FLOW_DIR)/reports/scan_chains.json

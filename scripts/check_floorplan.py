@@ -31,6 +31,12 @@ BUFFERS = ["sky130_fd_sc_hd__buf_*", "sky130_fd_sc_hd__clkbuf_*", "sky130_fd_sc_
            "sky130_fd_sc_hd__dlygate*", "sky130_fd_sc_hd__dlymetal*", "sky130_fd_sc_hd__clkdlybuf*"]
 INVERTERS = ["sky130_fd_sc_hd__inv_*", "sky130_fd_sc_hd__clkinv_*", "sky130_fd_sc_hd__bufinv_*"]
 
+# Spare flops hold constant zero with every input tied, so they stay off the chains, and each
+# spare cell takes its inputs from its own cluster's tie cell.
+SPARE = re.compile(r"(spare_\S*?cluster\[\d+\])\.(\w+)")
+SPARE_TIE = "tie"
+SPARE_TIED_HIGH = {"RESET_B"}
+
 # macro groups: master, instance pattern, count, orientations with the read port on the required side
 MACROS = [
     ("residual", "sky130_sram_2kbyte_1rw1r_32x512_8", "u_residual_ring?u_bank[0-3]?u_macro", 4, {"N", "FN"}),
@@ -114,11 +120,14 @@ def read_def(path):
     if not section:
         raise Unreadable(f"{path} has no COMPONENTS")
     design["components"] = []
+    design["status"] = {}
     for entry in section.group(1).split(";"):
         match = re.match(r"\s*- (\S+) (\S+)", entry)
         if not match:
             continue
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        status = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)", entry)
+        design["status"][match.group(1)] = status.group(1) if status else None
         x, y, orient = place.groups() if place else (None, None, None)
         design["components"].append((match.group(1), match.group(2),
                                      x and int(x) / scale, y and int(y) / scale, orient))
@@ -296,6 +305,44 @@ def trace_chain(netlist, index, owners):
         return flops[::-1], f"chain {index}: {error}"
 
 
+def check_spares(placed, netlist, owners):
+    failures = []
+    clusters = {}
+    for inst in netlist["masters"]:
+        match = SPARE.fullmatch(printable(inst))
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = inst
+    flops = 0
+    for cluster, cells in sorted(clusters.items()):
+        tie = cells.get(SPARE_TIE)
+        if tie is None:
+            failures.append(f"spare {cluster} has no tie cell")
+            continue
+        for role, inst in sorted(cells.items()):
+            if placed["status"].get(inst) != "FIXED":
+                failures.append(f"spare {printable(inst)} is not fixed")
+            if inst == tie:
+                continue
+            if is_flop(netlist, inst):
+                flops += 1
+                if inst in owners:
+                    failures.append(f"spare flop {printable(inst)} is on chain {owners[inst]}")
+            pins = netlist["directions"][netlist["masters"][inst]]
+            for pin, direction in sorted(pins.items()):
+                if direction != "INPUT" or pin == "CLK" or pin in SUPPLY_PINS | {"VPB", "VNB"}:
+                    continue
+                level = "HI" if pin in SPARE_TIED_HIGH else "LO"
+                try:
+                    source_inst, source_pin = driver(netlist, net_of(netlist, inst, pin))
+                except Broken as error:
+                    failures.append(f"spare {printable(inst)} {pin}: {error}")
+                    continue
+                if (source_inst, source_pin) != (tie, level):
+                    failures.append(f"spare {printable(inst)} {pin} is not tied to {level} of {printable(tie)}")
+    print(f"spare clusters {len(clusters)}, {flops} spare flops off the chains with their inputs tied")
+    return failures
+
+
 def check(args):
     failures = []
     sizes, directions = read_lef(args.lef)
@@ -410,8 +457,9 @@ def check(args):
         if fault:
             failures.append(fault)
 
+    failures.extend(check_spares(placed, netlist, owners))
     unchained = sorted(printable(inst) for inst in netlist["masters"]
-                       if is_scan_flop(netlist, inst) and inst not in owners)
+                       if is_scan_flop(netlist, inst) and inst not in owners and not SPARE.fullmatch(printable(inst)))
     if unchained:
         failures.append(f"scan flops on no chain: {len(unchained)}, {', '.join(unchained[:3])}"
                         + (" and more" if len(unchained) > 3 else ""))
