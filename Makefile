@@ -214,7 +214,7 @@ model-test:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
 
-flow-ci: place check-floorplan check-floorplan-bad
+flow-ci: place check-floorplan check-floorplan-bad check-floorplan-spare-bad
 	$(MAKE) equiv equiv-placed equiv-bad
 	$(MAKE) signoff-early EARLY_INPUT=$(PLACED_DEF)
 
