@@ -39,6 +39,20 @@ ECO on release 1.0's routed database. For the top:
 
 The ECO's record is runs/eco_counter_clear.rst.
 
+Spare cells
+-----------
+
+From release 1.2 the block holds 54 clusters of spare cells on a grid of
+about 250 um (runs/spare_cells.rst lists their sites), so that a fault
+found after hand-off can be mended by a change of the metal and via layers
+alone, with the base layers and the top's floorplan untouched. They add 486
+cells and 4,730 um2 and leave the outline, pins and straps as they are. The
+54 spare flops are sinks of the clock tree (32 on clk_fast, 22 on clk_mem)
+and are counted in the latency report's sink counts. They lie off the scan
+chains, so the chain lengths and test patterns are those of the logic, and
+they draw about 0.2 mW of clock power in operation (an estimate from the
+per-flop figures).
+
 Hand-off views
 --------------
 
@@ -326,7 +340,8 @@ Test
 ----
 
 Every flop of the block is on one of eight scan chains, except the eight
-flops of the reset synchronizers, which scan_mode bypasses. Each chain lies
+flops of the reset synchronizers, which scan_mode bypasses, and the spare
+flops. Each chain lies
 within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``.
 

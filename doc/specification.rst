@@ -549,6 +549,21 @@ the SoC top continues and are the block's VPWR and VGND pins. The SRAMs'
 vccd1 and vssd1 join the same nets through met4 and met5 over each macro.
 The grid is sized for 3% static drop per rail with 6 mW per SRAM at clk_mem.
 
+Spare cells
+-----------
+
+Spare cells for metal-only changes stand in clusters on a grid of tiles of
+about 250 um over the core, one cluster in each tile whose middle half has
+free rows clear of the macros, their halos and the channels' blockages. A
+cluster holds one each of nand2_2, nor2_2, inv_2, a21oi_2, o21ai_2, mux2_2,
+buf_4 and sdfrtp_1, with a conb_1 of its own, in one row. Every input is on
+that tie cell, low except the flop's RESET_B, and every output is open. The
+clusters are placed and fixed before the logic, and every name begins with
+``spare_``. Each flop is a sink of the tree on its band's clock, ahead of
+any unit gate: clk_fast north of the residual row's centre line, where the
+search units lie, and clk_mem south of it. The spares are left out of the
+area that sets the outline.
+
 Clock tree
 ----------
 
@@ -593,6 +608,14 @@ the RTL, with scan_out tied low until insertion.
 The counter clear's five flops (cfg_clear in clk_mem; clear_request,
 send_clear and the two clear_wait flops in pclk) are scan flops like any
 other and follow the same rule.
+
+The spare flops stay off the chains. With D, SCD and SCE tied low and the
+reset tied inactive, each holds zero, so on a chain it would test only its
+own scan path, while it would pull chains that are stitched by location
+within one domain out to sites up to a tile apart. The chain lengths and
+the shift simulation therefore stay those of the logic. A change that puts a
+spare flop to use links its SCD and SCE into the nearest chain of its
+domain in the same metal change, or the flop is listed as unscanned.
 
 Unit interfaces
 ---------------

@@ -209,6 +209,17 @@ decap. A dash marks a figure that the stage reached does not give.
      - 44,747
      - 49.4%
      - `release_1.1`_
+   * - 4eaa64b
+     - routed, GDS: 54 spare clusters (b582fc2 without them: 44,628 cells,
+       128 edges over)
+     - +0.677 / 0 (flow)
+     - clk_mem +0.615 (flow)
+     - +0.138 at ff
+     - 455 edges over adjusted capacity, none short
+     - 0
+     - 45,015
+     - 48.5% (clock tree stage)
+     - `spare_cells`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
@@ -218,3 +229,4 @@ decap. A dash marks a figure that the stage reached does not give.
 .. _release_1.0: release_1.0.rst
 .. _eco_counter_clear: eco_counter_clear.rst
 .. _release_1.1: release_1.1.rst
+.. _spare_cells: spare_cells.rst
