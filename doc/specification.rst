@@ -833,8 +833,9 @@ port 1 (dout1) faces north and port 0 faces south. Four macros of 683.1 um
 and five channels of at least 45 um make 2,957 um, and with the core inset
 the die is about 3,000 um wide. About 0.46 mm2 of cells and 2.09 mm2 of
 SRAM at 46% then give a height near 1,850 um, an aspect ratio of about
-1.62:1. The exact outline is set from the first synthesis and kept from RTL
-freeze on. It is 3,057.62 x 1,841.44 um (1.66:1), with a core of
+1.62:1. The exact outline was set from the first synthesis and is kept from
+RTL freeze on as a number in the flow's settings, so the logic's area no
+longer moves it. It is 3,057.62 x 1,841.44 um (1.66:1), with a core of
 3,032.78 x 1,814.24 um.
 
 .. list-table::

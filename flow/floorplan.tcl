@@ -31,13 +31,14 @@ if {[llength $residual_macros] != 4 || [llength $raw_macros] != 2} {
   error "expected four residual and two raw macros"
 }
 
-# outline from the residual row and the starting utilization
+# The outline is that of release 1.0, kept as a number: its width is set by the residual row,
+# and its height was set from the first synthesis at 46% starting utilization and frozen with
+# the RTL, so later changes of the logic's area do not move the outline, the pins or the straps.
 proc master_size {inst} {
   set master [$inst getMaster]
   list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
 }
 
-# Spare cells stay out of the sum, so the outline is the logic's and does not grow with them.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -56,10 +57,9 @@ set site_width 0.46
 set row_height 2.72
 set core_width [expr {4 * $residual_width + 5 * $macro_channel}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {($cell_area + $macro_area) / $core_utilization / $core_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_height [expr {$die_height_fixed - 2 * $core_y0}]
 set die_width [expr {$core_width + 2 * $core_x0}]
 set die_height [expr {$core_height + 2 * $core_y0}]
 

@@ -17,6 +17,8 @@ set sram_lef_dir $flow_dir/lef
 set site unithd
 set core_utilization 0.46
 set core_margin 12
+# release 1.0's outline height, frozen with the RTL (the die is 3,057.62 x 1,841.44 um)
+set die_height_fixed 1841.44
 set macro_channel 60
 set macro_halo 10
 set min_row_height 14

@@ -361,8 +361,9 @@ def check(args):
     fp_core = floorplan["core"]
     utilization = area / ((fp_core[2] - fp_core[0]) * (fp_core[3] - fp_core[1]))
     print(f"starting utilization {100 * utilization:.1f}%")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {100 * utilization:.1f}% is not near {100 * UTILIZATION:.0f}%")
+    # The outline is frozen, so a smaller logic starts below the 46% that set it, never above.
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
+        failures.append(f"utilization {100 * utilization:.1f}% is over {100 * UTILIZATION:.0f}%")
 
     # outline
     die = placed["die"]
