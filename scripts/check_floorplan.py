@@ -6,6 +6,7 @@ import sys
 
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.015
+UTILIZATION_FLOOR = 0.40
 HALO = 10.0
 MIN_CHANNEL = 45.0
 MIN_ROW_HEIGHT = 14.0
@@ -361,9 +362,11 @@ def check(args):
     fp_core = floorplan["core"]
     utilization = area / ((fp_core[2] - fp_core[0]) * (fp_core[3] - fp_core[1]))
     print(f"starting utilization {100 * utilization:.1f}%")
-    # The outline is frozen, so a smaller logic starts below the 46% that set it, never above.
-    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {100 * utilization:.1f}% is over {100 * UTILIZATION:.0f}%")
+    # The outline is frozen, so a smaller logic starts below the 46% that set it, never above;
+    # far below means the floorplan was made from another netlist.
+    if not UTILIZATION_FLOOR <= utilization <= UTILIZATION + UTILIZATION_TOLERANCE:
+        failures.append(f"utilization {100 * utilization:.1f}% is outside {100 * UTILIZATION_FLOOR:.0f}% to "
+                        f"{100 * (UTILIZATION + UTILIZATION_TOLERANCE):.1f}%")
 
     # outline
     die = placed["die"]
