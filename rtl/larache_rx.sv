@@ -241,6 +241,7 @@ module larache_rx #(
   logic [10:0]  search_span;
   logic [1:0]   search_sweeps;
   logic         search_consecutive;
+  logic         p1_read;
   logic         read_valid;
   logic [15:0]  read_tag;
   logic [10:0]  read_offset;
@@ -266,6 +267,7 @@ module larache_rx #(
     .search_start  (search_start),
     .search_span   (search_span),
     .search_sweeps (search_sweeps),
+    .p1_read       (p1_read),
     .read_valid    (read_valid),
     .read_tag      (read_tag),
     .read_offset   (read_offset),

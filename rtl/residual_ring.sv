@@ -21,6 +21,7 @@ module residual_ring (
   input  logic         search_start,
   input  logic [10:0]  search_span,
   input  logic [1:0]   search_sweeps,
+  output logic         p1_read,
   output logic         read_valid,
   output logic [15:0]  read_tag,
   output logic [10:0]  read_offset,
@@ -76,7 +77,6 @@ module residual_ring (
   logic [10:0] offset_last;
   logic [1:0]  sweep_last;
 
-  logic        p1_read;
   logic [8:0]  p1_window_row;
   logic [8:0]  p1_ring_row;
   logic [6:0]  p1_step;
