@@ -242,7 +242,9 @@ module larache_rx #(
   logic [1:0]   search_sweeps;
   logic         search_consecutive;
   logic         p1_read;
+  // verilator lint_off UNUSEDSIGNAL
   logic         read_valid;
+  // verilator lint_on UNUSEDSIGNAL
   logic [15:0]  read_tag;
   logic [10:0]  read_offset;
   logic [127:0] port1_data;
@@ -281,17 +283,18 @@ module larache_rx #(
   logic [10:0]  row_offset;
 
   read_capture u_read_capture (
-    .clk_fast    (clk_fast),
-    .rst_fast_n  (rst_fast_n),
-    .phase       (phase),
-    .read_valid  (read_valid),
-    .read_tag    (read_tag),
-    .read_offset (read_offset),
-    .port1_data  (port1_data),
-    .row_valid   (row_valid),
-    .row_data    (row_data),
-    .row_tag     (row_tag),
-    .row_offset  (row_offset)
+    .clk_fast     (clk_fast),
+    .rst_fast_n   (rst_fast_n),
+    .scan_mode    (scan_mode),
+    .mem_phase    (mem_phase),
+    .read_request (p1_read),
+    .read_tag     (read_tag),
+    .read_offset  (read_offset),
+    .port1_data   (port1_data),
+    .row_valid    (row_valid),
+    .row_data     (row_data),
+    .row_tag      (row_tag),
+    .row_offset   (row_offset)
   );
 
   logic         seg_valid;

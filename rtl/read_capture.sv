@@ -1,11 +1,10 @@
 module read_capture (
   input  logic         clk_fast,
   input  logic         rst_fast_n,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [1:0]   phase,
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic         scan_mode,
+  input  logic         mem_phase,
 
-  input  logic         read_valid,
+  input  logic         read_request,
   input  logic [15:0]  read_tag,
   input  logic [10:0]  read_offset,
   input  logic [127:0] port1_data,
@@ -16,35 +15,44 @@ module read_capture (
   output logic [10:0]  row_offset
 );
 
-  // An even phase is the first clk_fast cycle after a clk_mem edge, so the
-  // capture edge lies midway, half a clk_mem cycle after the read data left
-  // the macros at the falling edge.
-  logic capture;
-
-  assign capture = read_valid & ~phase[0];
+  // read_pending is high in the first clk_fast cycle after each clk_mem edge that reads port 1,
+  // so the capture edge lies midway, half a clk_mem cycle after the read data left the macros
+  // at the falling edge. It follows the guarded phase, so a clk_mem pulse that the divider
+  // leaves out does not move the capture away from its read.
+  logic read_pending;
 
   always_ff @(posedge clk_fast or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
+      read_pending <= 1'b0;
       row_valid <= 1'b0;
     end else begin
-      row_valid <= capture;
+      read_pending <= mem_phase & read_request;
+      row_valid <= read_pending;
     end
   end
 
-  always_ff @(posedge clk_fast) begin
-    if (capture) begin
-      row_data <= port1_data;
-      row_tag <= read_tag;
-      row_offset <= read_offset;
-    end
+  // capture
+  logic clk_capture;
+
+  clock_gate u_cg_capture (
+    .clk         (clk_fast),
+    .enable      (read_pending),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_capture)
+  );
+
+  always_ff @(posedge clk_capture) begin
+    row_data <= port1_data;
+    row_tag <= read_tag;
+    row_offset <= read_offset;
   end
 
-  // the capture edge makes the phase odd, and the macro data and its tag
-  // hold from it to the next clk_mem edge
+  // the capture edge is no clk_mem edge, and the macro data and its tag hold from it to the
+  // next clk_mem edge
   capture_midway: assert property (@(posedge clk_fast) disable iff (rst_fast_n !== 1'b1)
-    capture |=> phase[0]);
+    read_pending |-> !mem_phase);
 
   capture_data_stable: assert property (@(posedge clk_fast) disable iff (rst_fast_n !== 1'b1)
-    capture |=> port1_data == row_data && read_tag == row_tag && read_offset == row_offset);
+    read_pending |=> port1_data == row_data && read_tag == row_tag && read_offset == row_offset);
 
 endmodule
