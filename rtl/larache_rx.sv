@@ -328,6 +328,7 @@ module larache_rx #(
     ) u_lane (
       .clk_fast   (clk_fast),
       .rst_fast_n (rst_fast_n),
+      .scan_mode  (scan_mode),
       .seg_valid  (seg_valid),
       .seg_i      (seg_i),
       .seg_q      (seg_q),
