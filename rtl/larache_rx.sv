@@ -306,6 +306,7 @@ module larache_rx #(
   segment_correlator u_correlator (
     .clk_fast   (clk_fast),
     .rst_fast_n (rst_fast_n),
+    .scan_mode  (scan_mode),
     .row_valid  (row_valid),
     .row_data   (row_data),
     .row_tag    (row_tag),

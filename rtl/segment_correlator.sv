@@ -3,6 +3,7 @@ module segment_correlator
 (
   input  logic         clk_fast,
   input  logic         rst_fast_n,
+  input  logic         scan_mode,
 
   input  logic         row_valid,
   input  logic [127:0] row_data,
@@ -21,7 +22,7 @@ module segment_correlator
   // chip c of the pilot sits at bit c + 4, so row q reads bits 4q to 4q + 7
   localparam logic [263:0] PILOT_PADDED = {4'b0, PILOT_CHIPS, 4'b0};
 
-  // sample pick and pilot chips
+  // pilot chips of the row
   logic [2:0]  row_phase;
   logic [6:0]  row_number;
   logic [7:0]  chip_window;
@@ -32,7 +33,38 @@ module segment_correlator
   assign chip_window = PILOT_PADDED[{row_number, 2'b00} +: 8];
   assign row_chips = 4'(chip_window >> (3'd4 - {1'b0, row_phase[2:1]}));
 
-  logic        pick_valid;
+  // valid chain
+  logic pick_valid;
+  logic term_valid;
+  logic sum_valid;
+  logic sum_last;
+  logic correlator_enable;
+  logic clk_correlator;
+
+  assign correlator_enable = row_valid | pick_valid | term_valid | sum_valid | seg_valid;
+
+  clock_gate u_cg_correlator (
+    .clk         (clk_fast),
+    .enable      (correlator_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_correlator)
+  );
+
+  always_ff @(posedge clk_correlator or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      pick_valid <= 1'b0;
+      term_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      seg_valid <= 1'b0;
+    end else begin
+      pick_valid <= row_valid;
+      term_valid <= pick_valid;
+      sum_valid <= term_valid;
+      seg_valid <= sum_valid && sum_last;
+    end
+  end
+
+  // sample pick
   logic [15:0] pick_sample [4];
   logic [3:0]  pick_chip;
   logic [1:0]  pick_split;
@@ -41,32 +73,29 @@ module segment_correlator
   logic        pick_last;
   logic [10:0] pick_offset;
   logic [1:0]  pick_sweep;
+  logic        clk_pick;
 
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
-    if (!rst_fast_n) begin
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= row_valid;
-    end
-  end
+  clock_gate u_cg_pick (
+    .clk         (clk_fast),
+    .enable      (row_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_pick)
+  );
 
-  always_ff @(posedge clk_fast) begin
-    if (row_valid) begin
-      for (int m = 0; m < 4; m++) begin
-        pick_sample[m] <= row_data[32 * m + 16 * row_phase[0] +: 16];
-        pick_chip[m] <= row_chips[m];
-      end
-      pick_split <= row_phase[2:1];
-      pick_first <= (row_number == 7'd0);
-      pick_close <= (row_number[1:0] == 2'd0) && (row_number != 7'd0);
-      pick_last <= (row_number == 7'd64);
-      pick_offset <= row_offset;
-      pick_sweep <= row_tag[13:12];
+  always_ff @(posedge clk_pick) begin
+    for (int m = 0; m < 4; m++) begin
+      pick_sample[m] <= row_data[32 * m + 16 * row_phase[0] +: 16];
+      pick_chip[m] <= row_chips[m];
     end
+    pick_split <= row_phase[2:1];
+    pick_first <= (row_number == 7'd0);
+    pick_close <= (row_number[1:0] == 2'd0) && (row_number != 7'd0);
+    pick_last <= (row_number == 7'd64);
+    pick_offset <= row_offset;
+    pick_sweep <= row_tag[13:12];
   end
 
   // chip products
-  logic              term_valid;
   logic signed [8:0] term_i [4];
   logic signed [8:0] term_q [4];
   logic [1:0]        term_split;
@@ -75,28 +104,26 @@ module segment_correlator
   logic              term_last;
   logic [10:0]       term_offset;
   logic [1:0]        term_sweep;
+  logic              clk_term;
 
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
-    if (!rst_fast_n) begin
-      term_valid <= 1'b0;
-    end else begin
-      term_valid <= pick_valid;
-    end
-  end
+  clock_gate u_cg_term (
+    .clk         (clk_fast),
+    .enable      (pick_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_term)
+  );
 
-  always_ff @(posedge clk_fast) begin
-    if (pick_valid) begin
-      for (int m = 0; m < 4; m++) begin
-        term_i[m] <= pick_chip[m] ? -9'(signed'(pick_sample[m][15:8])) : 9'(signed'(pick_sample[m][15:8]));
-        term_q[m] <= pick_chip[m] ? -9'(signed'(pick_sample[m][7:0])) : 9'(signed'(pick_sample[m][7:0]));
-      end
-      term_split <= pick_split;
-      term_first <= pick_first;
-      term_close <= pick_close;
-      term_last <= pick_last;
-      term_offset <= pick_offset;
-      term_sweep <= pick_sweep;
+  always_ff @(posedge clk_term) begin
+    for (int m = 0; m < 4; m++) begin
+      term_i[m] <= pick_chip[m] ? -9'(signed'(pick_sample[m][15:8])) : 9'(signed'(pick_sample[m][15:8]));
+      term_q[m] <= pick_chip[m] ? -9'(signed'(pick_sample[m][7:0])) : 9'(signed'(pick_sample[m][7:0]));
     end
+    term_split <= pick_split;
+    term_first <= pick_first;
+    term_close <= pick_close;
+    term_last <= pick_last;
+    term_offset <= pick_offset;
+    term_sweep <= pick_sweep;
   end
 
   // row sums: chips below the split end the previous segment on a closing row
@@ -121,37 +148,33 @@ module segment_correlator
     end
   end
 
-  logic               sum_valid;
   logic signed [10:0] sum_add_i;
   logic signed [10:0] sum_add_q;
   logic signed [10:0] sum_high_i;
   logic signed [10:0] sum_high_q;
   logic               sum_first;
   logic               sum_close;
-  logic               sum_last;
   logic [10:0]        sum_offset;
   logic [1:0]         sum_sweep;
+  logic               clk_sum;
 
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
-    if (!rst_fast_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= term_valid;
-    end
-  end
+  clock_gate u_cg_sum (
+    .clk         (clk_fast),
+    .enable      (term_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_sum)
+  );
 
-  always_ff @(posedge clk_fast) begin
-    if (term_valid) begin
-      sum_add_i <= term_close ? row_low_i : row_low_i + row_high_i;
-      sum_add_q <= term_close ? row_low_q : row_low_q + row_high_q;
-      sum_high_i <= row_high_i;
-      sum_high_q <= row_high_q;
-      sum_first <= term_first;
-      sum_close <= term_close;
-      sum_last <= term_last;
-      sum_offset <= term_offset;
-      sum_sweep <= term_sweep;
-    end
+  always_ff @(posedge clk_sum) begin
+    sum_add_i <= term_close ? row_low_i : row_low_i + row_high_i;
+    sum_add_q <= term_close ? row_low_q : row_low_q + row_high_q;
+    sum_high_i <= row_high_i;
+    sum_high_q <= row_high_q;
+    sum_first <= term_first;
+    sum_close <= term_close;
+    sum_last <= term_last;
+    sum_offset <= term_offset;
+    sum_sweep <= term_sweep;
   end
 
   // segment accumulation, finished segments shift in from the top
@@ -161,42 +184,101 @@ module segment_correlator
   logic signed [12:0] acc_next_q;
   logic [194:0]       done_i;
   logic [194:0]       done_q;
+  logic               clk_accumulator;
 
   assign acc_next_i = acc_i + 13'(sum_add_i);
   assign acc_next_q = acc_q + 13'(sum_add_q);
 
-  always_ff @(posedge clk_fast) begin
-    if (sum_valid) begin
-      if (sum_first || sum_close) begin
-        acc_i <= 13'(sum_high_i);
-        acc_q <= 13'(sum_high_q);
-      end else begin
-        acc_i <= acc_next_i;
-        acc_q <= acc_next_q;
-      end
-      if (sum_close) begin
-        done_i <= {acc_next_i, done_i[194:13]};
-        done_q <= {acc_next_q, done_q[194:13]};
-      end
+  clock_gate u_cg_accumulator (
+    .clk         (clk_fast),
+    .enable      (sum_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_accumulator)
+  );
+
+  always_ff @(posedge clk_accumulator) begin
+    if (sum_first || sum_close) begin
+      acc_i <= 13'(sum_high_i);
+      acc_q <= 13'(sum_high_q);
+    end else begin
+      acc_i <= acc_next_i;
+      acc_q <= acc_next_q;
     end
+  end
+
+  // The done and hand-over registers are wider than one tap serves, so their gates are
+  // cloned with one enable: the in-phase part, the quadrature part, and for the hand-over
+  // register the open segment with the offset and sweep.
+  logic done_enable;
+  logic clk_done_0;
+  logic clk_done_1;
+
+  assign done_enable = sum_valid & sum_close;
+
+  clock_gate u_cg_done_0 (
+    .clk         (clk_fast),
+    .enable      (done_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_done_0)
+  );
+
+  clock_gate u_cg_done_1 (
+    .clk         (clk_fast),
+    .enable      (done_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_done_1)
+  );
+
+  always_ff @(posedge clk_done_0) begin
+    done_i <= {acc_next_i, done_i[194:13]};
+  end
+
+  always_ff @(posedge clk_done_1) begin
+    done_q <= {acc_next_q, done_q[194:13]};
   end
 
   // hand-over register, held for the whole next offset
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
-    if (!rst_fast_n) begin
-      seg_valid <= 1'b0;
-    end else begin
-      seg_valid <= sum_valid && sum_last;
-    end
+  logic segment_enable;
+  logic clk_segment_0;
+  logic clk_segment_1;
+  logic clk_segment_2;
+
+  assign segment_enable = sum_valid & sum_last;
+
+  clock_gate u_cg_segment_0 (
+    .clk         (clk_fast),
+    .enable      (segment_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_segment_0)
+  );
+
+  clock_gate u_cg_segment_1 (
+    .clk         (clk_fast),
+    .enable      (segment_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_segment_1)
+  );
+
+  clock_gate u_cg_segment_2 (
+    .clk         (clk_fast),
+    .enable      (segment_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_segment_2)
+  );
+
+  always_ff @(posedge clk_segment_0) begin
+    seg_i[194:0] <= done_i;
   end
 
-  always_ff @(posedge clk_fast) begin
-    if (sum_valid && sum_last) begin
-      seg_i <= {acc_next_i, done_i};
-      seg_q <= {acc_next_q, done_q};
-      seg_offset <= sum_offset;
-      seg_sweep <= sum_sweep;
-    end
+  always_ff @(posedge clk_segment_1) begin
+    seg_q[194:0] <= done_q;
+  end
+
+  always_ff @(posedge clk_segment_2) begin
+    seg_i[207:195] <= acc_next_i;
+    seg_q[207:195] <= acc_next_q;
+    seg_offset <= sum_offset;
+    seg_sweep <= sum_sweep;
   end
 
   // row order: rows come every second cycle, 65 to an offset, the first tagged
@@ -223,7 +305,17 @@ module segment_correlator
     end
   end
 
+  // the unit gate opens for every change of the valid chain
+  logic correlator_write;
+
+  assign correlator_write = (pick_valid != row_valid) || (term_valid != pick_valid) || (sum_valid != term_valid)
+    || (seg_valid != (sum_valid && sum_last));
+
   always_ff @(posedge clk_fast) begin
+    if (checking && correlator_write) begin
+      assert (correlator_enable)
+        else $error("valid chain changes behind a closed gate");
+    end
     if (checking && row_valid) begin
       assert (row_tag[15] == (row_number == 7'd0))
         else $error("row %0d tagged %0d", row_number, row_tag[15]);
