@@ -171,7 +171,9 @@ module larache_rx #(
   logic [127:0] mover_data;
 
   ram_512x32 u_raw_ram0 (
-    .clk         (clk_mem),
+    .clk_fast    (clk_fast),
+    .mem_phase   (mem_phase),
+    .scan_mode   (scan_mode),
     .enable0     (raw0_enable0),
     .write0      (raw0_write0),
     .address0    (raw0_address0),
@@ -183,7 +185,9 @@ module larache_rx #(
   );
 
   ram_512x32 u_raw_ram1 (
-    .clk         (clk_mem),
+    .clk_fast    (clk_fast),
+    .mem_phase   (mem_phase),
+    .scan_mode   (scan_mode),
     .enable0     (raw1_enable0),
     .write0      (raw1_write0),
     .address0    (raw1_address0),
@@ -248,6 +252,9 @@ module larache_rx #(
 
   residual_ring u_residual_ring (
     .clk_mem       (clk_mem),
+    .clk_fast      (clk_fast),
+    .mem_phase     (mem_phase),
+    .scan_mode     (scan_mode),
     .rst_mem_n     (rst_mem_n),
     .base_advance  (move_done),
     .clear_write   (clear_write),
@@ -375,7 +382,9 @@ module larache_rx #(
   // port 0 is written by the peak unit only
   // verilator lint_off PINCONNECTEMPTY
   ram_256x32 u_candidate_ram (
-    .clk         (clk_mem),
+    .clk_fast    (clk_fast),
+    .mem_phase   (mem_phase),
+    .scan_mode   (scan_mode),
     .enable0     (cand_write),
     .write0      (cand_write),
     .address0    (cand_addr),
@@ -527,7 +536,9 @@ module larache_rx #(
 
   // verilator lint_off PINCONNECTEMPTY
   ram_256x32 u_packet_ram (
-    .clk         (clk_mem),
+    .clk_fast    (clk_fast),
+    .mem_phase   (mem_phase),
+    .scan_mode   (scan_mode),
     .enable0     (symbol_write),
     .write0      (symbol_write),
     .address0    (symbol_addr),

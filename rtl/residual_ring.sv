@@ -1,5 +1,8 @@
 module residual_ring (
   input  logic         clk_mem,
+  input  logic         clk_fast,
+  input  logic         mem_phase,
+  input  logic         scan_mode,
   input  logic         rst_mem_n,
 
   input  logic         base_advance,
@@ -224,7 +227,9 @@ module residual_ring (
   logic [127:0] bank_read1;
 
   ram_512x32 u_bank0 (
-    .clk         (clk_mem),
+    .clk_fast    (clk_fast),
+    .mem_phase   (mem_phase),
+    .scan_mode   (scan_mode),
     .enable0     (p0_enable),
     .write0      (p0_write),
     .address0    (p0_ring_row),
@@ -236,7 +241,9 @@ module residual_ring (
   );
 
   ram_512x32 u_bank1 (
-    .clk         (clk_mem),
+    .clk_fast    (clk_fast),
+    .mem_phase   (mem_phase),
+    .scan_mode   (scan_mode),
     .enable0     (p0_enable),
     .write0      (p0_write),
     .address0    (p0_ring_row),
@@ -248,7 +255,9 @@ module residual_ring (
   );
 
   ram_512x32 u_bank2 (
-    .clk         (clk_mem),
+    .clk_fast    (clk_fast),
+    .mem_phase   (mem_phase),
+    .scan_mode   (scan_mode),
     .enable0     (p0_enable),
     .write0      (p0_write),
     .address0    (p0_ring_row),
@@ -260,7 +269,9 @@ module residual_ring (
   );
 
   ram_512x32 u_bank3 (
-    .clk         (clk_mem),
+    .clk_fast    (clk_fast),
+    .mem_phase   (mem_phase),
+    .scan_mode   (scan_mode),
     .enable0     (p0_enable),
     .write0      (p0_write),
     .address0    (p0_ring_row),
