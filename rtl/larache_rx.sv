@@ -469,6 +469,9 @@ module larache_rx #(
 
   tracker u_tracker (
     .clk                (clk_mem),
+    .clk_fast           (clk_fast),
+    .mem_phase          (mem_phase),
+    .scan_mode          (scan_mode),
     .rst_n              (rst_mem_n),
     .slot_start         (slot_start),
     .slot_bank          (slot_bank),

@@ -1,5 +1,8 @@
 module tracker (
   input  logic                clk,
+  input  logic                clk_fast,
+  input  logic                mem_phase,
+  input  logic                scan_mode,
   input  logic                rst_n,
 
   // scheduler
@@ -125,13 +128,46 @@ module tracker (
   logic        scan_bank;
   logic        choose;
   logic        give_up;
+  logic        packet_active;
 
-  // candidate valid flags
   logic [127:0] valid_flags [2];
   logic [7:0]   valid_count [2];
   logic         flag_clear;
   logic [7:0]   flag_clear_addr;
 
+  // clock gates
+  // The valid flags are written by candidate writes and the bank clear while no slot runs, so
+  // they have gates of their own, one for each bank, beside the slot's gate.
+  logic       track_enable;
+  logic       flags_enable;
+  logic       clk_track;
+  logic [1:0] clk_flags;
+
+  assign track_enable = slot_start | slot_busy | packet_active | bank_clear;
+  assign flags_enable = cand_write | bank_clear | flag_clear | (bank_valid_count != valid_count[slot_bank]);
+
+  clock_gate u_cgm_tracker (
+    .clk         (clk_fast),
+    .enable      (mem_phase & track_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_track)
+  );
+
+  clock_gate u_cgm_flags_0 (
+    .clk         (clk_fast),
+    .enable      (mem_phase & flags_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_flags[0])
+  );
+
+  clock_gate u_cgm_flags_1 (
+    .clk         (clk_fast),
+    .enable      (mem_phase & flags_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_flags[1])
+  );
+
+  // candidate valid flags
   for (genvar b = 0; b < 2; b++) begin : gen_bank
     logic bank_set;
     logic bank_drop;
@@ -141,7 +177,7 @@ module tracker (
     assign bank_drop = flag_clear && flag_clear_addr[7] == 1'(b);
     assign bank_wipe = bank_clear && bank_clear_index == 1'(b);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_flags[b] or negedge rst_n) begin
       if (!rst_n) begin
         valid_flags[b] <= '0;
         valid_count[b] <= '0;
@@ -161,7 +197,7 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags[1] or negedge rst_n) begin
     if (!rst_n)
       bank_valid_count <= '0;
     else
@@ -169,7 +205,7 @@ module tracker (
   end
 
   // slot control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= '0;
       slot_busy <= 1'b0;
@@ -202,7 +238,7 @@ module tracker (
   logic [6:0]  evaluate_index;
   logic [31:0] evaluate_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       cand_read <= 1'b0;
       scan_index <= '0;
@@ -222,7 +258,7 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_track) begin
     pending_index <= scan_index;
     evaluate_index <= pending_index;
     if (scan_pending)
@@ -275,7 +311,7 @@ module tracker (
   assign flag_clear = duplicate || choose;
   assign flag_clear_addr = {scan_bank, choose ? best_index : evaluate_index};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       best_found <= 1'b0;
       previous_valid <= 1'b0;
@@ -303,7 +339,7 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_track) begin
     if (better) begin
       best_index <= evaluate_index;
       best_word <= evaluate_word;
@@ -316,13 +352,12 @@ module tracker (
   end
 
   // packet set-up
-  logic       packet_active;
   logic [3:0] gain_kp;
   logic [3:0] gain_kf;
   logic [3:0] gain_kr;
   logic [3:0] gain_soft_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       packet_active <= 1'b0;
       packet_buffer <= '0;
@@ -355,7 +390,7 @@ module tracker (
   assign read_request = packet_active && slot_cycle[2:0] == 3'd7
                         && slot_cycle >= FIRST_READ_CYCLE && slot_cycle <= LAST_READ_CYCLE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       tracker_read <= 1'b0;
       tracker_row <= '0;
@@ -378,7 +413,7 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_track) begin
     if (row_arriving)
       row_buffer[fill_slot] <= port0_data;
   end
@@ -392,7 +427,7 @@ module tracker (
 
   assign start_request = packet_active && slot_cycle == START_CYCLE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_index <= '0;
@@ -454,14 +489,14 @@ module tracker (
   logic signed [9:0] mix_y_i;
   logic signed [9:0] mix_y_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n)
       mix_valid <= 1'b0;
     else
       mix_valid <= sample_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_track) begin
     mix_first <= sample_index[4:0] == 5'd0;
     mix_last <= sample_index[4:0] == 5'd31;
     mix_symbol <= sample_index[11:5];
@@ -484,14 +519,14 @@ module tracker (
   assign sum_q = (mix_first ? 14'sd0 : symbol_sq) + chip_y_q;
   assign sum_negative = sum_i < 14'sd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n)
       symbol_done <= 1'b0;
     else
       symbol_done <= mix_valid && mix_last;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_track) begin
     if (mix_valid) begin
       symbol_si <= sum_i;
       symbol_sq <= sum_q;
@@ -509,7 +544,7 @@ module tracker (
   logic       vector_pilot;
   logic       vector_final;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       vector_busy <= 1'b0;
       vector_pass <= '0;
@@ -533,7 +568,7 @@ module tracker (
       stepped = vector_step(stepped, {vector_pass, 2'(t)});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_track) begin
     if (mix_valid && mix_last) begin
       vector.x <= sum_negative ? -15'(sum_i) : 15'(sum_i);
       vector.y <= sum_negative ? -15'(sum_q) : 15'(sum_q);
@@ -561,7 +596,7 @@ module tracker (
   assign frequency_step = error_scaled >>> gain_kf;
   assign rate_step = error_scaled >>> gain_kr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_track) begin
     if (choose) begin
       osc_acc <= '0;
       osc_freq <= {{5{best_word[13]}}, best_word[13:10], 23'd0};
@@ -577,7 +612,7 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       track_start <= 1'b0;
       osc_load <= 1'b0;
@@ -594,7 +629,7 @@ module tracker (
   assign soft_i = symbol_si >>> gain_soft_shift;
   assign soft_q = symbol_sq >>> gain_soft_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       symbol_write <= 1'b0;
       symbol_addr <= '0;
@@ -614,14 +649,15 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_track) begin
     if (symbol_done)
       symbol_value <= {saturate(soft_i), saturate(soft_q)};
   end
 
   // checks
-  // The domain reset is X until the divided clocks run, so checking starts only once it is
-  // known to be high.
+  // The checks run on the ungated clk_mem, because candidate writes come while the slot's gate
+  // is closed. The domain reset is X until the divided clocks run, so checking starts only once
+  // it is known to be high.
   logic check_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -643,6 +679,11 @@ module tracker (
         else $error("packet chosen with no free symbol buffer");
       assert (!cand_write || !valid_flags[cand_addr[7]][cand_addr[6:0]])
         else $error("candidate written over a valid entry");
+      assert (track_enable || !(cand_read || scan_pending || evaluate || buffer_claim || ev_duplicate
+                                || tracker_read || read_issued || row_arriving || sample_valid || mix_valid
+                                || vector_busy || vector_done || symbol_done || symbol_write || packet_done
+                                || track_start || osc_load))
+        else $error("tracker register loaded while its clock gate is closed");
     end
   end
 
