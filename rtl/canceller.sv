@@ -1,5 +1,8 @@
 module canceller (
   input  logic               clk,
+  input  logic               clk_fast,
+  input  logic               mem_phase,
+  input  logic               scan_mode,
   input  logic               rst_n,
 
   // tracker
@@ -41,17 +44,34 @@ module canceller (
     else saturate = value[7:0];
   endfunction
 
+  // clock gate
+  logic active;
+  logic high_load;
+  logic read_issued;
+  logic row_ready;
+  logic cancel_enable;
+  logic clk_cancel;
+
+  assign cancel_enable = track_start | active | osc_load | symbol_done | cancel_read | read_issued
+                         | row_ready | cancel_write | high_load;
+
+  clock_gate u_cgm_canceller (
+    .clk         (clk_fast),
+    .enable      (mem_phase & cancel_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_cancel)
+  );
+
   // position and sample counters
   // The replica of a sample is built over three cycles, so lead runs two samples ahead of sample
   // and the oscillator's low half one further.
-  logic                active;
   logic signed [12:0]  position;
   logic signed [12:0]  sample;
   logic signed [12:0]  lead;
   logic                in_packet;
   logic                lead_in_packet;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_cancel or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       position <= '0;
@@ -80,7 +100,7 @@ module canceller (
   logic [1:0]        average_write;
   logic [1:0]        average_read;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cancel) begin
     if (symbol_done) begin
       average_i[average_write] <= 9'(symbol_si >>> 5);
       average_q[average_write] <= 9'(symbol_sq >>> 5);
@@ -96,7 +116,7 @@ module canceller (
   logic [1:0]  snapshot_read;
   logic        snapshot_take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cancel) begin
     if (osc_load) begin
       snapshot_acc[snapshot_write] <= osc_acc;
       snapshot_freq[snapshot_write] <= osc_freq;
@@ -107,7 +127,7 @@ module canceller (
   assign snapshot_take = active && (lead == -13'sd2
                          || (lead >= 13'sd35 && lead < LAST_SAMPLE && lead[4:0] == 5'd3));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_cancel or negedge rst_n) begin
     if (!rst_n) begin
       average_write <= '0;
       average_read <= '0;
@@ -137,10 +157,9 @@ module canceller (
   logic [15:0] acc_high;
   logic        acc_carry;
   logic [15:0] load_high;
-  logic        high_load;
   logic [31:0] freq;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_cancel or negedge rst_n) begin
     if (!rst_n) begin
       high_load <= 1'b0;
     end else begin
@@ -148,7 +167,7 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cancel) begin
     if (snapshot_take) begin
       acc_low <= snapshot_acc[snapshot_read][15:0];
       load_high <= snapshot_acc[snapshot_read][31:16];
@@ -178,7 +197,7 @@ module canceller (
     .sine   (sine)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cancel) begin
     if (active) begin
       wave_cosine <= cosine;
       wave_sine <= sine;
@@ -197,7 +216,7 @@ module canceller (
   logic signed [16:0] product_qc;
   logic signed [16:0] product_is;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cancel) begin
     if (active) begin
       chip_negative <= wave_negative;
       product_ic <= wave_average_i * wave_cosine;
@@ -216,7 +235,7 @@ module canceller (
   assign mix_i = chip_negative ? 18'(product_qs) - 18'(product_ic) : 18'(product_ic) - 18'(product_qs);
   assign mix_q = chip_negative ? -18'(product_qc) - 18'(product_is) : 18'(product_qc) + 18'(product_is);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cancel) begin
     if (active) begin
       replica_i[position[2:0]] <= in_packet ? 10'(mix_i >>> 7) : 10'sd0;
       replica_q[position[2:0]] <= in_packet ? 10'(mix_q >>> 7) : 10'sd0;
@@ -225,14 +244,12 @@ module canceller (
 
   // row read, subtraction and write-back
   logic         read_request;
-  logic         read_issued;
-  logic         row_ready;
   logic [8:0]   read_row;
 
   assign read_request = active && position[2:0] == 3'd5
                         && position >= 13'sd5 && position <= LAST_READ_SETUP;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_cancel or negedge rst_n) begin
     if (!rst_n) begin
       cancel_read <= 1'b0;
       cancel_row <= '0;
@@ -255,12 +272,12 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cancel) begin
     if (cancel_read)
       read_row <= cancel_row;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cancel) begin
     if (row_ready) begin
       for (int i = 0; i < 8; i++) begin
         logic signed [7:0]  x_i;
@@ -274,8 +291,9 @@ module canceller (
   end
 
   // checks
-  // The domain reset is X until the divided clocks run, so checking starts only once it is
-  // known to be high.
+  // The checks and their counters run on the ungated clk_mem, so they keep sampling while the
+  // gate is closed. The domain reset is X until the divided clocks run, so checking starts only
+  // once it is known to be high.
   logic       check_enable;
   logic [2:0] since_read;
   logic [1:0] average_level;
@@ -317,6 +335,9 @@ module canceller (
         else $error("oscillator values overrun");
       assert (!(lead_in_packet && lead[4:0] == 5'd0) || (average_level != 2'd0))
         else $error("symbol average used before it was sent");
+      assert (cancel_enable || !(snapshot_take || lead_in_packet || in_packet || high_load || symbol_done
+                                 || osc_load || cancel_read || read_issued || row_ready || cancel_write))
+        else $error("canceller register loaded while its clock gate is closed");
     end
   end
 

@@ -514,6 +514,9 @@ module larache_rx #(
 
   canceller u_canceller (
     .clk          (clk_mem),
+    .clk_fast     (clk_fast),
+    .mem_phase    (mem_phase),
+    .scan_mode    (scan_mode),
     .rst_n        (rst_mem_n),
     .track_start  (track_start),
     .track_offset (track_offset),
