@@ -1,20 +1,21 @@
-set clock_gate_mem u_clock_reset.u_gate_mem.u_cell
-set clock_gate_sym u_clock_reset.u_gate_sym.u_cell
+# Every clock gate takes clk_fast. The divider gates and the gates named u_cgm_* and u_cgs_*,
+# whose enables carry the divider phase, give out clk_mem and clk_sym; the rest give out a
+# gated clk_fast. Each gate's enable is timed by the kit cell's own setup and hold at CLK.
+set mem_gate_pins [get_pins -quiet {u_clock_reset.u_gate_mem.u_cell/GCLK *u_cgm_*.u_cell/GCLK}]
+set sym_gate_pins [get_pins -quiet {u_clock_reset.u_gate_sym.u_cell/GCLK *u_cgs_*.u_cell/GCLK}]
 
 # clk_fast
 create_clock -name clk_fast -period 10.1725 [get_ports clk_fast]
 set_clock_uncertainty -setup 0.3052 [get_clocks clk_fast]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_fast]
 
-# clk_mem is every second clk_fast high phase, let through by the divider gate
-create_generated_clock -name clk_mem -source [get_ports clk_fast] -edges {1 2 5} \
-    [get_pins $clock_gate_mem/GCLK]
+# clk_mem is every second clk_fast high phase, let through by its gates
+create_generated_clock -name clk_mem -source [get_ports clk_fast] -edges {1 2 5} $mem_gate_pins
 set_clock_uncertainty -setup 0.6104 [get_clocks clk_mem]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_mem]
 
-# clk_sym is every fourth clk_fast high phase, let through by the divider gate
-create_generated_clock -name clk_sym -source [get_ports clk_fast] -edges {1 2 9} \
-    [get_pins $clock_gate_sym/GCLK]
+# clk_sym is every fourth clk_fast high phase, let through by its gates
+create_generated_clock -name clk_sym -source [get_ports clk_fast] -edges {1 2 9} $sym_gate_pins
 set_clock_uncertainty -setup 1.2207 [get_clocks clk_sym]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_sym]
 
@@ -27,7 +28,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_mode low selects pclk at the pclk mux and leaves the divider gates to their enables
+# scan_mode low selects pclk at the pclk mux and leaves every clock gate to its enable
 set_case_analysis 0 [get_ports scan_mode]
 # scan_en is low outside test, so every scan flop takes its functional data
 set_case_analysis 0 [get_ports scan_en]

@@ -7,7 +7,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_mode high holds the divider gates open and puts the pclk domain on clk_fast
+# scan_mode high holds every clock gate open and puts the pclk domain on clk_fast, so every
+# flop shifts from the clk_fast pin; the gates' enables are still timed at their CLK pins
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en high makes every scan flop take its chain neighbour
 set_case_analysis 1 [get_ports scan_en]
