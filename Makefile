@@ -230,7 +230,7 @@ scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 
 # the block from the sources to GDS with the project's own checks, then the whole sign-off
 .PHONY: checks
-checks: layout cell-report scan-sim-final four-state clock-check-cts counter-proof counter-proof-bad
+checks: layout cell-report scan-sim-final four-state clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad
 	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 
 signoff: checks

@@ -223,7 +223,7 @@ endef
 
 define clock_report_rule
 $(CLOCK_CHECK_DIR)/clocks_$(1)_$(2).rpt: $(HANDOFF_DIR)/larache_rx_$(2).spef $(call content,constraints/$(1).sdc) $(FLOORPLAN_LOG) \
-  $(call content,$(CHECK_SCRIPTS)/check_clocks.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
+  $(call content,$(CHECK_SCRIPTS)/check_clocks.tcl) $(call content,$(CHECK_SCRIPTS)/clock_levels.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
 	mkdir -p $(CLOCK_CHECK_DIR)
 	$$(call check_clocks,$(1),$(2),$$@,$(CLOCK_INSERTION_LIMIT))
 endef
@@ -264,10 +264,29 @@ clock-check-cts: $(CTS_CHECK_REPORTS)
 	  if grep -q '^CLOCK CHECK PASS$$' $$report; then echo "pass  $$report"; \
 	  else failed=1; echo "FAIL  $$report"; grep '^FAULT' $$report | head -n 20; fi; done; exit $$failed
 
-$(CTS_CHECK_DIR)/clocks_%.rpt: $(FLOW_DIR)/6_cts.odb $(FLOORPLAN_LOG) $(call content,$(CHECK_SCRIPTS)/check_clocks.tcl)
+# The same bad case on the tree stage's database, so the check is seen to fail before routing too.
+CTS_BAD_REPORT := $(CTS_CHECK_DIR)/bad/clocks_func_ss_100C_1v60.rpt
+
+.PHONY: clock-check-cts-bad
+clock-check-cts-bad: $(FLOW_DIR)/6_cts.odb $(FLOORPLAN_LOG) | $(FLOW_LEFS) $(FLOW_LIBS)
+	mkdir -p $(dir $(CTS_BAD_REPORT))
+	rm -f $(CTS_BAD_REPORT)
+	$(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_SCRIPTS=$(CHECK_SCRIPTS) CHECK_DB=$(FLOW_DIR)/6_cts.odb CHECK_MODE=func \
+	  CHECK_CORNER=ss_100C_1v60 CHECK_SDC=$(abspath constraints/func.sdc) CHECK_SPEF=placement CHECK_REPORT=$(CTS_BAD_REPORT) \
+	  CHECK_LATENCY=$(basename $(CTS_BAD_REPORT)).latency CHECK_FLOORPLAN_LOG=$(abspath $(FLOORPLAN_LOG)) \
+	  CHECK_INSERTION_LIMIT=2.0 CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(PNR) -exit $(CHECK_SCRIPTS)/check_clocks.tcl > $(basename $(CTS_BAD_REPORT)).log 2>&1; \
+	  echo $$? > $(basename $(CTS_BAD_REPORT)).status
+	test "$$(cat $(basename $(CTS_BAD_REPORT)).status)" = 1
+	grep -q '^CLOCK CHECK FAIL' $(CTS_BAD_REPORT)
+	grep -qE '^FAULT insertion [0-9.]+ ns over 2.000 ns at ' $(CTS_BAD_REPORT)
+	! grep '^FAULT' $(CTS_BAD_REPORT) | grep -vE '^FAULT insertion [0-9.]+ ns over 2.000 ns at '
+
+$(CTS_CHECK_DIR)/clocks_%.rpt: $(FLOW_DIR)/6_cts.odb $(FLOORPLAN_LOG) $(call content,$(CHECK_SCRIPTS)/check_clocks.tcl) \
+  $(call content,$(CHECK_SCRIPTS)/clock_levels.tcl)
 	mkdir -p $(CTS_CHECK_DIR)
 	rm -f $@ $(basename $@).latency
-	$(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_DB=$(FLOW_DIR)/6_cts.odb CHECK_MODE=$(word 1,$(subst _, ,$*)) \
+	$(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_SCRIPTS=$(CHECK_SCRIPTS) CHECK_DB=$(FLOW_DIR)/6_cts.odb CHECK_MODE=$(word 1,$(subst _, ,$*)) \
 	  CHECK_CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) CHECK_SDC=$(abspath constraints/$(word 1,$(subst _, ,$*)).sdc) \
 	  CHECK_SPEF=placement CHECK_REPORT=$@ CHECK_LATENCY=$(basename $@).latency CHECK_FLOORPLAN_LOG=$(abspath $(FLOORPLAN_LOG)) \
 	  CHECK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \

@@ -78,6 +78,14 @@ set clock_cluster_diameter 60
 set clock_cluster_size 20
 set test_ports scan_mode
 set divider_clock_pins {u_clock_reset.u_gate_mem.u_cell/CLK u_clock_reset.u_gate_sym.u_cell/CLK}
+set clock_gate_masters sky130_fd_sc_hd__sdlclkp_*
+set divider_gate_pattern u_clock_reset.u_gate_*.u_cell
+# latest arrival at the end of each level of the tree, the leaves being held to the insertion limit
+set clock_level_budgets {
+  ss_100C_1v60 {trunk 0.65 hub 1.6 spoke 3.3}
+  tt_025C_1v80 {trunk 0.42 hub 1.0 spoke 2.1}
+  ff_n40C_1v95 {trunk 0.3 hub 0.7 spoke 1.35}
+}
 set hold_repair_margin 0.15
 set post_cts_setup_margin 0.1
 

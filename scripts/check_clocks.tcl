@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/settings.tcl
+source $::env(CHECK_SCRIPTS)/clock_levels.tcl
 set_thread_count $::env(CHECK_THREADS)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -96,44 +97,26 @@ proc late_arrival {pin} {
   return $time
 }
 
-# clock tree from each source port, cell by cell, to the pins that pass no clock on
-set tree_pins [dict create]
-set tree_cells [dict create]
-set sinks {}
-set frontier {}
-foreach clock [all_clocks] {
-  if {![get_property $clock is_generated]} {
-    lappend frontier {*}[get_property $clock sources]
+# Behind an odd number of inverters the clock's rising edge falls, so a tree pin's arrival is
+# the earlier of its latest rise and fall, which the half period keeps apart.
+proc edge_arrival {pin} {
+  set times {}
+  foreach time [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] {
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
   }
+  if {[llength $times] == 0} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  tcl::mathfunc::min {*}$times
 }
-while {[llength $frontier] > 0} {
-  set driver [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  dict set tree_pins [get_full_name $driver] $driver
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net eq ""} {
-    fault "clock pin [get_full_name $driver] drives no net"
-    continue
-  }
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {![sta::is_clock $load] || [dict exists $tree_pins [get_full_name $load]]} {
-      continue
-    }
-    dict set tree_pins [get_full_name $load] $load
-    set cell [get_cells -of_objects $load]
-    set outputs {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $pin]} {
-        lappend outputs $pin
-      }
-    }
-    if {[llength $outputs] == 0} {
-      lappend sinks $load
-    } else {
-      dict set tree_cells [get_full_name $cell] [get_property [get_lib_cells -of_objects $cell] name]
-      lappend frontier {*}$outputs
-    }
-  }
+
+# clock tree from each source port, with the level of each cell
+walk_clock_tree
+set sinks $tree_sinks
+foreach name $unconnected_clock_pins {
+  fault "clock pin $name drives no net"
 }
 
 # every register and macro clock pin must be a sink of exactly one clock
@@ -159,10 +142,20 @@ foreach clock [all_clocks] {
   }
 }
 
-# The divider gates and the pclk mux are taken off the trunk, so their clk_fast inputs are
-# held to the insertion limit like the leaves but kept out of the skew.
+# Every clock gate and the pclk mux are tree pins with their own insertion delay. Their clk_fast
+# inputs are held to the insertion limit like the sinks but kept out of the skew.
+set gates [clock_gate_cells]
+set divider_count 0
+foreach name $gates {
+  if {[string match $divider_gate_pattern $name]} {
+    incr divider_count
+  }
+}
+if {$divider_count != 2} {
+  fault "$divider_count divider gates in the tree, 2 expected"
+}
 set branch_points {}
-foreach pin [concat $divider_clock_pins [lmap name {A0 A1} { format %s/%s $pclk_mux $name }]] {
+foreach pin [concat [lmap name $gates { format %s/CLK $name }] [lmap name {A0 A1} { format %s/%s $pclk_mux $name }]] {
   set object [get_pins -quiet $pin]
   if {$object eq ""} {
     error "no pin $pin in the design"
@@ -171,8 +164,72 @@ foreach pin [concat $divider_clock_pins [lmap name {A0 A1} { format %s/%s $pclk_
     lappend branch_points [list [late_arrival $object] $pin]
   }
 }
-if {[llength $branch_points] != [llength $divider_clock_pins] + 1} {
-  fault "clk_fast reaches [llength $branch_points] of the divider gates and the pclk mux"
+if {[llength $branch_points] != [llength $gates] + 1} {
+  fault "clk_fast reaches [llength $branch_points] of the [llength $gates] clock gates and the pclk mux"
+}
+
+# each gate's output, its level and the sinks behind it
+set gate_rows {}
+foreach name $gates {
+  set output [get_pins $name/GCLK]
+  set below {}
+  foreach entry [dict get $sinks_below $name] {
+    lappend below [late_arrival $entry]
+  }
+  set below [lsort -real $below]
+  lappend gate_rows [list $name [dict get $cell_level $name] [join [clock_names $output]] \
+    [late_arrival [get_pins $name/CLK]] [edge_arrival $output] [llength $below] \
+    [expr {[llength $below] ? [lindex $below 0] : "-"}] [expr {[llength $below] ? [lindex $below end] : "-"}]]
+}
+
+# Each level has a budget at each corner: the latest arrival at the outputs of its cells, and for
+# the leaves at the sinks, whose budget is the insertion limit.
+if {![dict exists $clock_level_budgets $corner]} {
+  error "no clock level budgets for $corner"
+}
+set budgets [dict get $clock_level_budgets $corner]
+dict set budgets leaf $insertion_limit
+set level_latest [dict create]
+dict for {name level} $cell_level {
+  foreach output [clock_output_pins [get_cells $name]] {
+    set time [edge_arrival $output]
+    if {![dict exists $level_latest $level] || $time > [lindex [dict get $level_latest $level] 0]} {
+      dict set level_latest $level [list $time [get_full_name $output]]
+    }
+  }
+}
+set level_rows {}
+foreach level {trunk hub spoke leaf} {
+  set count 0
+  dict for {name cell_level_name} $cell_level {
+    if {$cell_level_name eq $level} {
+      incr count
+    }
+  }
+  if {$level eq "leaf"} {
+    set latest {}
+    foreach pin $sinks {
+      if {[dict exists $sink_names [get_full_name $pin]]} {
+        set time [late_arrival $pin]
+        if {$latest eq {} || $time > [lindex $latest 0]} {
+          set latest [list $time [get_full_name $pin]]
+        }
+      }
+    }
+  } elseif {[dict exists $level_latest $level]} {
+    set latest [dict get $level_latest $level]
+  } else {
+    set latest {}
+  }
+  set budget [dict get $budgets $level]
+  if {$latest eq {}} {
+    lappend level_rows [list $level $count - $budget -]
+    continue
+  }
+  lappend level_rows [list $level $count [format %.3f [lindex $latest 0]] $budget [lindex $latest 1]]
+  if {$level ne "leaf" && [lindex $latest 0] > $budget} {
+    fault [format "level %s %.3f ns over its budget %.3f ns at %s" $level [lindex $latest 0] $budget [lindex $latest 1]]
+  }
 }
 
 set sram_pins {}
@@ -286,6 +343,20 @@ foreach row $domain_rows {
   puts $report [format "%-9s %-9s %6d %8.3f %8.3f %8.3f %8.3f  %s" {*}$row]
 }
 puts $report ""
+puts $report "levels, latest arrival at their outputs against the budget at $corner"
+puts $report [format "  %-6s %6s %8s %9s  %s" level cells latest budget at]
+foreach row $level_rows {
+  puts $report [format "  %-6s %6s %8s %9.3f  %s" {*}$row]
+}
+puts $report ""
+puts $report "clock gates, clk_fast at CLK, the gated clock at GCLK and the sinks behind each"
+puts $report [format "  %-44s %-5s %-9s %7s %7s %6s %8s %8s" gate level clock clk_ns gclk_ns sinks first_ns last_ns]
+foreach row $gate_rows {
+  lassign $row name level clock clk gclk count first last
+  puts $report [format "  %-44s %-5s %-9s %7.3f %7.3f %6d %8s %8s" $name $level $clock $clk $gclk $count \
+    [expr {$first eq "-" ? "-" : [format %.3f $first]}] [expr {$last eq "-" ? "-" : [format %.3f $last]}]]
+}
+puts $report ""
 puts $report "clk_fast branch points"
 foreach entry $branch_points {
   puts $report [format "  %8.3f  %s" {*}$entry]
@@ -300,10 +371,10 @@ puts $report ""
 puts $report "clock tree: [dict size $tree_pins] pins, [llength $sinks] sinks, [dict size $tree_cells] cells"
 set masters [dict create]
 dict for {cell master} $tree_cells {
-  dict incr masters $master
+  dict incr masters "[dict get $cell_level $cell] $master"
 }
-foreach master [lsort [dict keys $masters]] {
-  puts $report [format "  %6d  %s" [dict get $masters $master] $master]
+foreach key [lsort [dict keys $masters]] {
+  puts $report [format "  %6d  %-5s %s" [dict get $masters $key] {*}$key]
 }
 puts $report ""
 puts $report "worst slew by clock over $slew_checked pins"
@@ -340,7 +411,7 @@ foreach entry [lsort -index 1 $sram_pins] {
 }
 foreach entry $branch_points {
   lassign $entry time pin
-  if {[lsearch -exact $divider_clock_pins $pin] >= 0} {
+  if {[string match $divider_gate_pattern/CLK $pin]} {
     puts $latency [format "%-13s %-6s %-9s %-9s %6s %8s %8s %8.3f  %s" $corner $mode clk_fast clk_fast 1 - - $time $pin]
   }
 }
