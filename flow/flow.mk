@@ -293,6 +293,24 @@ $(CTS_CHECK_DIR)/clocks_%.rpt: $(FLOW_DIR)/6_cts.odb $(FLOORPLAN_LOG) $(call con
 	  $(PNR) -exit $(CHECK_SCRIPTS)/check_clocks.tcl > $(basename $@).log 2>&1; echo $$? > $(basename $@).status
 	grep -qE '^CLOCK CHECK (PASS|FAIL)' $@ 2>/dev/null || { tail -n 30 $(basename $@).log; exit 1; }
 
+# Clock power of the tree stage's database at the typical corner, before any workload run: data
+# at a default activity, each clock at its own rate, each gate's output at the open share given
+# as pattern and share pairs (all gates open unless given).
+CLOCK_POWER_REPORT := $(CTS_CHECK_DIR)/clock_power.rpt
+CLOCK_POWER_DATA_ACTIVITY ?= 0.1
+CLOCK_POWER_OPEN_SHARES ?=
+
+.PHONY: clock-power
+clock-power: $(CLOCK_POWER_REPORT)
+
+$(CLOCK_POWER_REPORT): $(FLOW_DIR)/6_cts.odb $(call content,$(FUNC_SDC)) $(call content,$(CHECK_SCRIPTS)/clock_power.tcl) \
+  $(call content,$(CHECK_SCRIPTS)/clock_levels.tcl) | $(FLOW_LEFS) $(FLOW_LIBS)
+	mkdir -p $(CTS_CHECK_DIR)
+	$(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_SCRIPTS=$(CHECK_SCRIPTS) CHECK_DB=$(FLOW_DIR)/6_cts.odb \
+	  CHECK_SDC=$(abspath $(FUNC_SDC)) POWER_REPORT=$@ POWER_DATA_ACTIVITY=$(CLOCK_POWER_DATA_ACTIVITY) \
+	  POWER_OPEN_SHARES="$(CLOCK_POWER_OPEN_SHARES)" $(PNR) -exit $(CHECK_SCRIPTS)/clock_power.tcl \
+	  > $(CTS_CHECK_DIR)/clock_power.log 2>&1 || { tail -n 30 $(CTS_CHECK_DIR)/clock_power.log; exit 1; }
+
 # latency for the top's balancing, from the same sessions, with the database and parasitics
 # that they read named by their checksums
 LATENCY_REPORT := $(HANDOFF_DIR)/clock_latency.rpt
