@@ -1,8 +1,8 @@
 # clock distribution drawn from the floorplan
-# A trunk carries clk_fast from its pin up the centre channel. At its end the two divider gates,
-# the clk_fast branch and the scan branch to the pclk mux start together. Spokes from there
-# reach a tap in each region that holds sinks, and the tree builder adds only the leaves under
-# the taps.
+# A trunk carries clk_fast from its pin up the centre channel. At its end the divider gates, the
+# unit gates, the clk_fast roots and the scan branch to the pclk mux start together. Spokes from
+# there reach a tap in each region that holds sinks, and the tree builder adds only the leaves
+# under the taps and under the register-group gates.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -74,6 +74,74 @@ proc drive_pins_far {name pins start end cell} {
   return $far
 }
 
+# A point inside a macro's halo is moved to the nearest edge of the halo, so that a repeater
+# is legalized beside the macro and not across it.
+proc off_macros {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  list $x $y
+}
+
+# Spokes run up or down the centre channel first and then across. A spoke longer than the
+# repeat distance gets evenly spaced repeaters on that path, so no wire nears the slew limit.
+proc spoke_path_points {start end} {
+  lassign $start x0 y0
+  lassign $end x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {int(ceil($length / $::spoke_repeat_distance)) - 1}]
+  set points {}
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= $rise} {
+      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+      set across [expr {$along - $rise}]
+      set point [list [expr {$x0 + ($x1 > $x0 ? $across : -$across)}] $y1]
+    }
+    lappend points [off_macros $point]
+  }
+  return $points
+}
+
+proc manhattan {start end} {
+  expr {abs([lindex $start 0] - [lindex $end 0]) + abs([lindex $start 1] - [lindex $end 1])}
+}
+
+# the tap's cell by the number of sinks it drives
+proc tap_cell {count} {
+  foreach {limit cell} $::tap_cells {
+    if {$limit eq "*" || $count <= $limit} {
+      return $cell
+    }
+  }
+}
+
+proc draw_spoke {name pins start end} {
+  set far [drive_pins ${name}_far [tap_cell [llength $pins]] $pins $end]
+  set driven $far
+  set index 0
+  foreach point [spoke_path_points $start $end] {
+    set driven [drive_pins ${name}_repeat_[incr index] $::spoke_repeater [list [$driven findITerm A]] $point]
+    lappend ::drawn_nets [output_net $driven]
+  }
+  set near_cell [expr {[manhattan $start $end] > $::spoke_short ? $::clock_buffer : $::spoke_short_buffer}]
+  set near [drive_pins ${name}_near $near_cell [list [$driven findITerm A]] $start]
+  if {[manhattan $start $end] > $::spoke_wide_length} {
+    for {set cell $near} {$cell ne $far} {set cell [[lindex [clock_loads [output_net $cell]] 0] getInst]} {
+      lappend ::wide_nets [output_net $cell]
+    }
+  }
+  return $far
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -93,24 +161,86 @@ set drawn_cells {}
 set drawn_nets {}
 set tap_nets {}
 set tap_sinks [dict create]
+set label_taps [dict create]
 
-# divider gates, their enables and the phase counter at the trunk end
+# Clock gates are found by their kit cell. A gate whose sinks fit one leaf group is a
+# register-group gate and stands among its flops, with the builder's leaves under it. Any other
+# gate is a unit gate, placed at the hub like the divider gates and driving its own spokes.
+proc sink_box {pins} {
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]
+}
+
+proc centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+proc place_at {inst point} {
+  lassign $point x y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+set divider_gates {}
+set unit_gates {}
+set group_gates {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match {u_clock_reset.count*} $name]} {
-    set moved [list $inst]
-  } elseif {[string match {u_clock_reset.u_gate_*.u_cell} $name]} {
-    set moved [list $inst [[[[$inst findITerm GATE] getNet] getFirstOutput] getInst]]
-  } else {
+  if {![string match $clock_gate_masters [[$inst getMaster] getName]]} {
     continue
   }
-  foreach cell $moved {
-    $cell setLocation [expr {round($hub_x * $dbu)}] [expr {round($hub_y * $dbu)}]
-    $cell setPlacementStatus PLACED
+  set loads [clock_loads [output_net $inst]]
+  lassign [sink_box $loads] x0 y0 x1 y1
+  if {[string match $divider_gate_pattern [$inst getName]]} {
+    lappend divider_gates $inst
+  } elseif {[llength $loads] > $tap_group_size || max($x1 - $x0, $y1 - $y0) > $tap_group_extent} {
+    lappend unit_gates $inst
+  } else {
+    lappend group_gates $inst
+    place_at $inst [centroid $loads]
   }
 }
-set gates [lmap name {u_clock_reset.u_gate_mem.u_cell u_clock_reset.u_gate_sym.u_cell} { $block findInst $name }]
+utl::report "clock gates: [llength $divider_gates] divider, [llength $unit_gates] unit, [llength $group_gates] register-group"
+
+# divider gates with their enables, unit gates and the phase counter at the trunk end
+foreach inst [$block getInsts] {
+  if {[string match {u_clock_reset.count*} [$inst getName]]} {
+    place_at $inst $hub
+  }
+}
+foreach gate $divider_gates {
+  place_at $gate $hub
+  place_at [[[[$gate findITerm GATE] getNet] getFirstOutput] getInst] $hub
+}
+foreach gate $unit_gates {
+  place_at $gate $hub
+}
+set gates [concat $divider_gates $unit_gates]
 set pclk_mux [$block findInst u_clock_reset.u_pclk_mux.u_cell]
+
+# macro outlines with their halo, which repeaters keep clear of
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+      [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+  }
+}
 
 # trunk from the pin to the hub
 set port [$block findBTerm clk_fast]
@@ -164,31 +294,28 @@ proc split_sinks {pins} {
   concat [split_sinks $low] [split_sinks $high]
 }
 
-# spokes: a buffer at the hub and one at the group's centroid for each group of sinks, with the
-# spokes split from west to east among a few root buffers at the hub
+# spokes: a buffer at the hub and a tap at the group's centroid for each group of sinks. Each
+# hub driver (a gate, or the clk_fast hub buffer in place of a gate) shares its spokes among a
+# few root buffers, so that every sink lies behind one hub cell and one root.
 proc draw_spokes {label pins} {
   set spokes {}
   set index 0
   foreach group [split_sinks $pins] {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $group {
-      lassign [pin_location $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set centroid [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set point [centroid $group]
     set name ${label}_$index
     incr index
-    set tap [drive_pins_far $name $group $::hub $centroid $::clock_buffer]
+    set tap [draw_spoke $name $group $::hub $point]
+    dict lappend ::label_taps $label $tap
     lappend ::drawn_nets [[$tap findITerm A] getNet]
     lappend ::tap_nets [[output_net $tap] getName]
     dict set ::tap_sinks [$tap getName] [sample_pins $group]
-    lappend spokes [list [lindex $centroid 0] [$::block findInst ${name}_near]]
-    utl::report "clock spoke $name: [llength $group] sinks, tap at ([format %.0f [lindex $centroid 0]], [format %.0f [lindex $centroid 1]])"
+    lappend spokes [list [lindex $point 0] [$::block findInst ${name}_near]]
+    utl::report "clock spoke $name: [llength $group] sinks, tap [[$tap getMaster] getName] at\
+      ([format %.0f [lindex $point 0]], [format %.0f [lindex $point 1]]),\
+      [format %.0f [manhattan $::hub $point]] um, [llength [spoke_path_points $::hub $point]] repeaters"
   }
   set spokes [lsort -real -index 0 $spokes]
-  set roots [expr {min($::spoke_roots, [llength $spokes])}]
+  set roots [expr {int(ceil(double([llength $spokes]) / $::root_spokes))}]
   for {set root 0} {$root < $roots} {incr root} {
     set first [expr {$root * [llength $spokes] / $roots}]
     set last [expr {($root + 1) * [llength $spokes] / $roots - 1}]
@@ -212,16 +339,28 @@ proc sample_pins {pins} {
   return $names
 }
 
-# the divided clocks from their gates
-foreach gate $gates label {clock_mem clock_sym} {
+# the divided clocks and the units' clocks from their gates at the hub
+set index 0
+foreach gate $gates {
+  if {[lsearch -exact $divider_gates $gate] >= 0} {
+    regsub {^.*u_gate_([a-z]+)\.u_cell$} [$gate getName] {clock_\1} label
+  } else {
+    set label clock_unit_[incr index]
+  }
+  utl::report "clock gate [$gate getName] at the hub: spokes $label"
   draw_spokes $label [clock_loads [output_net $gate]]
   lappend drawn_nets [output_net $gate]
+}
+
+# the register-group gates' own nets get leaves
+foreach gate $group_gates {
+  lappend tap_nets [[output_net $gate] getName]
 }
 
 # the scan branch to the pclk mux, whose own net gets leaves
 set mux_input [$pclk_mux findITerm A1]
 lassign [pin_location $mux_input] mux_x mux_y
-set scan_spoke [drive_pins_far clock_scan [list $mux_input] $hub [list $mux_x $mux_y] $clock_buffer]
+set scan_spoke [draw_spoke clock_scan [list $mux_input] $hub [list $mux_x $mux_y]]
 lappend drawn_nets [[$scan_spoke findITerm A] getNet] [output_net $scan_spoke]
 lappend tap_nets [[output_net $pclk_mux] getName]
 dict set tap_sinks [$scan_spoke getName] [sample_pins [clock_loads [output_net $pclk_mux]]]
@@ -229,11 +368,47 @@ dict set tap_sinks [$scan_spoke getName] [sample_pins [clock_loads [output_net $
 # clk_fast registers, from the trunk end
 set fast_pins {}
 foreach iterm [clock_loads $trunk_net] {
-  if {[$iterm getInst] ni $gates && [$iterm getInst] ne [$block findInst clock_scan_near]} {
+  if {[$iterm getInst] ni [concat $gates $group_gates] && [$iterm getInst] ne [$block findInst clock_scan_near]} {
     lappend fast_pins $iterm
   }
 }
-draw_spokes clock_fast $fast_pins
+set fast_hub [drive_pins clock_fast_hub $clock_buffer $fast_pins $hub]
+lappend drawn_nets [output_net $fast_hub]
+draw_spokes clock_fast [clock_loads [output_net $fast_hub]]
+
+# A register-group gate takes the place of a tap: its clock comes from the end of the nearest
+# clk_fast spoke, or from a spoke of its own where none ends near it, so that its flops lie one
+# gate behind the spoke like the others lie one tap behind it.
+set roots [lsort [lmap inst [$block getInsts] { expr {[string match clock_fast_root_* [$inst getName]] ? $inst : [continue]} }]]
+set index 0
+foreach gate $group_gates {
+  set clock_pin [$gate findITerm CLK]
+  set point [pin_location $clock_pin]
+  set nearest ""
+  foreach tap [dict get $label_taps clock_fast] {
+    set distance [manhattan $point [pin_location [$tap findITerm A]]]
+    if {$distance <= $group_gate_reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+      set nearest [list $distance $tap]
+    }
+  }
+  if {$nearest ne ""} {
+    set spoke_end [[lindex $nearest 1] findITerm A]
+    $clock_pin disconnect
+    $clock_pin connect [$spoke_end getNet]
+    dict set tap_sinks [$gate getName] [sample_pins [clock_loads [output_net $gate]]]
+    utl::report "clock gate [$gate getName]: on spoke [[lindex $nearest 1] getName], [format %.0f [lindex $nearest 0]] um away"
+    continue
+  }
+  set name clock_group_[incr index]
+  set tap [draw_spoke $name [list $clock_pin] $hub $point]
+  set near [$block findInst ${name}_near]
+  set root [lindex [lsort -integer -index 0 [lmap root $roots { list [llength [clock_loads [output_net $root]]] $root }]] 0 1]
+  [$near findITerm A] disconnect
+  [$near findITerm A] connect [output_net $root]
+  lappend drawn_nets [[$tap findITerm A] getNet] [output_net $tap]
+  dict set tap_sinks [$tap getName] [sample_pins [clock_loads [output_net $gate]]]
+  utl::report "clock gate [$gate getName]: spoke $name of its own from [$root getName]"
+}
 
 # drawn cells stay where they are, the trunk gets wide wires with double spacing
 detailed_placement
@@ -252,8 +427,8 @@ foreach net [lsort -unique $drawn_nets] {
 utl::report "clock distribution: [llength $drawn_cells] cells drawn, [llength $tap_nets] taps for the leaves"
 
 # Taps are balanced once their leaves are built, in shift mode at ss, where every sink is clocked
-# from the clk_fast pin. A tap whose sinks come early gets delay cells ahead of it, a few at a
-# time, until it lies within half a cell's delay of the latest.
+# from the clk_fast pin. A tap whose sinks come earlier than the balance window before the latest
+# is slowed a step at a time.
 proc tap_arrival {tap} {
   set sum 0.0
   set count 0
@@ -268,10 +443,51 @@ proc tap_arrival {tap} {
   expr {$sum / $count}
 }
 
+# An early tap is first slowed by a smaller cell at the spoke's start, as far as the spoke's length
+# allows, and then by a smaller tap. Both save power. Delay cells come only after that.
+proc size_floor {floors length} {
+  foreach {limit cell} $floors {
+    if {$limit eq "*" || $length <= $limit} {
+      return $cell
+    }
+  }
+}
+
+proc swap_cell {inst master} {
+  unset_dont_touch [get_cells [$inst getName]]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+proc step_down {inst floor} {
+  set master [[$inst getMaster] getName]
+  set at [lsearch -exact $::balance_ladder $master]
+  if {$at < 0 || $at >= [lsearch -exact $::balance_ladder $floor] || [dict exists $::size_held [$inst getName]]} {
+    return 0
+  }
+  swap_cell $inst [lindex $::balance_ladder [expr {$at + 1}]]
+  dict set ::size_stepped [$inst getName] $master
+  return 1
+}
+
+# A smaller cell whose output slew passes the limit goes back to its former size and stays there.
+proc hold_sizes {} {
+  dict for {name master} $::size_stepped {
+    if {[get_property [get_pins $name/X] slew_max] > $::balance_slew_limit} {
+      swap_cell [$::block findInst $name] $master
+      dict set ::size_held $name 1
+    }
+  }
+  set ::size_stepped [dict create]
+}
+
 proc balance_taps {} {
   set added 0
+  set ::size_stepped [dict create]
+  set ::size_held [dict create]
   for {set round 1} {$round <= $::tap_balance_rounds} {incr round} {
     estimate_parasitics -placement
+    hold_sizes
     set arrivals [dict create]
     foreach tap [dict keys $::tap_sinks] {
       dict set arrivals $tap [tap_arrival $tap]
@@ -283,31 +499,47 @@ proc balance_taps {} {
       }
     }
     set inserted 0
+    set resized 0
     foreach tap [dict keys $arrivals] {
       set lag [expr {$latest - [dict get $arrivals $tap]}]
-      if {$lag < $::tap_delay * 0.6} {
+      if {$lag < $::tap_balance_window} {
         continue
       }
-      set count [expr {max(1, int($lag / $::tap_delay / 2))}]
       set inst [$::block findInst $tap]
-      set spoke_net [[[$inst findITerm A] getNet] getName]
+      set near [expr {[string match *_far $tap] ? [$::block findInst [regsub {_far$} $tap _near]] : "NULL"}]
+      if {$near ne "NULL"} {
+        set length [manhattan [list [microns [[$near getBBox] xMin]] [microns [[$near getBBox] yMin]]] \
+          [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]]
+        if {[step_down $near [size_floor $::near_floors $length]] || [step_down $inst [lindex $::balance_ladder end]]} {
+          incr resized
+          continue
+        }
+      }
+      set count [expr {max(1, int(($lag - $::tap_balance_window) / $::tap_delay / 2 + 0.5))}]
+      set input [expr {$near ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+      set label [expr {$near ne "NULL" ? $tap : "clock_group"}]
+      set spoke_net [[$input getNet] getName]
       unset_dont_touch [get_cells $tap]
       unset_dont_touch [get_nets $spoke_net]
       set box [$inst getBBox]
       set location [list [microns [$box xMin]] [microns [$box yMin]]]
       for {set index 0} {$index < $count} {incr index} {
-        set cell [drive_pins ${tap}_delay_[incr added] $::tap_delay_cell [list [$inst findITerm A]] $location]
+        set cell [drive_pins ${label}_delay_[incr added] $::tap_delay_cell [list $input] $location]
+        set input [$cell findITerm A]
         $cell setPlacementStatus PLACED
         set inst $cell
         incr inserted
       }
       set_dont_touch [get_nets $spoke_net]
     }
-    utl::report "tap balance round $round: latest [format %.3f $latest] ns, [llength [dict keys $arrivals]] taps, $inserted delay cells added"
-    if {$inserted == 0} {
+    utl::report "tap balance round $round: latest [format %.3f $latest] ns, [llength [dict keys $arrivals]] taps,\
+      $resized spoke cells made smaller, $inserted delay cells added"
+    if {$inserted + $resized == 0} {
       break
     }
   }
+  estimate_parasitics -placement
+  hold_sizes
   foreach tap [lsort [dict keys $arrivals]] {
     utl::report [format "tap %-28s %7.3f ns" $tap [dict get $arrivals $tap]]
   }

@@ -68,16 +68,22 @@ set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_first_offset 15
 set tap_group_size 200
 set tap_group_extent 400
-set spoke_roots 3
+set root_spokes 12
+set spoke_repeat_distance 1000
+set spoke_repeater sky130_fd_sc_hd__clkbuf_16
+set spoke_short 400
+set spoke_short_buffer sky130_fd_sc_hd__clkbuf_8
+set spoke_wide_length 1400
+set tap_cells {16 sky130_fd_sc_hd__clkbuf_4 80 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
 set tap_samples 16
 set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
 set tap_delay 0.3
+set tap_balance_window 0.3
+set balance_slew_limit 0.45
+set group_gate_reach 250
+set balance_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set near_floors {300 sky130_fd_sc_hd__clkbuf_2 600 sky130_fd_sc_hd__clkbuf_4 1000 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
 set tap_balance_rounds 12
-set clock_max_skew 0.4
-set clock_cluster_diameter 60
-set clock_cluster_size 20
-set test_ports scan_mode
-set divider_clock_pins {u_clock_reset.u_gate_mem.u_cell/CLK u_clock_reset.u_gate_sym.u_cell/CLK}
 set clock_gate_masters sky130_fd_sc_hd__sdlclkp_*
 set divider_gate_pattern u_clock_reset.u_gate_*.u_cell
 # latest arrival at the end of each level of the tree, the leaves being held to the insertion limit
@@ -86,6 +92,11 @@ set clock_level_budgets {
   tt_025C_1v80 {trunk 0.42 hub 1.0 spoke 2.1}
   ff_n40C_1v95 {trunk 0.3 hub 0.7 spoke 1.35}
 }
+set clock_max_skew 0.4
+set clock_cluster_diameter 120
+set clock_cluster_size 40
+set test_ports scan_mode
+set divider_clock_pins {u_clock_reset.u_gate_mem.u_cell/CLK u_clock_reset.u_gate_sym.u_cell/CLK}
 set hold_repair_margin 0.15
 set post_cts_setup_margin 0.1
 
