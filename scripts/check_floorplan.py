@@ -27,7 +27,12 @@ ASPECT_TOLERANCE = 0.1
 CHAIN_COUNT = 8
 CHAIN_BALANCE = 0.10
 CLOCK_PORTS = {"clk_fast", "pclk"}
-DIVIDED_CLOCKS = [("clk_mem", "u_clock_reset?u_gate_mem?u_cell"), ("clk_sym", "u_clock_reset?u_gate_sym?u_cell")]
+# Gates named u_cgm_* and u_cgs_* fold a divided clock's phase into their enable, so their
+# sinks are clk_mem and clk_sym sinks like those of the divider gates.
+DIVIDED_CLOCKS = [
+    ("clk_mem", "u_clock_reset?u_gate_mem?u_cell"), ("clk_sym", "u_clock_reset?u_gate_sym?u_cell"),
+    ("clk_mem", "*u_cgm_*?u_cell"), ("clk_sym", "*u_cgs_*?u_cell"),
+]
 BUFFERS = ["sky130_fd_sc_hd__buf_*", "sky130_fd_sc_hd__clkbuf_*", "sky130_fd_sc_hd__bufbuf_*",
            "sky130_fd_sc_hd__dlygate*", "sky130_fd_sc_hd__dlymetal*", "sky130_fd_sc_hd__clkdlybuf*"]
 INVERTERS = ["sky130_fd_sc_hd__inv_*", "sky130_fd_sc_hd__clkinv_*", "sky130_fd_sc_hd__bufinv_*"]
