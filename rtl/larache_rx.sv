@@ -348,6 +348,7 @@ module larache_rx #(
     .phase         (phase),
     .clk_mem       (clk_mem),
     .rst_mem_n     (rst_mem_n),
+    .scan_mode     (scan_mode),
     .seg_valid     (seg_valid),
     .seg_offset    (seg_offset),
     .seg_sweep     (seg_sweep),

@@ -6,6 +6,7 @@ module peak_unit #(
   input  logic [1:0]           phase,
   input  logic                 clk_mem,
   input  logic                 rst_mem_n,
+  input  logic                 scan_mode,
 
   input  logic                 seg_valid,
   input  logic [10:0]          seg_offset,
@@ -35,8 +36,40 @@ module peak_unit #(
 
   assign mem_edge = (phase == 2'd1) || (phase == 2'd3);
 
-  // search set-up, taken at the midway edge after the clk_mem pulse
+  // bins arrive in the order 15, 0, 1, ..., 14 from every lane at once
+  logic        arrive;
+  logic [3:0]  bin;
+
+  assign arrive = bin_valid[0];
+  assign bin = bin_index[3:0];
+
+  // unit gate, open for every event that writes the control registers
   logic        start;
+  logic        merge_start;
+  logic        merge_busy;
+  logic        merged;
+  logic        finalize;
+  logic        shift_due;
+  logic [4:0]  shift_count;
+  logic        decide_due;
+  logic        done_due;
+  logic        xfer_write;
+  logic        xfer_lost;
+  logic        xfer_done;
+  logic        peak_enable;
+  logic        peak_clock;
+
+  assign peak_enable = start | seg_valid | arrive | merge_start | merge_busy | merged | finalize
+    | shift_due | shift_count[4] | decide_due | done_due | xfer_write | xfer_lost | xfer_done;
+
+  clock_gate u_cg_peak (
+    .clk         (clk_fast),
+    .enable      (peak_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (peak_clock)
+  );
+
+  // search set-up, taken at the midway edge after the clk_mem pulse
   logic        bank;
   logic [10:0] span;
   logic [1:0]  sweeps;
@@ -48,6 +81,13 @@ module peak_unit #(
   always_ff @(posedge clk_fast or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       start <= 1'b0;
+    end else begin
+      start <= !mem_edge && search_start;
+    end
+  end
+
+  always_ff @(posedge peak_clock or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
       bank <= 1'b0;
       span <= '0;
       sweeps <= '0;
@@ -55,7 +95,6 @@ module peak_unit #(
       flags_ready <= 1'b0;
       flags_use <= 1'b0;
     end else begin
-      start <= !mem_edge && search_start;
       if (start) begin
         bank <= search_bank;
         span <= search_span;
@@ -69,13 +108,6 @@ module peak_unit #(
     end
   end
 
-  // bins arrive in the order 15, 0, 1, ..., 14 from every lane at once
-  logic        arrive;
-  logic [3:0]  bin;
-
-  assign arrive = bin_valid[0];
-  assign bin = bin_index[3:0];
-
   // the lanes finish an offset after the next one has started, so its offset index
   // waits here and takes over when bin 15 arrives
   logic [10:0] offset;
@@ -88,7 +120,16 @@ module peak_unit #(
   assign bin_offset = (bin == 4'd15) ? pending_offset : offset;
   assign bin_sweep = (bin == 4'd15) ? pending_sweep : sweep;
 
-  always_ff @(posedge clk_fast) begin
+  logic        offset_clock;
+
+  clock_gate u_cg_offset (
+    .clk         (clk_fast),
+    .enable      (seg_valid | (arrive & (bin == 4'd15))),
+    .test_enable (scan_mode),
+    .gated_clk   (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
     if (seg_valid) begin
       pending_offset <= seg_offset;
       pending_sweep <= seg_sweep;
@@ -142,10 +183,7 @@ module peak_unit #(
   // per-lane history, running best bin and the local maximum of the offset before
   logic        maximum [LANES];
   logic [14:0] maximum_value [LANES];
-  logic        merge_start;
-  logic        merge_busy;
   logic        merge_last;
-  logic        finalize;
   logic [15:0] best_mask [LANES];
 
   always_comb begin
@@ -154,48 +192,153 @@ module peak_unit #(
     end
   end
 
-  always_ff @(posedge clk_fast) begin
-    if (arrive) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int j = 0; j < 15; j++) begin
+  // Over 1,100 flops load at each arrival, more than one clock tap can drive, so the gate is
+  // built as six clones. Clones 0 to 3 take three history positions of every lane and one
+  // lane's running best, clones 4 and 5 the last four positions and the per-bin flags.
+  logic [5:0]  history_clock;
+
+  clock_gate u_cg_history_0 (
+    .clk         (clk_fast),
+    .enable      (arrive),
+    .test_enable (scan_mode),
+    .gated_clk   (history_clock[0])
+  );
+
+  clock_gate u_cg_history_1 (
+    .clk         (clk_fast),
+    .enable      (arrive),
+    .test_enable (scan_mode),
+    .gated_clk   (history_clock[1])
+  );
+
+  clock_gate u_cg_history_2 (
+    .clk         (clk_fast),
+    .enable      (arrive),
+    .test_enable (scan_mode),
+    .gated_clk   (history_clock[2])
+  );
+
+  clock_gate u_cg_history_3 (
+    .clk         (clk_fast),
+    .enable      (arrive),
+    .test_enable (scan_mode),
+    .gated_clk   (history_clock[3])
+  );
+
+  clock_gate u_cg_history_4 (
+    .clk         (clk_fast),
+    .enable      (arrive),
+    .test_enable (scan_mode),
+    .gated_clk   (history_clock[4])
+  );
+
+  clock_gate u_cg_history_5 (
+    .clk         (clk_fast),
+    .enable      (arrive),
+    .test_enable (scan_mode),
+    .gated_clk   (history_clock[5])
+  );
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_history
+    for (genvar j = 0; j < 16; j++) begin : gen_position
+      localparam int CLONE = (j < 12) ? j / 3 : 4 + (j - 12) / 2;
+
+      if (j == 15) begin : gen_newest
+        always_ff @(posedge history_clock[CLONE]) begin
+          history[l][j] <= value[l];
+        end
+      end else begin : gen_older
+        always_ff @(posedge history_clock[CLONE]) begin
           history[l][j] <= history[l][j + 1];
         end
-        history[l][15] <= value[l];
-        if (boundary) begin
-          rise_current[l][bin] <= boundary_flags[hypothesis[l][2:0]][bin];
-        end else begin
-          rise_current[l][bin] <= rise[l];
-        end
-        over_current[l][bin] <= over[l];
-        if (bin == 4'd15 || better[l]) begin
-          best_value[l] <= value[l];
-          best_bin[l] <= bin;
-        end
-        maximum[l] <= evaluate && lane_active[l] && kept_previous[l][bin] && rise_previous[l][bin] && !rise[l];
-        maximum_value[l] <= history[l][0];
-      end
-      merge_last <= offset_last;
-    end else if (merge_start || merge_busy) begin
-      for (int l = 0; l < LANES - 1; l++) begin
-        maximum[l] <= maximum[l + 1];
-        maximum_value[l] <= maximum_value[l + 1];
       end
     end
-    if (finalize) begin
-      for (int l = 0; l < LANES; l++) begin
-        kept_previous[l] <= over_current[l] & ~({best_mask[l][14:0], best_mask[l][15]} | {best_mask[l][0], best_mask[l][15:1]});
-        rise_previous[l] <= rise_current[l];
+
+    always_ff @(posedge history_clock[l % 4]) begin
+      if (bin == 4'd15 || better[l]) begin
+        best_value[l] <= value[l];
+        best_bin[l] <= bin;
       end
     end
   end
 
+  always_ff @(posedge history_clock[4]) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (boundary) begin
+        rise_current[l][bin] <= boundary_flags[hypothesis[l][2:0]][bin];
+      end else begin
+        rise_current[l][bin] <= rise[l];
+      end
+    end
+    merge_last <= offset_last;
+  end
+
+  always_ff @(posedge history_clock[5]) begin
+    for (int l = 0; l < LANES; l++) begin
+      over_current[l][bin] <= over[l];
+    end
+  end
+
+  // maxima of the offset before, loaded at each arrival and shifted down during the merge
+  logic        merge_clock;
+
+  clock_gate u_cg_merge (
+    .clk         (clk_fast),
+    .enable      (arrive | merge_start | merge_busy),
+    .test_enable (scan_mode),
+    .gated_clk   (merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    for (int l = 0; l < LANES - 1; l++) begin
+      if (arrive) begin
+        maximum[l] <= evaluate && lane_active[l] && kept_previous[l][bin] && rise_previous[l][bin] && !rise[l];
+        maximum_value[l] <= history[l][0];
+      end else begin
+        maximum[l] <= maximum[l + 1];
+        maximum_value[l] <= maximum_value[l + 1];
+      end
+    end
+    if (arrive) begin
+      maximum[LANES - 1] <= evaluate && lane_active[LANES - 1] && kept_previous[LANES - 1][bin]
+        && rise_previous[LANES - 1][bin] && !rise[LANES - 1];
+      maximum_value[LANES - 1] <= history[LANES - 1][0];
+    end
+  end
+
+  // flags kept for the next offset after bin 14
+  logic        finalize_clock;
+
+  clock_gate u_cg_finalize (
+    .clk         (clk_fast),
+    .enable      (finalize),
+    .test_enable (scan_mode),
+    .gated_clk   (finalize_clock)
+  );
+
+  always_ff @(posedge finalize_clock) begin
+    for (int l = 0; l < LANES; l++) begin
+      kept_previous[l] <= over_current[l] & ~({best_mask[l][14:0], best_mask[l][15]} | {best_mask[l][0], best_mask[l][15:1]});
+      rise_previous[l] <= rise_current[l];
+    end
+  end
+
   // flags of v(2048, k) > v(2047, k) per hypothesis
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+  logic        boundary_clock;
+
+  clock_gate u_cg_boundary (
+    .clk         (clk_fast),
+    .enable      (arrive & record),
+    .test_enable (scan_mode),
+    .gated_clk   (boundary_clock)
+  );
+
+  always_ff @(posedge boundary_clock or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       for (int h = 0; h < 8; h++) begin
         boundary_flags[h] <= '0;
       end
-    end else if (arrive && record) begin
+    end else begin
       for (int h = 0; h < 8; h++) begin
         if (bin_sweep == 2'(h / LANES)) begin
           boundary_flags[h][bin] <= rise[h % LANES];
@@ -209,13 +352,12 @@ module peak_unit #(
   logic        merge_found;
   logic [14:0] merge_value;
   logic [2:0]  merge_hypothesis;
-  logic        merged;
   logic        merged_last;
   logic        take;
 
   assign take = maximum[0] && (!merge_found || maximum_value[0] > merge_value);
 
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+  always_ff @(posedge peak_clock or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       merge_start <= 1'b0;
       merge_busy <= 1'b0;
@@ -240,7 +382,7 @@ module peak_unit #(
     end
   end
 
-  always_ff @(posedge clk_fast) begin
+  always_ff @(posedge merge_clock) begin
     if (merge_start) begin
       merge_found <= maximum[0];
       merge_value <= maximum_value[0];
@@ -259,9 +401,6 @@ module peak_unit #(
   logic [18:0] window_right;
   logic [18:0] saved_fifteen;
   logic [18:0] saved_zero;
-  logic [4:0]  shift_count;
-  logic        shift_due;
-  logic        decide_due;
   logic [3:0]  decide_bin;
   logic        window_last;
   logic [9:0]  window_offset;
@@ -280,7 +419,7 @@ module peak_unit #(
     end
   end
 
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+  always_ff @(posedge peak_clock or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       shift_due <= 1'b0;
       shift_count <= '0;
@@ -300,20 +439,27 @@ module peak_unit #(
     end
   end
 
-  always_ff @(posedge clk_fast) begin
-    if (shift) begin
-      window_left <= window_middle[18:3];
-      window_middle <= window_right;
-      window_right <= shift_source;
-      decide_bin <= 4'(shift_count - 5'd2);
-      if (shift_count == 5'd0) begin
-        saved_fifteen <= shift_source;
-        window_last <= merged_last;
-        window_offset <= 10'(offset - 11'd2);
-      end
-      if (shift_count == 5'd1) begin
-        saved_zero <= shift_source;
-      end
+  logic        window_clock;
+
+  clock_gate u_cg_window (
+    .clk         (clk_fast),
+    .enable      (shift),
+    .test_enable (scan_mode),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    window_left <= window_middle[18:3];
+    window_middle <= window_right;
+    window_right <= shift_source;
+    decide_bin <= 4'(shift_count - 5'd2);
+    if (shift_count == 5'd0) begin
+      saved_fifteen <= shift_source;
+      window_last <= merged_last;
+      window_offset <= 10'(offset - 11'd2);
+    end
+    if (shift_count == 5'd1) begin
+      saved_zero <= shift_source;
     end
   end
 
@@ -337,17 +483,13 @@ module peak_unit #(
   end
 
   // clk_fast side of the candidate transfer, changed at clk_mem edges only
-  logic        xfer_write;
-  logic        xfer_lost;
-  logic        xfer_done;
   logic [7:0]  xfer_addr;
   logic [31:0] xfer_data;
   logic [7:0]  count;
-  logic        done_due;
 
   assign search_end = mem_edge && done_due;
 
-  always_ff @(posedge clk_fast or negedge rst_fast_n) begin
+  always_ff @(posedge peak_clock or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       xfer_write <= 1'b0;
       xfer_lost <= 1'b0;
@@ -369,11 +511,18 @@ module peak_unit #(
     end
   end
 
-  always_ff @(posedge clk_fast) begin
-    if (mem_edge && decide_due && write_bin) begin
-      xfer_addr <= {bank, count[6:0]};
-      xfer_data <= {window_middle[17:3], window_middle[2:0], decide_bin, window_offset};
-    end
+  logic        transfer_clock;
+
+  clock_gate u_cg_transfer (
+    .clk         (clk_fast),
+    .enable      (mem_edge & decide_due & write_bin),
+    .test_enable (scan_mode),
+    .gated_clk   (transfer_clock)
+  );
+
+  always_ff @(posedge transfer_clock) begin
+    xfer_addr <= {bank, count[6:0]};
+    xfer_data <= {window_middle[17:3], window_middle[2:0], decide_bin, window_offset};
   end
 
   // clk_mem write stage
@@ -440,6 +589,11 @@ module peak_unit #(
         else $error("offset %0d started before the lanes began the one before", seg_offset);
       assert (!(merged && shift_due))
         else $error("merge result replaced before it was shifted in");
+      // every write of a register behind u_cg_peak finds the gate open
+      assert (!(start || search_end || arrive || merge_start || merge_busy || merged || finalize || shift
+                || (mem_edge && (decide_due || done_due || xfer_write || xfer_lost || xfer_done)))
+              || peak_enable)
+        else $error("peak unit control written with its clock gate closed");
       for (int l = 0; l < LANES; l++) begin
         assert (bin_valid[l] == arrive && (!arrive || bin_index[4 * l +: 4] == bin))
           else $error("lane %0d out of step", l);
