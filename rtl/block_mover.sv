@@ -1,6 +1,9 @@
 module block_mover (
   input  logic         clk_mem,
   input  logic         rst_mem_n,
+  input  logic         clk_fast,
+  input  logic         mem_phase,
+  input  logic         scan_mode,
 
   input  logic         move_start,
   input  logic         move_block,
@@ -106,11 +109,21 @@ module block_mover (
     end
   end
 
-  always_ff @(posedge clk_mem) begin
-    if (read_last && !read_odd) begin
+  // row halves, clocked only at the clk_mem edges that take read data
+  logic row_clock;
+
+  clock_gate u_cgm_row (
+    .clk         (clk_fast),
+    .enable      (mem_phase & read_last),
+    .test_enable (scan_mode),
+    .gated_clk   (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    if (!read_odd) begin
       row_low <= pair_data;
     end
-    if (read_last && read_odd) begin
+    if (read_odd) begin
       row_high <= pair_data;
     end
   end

@@ -197,6 +197,9 @@ module larache_rx #(
   block_mover u_block_mover (
     .clk_mem           (clk_mem),
     .rst_mem_n         (rst_mem_n),
+    .clk_fast          (clk_fast),
+    .mem_phase         (mem_phase),
+    .scan_mode         (scan_mode),
     .move_start        (move_start),
     .move_block        (move_block),
     .move_done         (move_done),
@@ -249,6 +252,9 @@ module larache_rx #(
   residual_ring u_residual_ring (
     .clk_mem       (clk_mem),
     .rst_mem_n     (rst_mem_n),
+    .clk_fast      (clk_fast),
+    .mem_phase     (mem_phase),
+    .scan_mode     (scan_mode),
     .base_advance  (move_done),
     .clear_write   (clear_write),
     .clear_row     (clear_row),

@@ -1,6 +1,9 @@
 module residual_ring (
   input  logic         clk_mem,
   input  logic         rst_mem_n,
+  input  logic         clk_fast,
+  input  logic         mem_phase,
+  input  logic         scan_mode,
 
   input  logic         base_advance,
 
@@ -181,11 +184,18 @@ module residual_ring (
     end
   end
 
-  always_ff @(posedge clk_mem) begin
-    if (collide) begin
-      slip_row <= cancel_write_ring_row;
-      slip_data <= cancel_data;
-    end
+  logic         slip_clock;
+
+  clock_gate u_cgm_slip (
+    .clk         (clk_fast),
+    .enable      (mem_phase & collide),
+    .test_enable (scan_mode),
+    .gated_clk   (slip_clock)
+  );
+
+  always_ff @(posedge slip_clock) begin
+    slip_row <= cancel_write_ring_row;
+    slip_data <= cancel_data;
   end
 
   assign p0_write = slip_pending | clear_write | mover_write | (cancel_write & ~collide);
