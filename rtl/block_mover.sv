@@ -110,11 +110,14 @@ module block_mover (
   end
 
   // row halves, clocked only at the clk_mem edges that take read data
+  logic row_enable;
   logic row_clock;
+
+  assign row_enable = mem_phase & read_last;
 
   clock_gate u_cgm_row (
     .clk         (clk_fast),
-    .enable      (mem_phase & read_last),
+    .enable      (row_enable),
     .test_enable (scan_mode),
     .gated_clk   (row_clock)
   );
@@ -134,6 +137,10 @@ module block_mover (
 
   move_starts_idle: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
     move_start |-> !reading && pair == 8'd0 && write_index == 7'd0);
+
+  // the clk_mem edge that takes read data also passes u_cgm_row
+  row_gate_open: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
+    read_last |-> row_enable || scan_mode);
 
   raw_port_free: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
     !(read_now && raw_write && raw_write_block == move_block));

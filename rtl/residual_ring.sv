@@ -184,11 +184,14 @@ module residual_ring (
     end
   end
 
+  logic         slip_enable;
   logic         slip_clock;
+
+  assign slip_enable = mem_phase & collide;
 
   clock_gate u_cgm_slip (
     .clk         (clk_fast),
-    .enable      (mem_phase & collide),
+    .enable      (slip_enable),
     .test_enable (scan_mode),
     .gated_clk   (slip_clock)
   );
@@ -291,6 +294,10 @@ module residual_ring (
   // ports never meet on a row in a write cycle
   port_rows_differ: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
     !(p0_write && p1_read && p0_ring_row == p1_ring_row));
+
+  // the clk_mem edge that holds a colliding write also passes u_cgm_slip
+  slip_gate_open: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
+    collide |-> slip_enable || scan_mode);
 
   // one port-0 client a cycle
   port0_one_client: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
