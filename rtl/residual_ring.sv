@@ -4,6 +4,9 @@ module residual_ring (
   input  logic         mem_phase,
   input  logic         scan_mode,
   input  logic         rst_mem_n,
+  input  logic         clk_fast,
+  input  logic         mem_phase,
+  input  logic         scan_mode,
 
   input  logic         base_advance,
 
@@ -184,11 +187,21 @@ module residual_ring (
     end
   end
 
-  always_ff @(posedge clk_mem) begin
-    if (collide) begin
-      slip_row <= cancel_write_ring_row;
-      slip_data <= cancel_data;
-    end
+  logic         slip_enable;
+  logic         slip_clock;
+
+  assign slip_enable = mem_phase & collide;
+
+  clock_gate u_cgm_slip (
+    .clk         (clk_fast),
+    .enable      (slip_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (slip_clock)
+  );
+
+  always_ff @(posedge slip_clock) begin
+    slip_row <= cancel_write_ring_row;
+    slip_data <= cancel_data;
   end
 
   assign p0_write = slip_pending | clear_write | mover_write | (cancel_write & ~collide);
@@ -292,6 +305,10 @@ module residual_ring (
   // ports never meet on a row in a write cycle
   port_rows_differ: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
     !(p0_write && p1_read && p0_ring_row == p1_ring_row));
+
+  // the clk_mem edge that holds a colliding write also passes u_cgm_slip
+  slip_gate_open: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
+    collide |-> slip_enable || scan_mode);
 
   // one port-0 client a cycle
   port0_one_client: assert property (@(posedge clk_mem) disable iff (rst_mem_n !== 1'b1)
