@@ -4,9 +4,6 @@ module residual_ring (
   input  logic         mem_phase,
   input  logic         scan_mode,
   input  logic         rst_mem_n,
-  input  logic         clk_fast,
-  input  logic         mem_phase,
-  input  logic         scan_mode,
 
   input  logic         base_advance,
 
