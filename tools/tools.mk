@@ -19,10 +19,16 @@ synthesize = SYNTH_TOP=$(TOP) SYNTH_DIR=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYN
 simulate = poppy sim -f $(2) $(foreach top,$(3),--top $(top)) --seed $(4) --threads $(TOOL_THREADS) $(5) \
   > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-# simulation that also writes the switching activity of one scope as SAIF, over the whole run
-# $(call simulate_activity,LOG,FILE_LIST,TOPS,SEED,PLUSARGS,SAIF,SCOPE)
+# simulation that also writes the switching activity of one scope as SAIF, over the whole run or
+# from START to END (in ps, the bench's precision)
+# $(call simulate_activity,LOG,FILE_LIST,TOPS,SEED,PLUSARGS,SAIF,SCOPE[,START,END])
+# A run cut at END exits 1, and passes when its status file gives the time-out with no error
+# (stopped 0). The time before START costs as much as the window, since activity is kept from time 0.
 simulate_activity = poppy sim -f $(2) $(foreach top,$(3),--top $(top)) --seed $(4) --threads $(TOOL_THREADS) \
-  --activity $(6) --activity-scope $(7) $(5) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+  --activity $(6) --activity-scope $(7) $(if $(8),--activity-from $(8)) \
+  $(if $(9),-timeout $(9) --status $(1).status --status-ended) $(5) > $(1) 2>&1 \
+  || $(if $(9),{ grep -qx 'stopped 0' $(1).status && grep -q '^timeout ' $(1).status; } ||) \
+  { tail -n 30 $(1); exit 1; }
 
 # equivalence: the RTL as a flat word-level reference, then the netlist against it
 # $(call equiv_reference,OUT_FILE,FILE_LIST,REMOVED_PORTS)
