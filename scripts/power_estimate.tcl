@@ -53,11 +53,36 @@ if {$duration eq "" || $time_unit eq "" || [array size activity] == 0} {
   error "$::env(POWER_SAIF) holds no nets under $::env(POWER_SCOPE)"
 }
 
+# Clock nets take no activity from the window. A gated net toggles at its gate's open share of
+# the clk_fast edges in the whole run, and an ungated one keeps the timer's activity of its clock.
+set clock_file [open $::env(CLOCK_ACTIVITY)]
+gets $clock_file
+array set clock_share {}
+while {[gets $clock_file line] >= 0} {
+  lassign [split $line \t] name gate share
+  set clock_share($name) $share
+}
+close $clock_file
+if {[array size clock_share] == 0} {
+  error "$::env(CLOCK_ACTIVITY) lists no clock nets"
+}
+set fast_density [expr {2.0 / [get_property [get_clocks clk_fast] period]}]
+
 # densities in transitions per ns, the time unit of the Liberty views
 set run_ns [expr {$duration * $time_unit}]
+set clock_pins {}
+set gated_nets 0
 foreach net [get_nets *] {
   set name [string map {\\ {}} [get_full_name $net]]
-  if {[info exists activity($name)]} {
+  if {[info exists clock_share($name)]} {
+    set pins [get_pins -quiet -of_objects $net]
+    lappend clock_pins {*}$pins
+    set share $clock_share($name)
+    if {$share ne "-" && [llength $pins] > 0} {
+      set_power_activity -pins $pins -density [expr {$share * $fast_density}] -duty [expr {0.5 * $share}]
+      incr gated_nets
+    }
+  } elseif {[info exists activity($name)]} {
     lassign $activity($name) toggles duty
     set pins [get_pins -quiet -of_objects $net]
     if {[llength $pins] > 0} {
@@ -67,7 +92,7 @@ foreach net [get_nets *] {
 }
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {[info exists activity($name)]} {
+  if {[info exists activity($name)] && ![info exists clock_share($name)]} {
     lassign $activity($name) toggles duty
     set_power_activity -input_ports $port -density [expr {$toggles / $run_ns}] -duty $duty
   }
@@ -75,12 +100,16 @@ foreach port [all_inputs] {
 
 set pins 0
 set guessed 0
+array set on_clock_net {}
+foreach pin $clock_pins {
+  set on_clock_net([get_full_name $pin]) 1
+}
 foreach instance [get_cells *] {
   if {[get_property $instance is_hierarchical]} {
     continue
   }
   foreach pin [get_pins -quiet -of_objects $instance -filter "direction == output"] {
-    if {[get_nets -quiet -of_objects $pin] eq ""} {
+    if {[get_nets -quiet -of_objects $pin] eq "" || [info exists on_clock_net([get_full_name $pin])]} {
       continue
     }
     incr pins
@@ -100,14 +129,15 @@ close $table
 
 set report [open $report_file w]
 puts $report "power estimate of $::env(POWER_DB) at $corner, placement parasitics"
-puts $report "activity $::env(POWER_SAIF), scope $::env(POWER_SCOPE)"
+puts $report "data activity $::env(POWER_SAIF), scope $::env(POWER_SCOPE), [format %.1f [expr {$run_ns / 1000.0}]] us"
+puts $report "clock activity $::env(CLOCK_ACTIVITY), [array size clock_share] clock nets, $gated_nets behind gates"
 puts $report "clocks [expr {$::clock_tree_built ? {propagated} : {ideal, no tree}}]"
-puts $report "output pins $pins, without activity from the run $guessed"
+puts $report "data output pins $pins, without activity from the window $guessed"
 close $report
 report_power -digits 4 >> $report_file
 
-# Tie cells and the generated clocks' own pins get no activity from the run, about 3% of the
-# pins. Beyond 5% the scope missed the netlist, and power on guessed activity is no estimate.
+# Tie cells get no activity from the window, about 3% of the data pins. Beyond 5% the scope
+# missed the netlist, and power on guessed activity is no estimate.
 if {$guessed > 0.05 * $pins} {
-  error "$guessed of $pins driven output pins have no activity from $::env(POWER_SAIF)"
+  error "$guessed of $pins driven data output pins have no activity from $::env(POWER_SAIF)"
 }
