@@ -15,8 +15,8 @@ foreach master $sram_masters {
 }
 read_db $::env(POWER_DB)
 
-# Clocks are propagated once a tree drives the sinks. Before it the clk_fast net reaches every
-# sink straight from the port, and a propagated clock would price each flop at that net's slew.
+# Before a tree is built the clk_fast net reaches every sink straight from the port, and each
+# flop's clock pin is priced at that net's slew, so an estimate without a tree is high.
 set ::env(SIGNOFF_ROLE) typical
 set clock_pin_loads [llength [get_pins -quiet -of_objects [get_nets clk_fast] -filter "direction == input"]]
 set ::clock_tree_built [expr {$clock_pin_loads < 64}]
@@ -53,8 +53,8 @@ if {$duration eq "" || $time_unit eq "" || [array size activity] == 0} {
   error "$::env(POWER_SAIF) holds no nets under $::env(POWER_SCOPE)"
 }
 
-# Clock nets take no activity from the window. A gated net toggles at its gate's open share of
-# the clk_fast edges in the whole run, and an ungated one keeps the timer's activity of its clock.
+# A gated clock net toggles at its gate's open share of the clk_fast edges in the whole run. An
+# ungated one takes its rate from the window, which is its clock's own.
 set clock_file [open $::env(CLOCK_ACTIVITY)]
 gets $clock_file
 array set clock_share {}
@@ -68,17 +68,26 @@ if {[array size clock_share] == 0} {
 }
 set fast_density [expr {2.0 / [get_property [get_clocks clk_fast] period]}]
 
+# The timer prices a pin of the clock network at its clock's waveform, whatever activity is set on
+# it, and counts three edges a period for the generated clocks (-edges {1 2 5} and {1 2 9}), which
+# put the clk_mem and clk_sym pins 1.5 times too high. The clocks are therefore removed once the
+# constraints have set the ports' drivers, loads and case analysis.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
+delete_clock [all_clocks]
+
 # densities in transitions per ns, the time unit of the Liberty views
 set run_ns [expr {$duration * $time_unit}]
-set clock_pins {}
 set gated_nets 0
 foreach net [get_nets *] {
   set name [string map {\\ {}} [get_full_name $net]]
-  if {[info exists clock_share($name)]} {
+  if {[info exists clock_share($name)] && $clock_share($name) ne "-"} {
     set pins [get_pins -quiet -of_objects $net]
-    lappend clock_pins {*}$pins
     set share $clock_share($name)
-    if {$share ne "-" && [llength $pins] > 0} {
+    if {[llength $pins] > 0} {
       set_power_activity -pins $pins -density [expr {$share * $fast_density}] -duty [expr {0.5 * $share}]
       incr gated_nets
     }
@@ -92,7 +101,7 @@ foreach net [get_nets *] {
 }
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {[info exists activity($name)] && ![info exists clock_share($name)]} {
+  if {[info exists activity($name)]} {
     lassign $activity($name) toggles duty
     set_power_activity -input_ports $port -density [expr {$toggles / $run_ns}] -duty $duty
   }
@@ -100,16 +109,12 @@ foreach port [all_inputs] {
 
 set pins 0
 set guessed 0
-array set on_clock_net {}
-foreach pin $clock_pins {
-  set on_clock_net([get_full_name $pin]) 1
-}
 foreach instance [get_cells *] {
   if {[get_property $instance is_hierarchical]} {
     continue
   }
   foreach pin [get_pins -quiet -of_objects $instance -filter "direction == output"] {
-    if {[get_nets -quiet -of_objects $pin] eq "" || [info exists on_clock_net([get_full_name $pin])]} {
+    if {[get_nets -quiet -of_objects $pin] eq ""} {
       continue
     }
     incr pins
@@ -131,13 +136,15 @@ set report [open $report_file w]
 puts $report "power estimate of $::env(POWER_DB) at $corner, placement parasitics"
 puts $report "data activity $::env(POWER_SAIF), scope $::env(POWER_SCOPE), [format %.1f [expr {$run_ns / 1000.0}]] us"
 puts $report "clock activity $::env(CLOCK_ACTIVITY), [array size clock_share] clock nets, $gated_nets behind gates"
-puts $report "clocks [expr {$::clock_tree_built ? {propagated} : {ideal, no tree}}]"
-puts $report "data output pins $pins, without activity from the window $guessed"
+puts $report "clock tree [expr {$::clock_tree_built ? {built} : {not built, every sink on the clk_fast net}}]"
+puts $report "The clocks are removed, so the timer's Clock group below is empty and its clock cells count as"
+puts $report "combinational. The table by unit and group puts them in the clock group, as the sign-off does."
+puts $report "output pins $pins, without activity from the window or a gate $guessed"
 close $report
 report_power -digits 4 >> $report_file
 
-# Tie cells get no activity from the window, about 3% of the data pins. Beyond 5% the scope
-# missed the netlist, and power on guessed activity is no estimate.
+# Tie cells get no activity from the window, under 1% of the pins. Beyond 5% the scope missed
+# the netlist, and power on guessed activity is no estimate.
 if {$guessed > 0.05 * $pins} {
-  error "$guessed of $pins driven data output pins have no activity from $::env(POWER_SAIF)"
+  error "$guessed of $pins driven output pins have no activity from $::env(POWER_SAIF) or a gate"
 }
