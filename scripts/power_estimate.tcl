@@ -58,9 +58,13 @@ if {$duration eq "" || $time_unit eq "" || [array size activity] == 0} {
 set clock_file [open $::env(CLOCK_ACTIVITY)]
 gets $clock_file
 array set clock_share {}
+set listed_gated 0
 while {[gets $clock_file line] >= 0} {
   lassign [split $line \t] name gate share
   set clock_share($name) $share
+  if {$share ne "-"} {
+    incr listed_gated
+  }
 }
 close $clock_file
 if {[array size clock_share] == 0} {
@@ -98,6 +102,9 @@ foreach net [get_nets *] {
       set_power_activity -pins $pins -density [expr {$toggles / $run_ns}] -duty $duty
     }
   }
+}
+if {$gated_nets < $listed_gated} {
+  error "only $gated_nets of the $listed_gated gated clock nets of $::env(CLOCK_ACTIVITY) are in the database"
 }
 foreach port [all_inputs] {
   set name [get_full_name $port]
