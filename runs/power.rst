@@ -99,6 +99,11 @@ whole window and for 88% of the run (five searches of 3.34 ms each), while
 the tracker and canceller, busy for 7% of the run, are idle in the window
 and their data power is missed.
 
+A gate's share reaches its whole subtree. With the open share of the clk_mem
+divider gate set to 0.25 in a copy of release 1.1's clock activity, the
+SRAMs' Liberty power fell from 20.2 to 10.2 mW, the tracker's flops from
+2.60 to 1.30 mW and the clock group from 25.3 to 22.0 mW.
+
 Limits
 ------
 
