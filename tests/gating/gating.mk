@@ -9,9 +9,10 @@ GATING = python3 scripts/gating_check.py
 GATING_PREPARE = $(GATING) prepare --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog --models tb \
   --bench tb/tb_larache_rx.sv
 GATING_TOPS := tb_larache_rx gating_monitor
-GATING_BAD_GATE ?= u_clock_reset.u_gate_sym
-# A divider gate held open changes the function, so the bench ends at its first failure.
-GATING_BAD_PLUSARGS ?= +failure_limit=1
+# The peak unit's boundary gate opens on a few edges of a search; held open it changes no value
+# that the bench sees, so its open share is the only fault.
+GATING_BAD_GATE ?= u_peak_unit.u_cg_boundary
+GATING_BAD_PLUSARGS ?=
 
 # $(call gating_run,DIR,NETLIST,PLUSARGS): the check's verdict is in DIR/gating.rpt, and its exit status in DIR/status
 define gating_run
@@ -38,5 +39,6 @@ gating-check-bad:
 	$(call gating_run,$(GATING_DIR)/bad,$(GATING_DIR)/held_open.v,$(GATING_BAD_PLUSARGS))
 	test "$$(cat $(GATING_DIR)/bad/status)" = 1
 	grep -qE '^FAULT gate $(GATING_BAD_GATE) open share 1\.0000 over its maximum ' $(GATING_DIR)/bad/gating.rpt
+	test "$$(grep -c '^FAULT' $(GATING_DIR)/bad/gating.rpt)" = 1
 	grep -q '^GATING CHECK FAIL$$' $(GATING_DIR)/bad/gating.rpt
 	grep '^FAULT' $(GATING_DIR)/bad/gating.rpt
