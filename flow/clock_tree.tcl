@@ -126,20 +126,28 @@ proc tap_cell {count} {
 
 proc draw_spoke {name pins start end} {
   set far [drive_pins ${name}_far [tap_cell [llength $pins]] $pins $end]
-  set driven $far
+  spoke_to $name $far $start
+  return $far
+}
+
+# repeaters and a buffer at the start, from the start to a cell that stands at the spoke's end
+proc spoke_to {name end_cell start {spared 0}} {
+  set box [$end_cell getBBox]
+  set end [list [microns [$box xMin]] [microns [$box yMin]]]
+  set driven $end_cell
   set index 0
-  foreach point [spoke_path_points $start $end] {
+  foreach point [lrange [spoke_path_points $start $end] $spared end] {
     set driven [drive_pins ${name}_repeat_[incr index] $::spoke_repeater [list [$driven findITerm A]] $point]
     lappend ::drawn_nets [output_net $driven]
   }
   set near_cell [expr {[manhattan $start $end] > $::spoke_short ? $::clock_buffer : $::spoke_short_buffer}]
   set near [drive_pins ${name}_near $near_cell [list [$driven findITerm A]] $start]
   if {[manhattan $start $end] > $::spoke_wide_length} {
-    for {set cell $near} {$cell ne $far} {set cell [[lindex [clock_loads [output_net $cell]] 0] getInst]} {
+    for {set cell $near} {$cell ne $end_cell} {set cell [[lindex [clock_loads [output_net $cell]] 0] getInst]} {
       lappend ::wide_nets [output_net $cell]
     }
   }
-  return $far
+  return $near
 }
 
 proc output_net {inst} {
@@ -258,7 +266,11 @@ utl::report "clock trunk: from ([format %.1f $pin_x], [format %.1f $pin_y]) to (
 
 # A group of sinks is halved across the longer side of its box, at the median while it is too
 # large and at the middle while it is too wide, until each group suits a shallow tree of leaves.
-proc split_sinks {pins} {
+proc split_sinks {pins {size {}} {extent {}}} {
+  if {$size eq {}} {
+    set size $::tap_group_size
+    set extent $::tap_group_extent
+  }
   set points {}
   foreach iterm $pins {
     lappend points [list {*}[pin_location $iterm] $iterm]
@@ -267,8 +279,8 @@ proc split_sinks {pins} {
   set ys [lsort -real [lmap point $points { lindex $point 1 }]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  set large [expr {[llength $pins] > $::tap_group_size}]
-  if {[llength $pins] < 2 || (!$large && max($width, $height) <= $::tap_group_extent)} {
+  set large [expr {[llength $pins] > $size}]
+  if {[llength $pins] < 2 || (!$large && max($width, $height) <= $extent)} {
     return [list $pins]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -291,35 +303,59 @@ proc split_sinks {pins} {
   if {[llength $low] == 0 || [llength $high] == 0} {
     return [list $pins]
   }
-  concat [split_sinks $low] [split_sinks $high]
+  concat [split_sinks $low $size $extent] [split_sinks $high $size $extent]
 }
 
-# spokes: a buffer at the hub and a tap at the group's centroid for each group of sinks. Each
-# hub driver (a gate, or the clk_fast hub buffer in place of a gate) shares its spokes among a
-# few root buffers, so that every sink lies behind one hub cell and one root.
+# spokes: a tap at the centroid of each group of sinks. Taps that lie together far from the
+# hub share one spoke to a sub-hub buffer at their centroid, which reaches them over short wires
+# and takes the place of the spoke's last repeater; the others get a spoke each. Each hub driver (a gate, or the clk_fast hub buffer in place of a
+# gate) drives its spokes, through root buffers where they are many.
 proc draw_spokes {label pins} {
-  set spokes {}
+  set taps {}
   set index 0
   foreach group [split_sinks $pins] {
     set point [centroid $group]
-    set name ${label}_$index
+    set tap [drive_pins ${label}_${index}_far [tap_cell [llength $group]] $group $point]
     incr index
-    set tap [draw_spoke $name $group $::hub $point]
+    lappend taps $tap
     dict lappend ::label_taps $label $tap
-    lappend ::drawn_nets [[$tap findITerm A] getNet]
     lappend ::tap_nets [[output_net $tap] getName]
     dict set ::tap_sinks [$tap getName] [sample_pins $group]
-    lappend spokes [list [lindex $point 0] [$::block findInst ${name}_near]]
-    utl::report "clock spoke $name: [llength $group] sinks, tap [[$tap getMaster] getName] at\
-      ([format %.0f [lindex $point 0]], [format %.0f [lindex $point 1]]),\
-      [format %.0f [manhattan $::hub $point]] um, [llength [spoke_path_points $::hub $point]] repeaters"
   }
-  set spokes [lsort -real -index 0 $spokes]
-  set roots [expr {int(ceil(double([llength $spokes]) / $::root_spokes))}]
+  set starts {}
+  set region 0
+  foreach group [split_sinks [lmap tap $taps { $tap findITerm A }] $::subhub_taps $::subhub_extent] {
+    set point [centroid $group]
+    if {[llength $group] > 1 && [manhattan $::hub $point] > $::subhub_reach} {
+      set name ${label}_sub_$region
+      incr region
+      set sub [drive_pins $name $::clock_buffer $group $point]
+      lappend ::drawn_nets [output_net $sub]
+      set near [spoke_to $name $sub $::hub 1]
+      lappend ::drawn_nets [[$sub findITerm A] getNet]
+      utl::report "clock sub-hub $name: [llength $group] taps at ([format %.0f [lindex $point 0]], [format %.0f [lindex $point 1]]),\
+        [format %.0f [manhattan $::hub $point]] um"
+      lappend starts [list [lindex $point 0] $near]
+      continue
+    }
+    foreach iterm $group {
+      set tap [$iterm getInst]
+      set name [regsub {_far$} [$tap getName] {}]
+      set near [spoke_to $name $tap $::hub]
+      lappend ::drawn_nets [$iterm getNet]
+      set box [$tap getBBox]
+      set point [list [microns [$box xMin]] [microns [$box yMin]]]
+      utl::report "clock spoke $name: [llength [clock_loads [output_net $tap]]] loads, tap [[$tap getMaster] getName],\
+        [format %.0f [manhattan $::hub $point]] um, [llength [spoke_path_points $::hub $point]] repeaters"
+      lappend starts [list [lindex $point 0] $near]
+    }
+  }
+  set starts [lsort -real -index 0 $starts]
+  set roots [expr {[llength $starts] > $::root_spokes ? int(ceil(double([llength $starts]) / $::root_spokes)) : 0}]
   for {set root 0} {$root < $roots} {incr root} {
-    set first [expr {$root * [llength $spokes] / $roots}]
-    set last [expr {($root + 1) * [llength $spokes] / $roots - 1}]
-    set inputs [lmap spoke [lrange $spokes $first $last] { [lindex $spoke 1] findITerm A }]
+    set first [expr {$root * [llength $starts] / $roots}]
+    set last [expr {($root + 1) * [llength $starts] / $roots - 1}]
+    set inputs [lmap start [lrange $starts $first $last] { [lindex $start 1] findITerm A }]
     set cell [drive_pins ${label}_root_$root $::clock_buffer $inputs $::hub]
     lappend ::drawn_nets [output_net $cell]
   }
@@ -402,7 +438,7 @@ foreach gate $group_gates {
   set name clock_group_[incr index]
   set tap [draw_spoke $name [list $clock_pin] $hub $point]
   set near [$block findInst ${name}_near]
-  set root [lindex [lsort -integer -index 0 [lmap root $roots { list [llength [clock_loads [output_net $root]]] $root }]] 0 1]
+  set root [lindex [lsort -integer -index 0 [lmap root [concat $roots $fast_hub] { list [llength [clock_loads [output_net $root]]] $root }]] 0 1]
   [$near findITerm A] disconnect
   [$near findITerm A] connect [output_net $root]
   lappend drawn_nets [[$tap findITerm A] getNet] [output_net $tap]
@@ -510,14 +546,18 @@ proc balance_taps {} {
       if {$near ne "NULL"} {
         set length [manhattan [list [microns [[$near getBBox] xMin]] [microns [[$near getBBox] yMin]]] \
           [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]]
-        if {[step_down $near [size_floor $::near_floors $length]] || [step_down $inst [lindex $::balance_ladder end]]} {
+        if {[step_down $near [size_floor $::near_floors $length]]} {
           incr resized
           continue
         }
       }
+      if {[string match *_far $tap] && [step_down $inst [lindex $::balance_ladder end]]} {
+        incr resized
+        continue
+      }
       set count [expr {max(1, int(($lag - $::tap_balance_window) / $::tap_delay / 2 + 0.5))}]
-      set input [expr {$near ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
-      set label [expr {$near ne "NULL" ? $tap : "clock_group"}]
+      set input [expr {[string match *_far $tap] ? [$inst findITerm A] : [$inst findITerm CLK]}]
+      set label [expr {[string match *_far $tap] ? $tap : "clock_group"}]
       set spoke_net [[$input getNet] getName]
       unset_dont_touch [get_cells $tap]
       unset_dont_touch [get_nets $spoke_net]

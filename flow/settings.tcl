@@ -68,7 +68,11 @@ set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_first_offset 15
 set tap_group_size 200
 set tap_group_extent 400
-set root_spokes 12
+set root_spokes 24
+# taps that one sub-hub may serve; 1 gives every tap a spoke of its own
+set subhub_taps 1
+set subhub_extent 900
+set subhub_reach 1000
 set spoke_repeat_distance 1000
 set spoke_repeater sky130_fd_sc_hd__clkbuf_16
 set spoke_short 400
@@ -79,10 +83,10 @@ set tap_samples 16
 set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
 set tap_delay 0.3
 set tap_balance_window 0.3
-set balance_slew_limit 0.45
+set balance_slew_limit 0.35
 set group_gate_reach 250
 set balance_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
-set near_floors {300 sky130_fd_sc_hd__clkbuf_2 600 sky130_fd_sc_hd__clkbuf_4 1000 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
+set near_floors {200 sky130_fd_sc_hd__clkbuf_2 400 sky130_fd_sc_hd__clkbuf_4 600 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
 set tap_balance_rounds 12
 set clock_gate_masters sky130_fd_sc_hd__sdlclkp_*
 set divider_gate_pattern u_clock_reset.u_gate_*.u_cell

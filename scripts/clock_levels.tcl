@@ -2,7 +2,8 @@
 # the sinks behind each clock gate. Each tree cell gets a level: the trunk's cells by name; the
 # hub for every cell that the trunk's end drives (divider and unit gates, the clk_fast hub
 # buffer, the scan branch) and the roots below them; the spoke for the other drawn cells below
-# those; the leaf for the rest (the builder's buffers, the register-group gates, the pclk mux).
+# those up to the taps; the leaf for the taps and the rest (the builder's buffers, the
+# register-group gates, the pclk mux).
 proc clock_output_pins {cell} {
   set outputs {}
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -60,7 +61,7 @@ proc walk_clock_tree {} {
         set level trunk
       } elseif {$parent_level eq "trunk" || ($parent_level eq "hub" && [string match clock_*_root_* $name])} {
         set level hub
-      } elseif {[string match clock_* $name] && $parent_level in {hub spoke}} {
+      } elseif {[string match clock_* $name] && ![string match clock_*_far $name] && $parent_level in {hub spoke}} {
         set level spoke
       } else {
         set level leaf
