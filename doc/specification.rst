@@ -565,16 +565,18 @@ the read capture flops sit along the macros that they serve.
 
 The distribution above the leaves is drawn from the floorplan. A pair of
 inverters carries clk_fast up the centre channel to a hub between the
-second and third residual macros, where both divider gates and the phase
-counter sit. From the hub each clock's sinks are reached by spokes, one
+second and third residual macros, where the divider gates, the unit clock
+gates, a clk_fast hub buffer in the place of a gate and the phase counter
+sit. Each of these drives root buffers, and the roots drive spokes, one
 buffer at the hub and one tap at the centroid of a group of at most 200
-sinks within 400 um, and three root buffers share each clock's spokes. The
-tree builder adds only the leaves under each tap. The taps are then
-balanced in shift mode at ss, where every sink is clocked from the
-clk_fast pin, by delay cells ahead of the early taps. The gates' delay is
-balanced this way too, so the three domains end at about 3.0 ns at ss
-rather than the planned 2.5 ns. The integration notes give the figures of
-each domain.
+sinks within 400 um. Spokes longer than 1,000 um are repeated. A
+register-group gate takes the place of a tap at the end of the nearest
+clk_fast spoke. The tree builder adds only the leaves under the taps and
+the group gates. Early taps are slowed in shift mode at ss, first by
+smaller spoke cells and then by delay cells, to within 0.3 ns of the
+latest. Every sink thus lies behind exactly one gate or hub buffer, and
+the three domains end at about 3.1 ns at ss. The integration notes give
+the figures of each domain.
 
 Scan
 ----

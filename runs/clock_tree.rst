@@ -251,3 +251,340 @@ builder's leaves. The placed count of the requirement (about 38,000) was
 taken at detailed placement before scan and repair, where 38,289 cells
 stood when the number of lanes was chosen (runs/first_placement.rst); with
 scan and setup repair detailed placement now holds 42,044.
+
+Release 1.2: a cheaper distribution ready for clock gates
+=========================================================
+
+The drawn distribution of release 1.1 costs 25.0 mW of clock power at its
+sign-off, against 15.5 mW for the tree builder's own tree, and release 1.2
+aims at 18 mW with the clock gates of the specification. The trunk, the hub
+with the divider gates at one level and the spokes stay. What changed:
+
+- Every clock gate is found by its kit cell (sdlclkp). A gate whose sinks
+  fit one leaf group (200 sinks within 400 um) is a register-group gate; any
+  other is a unit gate. Unit gates stand at the hub beside the divider gates
+  and drive their own spokes through root buffers, in the place of the
+  clk_fast hub buffer that now heads the ungated clk_fast spokes. A closed
+  unit gate so stops its whole subtree.
+- A register-group gate takes the place of a tap. Its clock pin goes on the
+  end of the nearest clk_fast spoke within 250 um, or on a spoke of its own,
+  and its output net is handed to the tree builder with the taps' nets.
+- Spokes longer than 1,000 um get clkbuf_16 repeaters on their path up or
+  down the centre channel and then across, kept off the macros, and those
+  longer than 1,400 um get the trunk's wide wires. The spoke to the 48
+  clk_mem sinks under raw SRAM 0 (about 1,860 um) gets one repeater.
+- Taps are sized by their sinks (clkbuf_4 up to 16, clkbuf_8 up to 80).
+  An early tap is slowed first by a smaller cell at the spoke's start, as
+  far as the spoke's length allows, then by a smaller tap, each step kept
+  only while its output slew stays under 0.45 ns at ss, and only then by
+  delay cells, up to 0.3 ns from the latest tap.
+- The builder's leaf clusters hold up to 40 sinks within 120 um (20 within
+  60 um before).
+
+Each structure was judged at the clock tree stage by the clock check on
+placement parasitics (``make clock-check-cts``: ss and ff, both modes) and
+by the clock power estimate (``make clock-power``: tt, data at an activity
+of 0.1, each clock at its own rate). The estimate reads 24.8 mW for release
+1.1's structure on this netlist, against 25.0 mW at that release's
+sign-off. Every structure was built on two netlists: the head's, whose only
+gates are the two divider gates, and a working copy of the RTL (not
+committed) with a unit gate in each of the four lanes, a unit gate
+``u_cgm_tracker`` on clk_fast with the clk_mem phase in its enable, and two
+register-group gates in each lane (``u_cg_multiply``, 47 flops, and
+``u_cg_segment``, 4 flops). The gated copy's power is given with every gate
+open and at assumed open shares (lanes 0.87, tracker 0.07, multiply 0.5,
+segment 0.05), which stand in until the workload's activity is read at
+placement.
+
+.. list-table:: clock tree stage, func mode at ss, head's netlist / gated copy
+   :header-rows: 1
+
+   * - trial
+     - latest sink (ns)
+     - worst skew, shift mode (ns)
+     - worst clock slew (ns)
+     - delay cells
+     - tree cells
+     - clock power (mW)
+     - clock check
+   * - release 1.1's structure (b582fc2)
+     - 3.061 / -
+     - 0.185 (func, tree stage's report)
+     - -
+     - 249 / -
+     - 1,535 / -
+     - 24.8 / -
+     - -
+   * - T1: gates drive their spokes directly, clkbuf_8 repeaters every 700 um
+     - 4.797 / 4.939 (latest tap)
+     - -
+     - -
+     - 631 / 918
+     - -
+     - -
+     - not run
+   * - T2: a root level under every hub driver, otherwise as T1
+     - 3.746 / 3.928 (latest tap)
+     - -
+     - -
+     - 327 / 512
+     - -
+     - 25.3 / 29.0
+     - not run
+   * - T4: clkbuf_16 repeaters every 1,000 um, wide spokes, smaller spoke cells before delay cells, group gates under the taps
+     - 3.249 / 4.422
+     - 0.315 / 1.569
+     - 0.813 / 0.854
+     - 85 / 185
+     - 974 / 1,312
+     - 22.4 / 24.9 (21.7)
+     - fail / fail
+   * - T5: T4 with a slew guard on smaller cells, group gates at spoke ends
+     - 3.249 / 3.416
+     - 0.308 / 1.351
+     - 0.447 / 0.447
+     - 114 / 211
+     - 1,003 / 1,345
+     - 22.6 / 25.3 (22.1)
+     - pass / fail
+   * - T6: T5 with group gates balanced like taps, leaf clusters of 40 within 120 um
+     - 3.146 / 3.423
+     - 0.303 / 0.571
+     - 0.449 / 0.447
+     - 79 / 244
+     - 880 / 1,225
+     - 21.6 / 24.6 (21.4)
+     - pass / pass
+   * - T7: T6 with sub-hubs of up to 8 taps within 700 um beyond 500 um, a root per 12 spokes
+     - 3.485 / 3.877
+     - 0.310 / 0.501
+     - 0.449 / 0.457
+     - 135 / 487
+     - 850 / 1,385
+     - 18.7 / 21.9 (19.0)
+     - fail / fail
+   * - T8: T7 with roots only above 24 spokes
+     - 3.627 / 4.075
+     - 0.347 / 0.500
+     - 0.487 / 0.557
+     - 162 / 571
+     - 875 / 1,467
+     - 18.7 / 22.1 (19.1)
+     - fail / fail
+   * - T9: sub-hubs of up to 12 taps within 900 um beyond 200 um
+     - 3.456 / 3.861
+     - 0.303 / 0.571
+     - 0.623 / 0.594
+     - 104 / 366
+     - 806 / 1,242
+     - 18.2 / 21.3 (18.4)
+     - pass / fail
+   * - T10: T9 with 8 taps a sub-hub
+     - 3.627 / 3.903
+     - 0.347 / 0.546
+     - 0.487 / 0.476
+     - 162 / 444
+     - 875 / 1,328
+     - 18.7 / 21.7
+     - fail / fail
+   * - T11: T9 with taps of 100 sinks within 300 um
+     - 3.597 / 3.903
+     - 0.301 / 0.336
+     - 0.611 / 0.573
+     - 308 / 680
+     - 1,297 / 1,812
+     - 21.2 / 24.3
+     - fail / fail
+   * - T12: T9 with a builder tree of buffers only (-no_inverters)
+     - 3.737 / 3.906
+     - 0.632 / 0.571
+     - 0.591 / 0.592
+     - 206 / 391
+     - 934 / 1,275
+     - 20.0 / 23.1
+     - fail / fail
+   * - T13: sub-hubs only beyond 1,000 um, in the place of the spoke's last repeater
+     - 3.287 / 3.768
+     - 0.318 / 0.545
+     - 0.549 / 0.595
+     - 132 / 456
+     - 889 / 1,364
+     - 19.7 / 22.2 (19.1)
+     - pass / fail
+   * - T14: T6 in the sub-hub script with one tap a spoke (0cec4a5 and its working copy)
+     - 3.131 / 3.375
+     - 0.323 / 0.584
+     - 0.450 / 0.438
+     - 73 / 258
+     - 870 / 1,228
+     - 21.6 / 24.5 (21.3)
+     - pass / pass
+   * - T15: T14 with larger spoke cells kept on spokes over 200, 400 and 600 um and a slew guard of 0.35 ns
+     - 3.141 / 3.432
+     - 0.306 / 0.571
+     - 0.350 / 0.421
+     - 100 / 320
+     - 897 / 1,288
+     - 21.9 / 24.9 (21.7)
+     - pass / pass
+
+The figures in brackets are the gated copy at the assumed open shares. T3
+stopped on a cell that the balancing resized while it was still marked
+dont_touch and gives no figures. Pictures, check reports, worst paths
+(``cts_timing.rpt``) and power reports of every trial stay in the build
+folder under ``trials``.
+
+T1 hung forty spokes on each divider gate, which then took 1 ns to drive
+them, and clkbuf_8 repeaters added about 0.45 ns each. T2 put a root level
+back under every hub driver, so that a gate and the clk_fast hub buffer
+stand at one level, but its latest tap was still 0.25 ns over the limit
+and 327 delay cells pulled every other tap up to it. From T4 on, clkbuf_16
+repeaters go only on spokes over 1,000 um, and the balancing first shrinks
+the spoke's start and the tap, which saves power where delay cells cost it.
+T4 shrank taps until the leaves' input slew reached 0.81 ns, and its group
+gates, hung below the taps like flops, put their flops 0.9 ns after the
+rest. T5 added the slew guard and moved the group gates to the spoke ends,
+where the gate with four flops then came 1.2 ns early. T6 balances each
+group gate like a tap and has larger leaf clusters, and passes on both
+netlists.
+
+Sub-hubs (T7 to T13) cut the spoke wire from about 91 mm to 48 to 80 mm
+and the clock power by up to 3.4 mW, but each adds a buffer to every path
+that passes it. With the roots kept (T7) or dropped (T8), with larger or
+smaller sub-hubs (T9, T10), smaller taps (T11) or a builder tree without
+inverters (T12), the gated copy stayed 0.26 to 0.58 ns over the insertion
+limit, because a gate with many spokes and the crowded hub cost about
+0.3 ns more there than on the head's netlist. T9 passes on the head's
+netlist at 18.2 mW, with 44 ps of insertion to spare before routing.
+T13 lets the sub-hub take the place of a spoke's last repeater and passes
+there at 19.7 mW, but the gated copy still reaches 3.768 ns. Sub-hubs are
+therefore left off by default (one tap a spoke).
+
+T14 was routed first. A 683 um clk_fast spoke whose start the balancing had
+shrunk to clkbuf_8 reached 0.808 ns of slew in the routed layout (0.45 ns
+or less on placement parasitics), and the skew of clk_fast grew to 0.611
+ns. T15 keeps clkbuf_16 at the start of spokes over 600 um and holds every
+shrunk cell to 0.35 ns. It was routed with the head's netlist (commit
+08427a7):
+
+.. list-table:: routed layout of T15, head's netlist, extracted parasitics
+   :header-rows: 1
+
+   * - corner, mode
+     - latest sink (ns)
+     - skew clk_fast / clk_mem / clk_sym (ns)
+     - worst clock slew (ns)
+     - check
+   * - ss, func
+     - 3.424
+     - 0.549 / 0.467 / 0.138
+     - 0.537
+     - pass
+   * - ss, shift
+     - 3.424
+     - 0.593
+     - 0.537
+     - pass
+   * - tt, func
+     - 1.938
+     - 0.315 / 0.258 / 0.110
+     - 0.348
+     - pass
+   * - tt, shift
+     - 1.938
+     - 0.373
+     - 0.348
+     - pass
+   * - ff, func
+     - 1.317
+     - 0.217 / 0.183 / 0.089
+     - 0.244
+     - pass
+   * - ff, shift
+     - 1.317
+     - 0.269
+     - 0.244
+     - pass
+
+.. code-block:: text
+
+   levels, latest arrival at their outputs against the budget at ss_100C_1v60
+     level   cells   latest    budget  at
+     trunk       2    0.588     0.650  clock_trunk_far/Y
+     hub         8    1.450     1.600  clock_mem_root_0/X
+     spoke     218    2.984     3.300  clock_sym_1_far_delay_93/X
+     leaf      669    3.424     3.500  u_peak_unit.over_current[2][9]$_DFFE_PP_/CLK
+
+At global route the setup slack at ss is +0.581 ns (clk_fast) and the hold
+slack at ff +0.131 ns (shift) and +0.149 ns (func), so the 0.15 ns hold
+repair margin stays. Timing on extracted parasitics (``make route-timing``)
+and a sign-off run of this layout were not made.
+
+Level budgets
+-------------
+
+The clock check holds each level's latest output to a budget at each
+corner. The ss figures leave about 0.05 to 0.3 ns over T15's tree stage;
+tt and ff are scaled from them by the measured corner ratios (about 0.6
+and 0.4). The leaves are held to the insertion limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - trunk: pin to the hub
+     - 0.65
+     - 0.42
+     - 0.30
+   * - hub: divider and unit gates, clk_fast hub buffer, roots
+     - 1.60
+     - 1.00
+     - 0.70
+   * - spoke: spoke starts, repeaters, sub-hubs, delay cells
+     - 3.30
+     - 2.10
+     - 1.35
+   * - leaf: taps, group gates, the builder's leaves, sinks
+     - 3.50
+     - 3.50
+     - 3.50
+
+Gating checks
+-------------
+
+OpenSTA times a gate's enable by the kit cell's own setup and hold at CLK
+and reports it as a clock gating check in the gate's clock group, with no
+exception in either mode (divider gate, func mode at ss, tree stage):
+
+.. code-block:: text
+
+   Endpoint: u_clock_reset.u_gate_mem.u_cell
+             (rising clock gating-check end-point clocked by clk_fast)
+      0.001    0.581 ^ u_clock_reset.u_gate_mem.u_cell/CLK (sky130_fd_sc_hd__sdlclkp_4)
+     -0.328   10.122   library setup time
+               4.955   slack (MET)
+
+A hub gate's clock pin is reached about 0.6 ns after the pin at ss, while
+the flops that launch its enable are reached at about 3.0 ns, so an enable
+has roughly 7 ns of the clk_fast period for its logic and the way to the
+hub. Hold at ff has over 1 ns.
+
+Open points
+-----------
+
+- The clock power estimate of T15 is 21.9 mW on the head's netlist and
+  21.7 mW for the gated copy at assumed shares, over the 18 mW goal. The
+  sub-hubs that reach 18.2 mW on the head's netlist miss the insertion
+  limit on the gated copy. Hub crowding (nine gates and their spoke starts
+  legalized around one point) is the suspected cause and is not yet shown.
+- The routed skew in shift mode at ss is 0.593 ns, 7 ps inside the limit,
+  and the latest sink 76 ps inside it. The gated copy's clk_mem skew at the
+  tree stage is 0.571 ns.
+- Group gates with few flops are balanced by delay cells ahead of them (up
+  to 244 in the gated copy). A gate drive of sdlclkp_1 or _2 through the
+  wrapper's parameter would do part of that for less.
+- The open shares are assumed until the workload activity at placement is
+  read, and the routed layout's power was not taken from a sign-off run.
