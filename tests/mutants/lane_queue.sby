@@ -5,18 +5,14 @@ mode prove
 abc pdr
 
 [script]
-read_slang search_tables_pkg.sv dechirp_lane_plain.sv lane_queue_check.sv --top lane_queue_check
+read_json lane.json
 prep -top lane_queue_check
-memory_map
 opt -fast
 async2sync
-flatten
 techmap
 opt -fast
 setundef -undriven -init -zero
 setundef -zero
 
 [files]
-search_tables_pkg.sv
-dechirp_lane_plain.sv
-lane_queue_check.sv
+lane.json
