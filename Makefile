@@ -147,6 +147,25 @@ mutant-proofs-bad:
 	! grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/peak_visible/sby.log
 	grep -q 'failed assertion peak_transfer_miter.pending_transfer_alike' $(MUTANT_PROOF_DIR)/peak_visible/sby.log
 
+# Mutant 91 of release 1.2's draw holds the enable of the tracker's flag gates high. The miter compares the tracker
+# with and without it, each gate modelled as a clock enable on clk_fast, and every output and register must stay
+# equal. The second target adds a count step to the mutant's valid counts, and the proof must fail on it.
+GATE_PROOF_SECONDS ?= 1800
+
+.PHONY: mutant-gate-proofs mutant-gate-proofs-bad
+mutant-gate-proofs:
+	rm -rf $(MUTANT_PROOF_DIR)/tracker_flags
+	python3 tests/mutants/gate_miter.py tracker_flags $(MUTANT_PROOF_DIR)/tracker_flags
+	cd $(MUTANT_PROOF_DIR)/tracker_flags && timeout $(GATE_PROOF_SECONDS) sby -f gate_miter.sby > sby.log 2>&1 \
+	  || { tail -n 20 sby.log; exit 1; }
+	grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/tracker_flags/sby.log
+
+mutant-gate-proofs-bad:
+	rm -rf $(MUTANT_PROOF_DIR)/tracker_flags_bad
+	python3 tests/mutants/gate_miter.py tracker_flags $(MUTANT_PROOF_DIR)/tracker_flags_bad --bad
+	cd $(MUTANT_PROOF_DIR)/tracker_flags_bad && { timeout $(GATE_PROOF_SECONDS) sby -f gate_miter.sby > sby.log 2>&1; true; }
+	grep -q 'DONE (FAIL' $(MUTANT_PROOF_DIR)/tracker_flags_bad/sby.log
+
 # Mutant 23 changes lane 3 only where entry 5 of its high-bin queue is pushed in the cycle of a pop. The check asks
 # whether that cycle is reachable with segments at least 160 clk_fast cycles apart, as the search gives them, and must
 # find it at 136.

@@ -30,7 +30,6 @@ CASES = {
                    "assign flags_enable = 1'b1 | (bank_valid_count"),
         "bad": ("valid_count[b] <= valid_count[b] + {7'd0, bank_set} - {7'd0, bank_drop};",
                 "valid_count[b] <= valid_count[b] + {7'd0, bank_set} - {7'd0, bank_drop} + {7'd0, mem_phase};"),
-        "bad_register": "valid_count",
     },
 }
 
@@ -203,7 +202,10 @@ def main():
     (args.out / "frozen.sv").write_text(copy(source, case, frozen))
     text = copy(source, case, mutant, case["change"])
     if args.bad:
-        text = copy(text.replace(f"module {mutant} ", f"module {case['module']} ", 1), case, mutant, case["bad"])
+        old, new = case["bad"]
+        if text.count(old) != 1:
+            raise SystemExit("the bad change does not match the RTL once")
+        text = text.replace(old, new)
     (args.out / "mutant.sv").write_text(text)
     (args.out / "clock_gate_stub.sv").write_text(STUB)
     packages = [str(ROOT / path) for path in ["rtl/search_tables_pkg.sv"] + case.get("libraries", [])]
