@@ -135,3 +135,158 @@ against 99.9% and 98.1% at the freeze. Not run here: gatesim, which also
 takes the bench's SRAM models.
 
 .. _rtl_freeze: rtl_freeze.rst
+
+Release 1.2: the gated RTL
+--------------------------
+
+The sign-off's mutant and coverage checks were run on the RTL with its 98
+clock gates at commit 233c849 (``--only mutants,coverage``). The bench is
+the locked one of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (f270334)
+     - release 1.2 (233c849)
+     - bar
+   * - mutants, all
+     - 96.7% (29 of 30)
+     - 83.3% (25 of 30)
+     - 85%
+   * - mutants, control
+     - 95.0% (19 of 20)
+     - 90.0% (18 of 20)
+     - 70%
+   * - lines
+     - 99.9%
+     - 99.9% (1,439 of 1,440)
+     - 90%
+   * - branches
+     - 98.2%
+     - 98.2% (638 of 650)
+     - 90%
+
+The check fails on the draw over all modules, one mutant short. Its own
+prover tried no survivor, because the flattened RTL holds memories that it
+cannot model (``Cannot find the model for subcircuit $mem_v2``), so none
+was proved equivalent or set aside as an idle RAM pin. The mutated design
+carries no assertions, so an RTL assertion does not catch a mutant in this
+check.
+
+.. list-table:: survivors of release 1.2's draw
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run sees it
+     - answer
+   * - 91 (control)
+     - the tracker's ``flags_enable`` held high, so u_cgm_flags_0 and _1
+       pass every clk_mem edge
+     - the flags keep their own enables, and the gate opens for every
+       event that writes them, so the extra edges load the values held
+     - proof (``make mutant-gate-proofs``), no verdict yet
+   * - 21 (all)
+     - ``packet_csb1`` stuck at 0 at the packet RAM, so port 1 is selected
+       and its gate u_cgm_read opens at every clk_mem edge
+     - symbol_out takes ``packet_dout1`` only after its own reads, which
+       are unchanged, and the extra reads return nothing that it uses
+     - listed, proof not written
+   * - 17 (all)
+     - the packet RAM's ``csb0`` held low
+     - clk0 passes only the edges with ``enable0`` high, when csb0 is low
+       anyway, so the macro never sees the change
+     - listed, no function changes
+   * - 14 (all)
+     - the enable of the correlator's u_cg_accumulator inverted
+     - rows come one clk_mem cycle apart, so sum_valid alternates with
+       idle cycles and the sum registers hold for two cycles. The
+       accumulator then takes each term one cycle late from the same
+       registers, and done_i and done_q see the same values. An idle
+       stretch follows a closing term, whose load repeats unchanged
+     - listed. It holds only under the correlator's schedule, so a unit
+       proof would need that schedule as an assumption
+   * - 24 (all)
+     - entry 5 of lane 3's high-bin queue not written by a push in the
+       cycle of a pop (mutant 23 of the freeze)
+     - as for mutant 23 above
+     - ``make mutant-lane-check``, no verdict at 160 cycles (below)
+   * - 12 (all)
+     - the mover's ``read_last`` loses its reset
+     - it loads ``read_now`` at every clk_mem edge, and read_now is held
+       low in reset, so read_last is clear from the first clk_mem edge of
+       rst_n, long before it ends
+     - listed, no function after the minimum rst_n length
+   * - 97 (control)
+     - the scheduler's ``slot_start`` loses its reset
+     - as for 12, with ``slot_go``
+     - listed, as for 12
+
+Mutants 91 and 21 only open a gate more often. The gating check of the
+final netlist is what catches them, from the open shares in the
+specification's gate tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - gate
+     - sinks
+     - open share, as designed
+     - held open
+   * - 91
+     - u_tracker.u_cgm_flags_0 and _1
+     - 280 flops
+     - 0.01%
+     - about 0.56 mW (280 flops at about 2.0 uW, half of the 4.0 uW of a
+       clocked clk_fast flop at tt, since they see clk_mem edges)
+   * - 21
+     - u_packet_ram.u_cgm_read
+     - clk1 of one 256x32 macro
+     - 0.09%
+     - every clk_mem edge on the macro's clk1, at the macro's own energy
+       per edge, not priced here
+
+Proofs on the gated units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proofs read each unit without its checks and replace every gate by a
+clock enable. The sdlclkp latch is open while CLK is low, and each enable
+is a register output or a unit input, both steady between clk_fast rising
+edges. GCLK therefore rises exactly at the clk_fast edges before which the
+enable or scan_mode is high, and a flop behind the gate is the same flop on
+clk_fast with that OR as its clock enable. A first model kept the latch, as
+a flop of the solver's own step, with multiclock on. It was sound, but the
+lane check at 136 cycles then needed twice the steps and gave no verdict in
+30 minutes.
+
+``make mutant-gate-proofs`` builds a miter of the tracker with and without
+mutant 91 on shared inputs, from a start of zeros, and asserts that every
+output and every register (1,138 in all) is equal. The equal registers are
+the induction's invariant, since with the flags equal the rest of the
+tracker is the same logic. The base case passes to depth 3. The induction
+step with z3 gave no verdict in 15 minutes, and PDR gave none in 10, held
+up by the tracker's multipliers in two copies. ``make
+mutant-gate-proofs-bad`` adds one count step to the mutant's valid counts,
+and the proof fails on ``valid_count[8]`` at step 1, as it must.
+
+The lane check
+~~~~~~~~~~~~~~
+
+The lane's copy now instantiates clock_gate, so the check reads the lane
+with its gates turned into clock enables as above. ``make
+mutant-lane-check-bad`` again finds entry 5 pushed in the cycle of a pop
+with segments 136 cycles apart, in about a minute. ``make
+mutant-lane-check`` at the search's 160 cycles was still running without a
+verdict after 20 minutes, at frame 213, and stays a listed failure.
+
+Still open
+~~~~~~~~~~
+
+- The sign-off's mutant check fails at 25 of 30 over all modules. The
+  bench is locked, and no survivor is caught by a changed test.
+- The induction of mutant 91's proof, which may need the miter to share
+  the tracker logic outside the flags.
+- A proof for mutant 21, which needs symbol_out and a model of the packet
+  RAM's read port.
