@@ -278,8 +278,9 @@ The lane's copy now instantiates clock_gate, so the check reads the lane
 with its gates turned into clock enables as above. ``make
 mutant-lane-check-bad`` again finds entry 5 pushed in the cycle of a pop
 with segments 136 cycles apart, in about a minute. ``make
-mutant-lane-check`` at the search's 160 cycles was still running without a
-verdict after 20 minutes, at frame 213, and stays a listed failure.
+mutant-lane-check`` at the search's 160 cycles gave no verdict within a
+limit of 20 minutes (``LANE_CHECK_SECONDS=1200``) and stays a listed
+failure.
 
 Still open
 ~~~~~~~~~~
