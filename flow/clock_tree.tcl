@@ -408,15 +408,15 @@ foreach iterm [clock_loads $trunk_net] {
     lappend fast_pins $iterm
   }
 }
-set fast_hub [drive_pins clock_fast_hub $clock_buffer $fast_pins $hub]
-lappend drawn_nets [output_net $fast_hub]
-draw_spokes clock_fast [clock_loads [output_net $fast_hub]]
+# The clk_fast spokes start from the trunk's end through their root buffers, one level like the
+# gates at the hub, so a gated and an ungated sink differ by a gate in place of a buffer.
+draw_spokes clock_fast $fast_pins
 
 # A register-group gate takes the place of a tap: its clock comes from the end of the nearest
 # clk_fast spoke, or from a spoke of its own where none ends near it, so that its flops lie one
 # gate behind the spoke like the others lie one tap behind it.
 set roots [lsort [lmap inst [$block getInsts] { expr {[string match clock_fast_root_* [$inst getName]] ? $inst : [continue]} }]]
-set index 0
+set orphans {}
 foreach gate $group_gates {
   set clock_pin [$gate findITerm CLK]
   set point [pin_location $clock_pin]
@@ -435,15 +435,31 @@ foreach gate $group_gates {
     utl::report "clock gate [$gate getName]: on spoke [[lindex $nearest 1] getName], [format %.0f [lindex $nearest 0]] um away"
     continue
   }
+  lappend orphans $clock_pin
+}
+
+# Gates that no clk_fast spoke reaches share spokes: those that lie together (most of the
+# clk_fast flops now stand behind gates, so few clk_fast spokes are left to reach them) take one
+# spoke whose end cell drives their clock pins, rather than one spoke each from the crowded hub.
+set index 0
+foreach group [split_sinks $orphans $group_gate_spoke_size $group_gate_spoke_extent] {
   set name clock_group_[incr index]
-  set tap [draw_spoke $name [list $clock_pin] $hub $point]
+  set tap [drive_pins ${name}_far $::group_spoke_end $group [centroid $group]]
+  spoke_to $name $tap $hub
   set near [$block findInst ${name}_near]
-  set root [lindex [lsort -integer -index 0 [lmap root [concat $roots $fast_hub] { list [llength [clock_loads [output_net $root]]] $root }]] 0 1]
-  [$near findITerm A] disconnect
-  [$near findITerm A] connect [output_net $root]
+  if {[llength $roots] > 0} {
+    set root [lindex [lsort -integer -index 0 [lmap root $roots { list [llength [clock_loads [output_net $root]]] $root }]] 0 1]
+    [$near findITerm A] disconnect
+    [$near findITerm A] connect [output_net $root]
+  } else {
+    set root $trunk_end
+  }
   lappend drawn_nets [[$tap findITerm A] getNet] [output_net $tap]
-  dict set tap_sinks [$tap getName] [sample_pins [clock_loads [output_net $gate]]]
-  utl::report "clock gate [$gate getName]: spoke $name of its own from [$root getName]"
+  foreach clock_pin $group {
+    set gate [$clock_pin getInst]
+    dict set tap_sinks [$gate getName] [sample_pins [clock_loads [output_net $gate]]]
+  }
+  utl::report "clock gates [lmap pin $group { [$pin getInst] getName }]: spoke $name of their own from [$root getName]"
 }
 
 # drawn cells stay where they are, the trunk gets wide wires with double spacing

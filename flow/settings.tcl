@@ -85,7 +85,7 @@ set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_first_offset 15
 set tap_group_size 200
 set tap_group_extent 400
-set root_spokes 24
+set root_spokes 12
 # taps that one sub-hub may serve; 1 gives every tap a spoke of its own
 set subhub_taps 1
 set subhub_extent 900
@@ -102,6 +102,11 @@ set tap_delay 0.3
 set tap_balance_window 0.3
 set balance_slew_limit 0.35
 set group_gate_reach 250
+# gates beyond that reach share a spoke with those within this extent, up to this many
+set group_gate_spoke_extent 300
+set group_gate_spoke_size 16
+# a shared spoke ends in a strong cell, which stands in the place of a tap
+set group_spoke_end sky130_fd_sc_hd__clkbuf_16
 set balance_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set near_floors {200 sky130_fd_sc_hd__clkbuf_2 400 sky130_fd_sc_hd__clkbuf_4 600 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
 set tap_balance_rounds 12
