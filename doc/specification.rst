@@ -905,17 +905,22 @@ the read capture flops sit along the macros that they serve.
 The distribution above the leaves is drawn from the floorplan. A pair of
 inverters carries clk_fast up the centre channel to a hub between the
 second and third residual macros, where the divider gates, the unit clock
-gates, a clk_fast hub buffer in the place of a gate and the phase counter
-sit. Each of these drives root buffers, and the roots drive spokes, one
-buffer at the hub and one tap at the centroid of a group of at most 200
-sinks within 400 um. Spokes longer than 1,000 um are repeated. A
-register-group gate takes the place of a tap at the end of the nearest
-clk_fast spoke. The tree builder adds only the leaves under the taps and
-the group gates. Early taps are slowed in shift mode at ss, first by
+gates (those whose sinks do not fit one leaf group) and the phase counter
+sit. The trunk's end drives them and the clk_fast root buffers directly,
+so a gate at the hub stands in the place of a root buffer. The roots (one
+for every twelve spokes) drive spokes, one buffer at the hub and one tap at
+the centroid of a group of at most 200 sinks within 400 um; spokes longer
+than 1,000 um are repeated and those longer than 1,400 um are routed wide.
+A register-group gate takes the place of a tap: its clock pin is on the end
+of a clk_fast spoke within 250 um, or, where none ends near it, on a spoke
+that it shares with the other gates within 300 um and that ends in a
+clkbuf_16. The tree builder adds only the leaves under the taps and the
+group gates. Early taps and gates are slowed in shift mode at ss, first by
 smaller spoke cells and then by delay cells, to within 0.3 ns of the
-latest. Every sink thus lies behind exactly one gate or hub buffer, and
-the three domains end at about 3.1 ns at ss. The integration notes give
-the figures of each domain.
+latest. Every sink thus lies behind exactly one gate or root buffer, and
+the three domains end at about 3.3 ns at ss, against 3.1 ns without the
+gates, since a gate is slower than the buffer whose place it takes. The
+integration notes give the figures of each domain.
 
 Scan
 ----
