@@ -47,6 +47,10 @@ proc walk_clock_tree {} {
       set cell [get_cells -of_objects $load]
       set outputs [clock_output_pins $cell]
       if {[llength $outputs] == 0} {
+        # An antenna diode on a clock net is a tree pin, not a sink: it has no clock to arrive.
+        if {[string match *__diode_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+          continue
+        }
         lappend ::tree_sinks $load
         if {$gate ne ""} {
           dict lappend ::sinks_below $gate $load
