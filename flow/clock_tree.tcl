@@ -89,18 +89,49 @@ proc off_macros {point} {
   list $x $y
 }
 
-# Spokes run up or down the centre channel first and then across. A spoke longer than the
-# repeat distance gets evenly spaced repeaters on that path, so no wire nears the slew limit.
+# A spoke runs up or down first and then across, or across first and then up or down, whichever
+# of the two paths lies less over the macros, whose layers the clock cannot cross; up or down
+# first where both are clear. A spoke longer than the repeat distance gets evenly spaced
+# repeaters on that path, so no wire nears the slew limit.
+proc span_over_macros {x0 y0 x1 y1} {
+  set covered 0.0
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$y0 == $y1} {
+      if {$y0 > $by0 && $y0 < $by1} {
+        set low [expr {max(min($x0, $x1), $bx0)}]
+        set high [expr {min(max($x0, $x1), $bx1)}]
+        set covered [expr {$covered + max(0.0, $high - $low)}]
+      }
+    } elseif {$x0 > $bx0 && $x0 < $bx1} {
+      set low [expr {max(min($y0, $y1), $by0)}]
+      set high [expr {min(max($y0, $y1), $by1)}]
+      set covered [expr {$covered + max(0.0, $high - $low)}]
+    }
+  }
+  return $covered
+}
+
 proc spoke_path_points {start end} {
   lassign $start x0 y0
   lassign $end x1 y1
   set rise [expr {abs($y1 - $y0)}]
-  set length [expr {$rise + abs($x1 - $x0)}]
+  set run [expr {abs($x1 - $x0)}]
+  set length [expr {$rise + $run}]
+  set upright [expr {[span_over_macros $x0 $y0 $x0 $y1] + [span_over_macros $x0 $y1 $x1 $y1]}]
+  set level [expr {[span_over_macros $x0 $y0 $x1 $y0] + [span_over_macros $x1 $y0 $x1 $y1]}]
+  set across_first [expr {$level < $upright}]
   set count [expr {int(ceil($length / $::spoke_repeat_distance)) - 1}]
   set points {}
   for {set index $count} {$index >= 1} {incr index -1} {
     set along [expr {$length * $index / ($count + 1)}]
-    if {$along <= $rise} {
+    if {$across_first} {
+      if {$along <= $run} {
+        set point [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y0]
+      } else {
+        set point [list $x1 [expr {$y0 + ($y1 > $y0 ? $along - $run : $run - $along)}]]
+      }
+    } elseif {$along <= $rise} {
       set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
     } else {
       set across [expr {$along - $rise}]
@@ -163,7 +194,13 @@ proc output_net {inst} {
 set west_bank [[$block findInst u_residual_ring.u_bank1.u_macro] getBBox]
 set east_bank [[$block findInst u_residual_ring.u_bank2.u_macro] getBBox]
 set hub_x [microns [expr {([$west_bank xMax] + [$east_bank xMin]) / 2}]]
-set hub_y [microns [expr {([$west_bank yMin] + [$west_bank yMax]) / 2}]]
+# The hub stands at hub_rise above the channel's south end, where the cells that do not fit the
+# 40 um channel spill into the open rows below the macros; empty puts it at the channel's middle.
+if {$hub_rise eq ""} {
+  set hub_y [microns [expr {([$west_bank yMin] + [$west_bank yMax]) / 2}]]
+} else {
+  set hub_y [expr {[microns [$west_bank yMin]] + $hub_rise}]
+}
 set hub [list $hub_x $hub_y]
 set drawn_cells {}
 set drawn_nets {}
@@ -310,10 +347,47 @@ proc split_sinks {pins {size {}} {extent {}}} {
 # hub share one spoke to a sub-hub buffer at their centroid, which reaches them over short wires
 # and takes the place of the spoke's last repeater; the others get a spoke each. Each hub driver (a gate, or the clk_fast hub buffer in place of a
 # gate) drives its spokes, through root buffers where they are many.
+# A group of fewer than tap_min_sinks sinks (a lone spare flop far from the logic, for example)
+# joins the group whose centroid lies nearest, within tap_merge_reach, rather than taking a long
+# spoke of its own. One out of that reach keeps its own spoke and tap.
+proc merge_small_groups {groups} {
+  set large {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] < $::tap_min_sinks} {
+      lappend small $group
+    } else {
+      lappend large $group
+    }
+  }
+  if {[llength $large] == 0} {
+    return $groups
+  }
+  set centres [lmap group $large { centroid $group }]
+  set kept {}
+  foreach group $small {
+    set point [centroid $group]
+    set best 0
+    for {set index 1} {$index < [llength $large]} {incr index} {
+      if {[manhattan $point [lindex $centres $index]] < [manhattan $point [lindex $centres $best]]} {
+        set best $index
+      }
+    }
+    set distance [manhattan $point [lindex $centres $best]]
+    if {$distance > $::tap_merge_reach} {
+      lappend kept $group
+      continue
+    }
+    lset large $best [concat [lindex $large $best] $group]
+    utl::report "clock sinks: [llength $group] joined a tap group [format %.0f $distance] um away"
+  }
+  return [concat $large $kept]
+}
+
 proc draw_spokes {label pins} {
   set taps {}
   set index 0
-  foreach group [split_sinks $pins] {
+  foreach group [merge_small_groups [split_sinks $pins]] {
     set point [centroid $group]
     set tap [drive_pins ${label}_${index}_far [tap_cell [llength $group]] $group $point]
     incr index
@@ -415,7 +489,6 @@ draw_spokes clock_fast $fast_pins
 # A register-group gate takes the place of a tap: its clock comes from the end of the nearest
 # clk_fast spoke, or from a spoke of its own where none ends near it, so that its flops lie one
 # gate behind the spoke like the others lie one tap behind it.
-set roots [lsort [lmap inst [$block getInsts] { expr {[string match clock_fast_root_* [$inst getName]] ? $inst : [continue]} }]]
 set orphans {}
 foreach gate $group_gates {
   set clock_pin [$gate findITerm CLK]
@@ -442,24 +515,48 @@ foreach gate $group_gates {
 # clk_fast flops now stand behind gates, so few clk_fast spokes are left to reach them) take one
 # spoke whose end cell drives their clock pins, rather than one spoke each from the crowded hub.
 set index 0
+set group_starts {}
 foreach group [split_sinks $orphans $group_gate_spoke_size $group_gate_spoke_extent] {
   set name clock_group_[incr index]
   set tap [drive_pins ${name}_far $::group_spoke_end $group [centroid $group]]
   spoke_to $name $tap $hub
   set near [$block findInst ${name}_near]
-  if {[llength $roots] > 0} {
-    set root [lindex [lsort -integer -index 0 [lmap root $roots { list [llength [clock_loads [output_net $root]]] $root }]] 0 1]
-    [$near findITerm A] disconnect
-    [$near findITerm A] connect [output_net $root]
-  } else {
-    set root $trunk_end
+  # With no end cell the spoke's last cell drives the gates' clock pins over its own wire, as a
+  # spoke's last cell drives its tap; the end cell only stood where the wire ends.
+  if {!$group_spoke_end_kept} {
+    set spoke_net [[$tap findITerm A] getNet]
+    set end_net [output_net $tap]
+    foreach clock_pin $group {
+      $clock_pin disconnect
+      $clock_pin connect $spoke_net
+    }
+    set drawn_cells [lsearch -all -inline -not -exact $drawn_cells $tap]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $end_net
+    set tap [[lindex $group 0] getInst]
+    lappend drawn_nets $spoke_net
   }
-  lappend drawn_nets [[$tap findITerm A] getNet] [output_net $tap]
+  lappend group_starts [list [lindex [pin_location [$near findITerm A]] 0] $near]
+  if {$group_spoke_end_kept} {
+    lappend drawn_nets [[$tap findITerm A] getNet] [output_net $tap]
+  }
   foreach clock_pin $group {
     set gate [$clock_pin getInst]
     dict set tap_sinks [$gate getName] [sample_pins [clock_loads [output_net $gate]]]
   }
-  utl::report "clock gates [lmap pin $group { [$pin getInst] getName }]: spoke $name of their own from [$root getName]"
+  utl::report "clock gates [lmap pin $group { [$pin getInst] getName }]: spoke $name of their own"
+}
+# The shared spokes start from roots of their own at the hub, one for every root_spokes of them,
+# so that the trunk's end drives the same few loads however the flops fall into groups.
+set group_starts [lsort -real -index 0 $group_starts]
+set group_roots [expr {[llength $group_starts] > $root_spokes ? int(ceil(double([llength $group_starts]) / $root_spokes)) : 0}]
+for {set root 0} {$root < $group_roots} {incr root} {
+  set first [expr {$root * [llength $group_starts] / $group_roots}]
+  set last [expr {($root + 1) * [llength $group_starts] / $group_roots - 1}]
+  set inputs [lmap start [lrange $group_starts $first $last] { [lindex $start 1] findITerm A }]
+  set cell [drive_pins clock_group_root_$root $clock_buffer $inputs $hub]
+  lappend drawn_nets [output_net $cell]
+  utl::report "clock group root $root: [llength $inputs] shared spokes"
 }
 
 # drawn cells stay where they are, the trunk gets wide wires with double spacing
@@ -605,3 +702,4 @@ proc balance_taps {} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+

@@ -83,9 +83,14 @@ set layout_threads 8
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_first_offset 15
+# height of the hub above the residual row's south edge, in um; empty for the row's middle
+set hub_rise -20
 set tap_group_size 200
 set tap_group_extent 400
-set root_spokes 12
+# a group of fewer sinks joins the nearest group within the reach
+set tap_min_sinks 4
+set tap_merge_reach 400
+set root_spokes 6
 # taps that one sub-hub may serve; 1 gives every tap a spoke of its own
 set subhub_taps 1
 set subhub_extent 900
@@ -105,8 +110,10 @@ set group_gate_reach 250
 # gates beyond that reach share a spoke with those within this extent, up to this many
 set group_gate_spoke_extent 300
 set group_gate_spoke_size 16
-# a shared spoke ends in a strong cell, which stands in the place of a tap
+# a shared spoke is drawn to a strong cell at the gates' centroid, which stands in the place of a tap
 set group_spoke_end sky130_fd_sc_hd__clkbuf_16
+# 0: the end cell is removed once the spoke is drawn, and the spoke's last cell drives the gates
+set group_spoke_end_kept 0
 set balance_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set near_floors {200 sky130_fd_sc_hd__clkbuf_2 400 sky130_fd_sc_hd__clkbuf_4 600 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
 set tap_balance_rounds 12
@@ -114,7 +121,7 @@ set clock_gate_masters sky130_fd_sc_hd__sdlclkp_*
 set divider_gate_pattern u_clock_reset.u_gate_*.u_cell
 # latest arrival at the end of each level of the tree, the leaves being held to the insertion limit
 set clock_level_budgets {
-  ss_100C_1v60 {trunk 0.65 hub 1.6 spoke 3.3}
+  ss_100C_1v60 {trunk 0.65 hub 1.65 spoke 3.3}
   tt_025C_1v80 {trunk 0.42 hub 1.0 spoke 2.1}
   ff_n40C_1v95 {trunk 0.3 hub 0.7 spoke 1.35}
 }
