@@ -411,8 +411,8 @@ capture's flops lie along all four residual macros, so u_cg_capture sits at
 the hub as the read capture's unit gate. Group gates sit at leaf level
 beside their flops in place of the tap that drives them, and are fed by
 ungated clk_fast spokes, so that no sink is behind two gates. Only the leaf
-nets below a group gate stop when it closes. The SRAM gates sit at the
-hub in place of the spoke buffer of their pin. The remaining clk_mem logic
+nets below a group gate stop when it closes. The SRAM gates are placed
+like group gates, each beside its macro's clock pin, and fed the same way. The remaining clk_mem logic
 (sample writer, mover control, residual ring, scheduler, symbol output and
 the core side of the register file), the phase counter and the clk_sym and
 pclk registers are not gated.
@@ -903,23 +903,30 @@ row's ends are the longest branches, so logic is kept near the centre and
 the read capture flops sit along the macros that they serve.
 
 The distribution above the leaves is drawn from the floorplan. A pair of
-inverters carries clk_fast up the centre channel to a hub between the
-second and third residual macros, where the divider gates, the unit clock
+inverters carries clk_fast up the open column south of the centre channel
+to a hub at the channel's south mouth, 20 um below the residual row, between
+the second and third residual macros. The divider gates, the unit clock
 gates (those whose sinks do not fit one leaf group) and the phase counter
-sit. The trunk's end drives them and the clk_fast root buffers directly,
-so a gate at the hub stands in the place of a root buffer. The roots (one
-for every twelve spokes) drive spokes, one buffer at the hub and one tap at
-the centroid of a group of at most 200 sinks within 400 um; spokes longer
-than 1,000 um are repeated and those longer than 1,400 um are routed wide.
-A register-group gate takes the place of a tap: its clock pin is on the end
-of a clk_fast spoke within 250 um, or, where none ends near it, on a spoke
-that it shares with the other gates within 300 um and that ends in a
-clkbuf_16. The tree builder adds only the leaves under the taps and the
-group gates. Early taps and gates are slowed in shift mode at ss, first by
-smaller spoke cells and then by delay cells, to within 0.3 ns of the
-latest. Every sink thus lies behind exactly one gate or root buffer, and
-the three domains end at about 3.3 ns at ss, against 3.1 ns without the
-gates, since a gate is slower than the buffer whose place it takes. The
+sit there, with their roots: the channel itself is 40 um wide between the
+macros' halos, too narrow for the hub's hundred cells and the spokes that
+leave it. The trunk's end drives the gates and the clk_fast root buffers
+directly, so a gate at the hub stands in the place of a root buffer. The
+roots (one for every six spokes) drive spokes, one buffer at the hub and
+one tap at the centroid of a group of at most 200 sinks within 400 um; a
+group of fewer than four sinks joins the nearest group within 400 um. A
+spoke runs up or down first and then across, or across first where that
+path lies less over the macros, whose layers the clock cannot cross.
+Spokes longer than 1,000 um are repeated and those longer than 1,400 um
+are routed wide. A register-group gate takes the place of a tap: its clock
+pin is on the end of a clk_fast spoke within 250 um, or, where none ends
+near it, on a spoke that it shares with the other gates within 300 um,
+whose last cell drives their clock pins; the shared spokes have roots of
+their own at the hub. The tree builder adds only the leaves under the taps
+and the group gates. Early taps and gates are slowed in shift mode at ss,
+first by smaller spoke cells and then by delay cells, to within 0.3 ns of
+the latest. Every sink thus lies behind exactly one gate or root buffer,
+and the three domains end at about 3.3 ns at ss, against 3.1 ns without
+the gates, since a gate is slower than the buffer whose place it takes. The
 integration notes give the figures of each domain.
 
 Scan

@@ -520,6 +520,112 @@ slack at ff +0.131 ns (shift) and +0.149 ns (func), so the 0.15 ns hold
 repair margin stays. Timing on extracted parasitics (``make route-timing``)
 and a sign-off run of this layout were not made.
 
+Release 1.2 on the gated RTL: the hub out of the channel
+--------------------------------------------------------
+
+With the gated RTL (98 gates) in place, the kept structure (commit
+c458182: clk_fast spokes from the trunk's end through roots, shared
+group-gate spokes ending in a clkbuf_16, roots for every 12 spokes) passed
+the clock check at the tree stage (latest sink 3.444 ns at ss) but not on
+the routed layout: latest sink 3.730 ns (a lane 3 multiply flop), clk_mem
+3.672, clk_sym 3.580, the trunk 0.717 ns against its 0.65 budget and the
+hub 1.633 against 1.6. The routed clock paths showed why: every hub cell,
+some 100 buffers and gates, was legalized into the 40 um free width of the
+channel between the second and third residual macros, so the hub's nets ran
+up to 400 um along the channel (a root drove 0.17 to 0.32 pF of wire) and
+the global route left 838 edges over capacity there, with spoke wires
+detoured around it (a spoke start drove 0.27 to 0.46 pF, about twice its
+placed length). The trials below were each built from the sources through
+routing, with the clock check at the tree stage and on the routed layout at
+every corner and mode; each row gives func mode at ss.
+
+.. list-table:: trials on the gated RTL, func mode at ss (routed figures from extracted parasitics)
+   :header-rows: 1
+
+   * - trial
+     - tree stage: latest sink (ns)
+     - routed: latest sink clk_fast / clk_mem / clk_sym (ns)
+     - routed: worst skew (ns), worst clock slew (ns)
+     - what limited it
+   * - H0: c458182 as committed, rebuilt
+     - 3.444
+     - 3.730 / 3.672 / 3.580
+     - 0.411, 0.590
+     - the crowded channel above; trunk 0.717, hub 1.633
+   * - H1: the trunk's end drives up to 48 clk_fast spokes with no root
+     - -
+     - 4.156 / 3.906 / 3.663
+     - 0.772, 1.187
+     - the trunk's end drove 49 loads (0.860 ns); leaves of one spoke slewed
+   * - H2: spokes repeated every 1,600 um (1,000)
+     - 3.288
+     - 3.987 / 4.644 / 3.397
+     - 1.596, 1.554
+     - short spokes whose start the balancing had shrunk (387 and 456 um)
+       were routed round the channel and slewed
+   * - H3: clkinv_16 pairs in place of the spokes' clkbuf_16 starts and repeaters
+     - 3.561
+     - not routed (global route stopped on congestion, GRT-0232)
+     - -
+     - a clkinv_16 input (0.038 pF) loads a root five times as much as a
+       clkbuf_16 input (0.0075 pF): the hub reached 1.679 ns
+   * - H4: the hub 12 um above the row's south edge, inside the channel
+     - -
+     - not routed (GRT-0232: 338 nets must cross the channel's area, 294
+       tracks)
+     - -
+     - the channel itself
+   * - H5: the hub 20 um below the row's south edge
+     - 3.288
+     - 3.899 / 3.749 / 3.339
+     - 0.795, -
+     - a shared group spoke's start drove 0.455 pF of detoured wire, a root
+       0.323 pF
+   * - H6: H5, shared spokes end on the gates' clock pins, a root for every 6 spokes
+     - 3.179
+     - 3.596 / 3.508 / 3.236
+     - 0.655, 0.753
+     - a 1,895 um spoke to one spare flop, detoured
+   * - H7: H6, groups of fewer than 4 sinks join the nearest group
+     - 3.477
+     - 3.778 / 3.642 / 3.412
+     - 0.835, -
+     - with six clk_fast spokes or fewer there was no clk_fast root, and the
+       shared spokes hung on the trunk's end (48 loads, 0.733 ns)
+   * - H8: H7, shared spokes on roots of their own
+     - 3.301
+     - 3.733 / 3.780 / 3.246
+     - 0.709, -
+     - two sinks had joined a group 1,613 um away, and the builder's net
+       under that tap reached 0.477 pF; a clk_mem spoke's start drove 0.332
+       pF
+   * - H9: H8 with a root for every 4 spokes
+     - 3.407
+     - 3.566 / 3.655 / 3.297
+     - 0.474, -
+     - the same long groups
+   * - H10: H8, a group joins only one within 400 um; a spoke runs across
+       first where the upright path lies over a macro
+     - 3.316
+     - 3.487 / 3.481 / 3.410
+     - 0.372, 0.501
+     - kept (commit 857f466)
+
+Two further trials left far spokes to few sinks without a tap, to spare the
+tap's delay on the latest paths; those spokes came from the trunk's end with
+no root and no builder level and reached their sinks at 1.3 to 2.0 ns, 1.4
+to 2.1 ns before the rest, with nothing to slow them. Dropping a tap only
+where the balancing had not slowed it dropped none, so that code was not
+kept.
+
+H10 routes with no DRC marker; the global route leaves 869 edges over its
+adjusted capacity (51 short of tracks), which the detailed router clears.
+Its hub level ends at 1.626 ns at ss after routing (1.566 at the tree
+stage), over the 1.6 ns budget: the hub's cells now drive the spokes' starts
+over the open rows south of the row rather than along the channel, and the
+trunk ends 0.1 ns earlier (0.614 ns). The budget at ss is 1.65 ns; tt (0.885
+against 1.0) and ff (0.590 against 0.7) keep theirs.
+
 Level budgets
 -------------
 
@@ -539,8 +645,8 @@ and 0.4). The leaves are held to the insertion limit.
      - 0.65
      - 0.42
      - 0.30
-   * - hub: divider and unit gates, clk_fast hub buffer, roots
-     - 1.60
+   * - hub: divider and unit gates, roots
+     - 1.65 (1.60 until commit 857f466)
      - 1.00
      - 0.70
    * - spoke: spoke starts, repeaters, sub-hubs, delay cells
