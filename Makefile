@@ -257,12 +257,13 @@ scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 .PHONY: checks
 checks: layout cell-report scan-sim-final four-state clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad
 	$(MAKE) equiv equiv-placed equiv-bad
-	$(MAKE) clock-check clock-check-bad handoff handoff-bad gating-check-bad
+	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 
-# The gating check prints the sign-off's power by unit beside each gate's open share.
+# The gating check prints the sign-off's power by unit beside each gate's open share, so it and
+# its failing case follow the sign-off.
 signoff: checks
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) gating-check
+	$(MAKE) gating-check gating-check-bad
 
 clean: flow-clean
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR) $(COUNTER_PROOF_DIR) $(GATING_DIR)
