@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/settings.tcl
 set_thread_count $layout_threads
 read_libraries
-read_db $flow_dir/7_route.odb
+read_db $flow_dir/8_repair.odb
 
 # fill what routing left open, supplies of every cell
 filler_placement $fill_masters

@@ -209,6 +209,30 @@ soft_blockage $x0 $y0 $x1 $y1
 proc edge_range {low high} {
   format "%.2f-%.2f" $low $high
 }
+# Pins stand where an earlier release put them, when the settings name that release's positions:
+# each gets that release's own shape, in database units, and is fixed.
+proc fixed_pin {name layer_name x0 y0 x1 y1} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name for a fixed pin"
+  }
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "no layer $layer_name for pin $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+}
+if {$pin_positions ne ""} {
+  if {[$block getDefUnits] != 1000} {
+    error "the pin positions are in units of 1000 per um, the database has [$block getDefUnits]"
+  }
+  source $pin_positions
+} else {
 set_io_pin_constraint -region left:* -pin_names [get_ports $west_pins]
 set_io_pin_constraint -region right:* -pin_names [get_ports $east_pins]
 set_io_pin_constraint -region top:* -pin_names [get_ports $north_pins]
@@ -217,5 +241,6 @@ set_io_pin_constraint -region bottom:[edge_range [expr {$centre_x - $centre_pin_
 set_io_pin_constraint -region bottom:[edge_range [expr {$centre_x + $centre_pin_window + 20}] [expr {$centre_x + 600}]] \
   -pin_names [get_ports $south_pins]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 save_stage 1_floorplan

@@ -44,7 +44,7 @@ $(FLOW_DIR)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
 	sed -e 's/^\( *\)DIRECTION INPUT *;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_LIBS) $(FLOW_LEFS) $(call content,$(FLOW_SCRIPTS)/floorplan.tcl) \
-  $(call content,$(FLOW_SCRIPTS)/settings.tcl)
+  $(call content,$(FLOW_SCRIPTS)/settings.tcl) $(call content,$(FLOW_SCRIPTS)/pin_positions.tcl)
 	$(call run_stage,floorplan)
 
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(call content,$(FLOW_SCRIPTS)/pdn.tcl) $(call content,$(FLOW_SCAN_SWAP)) $(call content,$(FLOW_SCAN_HELPERS))
@@ -178,7 +178,12 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SDC) $(call content
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(call content,$(FLOW_SCRIPTS)/route.tcl) $(call content,$(LAYOUT_REPORTS))
 	$(call run_layout_stage,route)
 
-$(FLOW_DIR)/larache_rx.odb: $(FLOW_DIR)/7_route.odb $(call content,$(FLOW_SCRIPTS)/finish.tcl)
+# the last slew and capacitance misses, found on extracted wires and mended on the routed database
+$(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/7_route.odb $(call content,$(FUNC_SDC)) $(call content,$(FLOW_SCRIPTS)/post_route_repair.tcl) \
+  $(call content,$(LAYOUT_REPORTS))
+	$(call run_layout_stage,post_route_repair)
+
+$(FLOW_DIR)/larache_rx.odb: $(FLOW_DIR)/8_repair.odb $(call content,$(FLOW_SCRIPTS)/finish.tcl)
 	$(call run_layout_stage,finish)
 
 # the GDS is merged by the open tool from the DEF and the cells' own layouts

@@ -10,9 +10,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# pins follow a first placement
-global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# pins follow a first placement, unless they stand where an earlier release put them
+if {$pin_positions eq ""} {
+  global_placement -skip_io -density $place_density
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 global_placement -density $place_density
 if {$::env(FLOW_SCAN_STITCH) ne ""} {
   source $::env(FLOW_SCAN_STITCH)

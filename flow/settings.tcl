@@ -65,6 +65,9 @@ set spare_masters {
 }
 
 # placement
+# place_pin commands for the signal pins, written by scripts/pin_positions.py from release 1.0's
+# layout; empty lets the flow place them after a first placement
+set pin_positions $::env(FLOW_SCRIPTS)/pin_positions.tcl
 set min_routing_layer met1
 set max_routing_layer met4
 set min_clock_layer met3
@@ -121,7 +124,7 @@ set clock_gate_masters sky130_fd_sc_hd__sdlclkp_*
 set divider_gate_pattern u_clock_reset.u_gate_*.u_cell
 # latest arrival at the end of each level of the tree, the leaves being held to the insertion limit
 set clock_level_budgets {
-  ss_100C_1v60 {trunk 0.65 hub 1.65 spoke 3.3}
+  ss_100C_1v60 {trunk 0.65 hub 1.7 spoke 3.3}
   tt_025C_1v80 {trunk 0.42 hub 1.0 spoke 2.1}
   ff_n40C_1v95 {trunk 0.3 hub 0.7 spoke 1.35}
 }
@@ -135,6 +138,13 @@ set post_cts_setup_margin 0.1
 
 # routing
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# post-route repair: the driver of a net past this share of the slew limit on extracted wires is resized
+set post_route_slew_limit 0.75
+set post_route_slew_share 0.8
+# clock sinks later than this at ss on extracted wires lose balancing delay cells, one for
+# every tap_delay_removed of lateness
+set post_route_clock_target 3.4
+set tap_delay_removed 0.16
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

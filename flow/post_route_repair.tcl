@@ -1,0 +1,274 @@
+# Post-route repair on extracted wires, as a scripted ECO on the routed database. Repair at
+# global route judges wires by their estimates; a net that the detailed router takes round a
+# crowded area can come out several times longer. Each signal net with a pin over a share of
+# the slew limit at ss on extracted wires gets its driver's next drive strength (the one net
+# over its capacitance limit in the first routed layout was also over the slew limit). Clock
+# sinks over a target lose balancing delay cells on their path. The resized cells alone are
+# legalized, every other cell locked, and the changed nets are routed again.
+source $::env(FLOW_SCRIPTS)/settings.tcl
+source $::env(FLOW_SCRIPTS)/layout_reports.tcl
+set_thread_count $layout_threads
+read_libraries
+read_db $flow_dir/7_route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# func mode at ss on extracted wires, as the sign-off judges slew
+set ::env(SIGNOFF_ROLE) slow
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+set libraries [list [file rootname [file tail $slow_lib]] {*}[lmap master $sram_masters { format %s_TT_1p8V_25C_lib $master }]]
+define_scene func_ss -mode func -liberty $libraries
+extract_parasitics -ext_model_file $rc_rules(ss) -for_timing
+read_sdc -mode func $::env(FUNC_SDC)
+
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc barred {name} {
+  foreach pattern $::dont_use {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the next larger drive of the same function, or nothing
+proc stronger {master} {
+  if {![regexp {^(.*)_(\d+)$} $master - family size]} {
+    return ""
+  }
+  set best ""
+  foreach library [$::db getLibs] {
+    foreach other [$library getMasters] {
+      set name [$other getName]
+      if {![regexp "^[string map {. \\.} $family]_(\\d+)\$" $name - other_size] || $other_size <= $size || [barred $name]} {
+        continue
+      }
+      if {$best eq "" || $other_size < [lindex $best 1]} {
+        set best [list $name $other_size]
+      }
+    }
+  }
+  lindex $best 0
+}
+
+set resized {}
+set unmended {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match clock_* [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net eq ""} {
+    continue
+  }
+  set slew [net_slew $sta_net]
+  if {$slew <= $post_route_slew_share * $post_route_slew_limit} {
+    continue
+  }
+  set larger [stronger [$master getName]]
+  if {$larger eq ""} {
+    lappend unmended [list [$inst getName] [$master getName] $slew]
+    continue
+  }
+  lappend resized [list $inst [$master getName] $larger $slew]
+}
+
+# Clock sinks later than the target on extracted wires lose delay cells of the balancing that
+# stand on their path: routing slows some leaf nets more than the placement estimates did, and
+# a tap or gate that the balancing slowed can end among the latest. The delay cells nearest the
+# sink go, one for every tap_delay_removed of lateness, as long as its path has them.
+proc clock_driver_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "NULL"
+  }
+  return [$driver getInst]
+}
+
+proc delay_cells_above {iterm} {
+  set cells {}
+  set inst [clock_driver_inst $iterm]
+  while {$inst ne "NULL"} {
+    if {[string match *_delay_* [$inst getName]]} {
+      lappend cells $inst
+    }
+    # through a gate to the delay cells that the balancing put ahead of its clock pin
+    set input [$inst findITerm [expr {[string match $::clock_gate_masters [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set inst [clock_driver_inst $input]
+  }
+  return $cells
+}
+
+set late_sinks 0
+set removals [dict create]
+set sink_pins [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {clk0 clk1} {
+      lappend sink_pins [get_pins [$inst getName]/$name]
+    }
+  }
+}
+foreach pin $sink_pins {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6 || $time <= $post_route_clock_target} {
+    continue
+  }
+  incr late_sinks
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "no database pin for [get_full_name $pin]"
+  }
+  set cells [delay_cells_above $iterm]
+  set wanted [expr {min([llength $cells], int(ceil(($time - $post_route_clock_target) / $tap_delay_removed)))}]
+  foreach inst [lrange $cells 0 [expr {$wanted - 1}]] {
+    dict set removals [$inst getName] $inst
+  }
+}
+set removed_nets {}
+set moved_pins {}
+dict for {name inst} $removals {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  # the drawn tree is dont_touch for the resizer; the ECO lifts that on what it edits
+  $inst setDoNotTouch 0
+  $input_net setDoNotTouch 0
+  $output_net setDoNotTouch 0
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $held
+      lappend moved_pins [list [$load getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  odb::dbInst_destroy $inst
+  $input_net setDoNotTouch 1
+  odb::dbNet_destroy $output_net
+}
+# A chain can lose two cells in a row, so the nets to route again are read from the moved pins
+# once every removal is done.
+foreach entry $moved_pins {
+  lassign $entry name term
+  set load [$block findInst $name]
+  if {$load ne "NULL"} {
+    lappend removed_nets [[$load findITerm $term] getNet]
+  }
+}
+utl::report "post-route repair: $late_sinks clock sinks after [format %.3f $post_route_clock_target] ns at ss,\
+  [dict size $removals] delay cells removed"
+
+file mkdir $flow_dir/reports
+set report [open $flow_dir/reports/post_route_repair.rpt w]
+puts $report [format "drivers of nets over %.2f ns of slew, func mode at ss, extracted" \
+  [expr {$post_route_slew_share * $post_route_slew_limit}]]
+foreach entry $resized {
+  lassign $entry inst master larger slew
+  puts $report [format "resized  %-24s %-28s %-28s %.3f" [$inst getName] $master $larger $slew]
+}
+foreach entry $unmended {
+  lassign $entry name master slew
+  puts $report [format "no larger cell  %-24s %-28s %.3f" $name $master $slew]
+}
+foreach name [lsort [dict keys $removals]] {
+  puts $report "delay cell removed  $name"
+}
+close $report
+utl::report "post-route repair: [llength $resized] drivers resized, [llength $unmended] without a larger cell"
+
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $decap_masters [[$inst getMaster] getName]] >= 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    odb::dbInst_destroy $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set touched {}
+foreach net $removed_nets {
+  dict set touched $net 1
+}
+set moving {}
+foreach entry $resized {
+  lassign $entry inst master larger
+  $inst swapMaster [$db findMaster $larger]
+  dict set moving $inst 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched $net 1
+    }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+    lappend locked $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+dict for {net -} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+# Antennas are repaired on the nets to be routed again alone; the other nets keep their wires,
+# which the router's own check passed, and are held while the repair runs.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+foreach net $held {
+  $net setDoNotTouch 0
+}
+filler_placement [concat $decap_masters $fill_masters]
+global_connect
+detailed_route -output_drc $flow_dir/reports/post_route_repair_drc.rpt -verbose 1
+check_antennas -report_file $flow_dir/reports/post_route_antenna.rpt
+check_wiring
+save_stage 8_repair
