@@ -64,6 +64,7 @@ proc stronger {master} {
 
 set resized {}
 set unmended {}
+set split {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     continue
@@ -82,10 +83,40 @@ foreach net [$block getNets] {
     continue
   }
   set slew [net_slew $sta_net]
-  if {$slew <= $post_route_slew_share * $post_route_slew_limit} {
+  set threshold [expr {$post_route_slew_share * $post_route_slew_limit}]
+  if {$slew <= $threshold} {
     continue
   }
+  # Where the wire, not the driver, makes the slew (the driver's own output well under its far
+  # pins), or the driver is at its largest, a buffer halfway to the slow pins halves the wire
+  # that each drives; otherwise the driver takes its next drive strength.
+  set driver_slew 0
+  set far {}
+  set far_names {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver_slew [get_property $pin slew_max]
+    } elseif {[get_property $pin slew_max] > $threshold} {
+      lappend far [sta::sta_to_db_pin $pin]
+      lappend far_names [get_full_name $pin]
+    }
+  }
   set larger [stronger [$master getName]]
+  if {[llength $far] > 0 && ($larger eq "" || $driver_slew < $post_route_wire_share * $slew)} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set dbu_um [$block getDbUnitsPerMicron]
+    set mid_x [expr {($dx + $sum_x / [llength $far]) / 2.0 / $dbu_um}]
+    set mid_y [expr {($dy + $sum_y / [llength $far]) / 2.0 / $dbu_um}]
+    lappend split [list [$net getName] $far_names [list $mid_x $mid_y] $slew]
+    continue
+  }
   if {$larger eq ""} {
     lappend unmended [list [$inst getName] [$master getName] $slew]
     continue
@@ -200,11 +231,16 @@ foreach entry $unmended {
   lassign $entry name master slew
   puts $report [format "no larger cell  %-24s %-28s %.3f" $name $master $slew]
 }
+foreach entry $split {
+  lassign $entry net_name pin_names location slew
+  puts $report [format "buffered halfway  %-24s %d pins  at (%.1f, %.1f)  %.3f" $net_name [llength $pin_names] {*}$location $slew]
+}
 foreach name [lsort [dict keys $removals]] {
   puts $report "delay cell removed  $name"
 }
 close $report
-utl::report "post-route repair: [llength $resized] drivers resized, [llength $unmended] without a larger cell"
+utl::report "post-route repair: [llength $resized] drivers resized, [llength $split] wire-bound nets buffered halfway,\
+  [llength $unmended] without a larger cell"
 
 remove_fillers
 foreach inst [$block getInsts] {
@@ -234,6 +270,25 @@ foreach entry $resized {
     }
   }
 }
+# the buffers halfway along wire-bound nets, each driving the net's slow pins
+set index 0
+foreach entry $split {
+  lassign $entry net_name pin_names location
+  set buffer [insert_buffer -buffer_cell $post_route_buffer -load_pins [get_pins $pin_names] -location $location \
+    -buffer_name post_route_buffer -net_name post_route_net]
+  if {[catch {sta::sta_to_db_inst $buffer} buffer_inst]} {
+    set buffer_inst $buffer
+  }
+  dict set moving $buffer_inst 1
+  foreach iterm [$buffer_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched $net 1
+    }
+  }
+  incr index
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {

@@ -87,7 +87,7 @@ set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_first_offset 15
 # height of the hub above the residual row's south edge, in um; empty for the row's middle
-set hub_rise -20
+set hub_rise -60
 set tap_group_size 200
 set tap_group_extent 400
 # a group of fewer sinks joins the nearest group within the reach
@@ -141,6 +141,10 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # post-route repair: the driver of a net past this share of the slew limit on extracted wires is resized
 set post_route_slew_limit 0.75
 set post_route_slew_share 0.8
+# a net whose driver's own slew is under this share of its worst pin's is bound by its wire, and
+# gets a buffer halfway
+set post_route_wire_share 0.7
+set post_route_buffer sky130_fd_sc_hd__buf_8
 # clock sinks later than this at ss on extracted wires lose balancing delay cells, one for
 # every tap_delay_removed of lateness
 set post_route_clock_target 3.4
