@@ -412,10 +412,10 @@ the hub as the read capture's unit gate. Group gates sit at leaf level
 beside their flops in place of the tap that drives them, and are fed by
 ungated clk_fast spokes, so that no sink is behind two gates. Only the leaf
 nets below a group gate stop when it closes. The SRAM gates are placed
-like group gates, each beside its macro's clock pin, and fed the same way. The remaining clk_mem logic
-(sample writer, mover control, residual ring, scheduler, symbol output and
-the core side of the register file), the phase counter and the clk_sym and
-pclk registers are not gated.
+like group gates, each beside its macro's clock pin, and fed the same way.
+The remaining clk_mem logic (sample writer, mover control, residual ring,
+scheduler, symbol output and the core side of the register file), the
+phase counter and the clk_sym and pclk registers are not gated.
 
 Every enable is timed by the clock gating check at the gate's CLK pin,
 which the tree reaches before the flops, with setup at ss and hold at ff
@@ -904,12 +904,13 @@ the read capture flops sit along the macros that they serve.
 
 The distribution above the leaves is drawn from the floorplan. A pair of
 inverters carries clk_fast up the open column south of the centre channel
-to a hub at the channel's south mouth, 20 um below the residual row, between
+to a hub 60 um below the residual row, in line with the channel between
 the second and third residual macros. The divider gates, the unit clock
 gates (those whose sinks do not fit one leaf group) and the phase counter
 sit there, with their roots: the channel itself is 40 um wide between the
 macros' halos, too narrow for the hub's hundred cells and the spokes that
-leave it. The trunk's end drives the gates and the clk_fast root buffers
+leave it, and a hub just below the row blocked the signals that run along
+it. The trunk's end drives the gates and the clk_fast root buffers
 directly, so a gate at the hub stands in the place of a root buffer. The
 roots (one for every six spokes) drive spokes, one buffer at the hub and
 one tap at the centroid of a group of at most 200 sinks within 400 um; a

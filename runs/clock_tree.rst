@@ -618,6 +618,65 @@ to 2.1 ns before the rest, with nothing to slow them. Dropping a tap only
 where the balancing had not slowed it dropped none, so that code was not
 kept.
 
+H10's own sign-off (commit ba470fc's build) then failed in two ways that the
+clock check does not see: 125 of the 142 signal pins had moved from
+release 1.0's places, since the flow placed the pins after a first
+placement, and the electrical check found 74 pins over the slew limit, up to
+1.84 ns, on nets that the router had taken round the hub region. The pins
+are now fixed at release 1.0's shapes (flow/pin_positions.tcl), and a
+post-route stage on extracted wires resizes the drivers of nets over 0.6 ns
+of slew and removes balancing delay cells ahead of clock sinks later than
+3.4 ns. The later trials were built from the sources with the pins fixed:
+
+.. list-table:: trials with release 1.0's pins, func mode at ss, routed
+   :header-rows: 1
+
+   * - trial
+     - latest sink clk_fast / clk_mem / clk_sym (ns)
+     - skew (ns), clock slew (ns)
+     - sign-off's electrical check
+     - what limited it
+   * - H11: H10 with the pins fixed
+     - 3.575 / 3.550 / 3.436
+     - 0.435, -
+     - not run
+     - the phase counter's leaves and residual SRAM 2's clk0 gate slowed by
+       routing
+   * - H12: H11 with the post-route stage (resizing, delay cells)
+     - 3.458 / 3.484 / 3.361
+     - 0.382, 0.452
+     - 4 pins over 0.75 ns, up to 1.20 ns; the worst two the enable pins
+       of gates at the hub
+     - enable nets from the units to the hub, bound by their wire
+   * - H13: H12, a buffer halfway on wire-bound nets
+     - 3.460 / 3.502 / 3.337
+     - 0.386, -
+     - 22 pins over, up to 2.88 ns
+     - the halfway buffers stood in the hub's region, and the nets that they
+       drove along the corridor south of the row were routed round it (0.6
+       pF of wire for 500 um)
+   * - H14: H13 with the stage run twice
+     - 3.462 / 3.487 / 3.338
+     - 0.372, -
+     - 14 pins over, up to 3.02 ns
+     - the same nets
+   * - H15: H13 with the hub 110 um below the row
+     - 3.405 / 3.407 / 3.361
+     - 0.368, -
+     - 10 pins over, up to 2.04 ns, and one driver over its capacitance
+       limit
+     - nets round the hub, now in the middle of the corridor
+   * - H16: H13 with the hub 60 um below the row
+     - 3.410 / 3.442 / 3.345
+     - 0.379, -
+     - 19 of 19 items pass
+     - kept (commit 907c406)
+
+In H16 the post-route stage resized 17 drivers, buffered one wire-bound
+net and removed 14 delay cells; the clock check passes in both modes at
+every corner, every level within its budget, and the flow's own timing
+gives +0.537 ns of setup at ss and +0.088 ns of hold at ff.
+
 H10 routes with no DRC marker; the global route leaves 869 edges over its
 adjusted capacity (51 short of tracks), which the detailed router clears.
 Its hub level ends at 1.626 ns at ss after routing (1.566 at the tree
