@@ -286,7 +286,18 @@ Still open
 ~~~~~~~~~~
 
 - The sign-off's mutant check fails at 25 of 30 over all modules. The
-  bench is locked, and no survivor is caught by a changed test.
+  bench is locked, and no survivor is caught by a changed test. The check
+  was run again with signoff 1.6d on release 1.2's RTL (``--only
+  mutants``, 547 s) with the same draw, the same survivors and the same
+  stop of its prover. The $mem_v2 cells that stop it are three arrays of
+  the peak unit, history, best_value and best_bin: reading the RTL as the
+  command does (read_slang, then memory_collect and memory_map) leaves
+  exactly these as $mem_v2, since each array's elements are written
+  behind different clock gates (the six history clones and four lanes'
+  best registers). The command's rtl check stops on the same cells. Both
+  stand in signoff/pending as 'tool:' rows. Writing those arrays as
+  registers per gate in the RTL, which changes no function, would let the
+  command model the design; that change is not in release 1.2.
 - The induction of mutant 91's proof, which may need the miter to share
   the tracker logic outside the flags.
 - A proof for mutant 21, which needs symbol_out and a model of the packet
