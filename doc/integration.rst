@@ -5,44 +5,57 @@ Larache-RX is delivered as one hard block, ``larache_rx``, for each of the
 SoC's four uplink carriers. Each instance needs clk_fast from the SoC clock
 generator, the same div_sync pulse as its channelizer and FEC decoder
 neighbours, pclk and the two resets. Unless a figure names another run, the
-layout figures below are those of the routed layout of release 1.0 (commit
-1716522) and its sign-off run, and the section on release 1.1 gives what
-the counter clear changed.
+layout figures below are those of release 1.2's routed layout and its
+sign-off run (runs/release_1.2.rst).
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0 with the counter clear (CTRL bit 1,
-CLEAR_COUNTS, described in the interface document), made as a functional
-ECO on release 1.0's routed database. For the top:
+Release 1.2 is a new implementation of the block, built from the RTL with
+the counter clear of release 1.1 and 98 clock gates, at release 1.1's
+outline, pins and supply straps. For the top:
 
-- Pins, pin order, outline, the met5 supply straps and via4 are those of
-  release 1.0, unchanged as the sign-off's frozen check shows. The LEF's
-  pins and outline are the same.
-- Every start cell of release 1.0 keeps its place. The ECO added 473 cells
-  (5 flops, 402 gates of the new cones and 66 buffers) and removed 301
-  gates of the old counter cones, all north-west of the candidate table.
-- Clock latency is that of release 1.0 within the latency report's
-  figures: no clk_fast, clk_mem or clk_sym row moved by more than 5 ps.
-  pclk has 237 sinks (233 before), at 1.183 / 1.207 ns mean / max at ss,
-  0.638 / 0.652 at tt and 0.433 / 0.443 at ff, at most 24 ps later than in
-  release 1.0.
-- Timing: worst setup +0.800 ns (func, ss) and hold +0.132 ns (ff). Power
-  144.2 mW and the static drop of 1.65 mV on VGND are as before.
-- Chains 5 and 6 are one and four flops longer (1,483 and 235), 9,041 scan
-  flops in all, and the test patterns must be generated again from the
-  release 1.1 netlist.
-- Every view (GDS, LEF, Liberty, SPEF, netlist, constraints and the latency
-  report) is written from the ECO database by ``make handoff`` into
-  build/handoff, with the same read-back checks. ``make handoff-1.0``
-  still writes release 1.0's views into build/handoff_1.0.
+- Outline (3,057.62 x 1,841.44 um), signal pins and the met5 supply straps
+  are those of release 1.0 and 1.1. Every signal pin has release 1.0's
+  shape and place: the flow reads them from flow/pin_positions.tcl, which
+  scripts/pin_positions.py wrote from release 1.0's routed DEF. The LEF's
+  pins therefore match release 1.1's LEF, and the pin table below holds.
+- The clock distribution is new (runs/clock_tree.rst). The insertion delay
+  from the clk_fast pin is now 3.21 to 3.27 ns on average and at most
+  3.442 ns at ss (release 1.1: 2.92 to 3.02 and 3.125), so the top's tree
+  must take the block's clk_fast pin as a sink about 0.25 ns later than
+  before. The latency report and the table in the clock section give every
+  corner. pclk's tree is unchanged in kind, at 1.10 ns at ss (1.18 in
+  release 1.1).
+- Power on the workload run falls from 144.2 mW to about 89 mW, and the
+  block's static IR drop with it (see below and runs/power.rst).
+- Clock gates: every gate is a kit sdlclkp behind the clock_gate wrapper,
+  and its test enable is scan_mode. While scan_mode is high every gate is
+  open, in capture as well as in shift, so each domain captures on clk_fast
+  through the same tree as before, and the tester's conditions for shift
+  are unchanged. The enable logic of a gate whose flops have no load
+  enable of their own is then not observed by the scan patterns, so its
+  stuck-at faults are not covered (the scan section of the specification).
+  In operation scan_mode must be held at 0 as before, since a high
+  scan_mode opens every gate and moves the pclk domain to clk_fast.
+- Spare cells: 54 clusters, described below, for metal-only ECOs.
+- Scan: the chains are stitched again from the new placement: chains 0 to 3
+  have 1,451 flops each, 4 and 5 have 1,482, chain 6 (pclk) 235 and chain 7
+  (clk_sym) 42, 9,076 in all. The test patterns must be generated again from
+  release 1.2's netlist.
+- Views: ``make handoff`` writes every view of release 1.2 from its routed
+  database into build/handoff, with the same read-back checks, and the
+  constraints check now compares every command of the hand-off constraints
+  with the project's own, exceptions and derates included.
 
-The ECO's record is runs/eco_counter_clear.rst.
+Release 1.1 (commit 6504575) was release 1.0 with the counter clear as a
+functional ECO, at release 1.0's placement; runs/eco_counter_clear.rst is
+its record.
 
 Spare cells
 -----------
 
-From release 1.2 the block holds 54 clusters of spare cells on a grid of
+Release 1.2 holds 54 clusters of spare cells on a grid of
 about 250 um (runs/spare_cells.rst lists their sites), so that a fault
 found after hand-off can be mended by a change of the metal and via layers
 alone, with the base layers and the top's floorplan untouched. They add 486
@@ -56,8 +69,9 @@ per-flop figures).
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.1 from the routed database
-into build/handoff.
+``make handoff`` writes every view of release 1.2 from the routed database
+into build/handoff. In a checkout of commit 6504575 it writes release 1.1's
+views, and ``make handoff-1.0`` there writes release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +193,7 @@ and were checked against the routed DEF.
 
 The static IR-drop limit of 3% of the supply applies to each rail from the
 top's supply pads to every cell, and the drops of the top and the block add,
-so the limit is shared between them. The sign-off run of commit 1716522
+so the limit is shared between them. The sign-off of release 1.2's layout
 gives the block's own static drop on its workload run (tt_025C_1v80, func
 mode), with the supplies taken as ideal at every met5 pin shape. Those
 shapes are the whole straps, so the drop along the met5 straps themselves
@@ -192,16 +206,17 @@ falls in the top's share.
      - block's drop
      - left to the top at the block's straps
    * - VPWR
-     - 1.09 mV (0.060%)
-     - 52.9 mV (2.94%)
+     - 0.75 mV (0.04%)
+     - 53.3 mV (2.96%)
    * - VGND
-     - 1.65 mV (0.092%)
-     - 52.4 mV (2.91%)
+     - 0.76 mV (0.04%)
+     - 53.2 mV (2.96%)
 
-The same run gives 144.1 mW for the block, with each SRAM taken at 6 mW at
-clk_mem in addition to what its typical Liberty view states. The SRAMs then
-account for 68.2 mW of the total, 48.0 mW of it from the 6 mW figure. Both
-the power and the drop are estimates.
+Release 1.1's drops were 1.09 mV (VPWR) and 1.65 mV (VGND). The same run
+gives 88.8 mW for the block (release 1.1: 144.2 mW), with each SRAM taken
+at 6 mW at clk_mem in addition to what its typical Liberty view states. The
+SRAMs then account for 52.1 mW of the total, 48.0 mW of it from the 6 mW
+figure. Both the power and the drop are estimates.
 
 Clocks
 ------
@@ -214,8 +229,7 @@ clk_fast. Every crossing between pclk and the other clocks goes through a
 synchronizer or a handshake inside the block.
 
 The insertion delay from the clk_fast pin is at most 3.5 ns to every sink at
-every corner. For the routed layout of commit 1716522 the latency report
-gives:
+every corner. For release 1.2's routed layout the latency report gives:
 
 .. list-table:: late rising arrival from the clock's pin, func mode (ns)
    :header-rows: 1
@@ -226,28 +240,32 @@ gives:
      - tt mean / max
      - ff mean / max
    * - clk_fast
-     - 5,802
-     - 2.989 / 3.112
-     - 1.670 / 1.732
-     - 1.128 / 1.175
+     - 5,839
+     - 3.259 / 3.410
+     - 1.802 / 1.893
+     - 1.203 / 1.275
    * - clk_mem
-     - 2,981
-     - 3.019 / 3.124
-     - 1.663 / 1.712
-     - 1.117 / 1.147
+     - 3,003
+     - 3.269 / 3.442
+     - 1.795 / 1.907
+     - 1.196 / 1.270
    * - clk_sym
      - 44
-     - 2.921 / 3.023
-     - 1.590 / 1.644
-     - 1.056 / 1.091
+     - 3.209 / 3.345
+     - 1.750 / 1.812
+     - 1.164 / 1.193
    * - pclk
-     - 233
-     - 1.173 / 1.183
-     - 0.632 / 0.639
-     - 0.429 / 0.434
+     - 237
+     - 1.099 / 1.106
+     - 0.592 / 0.598
+     - 0.396 / 0.403
 
-In shift mode all 9,060 sinks are on clk_fast, at 2.999 ns mean and 3.124 ns
-latest at ss. Both divider gates' clock pins are reached at 0.615 ns at ss. The Liberty views time every arc from the block's clock pins
+The sink counts include the 54 spare flops (32 on clk_fast, 22 on clk_mem).
+In shift mode all 9,123 sinks are on clk_fast, at 3.266 ns mean and 3.442
+ns latest at ss. Both divider gates' clock pins are reached at 0.62 ns at
+ss. Release 1.1 gave 2.92 to 3.02 ns mean and 3.125 ns latest at ss, so
+the block's clk_fast pin is now about 0.25 ns later as a sink of the top's
+tree. The Liberty views time every arc from the block's clock pins
 through the block's own propagated tree, so their arcs already contain this
 insertion delay. The top must not add the report's figures to them as clock
 latency. The report is for the top's clock tree, which balances the
@@ -355,25 +373,21 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
    * - chain
      - domain
      - flops
-   * - 0
+   * - 0 to 3
      - clk_fast
-     - 1,449
-   * - 1 to 3
-     - clk_fast
-     - 1,450 each
+     - 1,451 each
    * - 4 and 5
      - clk_mem
-     - 1,482 and 1,483 (1,482 each in release 1.0)
+     - 1,482 each
    * - 6
      - pclk
-     - 235 (231 in release 1.0)
+     - 235
    * - 7
      - clk_sym
      - 42
 
-These lengths are those of the scan stitching in the build of commit
-1716522, 9,036 flops in all, with the five flops of the counter clear ECO
-linked in for release 1.1 (9,041).
+These lengths are those of release 1.2's scan stitching, 9,076 flops in all
+(release 1.1: 9,041, in chains of 1,449 to 1,483 flops).
 
 In shift mode every chain shifts on the clk_fast pin at up to 25 MHz
 (40 ns). The divider gates are held open and the pclk domain is switched to

@@ -220,6 +220,39 @@ decap. A dash marks a figure that the stage reached does not give.
      - 45,015
      - 48.5% (clock tree stage)
      - `spare_cells`_
+   * - c458182
+     - routed, GDS: the gated RTL with the distribution as first drawn for
+       it (clock check fails: latest sink 3.730 ns)
+     - +0.662 / 0 (flow)
+     - clk_mem +1.533 (flow)
+     - +0.124 at ff
+     - 838 edges over adjusted capacity, 62 short
+     - 0
+     - -
+     - 48.1% (clock check)
+     - `clock_tree`_
+   * - 857f466
+     - routed, GDS: the hub out of the channel (clock check passes: 3.487
+       ns); its sign-off found 74 pins over the slew limit and moved pins
+     - +0.287 / 0 (flow); +0.463 (sign-off)
+     - clk_mem +1.094 (flow)
+     - +0.117 at ff
+     - 869 edges over adjusted capacity, 51 short
+     - 0
+     - 47,649
+     - 48.1% (clock check)
+     - `clock_tree`_
+   * - 5a4bc75
+     - routed, GDS: release 1.0's pins and the post-route repair (clock
+       check: 3.484 ns)
+     - +0.604 / 0 (flow)
+     - clk_mem +1.083 (flow)
+     - +0.113 at ff
+     - 943 edges over adjusted capacity, 134 short
+     - 0
+     - 47,054
+     - 47.9% (clock check)
+     - `release_1.2`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
@@ -230,3 +263,4 @@ decap. A dash marks a figure that the stage reached does not give.
 .. _eco_counter_clear: eco_counter_clear.rst
 .. _release_1.1: release_1.1.rst
 .. _spare_cells: spare_cells.rst
+.. _release_1.2: release_1.2.rst

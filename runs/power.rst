@@ -5,7 +5,8 @@ The block's power is measured by the sign-off on the workload run (test
 workload on the workload case), over the whole 19.0 ms run, on the final
 netlist with extracted parasitics at tt. Release 1.1 (commit 6504575) gives
 144.2 mW, of which 48 mW is the specification's 6 mW for each SRAM. Clock
-cells and the flip-flops' clock pins take most of the rest.
+cells and the flip-flops' clock pins take most of the rest. Release 1.2's
+clock gates and distribution bring it to 88.8 mW (the last section).
 
 Trial estimate
 --------------
@@ -115,3 +116,162 @@ Limits
   the clock-tree database (6_cts.odb), the default.
 * The window run ends at its time-out, so it gives no bench verdict. The
   whole run beside it must end with BENCH PASS.
+
+Release 1.2 against release 1.0
+-------------------------------
+
+Both columns are the sign-off's power on the workload run, grouped by unit
+and by kind with ``scripts/power_units.py`` from the sign-off's
+power/instances.tsv. Release 1.0's layout was rebuilt from a clean checkout
+of commit d14f999 (database sha256 8bd2202586c177e3, as its record gives)
+and priced by ``signoff run --only power``: 144.1 mW. Release 1.2's layout
+is that of commit 907c406, built from the sources twice to the same
+database (sha256 86b9e4262b7c4ba5), in a trial build and in the release
+run's clean clone; the figures are from the trial build's whole sign-off:
+88.8 mW. Release 1.1 added 0.1 mW to release 1.0 (144.2 mW). Figures in mW.
+
+.. list-table:: by group
+   :header-rows: 1
+
+   * - group
+     - release 1.0
+     - release 1.2
+     - change
+   * - sequential
+     - 39.3
+     - 11.6
+     - -27.7
+   * - combinational
+     - 11.6
+     - 10.5
+     - -1.1
+   * - clock
+     - 25.0
+     - 14.6
+     - -10.4
+   * - macro, Liberty
+     - 20.2
+     - 4.1
+     - -16.1
+   * - macro, fixed (6 mW an SRAM)
+     - 48.0
+     - 48.0
+     - +0.0
+   * - total
+     - 144.1
+     - 88.8
+     - -55.3
+
+.. list-table:: by unit (clock tree cells in their own row)
+   :header-rows: 1
+
+   * - unit
+     - release 1.0
+     - release 1.2
+     - change
+   * - clock tree
+     - 24.96
+     - 13.89
+     - -11.07
+   * - SRAMs
+     - 20.23
+     - 4.13
+     - -16.09
+   * - u_peak_unit
+     - 9.08
+     - 1.27
+     - -7.81
+   * - u_correlator
+     - 6.83
+     - 1.76
+     - -5.06
+   * - u_lane[2]
+     - 6.67
+     - 3.86
+     - -2.81
+   * - u_lane[3]
+     - 6.49
+     - 3.85
+     - -2.64
+   * - u_lane[0]
+     - 6.36
+     - 3.93
+     - -2.43
+   * - u_lane[1]
+     - 6.30
+     - 3.91
+     - -2.39
+   * - u_tracker
+     - 2.66
+     - 0.20
+     - -2.46
+   * - u_canceller
+     - 1.90
+     - 0.10
+     - -1.80
+   * - u_read_capture
+     - 1.24
+     - 0.56
+     - -0.67
+   * - u_apb_regs
+     - 0.94
+     - 0.95
+     - +0.01
+   * - u_residual_ring
+     - 0.90
+     - 0.73
+     - -0.17
+   * - u_scheduler
+     - 0.42
+     - 0.42
+     - -0.00
+   * - u_block_mover
+     - 0.37
+     - 0.09
+     - -0.28
+   * - u_symbol_out
+     - 0.31
+     - 0.31
+     - -0.00
+   * - u_clock_reset
+     - 0.25
+     - 0.31
+     - +0.06
+   * - u_sample_in
+     - 0.20
+     - 0.20
+     - -0.00
+   * - spare_grid
+     - 0.00
+     - 0.20
+     - +0.20
+
+What each change gained, read from the tables and the trial estimates:
+
+- Register-group gates: the sequential group falls from 39.3 to 11.6 mW.
+  The load-enable flops of the lanes, correlator and peak unit became plain
+  flops behind gates that are open for 0.01% to 88% of the clk_fast edges
+  (the gating check), so a lane's flops take 1.6 to 1.7 mW against 4.1, the
+  correlator's 0.8 against 5.8 and the peak unit's 1.0 against 8.7.
+- Unit gates: the tracker (2.61 to 0.14 mW of flop power) and canceller
+  (1.88 to 0.07) idle behind gates that are open for 6.9% and 3.4% of the
+  clk_mem edges, and the read capture's gate (0.97 to 0.36) for 36% of the
+  clk_fast edges.
+- SRAM clock gates: each macro pin now sees an edge only when its port is
+  selected, and the SRAMs' own Liberty power falls from 20.2 to 4.1 mW.
+  The 6 mW that the specification adds for each SRAM stays at 48 mW.
+- Clock distribution: the clock group falls from 25.0 to 14.6 mW, of which
+  the tree's own cells 24.96 to 13.89 mW. Every unit's spokes stand behind
+  its unit gate, so a closed gate stops its subtree, and the tree balances
+  fewer sinks at full rate. The clock-pin power of the flops is counted in
+  the sequential group.
+- Combinational power is about as before (11.6 to 10.5 mW); the 3,376 hold
+  buffers and the post-route buffers are in it.
+
+What was tried and did not help is in runs/clock_tree.rst: sub-hubs (down
+to 18.2 mW of clock power on the ungated netlist, but 0.26 to 0.58 ns over
+the insertion limit with the gates), and the structures H1 to H15, which
+missed the insertion, slew or electrical limits. Both goals are met with
+margin: power_mw 88.8 against at most 120, clock_power_mw 14.6 against at
+most 18.
+
