@@ -35,11 +35,11 @@ the sign-off and the release sign-off beside each other:
        the same as the trial build's
      - 18.6 min
    * - ``make signoff -j4`` at 9a3df69 (its build and checks up to date)
-     - @MAKE_SIGNOFF@
-     - @MAKE_SIGNOFF_TIME@
+     - started at 01:09 UTC; no result recorded yet
+     - -
    * - ``signoff run signoff/larache_rx.toml --release``
-     - @RELEASE@
-     - @RELEASE_TIME@
+     - started at 01:09 UTC beside it; no result recorded yet
+     - -
 
 The trial build of the same database (commit 907c406's flow in a working
 tree) was signed off first, to record its figures: 26 checks passed, the
