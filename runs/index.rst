@@ -253,6 +253,19 @@ decap. A dash marks a figure that the stage reached does not give.
      - 47,054
      - 47.9% (clock check)
      - `release_1.2`_
+   * - 907c406 (release 1.2, commit 9a3df69)
+     - routed, GDS, sign-off (26 passed; rtl and mutants on their pending
+       rows; record then taken into runs/signoff.csv): the hub 60 um below
+       the row (clock check: 3.442 ns), in a trial build and a clean clone
+       with the same database
+     - +0.537 / 0 (flow); +0.367 (sign-off)
+     - clk_mem +1.231 (flow)
+     - +0.088 at ff
+     - 892 edges over adjusted capacity, 78 short
+     - 0
+     - 47,414
+     - 48.0% (clock check); 49.0% (sign-off)
+     - `release_1.2`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
