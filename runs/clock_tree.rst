@@ -740,16 +740,16 @@ hub. Hold at ff has over 1 ns.
 Open points
 -----------
 
-- The clock power estimate of T15 is 21.9 mW on the head's netlist and
-  21.7 mW for the gated copy at assumed shares, over the 18 mW goal. The
-  sub-hubs that reach 18.2 mW on the head's netlist miss the insertion
-  limit on the gated copy. Hub crowding (nine gates and their spoke starts
-  legalized around one point) is the suspected cause and is not yet shown.
-- The routed skew in shift mode at ss is 0.593 ns, 7 ps inside the limit,
-  and the latest sink 76 ps inside it. The gated copy's clk_mem skew at the
-  tree stage is 0.571 ns.
-- Group gates with few flops are balanced by delay cells ahead of them (up
-  to 244 in the gated copy). A gate drive of sdlclkp_1 or _2 through the
-  wrapper's parameter would do part of that for less.
-- The open shares are assumed until the workload activity at placement is
-  read, and the routed layout's power was not taken from a sign-off run.
+- Release 1.2's clock power is 14.6 mW at its sign-off, under the 18 mW
+  goal; the trial estimates above (21.7 to 24.9 mW) priced every gate at
+  assumed shares and were high.
+- The hub's crowding was the cause suspected after T15 and is now shown:
+  inside the channel the global route could not finish (H4), and just below
+  the row the signals along the corridor south of it were routed round the
+  hub's cells (H12 to H14). The kept hub stands 60 um below the row.
+- The latest sink is 58 ps inside the insertion limit at ss and depends on
+  the post-route stage's removal of 14 balancing delay cells; the hub
+  level's budget was raised twice over the trials.
+- Group gates with few flops are still balanced by delay cells ahead of
+  them; a smaller gate drive through the wrapper's parameter would do part
+  of that for less.
