@@ -34,12 +34,26 @@ the sign-off and the release sign-off beside each other:
        cases: all passed. The routed database's sha256 is 86b9e4262b7c4ba5,
        the same as the trial build's
      - 18.6 min
-   * - ``make signoff -j4`` at 9a3df69 (its build and checks up to date)
-     - started at 01:09 UTC; no result recorded yet
+   * - ``make signoff -j4`` at 9a3df69 (its build and checks up to date),
+       first beside the release sign-off
+     - stopped after 67 min, before its DRC ended: the gate-level
+       simulation of the workload and window_edges runs gave no verdict
+       within the check's 20 minutes, with the two sign-offs sharing the
+       machine (gatesim 19 of 24); every other check run by then passed or
+       stood on its pending row (rtl, mutants)
+     - 67 min, stopped
+   * - ``signoff run signoff/larache_rx.toml --release``, beside it
+     - stopped at the same point: the same gatesim time-outs, the rtl
+       check's error and the mutant bar failing as they must in release
+       mode, where the pending rows do not count; every other check run by
+       then passed
+     - 67 min, stopped
+   * - ``make signoff -j4`` at 9a3df69, alone
+     - started at 02:22 UTC; no result recorded yet
      - -
-   * - ``signoff run signoff/larache_rx.toml --release``
-     - started at 01:09 UTC beside it; no result recorded yet
-     - -
+
+The trial build's sign-off, run alone on the same database, passed the
+gate-level simulation (24 of 24 in 34 minutes).
 
 The trial build of the same database (commit 907c406's flow in a working
 tree) was signed off first, to record its figures: 26 checks passed, the
