@@ -53,7 +53,7 @@ the sign-off and the release sign-off beside each other:
      - -
 
 The trial build's sign-off, run alone on the same database, passed the
-gate-level simulation (24 of 24 in 34 minutes).
+gate-level simulation (24 of 24).
 
 The trial build of the same database (commit 907c406's flow in a working
 tree) was signed off first, to record its figures: 26 checks passed, the
