@@ -49,8 +49,11 @@ the sign-off and the release sign-off beside each other:
        then passed
      - 67 min, stopped
    * - ``make signoff -j4`` at 9a3df69, alone
-     - started at 02:22 UTC; no result recorded yet
-     - -
+     - the own checks again (up to date or rerun), the whole sign-off:
+       ``SIGNOFF OPEN larache_rx (not signed off): 28 passed; open: mutants, rtl; not applicable: frozen, rebuilt, levels, faults``; then the gating check of the final netlist with the
+       sign-off's power by unit (passed) and its failing case; make
+       exited 0
+     - 58 min
 
 The trial build's sign-off, run alone on the same database, passed the
 gate-level simulation (24 of 24).
@@ -94,6 +97,12 @@ latest sink 3.442 ns (clk_mem; clk_fast 3.410, clk_sym 3.345), skew at most
 0.379 ns, clock slew at most 0.475 ns; every level within its budget; tt
 and ff and shift mode pass as well. The flow's own routed timing gives
 +0.537 ns of setup at ss and +0.088 ns of hold at ff.
+
+The sign-off lines of the last run are in runs/excerpts/make_signoff_9a3df69.txt.
+``make handoff`` was up to date after it: ``make checks`` had written and
+checked every view. The release sign-off was not run again alone, since a
+run takes about an hour; in release mode the two pending rows fail it in
+any case.
 
 Open at release: the two 'tool:' rows of signoff/pending (mutants and rtl),
 which make the release sign-off fail; the README lists them and the other
