@@ -243,23 +243,35 @@ module peak_unit #(
     for (genvar j = 0; j < 16; j++) begin : gen_position
       localparam int CLONE = (j < 12) ? j / 3 : 4 + (j - 12) / 2;
 
+      // each position is a register of its own (not an array element), since the positions
+      // of one lane are written under different clones of the gate
+      logic [14:0] stored;
+
       if (j == 15) begin : gen_newest
         always_ff @(posedge history_clock[CLONE]) begin
-          history[l][j] <= value[l];
+          stored <= value[l];
         end
       end else begin : gen_older
         always_ff @(posedge history_clock[CLONE]) begin
-          history[l][j] <= history[l][j + 1];
+          stored <= history[l][j + 1];
         end
       end
+
+      assign history[l][j] = stored;
     end
+
+    logic [14:0] best_value_stored;
+    logic [3:0]  best_bin_stored;
 
     always_ff @(posedge history_clock[l % 4]) begin
       if (bin == 4'd15 || better[l]) begin
-        best_value[l] <= value[l];
-        best_bin[l] <= bin;
+        best_value_stored <= value[l];
+        best_bin_stored <= bin;
       end
     end
+
+    assign best_value[l] = best_value_stored;
+    assign best_bin[l] = best_bin_stored;
   end
 
   always_ff @(posedge history_clock[4]) begin
