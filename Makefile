@@ -128,9 +128,10 @@ equiv-bad: $(PLACED_NETLIST)
 	$(call equiv_inputs,$(EQUIV_BAD_DIR),$(EQUIV_BAD_DIR)/$(TOP).v,$(SCAN_PORTS))
 	$(call equiv_differs,$(EQUIV_BAD_DIR),apb_prdata)
 
-# Mutant 103 of the sign-off's draw loads the peak unit's transfer address and data at every clk_mem edge with
-# write_bin. The proof shows the peak unit's outputs unchanged whenever cand_write is high. The second target gives
-# it a mutant whose address reaches cand_addr, and the proof must then fail on the transfer's address.
+# Mutant 103 of the sign-off's draw opens the peak unit's transfer gate at every clk_mem edge with write_bin, so the
+# transfer address and data load there too. The proof, with each clock gate as a clock enable on clk_fast, shows the
+# peak unit's outputs unchanged whenever cand_write is high. The second target gives it a mutant whose address
+# reaches cand_addr, and the proof must then fail on the transfer's address.
 MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
 
 .PHONY: mutant-proofs mutant-proofs-bad

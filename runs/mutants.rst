@@ -82,6 +82,14 @@ block's ports. ``make mutant-proofs-bad`` gives the miter a mutant whose
 address reaches cand_addr, and the proof fails on the pending transfer's
 address, as it must.
 
+Since the clock gates of commit 4822ceb the transfer registers load behind
+u_cg_transfer, and the mutant widens that gate's enable from
+``mem_edge & decide_due & write_bin`` to ``mem_edge & write_bin``. The proof
+now takes every gate of the miter as a clock enable on clk_fast, as in
+`Proofs on the gated units`_, with scan_mode a free input too, and passes
+in under half a minute. ``make mutant-proofs`` failed from 4822ceb until
+then, because its change no longer matched the RTL.
+
 Mutant 23 (all) stops lane 3 from writing a magnitude into entry 5 of its
 high-bin queue in a cycle in which the queue also shifts. That takes a push
 at entry 5 in the cycle of a pop, which a cycle model of the queue reaches

@@ -7,11 +7,9 @@ multiclock on
 smtbmc z3
 
 [script]
-read_slang peak_unit_frozen.sv peak_unit_mutant.sv peak_transfer_miter.sv --top peak_transfer_miter
+read_json peak_transfer_miter.json
 prep -top peak_transfer_miter
 setundef -undriven -init -zero
 
 [files]
-peak_unit_frozen.sv
-peak_unit_mutant.sv
-peak_transfer_miter.sv
+peak_transfer_miter.json
