@@ -1,10 +1,11 @@
 # Post-route repair on extracted wires, as a scripted ECO on the routed database. Repair at
 # global route judges wires by their estimates; a net that the detailed router takes round a
 # crowded area can come out several times longer. Each signal net with a pin over a share of
-# the slew limit at ss on extracted wires gets its driver's next drive strength (the one net
-# over its capacitance limit in the first routed layout was also over the slew limit). Clock
-# sinks over a target lose balancing delay cells on their path. The resized cells alone are
-# legalized, every other cell locked, and the changed nets are routed again.
+# the slew limit at ss on extracted wires gets its driver's next drive strength, or a buffer
+# where the wire makes the slew (the one net over its capacitance limit in the first routed
+# layout was also over the slew limit). Clock sinks over a target lose balancing delay cells
+# on their path. The resized and new cells alone are legalized, every other cell locked, and
+# the changed nets are routed again, in a second round where the first leaves slow nets.
 source $::env(FLOW_SCRIPTS)/settings.tcl
 source $::env(FLOW_SCRIPTS)/layout_reports.tcl
 set_thread_count $layout_threads
@@ -62,67 +63,103 @@ proc stronger {master} {
   lindex $best 0
 }
 
-set resized {}
-set unmended {}
-set split {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
+# A wire that the router led round a crowded area is far longer than its pins' span, and its
+# middle lies on the detour, not between the pins: the buffer then goes to the wire's point
+# farthest from both ends.
+proc split_location {net driver far} {
+  set dbu_um [$::block getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match clock_* [$inst getName]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set sta_net [get_nets -quiet [$net getName]]
-  if {$sta_net eq ""} {
-    continue
-  }
-  set slew [net_slew $sta_net]
-  set threshold [expr {$post_route_slew_share * $post_route_slew_limit}]
-  if {$slew <= $threshold} {
-    continue
-  }
-  # Where the wire, not the driver, makes the slew (the driver's own output well under its far
-  # pins), or the driver is at its largest, a buffer halfway to the slow pins halves the wire
-  # that each drives; otherwise the driver takes its next drive strength.
-  set driver_slew 0
-  set far {}
-  set far_names {}
-  foreach pin [get_pins -of_objects $sta_net] {
-    if {[get_property $pin direction] eq "output"} {
-      set driver_slew [get_property $pin slew_max]
-    } elseif {[get_property $pin slew_max] > $threshold} {
-      lappend far [sta::sta_to_db_pin $pin]
-      lappend far_names [get_full_name $pin]
+  set far_x [expr {$sum_x / [llength $far]}]
+  set far_y [expr {$sum_y / [llength $far]}]
+  lassign [$driver getAvgXY] - dx dy
+  set span [expr {abs($far_x - $dx) + abs($far_y - $dy)}]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$wire getLength] > $::post_route_detour_ratio * max($span, 1.0)} {
+    set shapes [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $shapes begin $wire
+    set best -1
+    while {[$shapes next $shape]} {
+      if {![$shape isSegment]} {
+        continue
+      }
+      foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+        set reach [expr {abs($x - $dx) + abs($y - $dy) + abs($x - $far_x) + abs($y - $far_y)}]
+        if {$reach > $best} {
+          set best $reach
+          set apex [list [expr {$x / double($dbu_um)}] [expr {$y / double($dbu_um)}]]
+        }
+      }
     }
+    odb::delete_dbShape $shape
+    odb::delete_dbWireShapeItr $shapes
+    return [list {*}$apex detour]
   }
-  set larger [stronger [$master getName]]
-  if {[llength $far] > 0 && ($larger eq "" || $driver_slew < $post_route_wire_share * $slew)} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] - x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    lassign [$driver getAvgXY] - dx dy
-    set dbu_um [$block getDbUnitsPerMicron]
-    set mid_x [expr {($dx + $sum_x / [llength $far]) / 2.0 / $dbu_um}]
-    set mid_y [expr {($dy + $sum_y / [llength $far]) / 2.0 / $dbu_um}]
-    lappend split [list [$net getName] $far_names [list $mid_x $mid_y] $slew]
-    continue
-  }
-  if {$larger eq ""} {
-    lappend unmended [list [$inst getName] [$master getName] $slew]
-    continue
-  }
-  lappend resized [list $inst [$master getName] $larger $slew]
+  list [expr {($dx + $far_x) / 2.0 / $dbu_um}] [expr {($dy + $far_y) / 2.0 / $dbu_um}] halfway
 }
+
+# signal nets with a pin over the threshold, as {resized unmended split}
+proc slow_nets {threshold} {
+  set resized {}
+  set unmended {}
+  set split {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match clock_* [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set slew [net_slew $sta_net]
+    if {$slew <= $threshold} {
+      continue
+    }
+    # Where the wire, not the driver, makes the slew (the driver's own output well under its far
+    # pins), or the driver is at its largest, a buffer halfway to the slow pins halves the wire
+    # that each drives; otherwise the driver takes its next drive strength.
+    set driver_slew 0
+    set far {}
+    set far_names {}
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver_slew [get_property $pin slew_max]
+      } elseif {[get_property $pin slew_max] > $threshold} {
+        lappend far [sta::sta_to_db_pin $pin]
+        lappend far_names [get_full_name $pin]
+      }
+    }
+    set larger [stronger [$master getName]]
+    if {[llength $far] > 0 && ($larger eq "" || $driver_slew < $::post_route_wire_share * $slew)} {
+      lappend split [list [$net getName] $far_names [split_location $net $driver $far] $slew]
+      continue
+    }
+    if {$larger eq ""} {
+      lappend unmended [list [$inst getName] [$master getName] $slew]
+      continue
+    }
+    lappend resized [list $inst [$master getName] $larger $slew]
+  }
+  list $resized $unmended $split
+}
+
+set threshold [expr {$post_route_slew_share * $post_route_slew_limit}]
+lassign [slow_nets $threshold] resized unmended split
 
 # Clock sinks later than the target on extracted wires lose delay cells of the balancing that
 # stand on their path: routing slows some leaf nets more than the placement estimates did, and
@@ -220,110 +257,141 @@ utl::report "post-route repair: $late_sinks clock sinks after [format %.3f $post
   [dict size $removals] delay cells removed"
 
 file mkdir $flow_dir/reports
+proc report_round {report round resized unmended split {action resized}} {
+  puts $report [format "round %d, drivers of nets over %.2f ns of slew, func mode at ss, extracted" $round \
+    [expr {$::post_route_slew_share * $::post_route_slew_limit}]]
+  foreach entry $resized {
+    lassign $entry inst master larger slew
+    puts $report [format "%s  %-24s %-28s %-28s %.3f" $action [$inst getName] $master $larger $slew]
+  }
+  foreach entry $unmended {
+    lassign $entry name master slew
+    puts $report [format "no larger cell  %-24s %-28s %.3f" $name $master $slew]
+  }
+  foreach entry $split {
+    lassign $entry net_name pin_names location slew
+    lassign $location x y kind
+    puts $report [format "buffered %-8s  %-24s %d pins  at (%.1f, %.1f)  %.3f" $kind $net_name [llength $pin_names] $x $y $slew]
+  }
+  utl::report "post-route repair, round $round: [llength $resized] drivers resized, [llength $split] wire-bound nets\
+    buffered, [llength $unmended] without a larger cell"
+}
+
+file mkdir $flow_dir/reports
 set report [open $flow_dir/reports/post_route_repair.rpt w]
-puts $report [format "drivers of nets over %.2f ns of slew, func mode at ss, extracted" \
-  [expr {$post_route_slew_share * $post_route_slew_limit}]]
-foreach entry $resized {
-  lassign $entry inst master larger slew
-  puts $report [format "resized  %-24s %-28s %-28s %.3f" [$inst getName] $master $larger $slew]
-}
-foreach entry $unmended {
-  lassign $entry name master slew
-  puts $report [format "no larger cell  %-24s %-28s %.3f" $name $master $slew]
-}
-foreach entry $split {
-  lassign $entry net_name pin_names location slew
-  puts $report [format "buffered halfway  %-24s %d pins  at (%.1f, %.1f)  %.3f" $net_name [llength $pin_names] {*}$location $slew]
-}
+report_round $report 1 $resized $unmended $split
 foreach name [lsort [dict keys $removals]] {
   puts $report "delay cell removed  $name"
 }
+
+# The resized and new cells alone are legalized, every other cell locked, and the nets that they
+# touch are routed again.
+proc route_changes {resized split removed_nets} {
+  upvar #0 db db block block flow_dir flow_dir post_route_buffer post_route_buffer decap_masters decap_masters \
+    fill_masters fill_masters min_routing_layer min_routing_layer max_routing_layer max_routing_layer \
+    min_clock_layer min_clock_layer layer_adjustments layer_adjustments antenna_diode antenna_diode \
+    antenna_margin antenna_margin
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $decap_masters [[$inst getMaster] getName]] >= 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach net $removed_nets {
+    dict set touched $net 1
+  }
+  set moving {}
+  foreach entry $resized {
+    lassign $entry inst master larger
+    $inst swapMaster [$db findMaster $larger]
+    dict set moving $inst 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched $net 1
+      }
+    }
+  }
+  # the buffers halfway along wire-bound nets, each driving the net's slow pins
+  set index 0
+  foreach entry $split {
+    lassign $entry net_name pin_names location
+    set buffer [insert_buffer -buffer_cell $post_route_buffer -load_pins [get_pins $pin_names] -location [lrange $location 0 1] \
+      -buffer_name post_route_buffer -net_name post_route_net]
+    if {[catch {sta::sta_to_db_inst $buffer} buffer_inst]} {
+      set buffer_inst $buffer
+    }
+    dict set moving $buffer_inst 1
+    foreach iterm [$buffer_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched $net 1
+      }
+    }
+    incr index
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  dict for {net -} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  # Antennas are repaired on the nets to be routed again alone; the other nets keep their wires,
+  # which the router's own check passed, and are held while the repair runs.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  filler_placement [concat $decap_masters $fill_masters]
+  global_connect
+  detailed_route -output_drc $flow_dir/reports/post_route_repair_drc.rpt -verbose 1
+}
+
+route_changes $resized $split $removed_nets
+
+# A buffer's new nets can come out slow again where the router leads them round a crowded
+# area, so the routed result is extracted and judged once more. What a third look finds is
+# reported and left to the sign-off's electrical check.
+extract_parasitics -ext_model_file $rc_rules(ss) -for_timing
+read_sdc -mode func $::env(FUNC_SDC)
+lassign [slow_nets $threshold] resized unmended split
+report_round $report 2 $resized $unmended $split
+if {[llength $resized] + [llength $split] > 0} {
+  route_changes $resized $split {}
+  extract_parasitics -ext_model_file $rc_rules(ss) -for_timing
+  read_sdc -mode func $::env(FUNC_SDC)
+  lassign [slow_nets $threshold] resized unmended split
+  report_round $report 3 $resized $unmended $split left
+}
 close $report
-utl::report "post-route repair: [llength $resized] drivers resized, [llength $split] wire-bound nets buffered halfway,\
-  [llength $unmended] without a larger cell"
-
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $decap_masters [[$inst getMaster] getName]] >= 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    odb::dbInst_destroy $inst
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-set touched {}
-foreach net $removed_nets {
-  dict set touched $net 1
-}
-set moving {}
-foreach entry $resized {
-  lassign $entry inst master larger
-  $inst swapMaster [$db findMaster $larger]
-  dict set moving $inst 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched $net 1
-    }
-  }
-}
-# the buffers halfway along wire-bound nets, each driving the net's slow pins
-set index 0
-foreach entry $split {
-  lassign $entry net_name pin_names location
-  set buffer [insert_buffer -buffer_cell $post_route_buffer -load_pins [get_pins $pin_names] -location $location \
-    -buffer_name post_route_buffer -net_name post_route_net]
-  if {[catch {sta::sta_to_db_inst $buffer} buffer_inst]} {
-    set buffer_inst $buffer
-  }
-  dict set moving $buffer_inst 1
-  foreach iterm [$buffer_inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched $net 1
-    }
-  }
-  incr index
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
-    lappend locked $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-dict for {net -} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-# Antennas are repaired on the nets to be routed again alone; the other nets keep their wires,
-# which the router's own check passed, and are held while the repair runs.
-set held {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-foreach net $held {
-  $net setDoNotTouch 0
-}
-filler_placement [concat $decap_masters $fill_masters]
-global_connect
-detailed_route -output_drc $flow_dir/reports/post_route_repair_drc.rpt -verbose 1
 check_antennas -report_file $flow_dir/reports/post_route_antenna.rpt
 check_wiring
 save_stage 8_repair

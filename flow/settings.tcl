@@ -145,6 +145,8 @@ set post_route_slew_share 0.8
 # gets a buffer halfway
 set post_route_wire_share 0.7
 set post_route_buffer sky130_fd_sc_hd__buf_8
+# a routed wire longer than this many times its pins' span is taken as a detour
+set post_route_detour_ratio 3
 # clock sinks later than this at ss on extracted wires lose balancing delay cells, one for
 # every tap_delay_removed of lateness
 set post_route_clock_target 3.4
