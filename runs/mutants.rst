@@ -290,22 +290,57 @@ mutant-lane-check`` at the search's 160 cycles gave no verdict within a
 limit of 20 minutes (``LANE_CHECK_SECONDS=1200``) and stays a listed
 failure.
 
+The peak unit's arrays as registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's RTL reader (read_slang, then memory_collect and memory_map)
+left three arrays of the peak unit, history, best_value and best_bin, as
+$mem_v2 cells, since each array's elements are written behind different
+clock gates (the six history clones and the four lanes' best registers).
+Its prover stopped on them ("Cannot find the model for subcircuit
+$mem_v2"), so no survivor was proved or set aside, and the rtl check
+stopped on the same cells. Commit 7402597 writes each history position and
+each lane's running best as a register of its own in the generate blocks,
+the arrays becoming nets. The flops, their gates and the function are the
+same. Read the same way, the RTL before the change leaves exactly those
+three $mem_v2 cells and the RTL after it leaves none.
+
+.. list-table:: sign-off mutant check, ``--only lock,design,bench,mutants,coverage`` at 7402597
+   :header-rows: 1
+
+   * - figure
+     - before (233c849)
+     - after (7402597)
+     - bar
+   * - mutants, all
+     - 83.3% (25 of 30)
+     - 93.3% (28 of 30)
+     - 85%
+   * - mutants, control
+     - 90.0% (18 of 20)
+     - 90.0% (18 of 20)
+     - 70%
+   * - bench runs
+     - 16
+     - 16 (162 s in all)
+     -
+
+Mutants 0 to 29 and 90 to 109 are drawn as before. Over all modules, 12
+is now proved equivalent by the command's prover, and 17 and 21 are set
+aside by its rule for idle RAM pins and replaced by 30 to 33, of which 32
+(``finalize`` held high in the peak unit's own enable) is proved
+equivalent and the other three are caught. Mutants 14 and 24 survive over all modules, and 91
+and 97 among the control mutants, with the answers in the table above. The
+check took 756 s. In the whole sign-off of the layout built from 7402597
+the mutant check passed again and the rtl check passed (7 of 7 items), with
+the note that 581 of its 27,697 compare points, the lanes' multiplier
+registers, rest on 20,000 random cycles and not on a proof. Both 'tool:'
+rows have left signoff/pending, as the command asks once nothing fails
+under a row.
+
 Still open
 ~~~~~~~~~~
 
-- The sign-off's mutant check fails at 25 of 30 over all modules. The
-  bench is locked, and no survivor is caught by a changed test. The check
-  was run again with signoff 1.6d on release 1.2's RTL (``--only
-  mutants``, 547 s) with the same draw, the same survivors and the same
-  stop of its prover. The $mem_v2 cells that stop it are three arrays of
-  the peak unit, history, best_value and best_bin: reading the RTL as the
-  command does (read_slang, then memory_collect and memory_map) leaves
-  exactly these as $mem_v2, since each array's elements are written
-  behind different clock gates (the six history clones and four lanes'
-  best registers). The command's rtl check stops on the same cells. Both
-  stand in signoff/pending as 'tool:' rows. Writing those arrays as
-  registers per gate in the RTL, which changes no function, would let the
-  command model the design; that change is not in release 1.2.
 - The induction of mutant 91's proof, which may need the miter to share
   the tracker logic outside the flags.
 - A proof for mutant 21, which needs symbol_out and a model of the packet
