@@ -21,13 +21,13 @@ outline, pins and supply straps. For the top:
   scripts/pin_positions.py wrote from release 1.0's routed DEF. The LEF's
   pins therefore match release 1.1's LEF, and the pin table below holds.
 - The clock distribution is new (runs/clock_tree.rst). The insertion delay
-  from the clk_fast pin is now 3.21 to 3.27 ns on average and at most
-  3.442 ns at ss (release 1.1: 2.92 to 3.02 and 3.125), so the top's tree
+  from the clk_fast pin is now 3.19 to 3.27 ns on average and at most
+  3.413 ns at ss (release 1.1: 2.92 to 3.02 and 3.125), so the top's tree
   must take the block's clk_fast pin as a sink about 0.25 ns later than
   before. The latency report and the table in the clock section give every
-  corner. pclk's tree is unchanged in kind, at 1.10 ns at ss (1.18 in
+  corner. pclk's tree is unchanged in kind, at 1.15 ns at ss (1.18 in
   release 1.1).
-- Power on the workload run falls from 144.2 mW to about 89 mW, and the
+- Power on the workload run falls from 144.2 mW to about 88 mW, and the
   block's static IR drop with it (see below and runs/power.rst).
 - Clock gates: every gate is a kit sdlclkp behind the clock_gate wrapper,
   and its test enable is scan_mode. While scan_mode is high every gate is
@@ -213,7 +213,7 @@ falls in the top's share.
      - 53.2 mV (2.96%)
 
 Release 1.1's drops were 1.09 mV (VPWR) and 1.65 mV (VGND). The same run
-gives 88.8 mW for the block (release 1.1: 144.2 mW), with each SRAM taken
+gives 88.4 mW for the block (release 1.1: 144.2 mW), with each SRAM taken
 at 6 mW at clk_mem in addition to what its typical Liberty view states. The
 SRAMs then account for 52.1 mW of the total, 48.0 mW of it from the 6 mW
 figure. Both the power and the drop are estimates.
@@ -241,27 +241,27 @@ every corner. For release 1.2's routed layout the latency report gives:
      - ff mean / max
    * - clk_fast
      - 5,839
-     - 3.259 / 3.410
-     - 1.802 / 1.893
-     - 1.203 / 1.275
+     - 3.249 / 3.413
+     - 1.798 / 1.880
+     - 1.200 / 1.269
    * - clk_mem
      - 3,003
-     - 3.269 / 3.442
-     - 1.795 / 1.907
-     - 1.196 / 1.270
+     - 3.268 / 3.398
+     - 1.791 / 1.873
+     - 1.191 / 1.250
    * - clk_sym
      - 44
-     - 3.209 / 3.345
-     - 1.750 / 1.812
-     - 1.164 / 1.193
+     - 3.190 / 3.312
+     - 1.740 / 1.795
+     - 1.156 / 1.191
    * - pclk
      - 237
-     - 1.099 / 1.106
-     - 0.592 / 0.598
-     - 0.396 / 0.403
+     - 1.145 / 1.152
+     - 0.612 / 0.616
+     - 0.407 / 0.410
 
 The sink counts include the 54 spare flops (32 on clk_fast, 22 on clk_mem).
-In shift mode all 9,123 sinks are on clk_fast, at 3.266 ns mean and 3.442
+In shift mode all 9,123 sinks are on clk_fast, at 3.255 ns mean and 3.413
 ns latest at ss. Both divider gates' clock pins are reached at 0.62 ns at
 ss. Release 1.1 gave 2.92 to 3.02 ns mean and 3.125 ns latest at ss, so
 the block's clk_fast pin is now about 0.25 ns later as a sink of the top's

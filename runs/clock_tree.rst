@@ -671,11 +671,27 @@ of slew and removes balancing delay cells ahead of clock sinks later than
      - 0.379, -
      - 19 of 19 items pass
      - kept (commit 907c406)
+   * - H17: H16 with the peak unit's arrays written as registers
+       (commit 7402597)
+     - 3.399 / 3.391 / 3.312
+     - 0.324, -
+     - 1 pin over, 1.335 ns at a halfway buffer on scan_mode
+     - the buffer's input net, from the centre channel to the hub, routed
+       round the second residual macro (2.5 mm of wire for 155 um)
+   * - H18: H17, a buffer on a detour goes to the wire's far point, and a
+       second round on the routed result
+     - 3.413 / 3.398 / 3.312
+     - 0.329, 0.452
+     - 19 of 19 items pass (worst pin 0.465 ns, an SRAM address)
+     - kept (commit 5b3608f)
 
 In H16 the post-route stage resized 17 drivers, buffered one wire-bound
-net and removed 14 delay cells; the clock check passes in both modes at
-every corner, every level within its budget, and the flow's own timing
-gives +0.537 ns of setup at ss and +0.088 ns of hold at ff.
+net and removed 14 delay cells. In H18 it resized 29 drivers and buffered
+two nets at their detours' far points in its first round, resized 3
+drivers in its second, and removed 9 delay cells. In both the clock check
+passes in both modes at every corner, with every level within its budget.
+The flow's own timing gives +0.537 ns of setup at ss and +0.088 ns of hold
+at ff in H16, and +0.472 and +0.102 ns in H18.
 
 H10 routes with no DRC marker; the global route leaves 869 edges over its
 adjusted capacity (51 short of tracks), which the detailed router clears.
@@ -747,9 +763,15 @@ Open points
   inside the channel the global route could not finish (H4), and just below
   the row the signals along the corridor south of it were routed round the
   hub's cells (H12 to H14). The kept hub stands 60 um below the row.
-- The latest sink is 58 ps inside the insertion limit at ss and depends on
-  the post-route stage's removal of 14 balancing delay cells; the hub
-  level's budget was raised twice over the trials.
+- The latest sink is 87 ps inside the insertion limit at ss in H18 (58 ps
+  in H16) and depends on the post-route stage's removal of balancing delay
+  cells (9 in H18); the hub level's budget was raised twice over the
+  trials.
+- The centre channel's south mouth is still the most crowded place of the
+  global route (capacity 15, usage 23 on the edges at the channel's
+  corners in H18), and a net that crosses the residual row there can be
+  led round a macro. The post-route stage now mends such a net where it
+  breaks the slew limit, but the crowding itself stays.
 - Group gates with few flops are still balanced by delay cells ahead of
   them; a smaller gate drive through the wrapper's parameter would do part
   of that for less.

@@ -266,6 +266,30 @@ decap. A dash marks a figure that the stage reached does not give.
      - 47,414
      - 48.0% (clock check); 49.0% (sign-off)
      - `release_1.2`_
+   * - 7402597
+     - routed, GDS, sign-off (29 passed, electrical failed on one pin at
+       1.335 ns; the mutant and rtl checks passed): the peak unit's arrays
+       as registers
+     - +0.488 / 0 (flow); +0.510 (sign-off)
+     - clk_mem +1.481 (flow)
+     - +0.105 at ff (flow); +0.107 (sign-off)
+     - 920 edges over adjusted capacity, 68 short
+     - 0
+     - 47,151
+     - 48.0% (clock check)
+     - `release_1.2`_
+   * - 140caea (release 1.2)
+     - routed, GDS, sign-off in a clean clone (SIGNOFF PASS, 30 passed, no
+       pending row): the post-route stage's detour buffers and second round
+       (from 5b3608f), clock check 3.413 ns
+     - +0.472 / 0 (flow); +0.512 (sign-off)
+     - clk_mem +1.482 (flow)
+     - +0.102 at ff (flow); +0.106 (sign-off)
+     - 920 edges over adjusted capacity, 68 short (the same global route)
+     - 0
+     - 47,152
+     - 48.0% (clock check); 49.0% (sign-off)
+     - `release_1.2`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst

@@ -6,7 +6,8 @@ workload on the workload case), over the whole 19.0 ms run, on the final
 netlist with extracted parasitics at tt. Release 1.1 (commit 6504575) gives
 144.2 mW, of which 48 mW is the specification's 6 mW for each SRAM. Clock
 cells and the flip-flops' clock pins take most of the rest. Release 1.2's
-clock gates and distribution bring it to 88.8 mW (the last section).
+clock gates and distribution bring it to 88.8 mW in the trial build and
+88.4 mW in the release build (the last two sections).
 
 Trial estimate
 --------------
@@ -274,4 +275,40 @@ the insertion limit with the gates), and the structures H1 to H15, which
 missed the insertion, slew or electrical limits. Both goals are met with
 margin: power_mw 88.8 against at most 120, clock_power_mw 14.6 against at
 most 18.
+
+Release build
+-------------
+
+The layout of commit 140caea (the peak unit's arrays written as registers,
+and the post-route stage's second round) was priced by the whole sign-off of
+``make signoff`` in a clean clone (database sha256 ad8531fbaef9f948). It
+differs from the trial build above only by placement and the post-route
+stage's work, and its groups stay within 0.5 mW of the table's:
+
+.. list-table:: by group, mW
+   :header-rows: 1
+
+   * - group
+     - 907c406
+     - 140caea
+   * - sequential
+     - 11.6
+     - 11.6
+   * - combinational
+     - 10.5
+     - 10.5
+   * - clock
+     - 14.6
+     - 14.1
+   * - macro, Liberty
+     - 4.1
+     - 4.1
+   * - macro, fixed (6 mW an SRAM)
+     - 48.0
+     - 48.0
+   * - total
+     - 88.8
+     - 88.4
+
+The goals stand at power_mw 88.4 and clock_power_mw 14.1.
 
