@@ -4,10 +4,11 @@ Release 1.2
 Release 1.2 is a new implementation of the block at release 1.1's outline,
 pins, supply straps and targets, with the counter clear in the RTL, 98
 clock gates, a clock distribution drawn around them, 54 spare-cell clusters
-and a post-route repair stage (README, doc/integration.rst). Its RTL,
-constraints, flow and scripts are those of commit 140caea. The release
-commit follows with the records of this layout's sign-off (runs/signoff.csv
-and the documents), which no build step reads.
+and a post-route repair stage (README, doc/integration.rst). Release 1.2 is
+commit 1cf2232. Its RTL, constraints, flow and scripts are those of commit
+140caea; 1cf2232 adds the records of that layout's sign-off
+(runs/signoff.csv and the documents), which no build step reads, and the
+commits after it change records only.
 
 A first build, commit 9a3df69 (below), signed off SIGNOFF OPEN on two
 'tool:' rows. The command's RTL reader left three arrays of the peak unit as
@@ -135,8 +136,28 @@ shift mode), clock slew at most 0.517 ns, every level within its budget;
 tt and ff pass as well. The flow's own routed timing gives +0.472 ns of
 setup at ss and +0.102 ns of hold at ff.
 
-The release sign-off (``signoff run signoff/larache_rx.toml --release``)
-and CI on the release commit follow in the next section once run.
+The same clone was then fast-forwarded to 1cf2232 (no build input changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``signoff run signoff/larache_rx.toml --release``, alone
+     - ``SIGNOFF PASS larache_rx: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults``, with nothing open and no pending row
+       (runs/excerpts/release_signoff_1cf2232.txt)
+     - 48 min
+   * - ``make handoff``
+     - up to date: ``make signoff`` had written and checked every view
+     - 1 s
+
+CI (``.ci/run``, which calls ``make ci``) then ran from a second clean clone
+of 1cf2232 with an empty build folder and an empty HOME, alone on the
+machine: passed in 19.4 min (1,164 s), of which the sign-off's checks of
+the sources and testbench took 13 min, the mutant check at 93.3% and 90.0%
+(runs/excerpts/ci_1cf2232.txt).
 
 First build (commit 9a3df69)
 ----------------------------
@@ -220,7 +241,7 @@ runs/signoff.csv then took from that run (commit 9a3df69). Its main figures:
      - 0 markers / clean / 19 of 19 / 5 of 5
      - 0 / clean / 19 of 19 / -
 
-The clock check of the release run's database, routed, func mode at ss:
+The clock check of that build's database, routed, func mode at ss:
 latest sink 3.442 ns (clk_mem; clk_fast 3.410, clk_sym 3.345), skew at most
 0.379 ns, clock slew at most 0.475 ns; every level within its budget; tt
 and ff and shift mode pass as well. The flow's own routed timing gives
@@ -232,6 +253,6 @@ checked every view. The release sign-off was not run again alone, since a
 run takes about an hour; in release mode the two pending rows fail it in
 any case.
 
-Open at release: the two 'tool:' rows of signoff/pending (mutants and rtl),
+Open at that build: the two 'tool:' rows of signoff/pending (mutants and rtl),
 which make the release sign-off fail; the README lists them and the other
 open and weak points.
