@@ -157,7 +157,9 @@ CI (``.ci/run``, which calls ``make ci``) then ran from a second clean clone
 of 1cf2232 with an empty build folder and an empty HOME, alone on the
 machine: passed in 19.4 min (1,164 s), of which the sign-off's checks of
 the sources and testbench took 13 min, the mutant check at 93.3% and 90.0%
-(runs/excerpts/ci_1cf2232.txt).
+(runs/excerpts/ci_1cf2232.txt). After the release, commit b0a0109 runs
+``make ci`` with two jobs, so that the layout steps run beside those checks:
+15.7 min from a clean clone (runs/excerpts/ci_b0a0109.txt).
 
 First build (commit 9a3df69)
 ----------------------------
