@@ -189,16 +189,19 @@ read-only register is ignored without an error.
    * - 0x000
      - ID
      - RO
-     - 0x4c525831
-     - block identifier
+     - 0x4c525832
+     - block identifier, "LRX2" in ASCII from bit 31 down. Bits 7:0 are
+       the block's revision: "1" (0x4c525831) in releases 1.0 to 1.2, "2"
+       from release 1.3, the metal revision of release 1.2
    * - 0x004
      - CTRL
      - RW
      - 0x00000001
      - bit 0 ENABLE. With 1 the search and tracking run, and with 0 blocks
        are still moved but no search or slot starts. Bit 1 CLEAR_COUNTS
-       (write only, reads 0). Writing 1 clears the six counters. ENABLE is
-       written too, so 0x3 clears the counters of a running receiver
+       (write only, reads 0). Writing 1 clears the six counters and
+       PHASE_SLIP. ENABLE is written too, so 0x3 clears the counters of a
+       running receiver
    * - 0x008
      - THRESHOLD
      - RW
@@ -257,7 +260,7 @@ STATUS reset value gives CONFIG_BUSY only.
 
 RUNNING is high when the receiver is out of reset, holds a configuration
 and has cleared its ring. PHASE_SLIP is set by a realigning div_sync pulse
-and cleared by rst_n only. CONFIG_BUSY is high from a write to CTRL,
+and cleared by rst_n and by a write of CLEAR_COUNTS (see Counter clear). CONFIG_BUSY is high from a write to CTRL,
 THRESHOLD, LOOP_GAINS or SEARCH_SPAN until the register file has seen the
 receiver take the new values, from presetn until the reset values have been
 taken, and from rst_n until the first transfer after it has been taken.
@@ -299,6 +302,21 @@ Counter clear
    nothing and does not cancel a clear already written, though it starts a
    transfer as every CTRL write does. The clear cycle cannot be seen at the
    ports.
+
+   The same clear also clears PHASE_SLIP, so that software can acknowledge
+   a realignment and watch for the next one while the receiver runs. Call
+   ``T`` the clk_mem edge at which the receiver takes the transfer that
+   carries the clear. PHASE_SLIP is cleared at one clk_fast edge, ``T + 1``,
+   the first clk_fast edge after ``T``, which lies in the clk_mem cycle in
+   which the counters are cleared. A realigning div_sync pulse taken at
+   ``T + 1`` or later leaves PHASE_SLIP set. One taken earlier, at ``T``
+   itself included, is cleared with it. The edge is counted in clk_fast
+   periods from ``T``, not within the clk_mem cycle: a realignment taken at
+   ``T`` stretches that cycle to three clk_fast periods, and the clear still
+   acts at ``T + 1``. A STATUS read made after CONFIG_BUSY has been seen low,
+   following the clear, shows PHASE_SLIP at 0 unless a realigning pulse was
+   taken at ``T + 1`` or later. rst_n still clears PHASE_SLIP, and presetn
+   does not change it.
 
 Shared resources
 ----------------

@@ -83,7 +83,9 @@ div_sync
    of the same clock is left out, so realignment only ever lengthens a
    divided clock, by one to three clk_fast periods. A pulse that finds the
    counter at a value other than 0 before edge ``e`` sets the sticky status
-   bit PHASE_SLIP. An aligned pulse changes nothing.
+   bit PHASE_SLIP. An aligned pulse changes nothing. rst_n clears
+   PHASE_SLIP, and so does a counter clear (see Counters) at the first
+   clk_fast edge after the clk_mem edge at which the receiver takes it.
 
 The counter keeps its phase through rst_n. At least one div_sync pulse must
 come after power-up while rst_n is low, no earlier than sixteen clk_fast
@@ -792,6 +794,37 @@ wait to seen, so that after presetn too CONFIG_BUSY stays high until a
 snapshot requested after the release has arrived. With both sides out of
 reset the wait lasts about 30 pclk cycles after the write.
 
+The clear also clears PHASE_SLIP. Call ``T`` the clk_mem edge at which
+cfg_clear rises. clock_reset clears phase_slip at the clk_fast edge ``T + 1``,
+the only clk_fast edge at which both cfg_clear and mem_recent (the guard's
+record of a clk_mem pulse at the edge before) are high: mem_recent is high
+before a clk_fast edge exactly when clk_mem rose at the previous one, and
+cfg_clear is high from ``T`` to the next clk_mem edge, which comes two or,
+after a realignment at ``T``, three clk_fast periods later. A realigning
+pulse at ``T + 1`` takes precedence and keeps the bit set, as does any later
+one; a pulse before ``T + 1``, at ``T`` included, is cleared with the older
+ones. Stated as the edge after ``T``, the rule holds whether the cycle that
+``T`` starts is two or three clk_fast periods long.
+
+A STATUS read made after CONFIG_BUSY has been seen low shows the cleared
+PHASE_SLIP unless a realigning pulse was taken at ``T + 1`` or later. The
+order rests on the two synchronizers into pclk. The snapshot that ends the
+clear wait is requested at a pclk edge after the acknowledge of the transfer
+has been seen, so after ``T``. The clk_mem synchronizer of snap_req takes it
+at the first clk_mem edge after ``T`` at the earliest, and snap_ack rises one
+clk_mem edge after its second stage, so at least three clk_mem edges after
+``T`` and well after ``T + 1``. In pclk, snap_ack passes a two-flop
+synchronizer. Count pclk edges from ``P``, the first pclk edge after
+``T + 1``. The first stage of the phase_slip synchronizer holds the cleared
+value from ``P``, or from ``P + 1`` when ``P`` comes too close to ``T + 1``
+for its setup, so the second stage shows it from ``P + 2`` at the latest.
+snap_ack rises after ``T + 1``, so the first stage of its synchronizer takes
+it high at ``P`` at the earliest, the second at ``P + 1``, the wait steps to
+idle at ``P + 2``, and CONFIG_BUSY is low first in the read data taken at
+``P + 3``. A read that returns CONFIG_BUSY low therefore returns the cleared
+PHASE_SLIP, whatever the phase and rate of pclk. The testbench
+asserts this order at every clear.
+
 Sizes and margins
 -----------------
 
@@ -1043,11 +1076,18 @@ valid from the falling edge of the cycle after the read.
      - the phase counter itself. The next clk_fast edge is a clk_mem edge
        when phase is 1 or 3 and a clk_sym edge when it is 3, unless the
        guard leaves that pulse out
+   * - cfg_clear
+     - in
+     - 1
+     - clk_mem
+     - counter clear from apb_regs; with mem_recent it clears phase_slip at
+       the first clk_fast edge after the clk_mem edge at which it rises
    * - phase_slip
      - out
      - 1
      - clk_fast
-     - sticky PHASE_SLIP, cleared by rst_fast_n
+     - sticky PHASE_SLIP, set by a realigning div_sync pulse, cleared by
+       rst_fast_n and by a counter clear
 
 The four domain resets are active low and clear their flops
 asynchronously. In shift mode each of them is the rst_n pin.
@@ -1477,7 +1517,7 @@ offset's index until bin 15 arrives.
      - a transfer has been taken since rst_n. While it is low the register
        file starts a transfer
    * - cfg_clear
-     - apb_regs to scheduler
+     - apb_regs to scheduler and clock_reset
      - 1
      - clk_mem
      - high for the one cycle after the receiver takes a transfer that
@@ -1497,4 +1537,5 @@ offset's index until bin 15 arrives.
      - clock_reset to apb_regs
      - 1
      - clk_fast
-     - PHASE_SLIP, synchronized in pclk
+     - PHASE_SLIP, synchronized in pclk. A counter clear clears it at the
+       clk_fast edge after the clk_mem edge of the take
