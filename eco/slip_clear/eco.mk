@@ -42,3 +42,103 @@ eco-bench: $(ECO_SOURCE)/applied
 	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS) $(SRAM_MODELS) $(ECO_RTL_FILES) $(BENCH_FILES) > $(ECO_BENCH_DIR)/files.f
 	$(call simulate,$(ECO_BENCH_DIR)/bench.log,$(ECO_BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SEED),$(ECO_BENCH_ARGS) +period_ns=10.1725)
 	grep -q '^BENCH PASS$$' $(ECO_BENCH_DIR)/bench.log
+
+# synthesis of the patched RTL, by the frozen design's script and constraints, for the
+# sign-off's equivalence check
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-synth eco-layout eco-timing eco-equiv eco-checks eco-signoff
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(ECO_RTL_FILES))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/files.f
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SYNTH_DIR)/files.f,$(FUNC_SDC))
+	test -s $@
+
+# The ECO starts from release 1.2's routed database, rebuilt by the flow, and stops when its
+# checksum is not the one that release 1.2 was signed off with.
+ECO_FLOW_DIR := $(ECO_BUILD)/flow
+ECO_DB := $(ECO_FLOW_DIR)/$(TOP).odb
+ECO_START_DB := $(FLOW_DIR)/$(TOP).odb
+ECO_START_DEF := $(FLOW_DIR)/$(TOP).def
+ECO_START_GDS := $(FLOW_DIR)/$(TOP).gds
+ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+$(ECO_FLOW_DIR)/start.pass: $(ECO_START_DB) $(ECO_SCRIPTS)/start.sha256
+	mkdir -p $(ECO_FLOW_DIR)
+	sha256sum -c $(ECO_SCRIPTS)/start.sha256
+	touch $@
+
+# the nets and pins that the change touches, found by name and function, and the spares used
+$(ECO_FLOW_DIR)/edits.txt: $(ECO_FLOW_DIR)/start.pass $(ECO_START_DEF) $(call content,$(ECO_SCRIPTS)/resolve.py)
+	python3 $(ECO_SCRIPTS)/resolve.py --def $(ECO_START_DEF) --liberty $(ECO_LIBERTY) --edits $@.part \
+	  --plan $(ECO_FLOW_DIR)/plan.json > $(ECO_FLOW_DIR)/resolve.log
+	cat $(ECO_FLOW_DIR)/resolve.log
+	mv $@.part $@
+
+# layout stages, each from the database of the one before; they read the flow's library copies
+# from their own folder, as the frozen flow does
+ECO_ENV = $(LAYOUT_ENV) FLOW_DIR=$(abspath $(ECO_FLOW_DIR)) ECO_DIR=$(abspath $(ECO_FLOW_DIR)) \
+  ECO_START=$(abspath $(ECO_START_DB)) ECO_EDITS=$(abspath $(ECO_FLOW_DIR)/edits.txt)
+
+$(ECO_FLOW_DIR)/lib/%.lib: $(FLOW_DIR)/lib/%.lib
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_FLOW_DIR)/lef/%.lef: $(FLOW_DIR)/lef/%.lef
+	mkdir -p $(dir $@)
+	cp $< $@
+
+ECO_VIEWS := $(foreach name,$(SRAM_NAMES),$(ECO_FLOW_DIR)/lib/$(name)_TT_1p8V_25C.lib $(ECO_FLOW_DIR)/lef/$(name).lef)
+
+define eco_stage
+	mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPTS)/$(1).tcl > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || (tail -n 30 $(ECO_FLOW_DIR)/logs/$(1).log; exit 1)
+endef
+
+$(ECO_FLOW_DIR)/eco_1_connect.odb: $(ECO_FLOW_DIR)/edits.txt $(ECO_VIEWS) $(call content,$(ECO_SCRIPTS)/connect.tcl)
+	$(call eco_stage,connect)
+
+$(ECO_FLOW_DIR)/eco_1_connect.def $(ECO_FLOW_DIR)/touched_nets.txt: $(ECO_FLOW_DIR)/eco_1_connect.odb ;
+
+# the touched nets routed in a session where every other net is held, then joined to the rest
+$(ECO_FLOW_DIR)/eco_2_scratch.def: $(ECO_FLOW_DIR)/eco_1_connect.def $(call content,$(ECO_SCRIPTS)/route.tcl)
+	$(call eco_stage,route)
+
+$(ECO_FLOW_DIR)/eco_2_route.def: $(ECO_FLOW_DIR)/eco_2_scratch.def $(call content,$(ECO_SCRIPTS)/splice.py)
+	python3 $(ECO_SCRIPTS)/splice.py --patched $(ECO_FLOW_DIR)/eco_1_connect.def --routed $< \
+	  --touched $(ECO_FLOW_DIR)/touched_nets.txt --start $(ECO_START_DEF) --out $@.part
+	mv $@.part $@
+
+$(ECO_DB): $(ECO_FLOW_DIR)/eco_2_route.def $(call content,$(ECO_SCRIPTS)/finish.tcl)
+	$(call eco_stage,finish)
+
+$(ECO_FLOW_DIR)/$(TOP).v $(ECO_FLOW_DIR)/$(TOP).def: $(ECO_DB) ;
+
+$(ECO_FLOW_DIR)/$(TOP).gds: $(ECO_DB) $(call content,$(FLOW_SCRIPTS)/gds.py)
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds.py --def $(ECO_FLOW_DIR)/$(TOP).def --top $(TOP) \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --out $@.part > $(ECO_FLOW_DIR)/logs/gds.log 2>&1 \
+	  || (tail -n 30 $(ECO_FLOW_DIR)/logs/gds.log; exit 1)
+	mv $@.part $@
+
+eco-layout: $(ECO_DB) $(ECO_FLOW_DIR)/$(TOP).gds
+
+# timing in each mode and corner, one session each
+ECO_TIMING_REPORTS := $(foreach case,func_ss func_ff shift_ss shift_ff,$(ECO_FLOW_DIR)/reports/route_timing_$(case).rpt)
+
+$(ECO_FLOW_DIR)/reports/route_timing_%.rpt: $(ECO_DB) $(call content,$(FUNC_SDC)) $(call content,$(SHIFT_SDC)) \
+  $(call content,$(FLOW_SCRIPTS)/route_timing.tcl) $(call content,$(LAYOUT_REPORTS))
+	mkdir -p $(ECO_FLOW_DIR)/logs
+	$(ECO_ENV) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(PNR) -exit $(FLOW_SCRIPTS)/route_timing.tcl > $(ECO_FLOW_DIR)/logs/route_timing_$*.log 2>&1 \
+	  || (tail -n 30 $(ECO_FLOW_DIR)/logs/route_timing_$*.log; exit 1)
+
+eco-timing: $(ECO_TIMING_REPORTS)
