@@ -27,6 +27,14 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 include tools/tools.mk
 
+# The views and checks of the final layout are those of release 1.3, the metal-only ECO of
+# release 1.2's routed database.
+FINAL_DB ?= $(BUILD)/eco_slip_clear/flow/$(TOP).odb
+HANDOFF_GDS ?= $(BUILD)/eco_slip_clear/flow/$(TOP).gds
+HANDOFF_NETLIST ?= $(BUILD)/eco_slip_clear/flow/$(TOP).v
+GATING_NETLIST ?= $(BUILD)/eco_slip_clear/flow/$(TOP).v
+GATING_POWER ?= $(BUILD)/signoff/$(TOP)_slip_clear/power/instances.tsv
+
 # floorplan to placement, written against SYNTH_NETLIST, FUNC_SDC and PNR
 include flow/flow.mk
 
@@ -257,16 +265,17 @@ scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 	$(call simulate,$(SCAN_DIR)/final/shift.log,$(SCAN_DIR)/final/files.f,scan_shift_tb,1,+lengths=$(SCAN_DIR)/final/lengths.hex)
 	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/final/shift.log
 
-# the block from the sources to GDS with the project's own checks, then the whole sign-off
+# Release 1.2's layout rebuilt with its checks at the tree and placement, the ECO of release 1.3
+# on it with the project's own checks of the final layout, then the ECO's whole sign-off.
 .PHONY: checks
-checks: layout cell-report scan-sim-final four-state clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad
+checks: layout cell-report clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad
 	$(MAKE) equiv equiv-placed equiv-bad
-	$(MAKE) clock-check clock-check-bad handoff handoff-bad
+	$(MAKE) eco-checks
 
 # The gating check prints the sign-off's power by unit beside each gate's open share, so it and
 # its failing case follow the sign-off.
-signoff: checks
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+signoff: checks eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)_slip_clear
 	$(MAKE) gating-check gating-check-bad
 
 clean: flow-clean

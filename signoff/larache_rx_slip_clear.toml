@@ -2,8 +2,9 @@ include = "signoff/larache_rx.limits.toml"
 name = "larache_rx_slip_clear"
 design = "build/eco_slip_clear/design.json"
 
+# The synthesized netlist is release 1.2's with the ECO's spares wired in, as the layout has them.
 [files]
-synth = "build/eco_slip_clear/synth/larache_rx.v"
+synth = "build/eco_slip_clear/netlist/larache_rx.v"
 def = "build/eco_slip_clear/flow/larache_rx.def"
 gds = "build/eco_slip_clear/flow/larache_rx.gds"
 

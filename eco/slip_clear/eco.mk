@@ -43,23 +43,7 @@ eco-bench: $(ECO_SOURCE)/applied
 	$(call simulate,$(ECO_BENCH_DIR)/bench.log,$(ECO_BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SEED),$(ECO_BENCH_ARGS) +period_ns=10.1725)
 	grep -q '^BENCH PASS$$' $(ECO_BENCH_DIR)/bench.log
 
-# synthesis of the patched RTL, by the frozen design's script and constraints, for the
-# sign-off's equivalence check
-ECO_SYNTH_DIR := $(ECO_BUILD)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-
-.PHONY: eco-synth eco-layout eco-timing eco-equiv eco-checks eco-signoff
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied FORCE
-	$(call content_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(ECO_RTL_FILES))
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	rm -rf $(ECO_SYNTH_DIR)/stages
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/files.f
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SYNTH_DIR)/files.f,$(FUNC_SDC))
-	test -s $@
+.PHONY: eco-layout eco-timing eco-equiv eco-checks
 
 # The ECO starts from release 1.2's routed database, rebuilt by the flow, and stops when its
 # checksum is not the one that release 1.2 was signed off with.
@@ -142,3 +126,75 @@ $(ECO_FLOW_DIR)/reports/route_timing_%.rpt: $(ECO_DB) $(call content,$(FUNC_SDC)
 	  || (tail -n 30 $(ECO_FLOW_DIR)/logs/route_timing_$*.log; exit 1)
 
 eco-timing: $(ECO_TIMING_REPORTS)
+
+# The layout's change as a netlist change: release 1.2's synthesized netlist with the same
+# spares wired the same way, found again by name and function. It is the sign-off's synthesized
+# netlist, to which the ECO's final netlist is proved equal.
+ECO_PATCHED_DIR := $(ECO_BUILD)/netlist
+ECO_PATCHED_NETLIST := $(ECO_PATCHED_DIR)/$(TOP).v
+
+$(ECO_PATCHED_NETLIST): $(SYNTH_NETLIST) $(ECO_FLOW_DIR)/edits.txt $(call content,$(ECO_SCRIPTS)/resolve.py)
+	mkdir -p $(ECO_PATCHED_DIR)
+	python3 $(ECO_SCRIPTS)/resolve.py --verilog $(SYNTH_NETLIST) --same-as $(ECO_FLOW_DIR)/plan.json --patched $@.part \
+	  --liberty $(ECO_LIBERTY) --edits $(ECO_PATCHED_DIR)/edits.txt --plan $(ECO_PATCHED_DIR)/plan.json \
+	  > $(ECO_PATCHED_DIR)/resolve.log
+	cat $(ECO_PATCHED_DIR)/resolve.log
+	mv $@.part $@
+
+# equivalence of the patched netlist with the patched RTL, with release 1.2's synthesis stages
+# as hints, since the netlist is theirs
+ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
+
+$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_PATCHED_NETLIST) FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) $(ECO_PATCHED_NETLIST) $(EQUIV_JOB) tools/tools.mk,$(ECO_RTL_FILES))
+
+$(ECO_EQUIV_DIR)/equiv.pass: $(ECO_EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	rm -rf $(ECO_EQUIV_DIR)/in
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_EQUIV_DIR)/files.f
+	$(call equiv_reference,$(ECO_EQUIV_DIR)/in/ref.v,$(ECO_EQUIV_DIR)/files.f,)
+	cp $(ECO_PATCHED_NETLIST) $(ECO_EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	$(call equiv_check,$(ECO_EQUIV_DIR))
+	touch $@
+
+eco-equiv: $(ECO_EQUIV_DIR)/equiv.pass
+
+# Release 1.2's synthesized netlist against the patched RTL must be found unequal at the read
+# data, where the ID value differs.
+ECO_EQUIV_BAD_DIR := $(ECO_BUILD)/equiv_bad
+
+.PHONY: eco-equiv-bad
+eco-equiv-bad: $(SYNTH_NETLIST) $(ECO_SOURCE)/applied
+	rm -rf $(ECO_EQUIV_BAD_DIR)
+	mkdir -p $(ECO_EQUIV_BAD_DIR)/in
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_EQUIV_BAD_DIR)/files.f
+	$(call equiv_reference,$(ECO_EQUIV_BAD_DIR)/in/ref.v,$(ECO_EQUIV_BAD_DIR)/files.f,)
+	cp $(SYNTH_NETLIST) $(ECO_EQUIV_BAD_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_BAD_DIR)/in/stages
+	$(call equiv_differs,$(ECO_EQUIV_BAD_DIR),apb_prdata)
+
+# the new paths' slack in each mode and corner, and the slew and load of every touched net
+ECO_PATH_REPORTS := $(foreach case,func_ss func_ff shift_ss shift_ff,$(ECO_FLOW_DIR)/reports/new_paths_$(case).rpt)
+
+$(ECO_FLOW_DIR)/reports/new_paths_%.rpt: $(ECO_DB) $(call content,$(FUNC_SDC)) $(call content,$(SHIFT_SDC)) \
+  $(call content,$(ECO_SCRIPTS)/new_paths.tcl)
+	$(ECO_ENV) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(PNR) -exit $(ECO_SCRIPTS)/new_paths.tcl > $(ECO_FLOW_DIR)/logs/new_paths_$*.log 2>&1 \
+	  || (tail -n 30 $(ECO_FLOW_DIR)/logs/new_paths_$*.log; exit 1)
+
+# the picture, with the ECO's cells and wires marked, drawn from the GDS
+$(ECO_FLOW_DIR)/$(TOP)_routed.png: $(ECO_FLOW_DIR)/$(TOP).gds $(call content,$(ECO_SCRIPTS)/picture.py)
+	$(PYTHON_EXE) $(ECO_SCRIPTS)/picture.py --gds $< --def $(ECO_FLOW_DIR)/$(TOP).def --edits $(ECO_FLOW_DIR)/edits.txt \
+	  --touched $(ECO_FLOW_DIR)/touched_nets.txt --layers $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp --out $@.part.png \
+	  > $(ECO_FLOW_DIR)/logs/route_picture.log 2>&1 || (tail -n 30 $(ECO_FLOW_DIR)/logs/route_picture.log; exit 1)
+	mv $@.part.png $@
+
+# the project's own checks on the ECO's layout and netlist, whose database and views are the
+# default ones: the clock tree before the sign-off, the chains, four states and equivalence
+eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_PATH_REPORTS) $(ECO_FLOW_DIR)/$(TOP)_routed.png eco-equiv eco-equiv-bad
+	$(MAKE) clock-check clock-check-bad handoff handoff-bad
+	$(MAKE) scan-sim-final FINAL_NETLIST=$(ECO_FLOW_DIR)/$(TOP).v SCAN_DIR=$(ECO_BUILD)/scan
+	$(MAKE) four-state four-state-bad RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_DIR=$(ECO_BUILD)/four_state
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(ECO_FLOW_DIR)/$(TOP).def

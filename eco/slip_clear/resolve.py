@@ -34,6 +34,75 @@ def read_def(path):
     return components, nets
 
 
+def def_name(name):
+    """A netlist name as the layout writes it: an escaped name's brackets take a backslash."""
+    if name.startswith('\\'):
+        return name[1:].replace('[', '\\[').replace(']', '\\]')
+    return name
+
+
+def verilog_name(name):
+    if re.match(r'^[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?$', name):
+        return name
+    return '\\' + name.replace('\\[', '[').replace('\\]', ']') + ' '
+
+
+def read_verilog(path):
+    text = open(path).read()
+    components = {}
+    nets = {}
+    for kind, width, names in re.findall(r'^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);', text, re.M):
+        for port in names.split(','):
+            port = port.strip()
+            if width:
+                high, low = (int(value) for value in width[1:-1].split(':'))
+                bits = [f'{port}[{bit}]' for bit in range(min(high, low), max(high, low) + 1)]
+            else:
+                bits = [port]
+            for bit in bits:
+                nets.setdefault(bit, []).append(('PIN', bit))
+    for m in re.finditer(r'^\s*(sky130_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);', text, re.M | re.S):
+        master, name, body = m.groups()
+        inst = def_name(name.strip() if not name.startswith('\\') else name[:-1])
+        components[inst] = (master, None)
+        for pin, net in re.findall(r'\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)', body):
+            net = def_name(net[:-1]) if net.startswith('\\') else net
+            nets.setdefault(net, []).append((inst, pin))
+    return text, components, nets
+
+
+def patch_verilog(text, edits, components):
+    """The edits applied to the netlist text: pins moved between nets, new wires declared, and
+    the spares' old output wires, left without pins, removed."""
+    def instance_span(name):
+        head = re.search(r'^\s*\w+\s+%s\s*\(' % re.escape(verilog_name(name).rstrip()), text, re.M)
+        if not head:
+            sys.exit(f'no instance {name} in the netlist')
+        return head.start(), text.index(');', head.end()) + 2
+
+    dropped = set()
+    for edit in edits:
+        if edit[0] in ('connect', 'move'):
+            name, pin, net = edit[1], edit[2], edit[-1]
+            start, end = instance_span(name)
+            block = text[start:end]
+            old = re.search(r'\.%s\(\s*(\\\S+ |[^()\s]+)\s*\)' % pin, block)
+            if not old:
+                sys.exit(f'{name} has no pin {pin} in the netlist')
+            old_net = old.group(1)
+            dropped.add(def_name(old_net[:-1]) if old_net.startswith('\\') else old_net)
+            block = block[:old.start()] + f'.{pin}({verilog_name(net)})' + block[old.end():]
+            text = text[:start] + block + text[end:]
+    declarations = ''.join(f'  wire {verilog_name(edit[1])};\n' for edit in edits if edit[0] == 'create')
+    module_end = text.index(');', text.index('module ')) + 3
+    text = text[:module_end] + declarations + text[module_end:]
+    for net in sorted(dropped):
+        form = verilog_name(net)
+        if len(re.findall(re.escape(form.rstrip()) + r'(?![\w\[])', text)) == 1:
+            text = re.sub(r'^\s*wire %s;\n' % re.escape(form), '', text, flags=re.M)
+    return text
+
+
 # cell functions
 
 def read_liberty(path):
@@ -193,18 +262,28 @@ def port_net(nets, port):
 
 
 def distance(a, b):
+    if a is None or b is None:
+        return 0.0
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--def', dest='def_file')
+    parser.add_argument('--verilog', help='a netlist without a layout, patched with the clusters of --same-as')
+    parser.add_argument('--same-as', help='the plan of the layout, whose clusters the netlist patch uses')
+    parser.add_argument('--patched', help='the patched netlist')
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--edits', required=True)
     parser.add_argument('--plan', required=True)
     args = parser.parse_args()
 
-    components, nets = read_def(args.def_file)
+    if args.verilog:
+        verilog_text, components, nets = read_verilog(args.verilog)
+        fixed = json.load(open(args.same_as))['clusters']
+    else:
+        components, nets = read_def(args.def_file)
+        fixed = None
     functions, directions = read_liberty(args.liberty)
     DIRECTIONS.update(directions)
     logic = Logic(components, nets, functions)
@@ -213,7 +292,7 @@ def main():
         driver = logic.driver.get(net)
         if driver is None:
             sys.exit(f'net {net} has no gate driver')
-        return components[driver[0]][1]
+        return components[driver[0]][1] or (0.0, 0.0)
 
     # reference signals from ports and registers
     address = [logic.value(port_net(nets, f'apb_paddr[{bit}]')) for bit in range(2, 12)]
@@ -301,7 +380,9 @@ def main():
                 return False
         return True
 
-    def nearest(points, roles, taken):
+    def nearest(points, roles, taken, group):
+        if fixed is not None:
+            return fixed[group], 0.0
         best = None
         for index in sorted(clusters):
             if not unused(index, roles) or any(role in taken.get(index, ()) for role in roles):
@@ -321,33 +402,35 @@ def main():
 
     slip_points = [position_of_net(slip_hold), components[slip_gate][1], components[register(
         nets, components, logic, recent_net)[0]][1]]
-    slip_cluster, slip_cost = nearest(slip_points, ['nand2', 'mux2'], taken)
+    slip_cluster, slip_cost = nearest(slip_points, ['nand2', 'mux2'], taken, 'slip')
     taken.setdefault(slip_cluster, set()).update({'nand2', 'mux2'})
-    notes.append(f'cluster {slip_cluster} for the PHASE_SLIP clear: the least wire, {slip_cost:.0f} um of '
-                 f'pin-to-cluster distance to the phase_slip feedback driver, its gate {slip_gate} and mem_recent')
+    notes.append(f'cluster {slip_cluster} for the PHASE_SLIP clear: ' + ('as in the layout' if fixed else
+                 f'the least wire, {slip_cost:.0f} um of pin-to-cluster distance to the phase_slip feedback driver, '
+                 f'its gate {slip_gate} and mem_recent'))
 
     id_decode = min(decode, key=lambda net: (distance(position_of_net(net), components[bit1_gate][1]), net))
     id_decode_n = min(decode_n, key=lambda net: (distance(position_of_net(net), components[bit0_gate][1]), net))
     id_points = [position_of_net(bit0_net), components[bit0_gate][1], position_of_net(id_decode_n),
                  position_of_net(bit1_net), components[bit1_gate][1], position_of_net(id_decode)]
-    id_cluster, id_cost = nearest(id_points, ['inv', 'nand2', 'mux2'], taken)
+    id_cluster, id_cost = nearest(id_points, ['inv', 'nand2', 'mux2'], taken, 'id')
     taken.setdefault(id_cluster, set()).update({'inv', 'nand2', 'mux2'})
-    notes.append(f'cluster {id_cluster} for the ID revision: the least wire, {id_cost:.0f} um to the read data '
-                 f'gates and the word 0 decodes {id_decode} and {id_decode_n}')
+    notes.append(f'cluster {id_cluster} for the ID revision: ' + ('as in the layout' if fixed else
+                 f'the least wire, {id_cost:.0f} um to the read data gates and the word 0 decodes {id_decode} and '
+                 f'{id_decode_n}'))
 
     clear_flop = register(nets, components, logic, clear_net)[0]
     clear_source = clear_net
     clear_span = distance(components[clear_flop][1], clusters[slip_cluster]['nand2'][2])
-    if clear_span > BUFFER_DISTANCE:
-        buffer_cluster, _ = nearest([components[clear_flop][1]], ['buffer'], taken)
+    if (fixed is None and clear_span > BUFFER_DISTANCE) or (fixed is not None and 'buffer' in fixed):
+        buffer_cluster, _ = nearest([components[clear_flop][1]], ['buffer'], taken, 'buffer')
         taken.setdefault(buffer_cluster, set()).add('buffer')
         buffer = clusters[buffer_cluster]['buffer'][0]
         clear_source = 'eco_slip_clear_request'
         cells.append(dict(cluster=buffer_cluster, role='buffer', cell=buffer, function='cfg_clear repeater',
                           inputs={'A': clear_net}, output={'X': clear_source}))
-        notes.append(f'cluster {buffer_cluster} buffers cfg_clear, whose register {clear_flop} is {clear_span:.0f} um '
-                     f'from cluster {slip_cluster}, over the {BUFFER_DISTANCE:.0f} um that one sdfrtp_1 output drives '
-                     f'within the slew margin')
+        notes.append(f'cluster {buffer_cluster} buffers cfg_clear: ' + ('as in the layout' if fixed else
+                     f'its register {clear_flop} is {clear_span:.0f} um from cluster {slip_cluster}, over the '
+                     f'{BUFFER_DISTANCE:.0f} um that one sdfrtp_1 output drives within the slew margin'))
 
     # PHASE_SLIP: the hold input takes phase_slip and not (cfg_clear and mem_recent). The mux2's
     # buffered output drives the wire back to the gate, which a21oi_2 left at 1.35 ns of slew at ss.
@@ -411,7 +494,12 @@ def main():
         for edit in edits:
             out.write(' '.join(edit) + '\n')
 
-    plan = dict(cells=cells, rewired=[dict(gate=g, pin=p, old=o, new=n) for g, p, o, n in rewired],
+    groups = {'slip': slip_cluster, 'id': id_cluster}
+    groups.update({'buffer': cell['cluster'] for cell in cells if cell['role'] == 'buffer'})
+    if args.verilog:
+        with open(args.patched, 'w') as out:
+            out.write(patch_verilog(verilog_text, edits, components))
+    plan = dict(cells=cells, clusters=groups, rewired=[dict(gate=g, pin=p, old=o, new=n) for g, p, o, n in rewired],
                 notes=notes, decode=dict(word_zero=decode, word_zero_n=decode_n),
                 registers=dict(phase_slip=slip_flop, read_data=[f for f, _ in bit_flops], cfg_clear=clear_flop))
     json.dump(plan, open(args.plan, 'w'), indent=2)
