@@ -24,7 +24,7 @@ module tb_larache_rx;
   localparam logic [11:0] ADDR_DUP_COUNT = 12'h030;
   localparam logic [11:0] ADDR_MOVE_COUNT = 12'h034;
 
-  localparam logic [31:0] ID_VALUE = 32'h4c525831;
+  localparam logic [31:0] ID_VALUE = 32'h4c525832;
   localparam logic [31:0] CTRL_RESET = 32'h00000001;
   localparam logic [31:0] THRESHOLD_RESET = 32'h00000800;
   localparam logic [31:0] LOOP_GAINS_RESET = 32'h040e0901;
