@@ -185,6 +185,12 @@ module tb_larache_rx;
   logic [31:0] counter_value [6];
   logic [31:0] behind_busy;
 
+  // counter clears seen on APB, for the PHASE_SLIP rule
+  bit clear_pending;
+  bit clear_confirmed;
+  bit slip_since_clear;
+  int clear_checks;
+
   int unsigned random_state;
 
   function automatic int unsigned random_next();
@@ -201,6 +207,7 @@ module tb_larache_rx;
   task automatic finish_bench();
     $display("packets %0d, cut %0d, realigning div_sync pulses %0d, clk_fast cycles %0d", packets_total, packets_cut,
              slip_pulses, fast_cycle);
+    $display("STATUS reads checked for PHASE_SLIP after a clear: %0d", clear_checks);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -889,6 +896,42 @@ module tb_larache_rx;
     if (!presetn && checks_on) begin
       if (apb_pready !== 1'b0 || apb_prdata !== 32'h0) begin
         fail("apb_pready or apb_prdata not zero while presetn is low");
+      end
+    end
+  end
+
+  // PHASE_SLIP after every clear. The take edge T of a clear cannot be seen at the ports, but it comes after the
+  // write, so a realignment before the write is one before T + 1. Once CONFIG_BUSY reads low after a clear with no
+  // realignment since its write, every STATUS read must show PHASE_SLIP 0 until the next realignment. presetn may drop
+  // a clear that has not been seen through, so it ends the wait for one.
+  always @(posedge clk_fast) begin
+    if (div_sync === 1'b1 && (!phase_known || phase_count != 0)) begin
+      slip_since_clear = 1;
+      clear_confirmed = 0;
+    end
+  end
+
+  always @(negedge pclk) begin
+    #8;
+    if (!presetn) begin
+      clear_pending = 0;
+    end else if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      if (apb_pwrite === 1'b1 && apb_paddr[11:2] == ADDR_CTRL[11:2] && apb_pwdata[1] === 1'b1) begin
+        clear_pending = 1;
+        slip_since_clear = 0;
+      end
+      if (apb_pwrite === 1'b0 && apb_paddr[11:2] == ADDR_STATUS[11:2] && apb_prdata[2] === 1'b0) begin
+        if (clear_pending) begin
+          clear_pending = 0;
+          clear_confirmed = !slip_since_clear;
+        end
+        if (clear_confirmed) begin
+          clear_checks++;
+          if (apb_prdata[1] !== 1'b0) begin
+            fail($sformatf("STATUS reads 0x%08x after a clear with CONFIG_BUSY low and no realignment since the clear",
+                           apb_prdata));
+          end
+        end
       end
     end
   end
@@ -2159,6 +2202,10 @@ module tb_larache_rx;
     sym_edges = 0;
     sync_request = -1;
     slip_pulses = 0;
+    clear_pending = 0;
+    clear_confirmed = 0;
+    slip_since_clear = 0;
+    clear_checks = 0;
     edges_in_reset = 0;
     edges_since_release = 0;
     reset_events = 0;
