@@ -132,6 +132,9 @@ module tb_larache_rx;
   longint sym_edges;
   int sync_request;
   int slip_pulses;
+  longint sync_edge;
+  realtime fast_edge_time;
+  realtime fast_period;
 
   // reset tracking
   int edges_in_reset;
@@ -252,6 +255,8 @@ module tb_larache_rx;
 
   always @(posedge clk_fast) begin
     fast_cycle <= fast_cycle + 1;
+    fast_period <= $realtime - fast_edge_time;
+    fast_edge_time <= $realtime;
     sym_edge_last <= phase_known && !div_sync && phase_count == 3;
     if (div_sync) begin
       phase_count <= 1;
@@ -295,6 +300,13 @@ module tb_larache_rx;
         slip_pulses++;
       end
       sync_request = -1;
+    end
+    if (sync_edge >= 0 && fast_cycle + 1 == sync_edge) begin
+      div_sync = 1;
+      if (phase_known && phase_count != 0) begin
+        slip_pulses++;
+      end
+      sync_edge = -1;
     end
     next_sym_edge = phase_known && !div_sync && phase_count == 3;
     if (next_sym_edge) begin
@@ -1570,10 +1582,175 @@ module tb_larache_rx;
     run_exact_case(0);
     apb_check(ADDR_STATUS, STATUS_PHASE_SLIP | STATUS_RUNNING, 32'hffffffff);
 
-    // rst_n alone clears PHASE_SLIP
+    // a CTRL write with CLEAR_COUNTS at 0 leaves PHASE_SLIP set
+    apb_write(ADDR_CTRL, 32'h1);
+    expect_idle_status(STATUS_PHASE_SLIP | STATUS_RUNNING, "CTRL write without CLEAR_COUNTS");
+    wait_fast(200);
+    apb_check(ADDR_STATUS, STATUS_PHASE_SLIP | STATUS_RUNNING, 32'hffffffff);
+
+    // rst_n still clears PHASE_SLIP
     pulse_rst_n(16, random_range(0, 3));
     wait_running("receiver not running after rst_n");
     apb_poll(ADDR_STATUS, STATUS_RUNNING, 32'hffffffff, 1000, "STATUS after rst_n");
+
+    // and so does a counter clear
+    sync_request = 3;
+    wait_fast(8);
+    apb_poll(ADDR_STATUS, STATUS_PHASE_SLIP, STATUS_PHASE_SLIP, 1000, "PHASE_SLIP before a clear");
+    apb_write(ADDR_CTRL, 32'h3);
+    expect_idle_status(STATUS_RUNNING, "clear after a realignment");
+    wait_fast(200);
+    apb_check(ADDR_STATUS, STATUS_RUNNING, 32'hffffffff);
+
+    slip_clear_sweep();
+  endtask
+
+  // STATUS polled until CONFIG_BUSY is low, and that read compared whole
+  task automatic expect_idle_status(input logic [31:0] expected, input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[2]) begin
+        break;
+      end
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("%s: CONFIG_BUSY still high after %0d reads", what, polls));
+        return;
+      end
+    end
+    if (status !== expected) begin
+      fail($sformatf("%s: STATUS reads 0x%08x at CONFIG_BUSY low, expected 0x%08x", what, status, expected));
+    end
+  endtask
+
+  // One clear against one div_sync pulse. PHASE_SLIP is set first by a pulse in phase 2. The write is then timed to
+  // complete 5 ns before clk_fast edge anchor, a clk_mem edge with the given count before it, so that every trial
+  // meets clk_fast and clk_mem alike, and the pulse comes at edge anchor + offset. PHASE_SLIP is read at the first
+  // STATUS read with CONFIG_BUSY low and again ten pclk cycles later.
+  task automatic slip_trial(input int anchor_count, input int offset, output bit first_slip, output bit final_slip);
+    longint anchor;
+    realtime write_edge;
+    logic [31:0] status;
+    int polls;
+
+    sync_request = 2;
+    wait_fast(8);
+    apb_poll(ADDR_STATUS, STATUS_PHASE_SLIP, STATUS_PHASE_SLIP | STATUS_CONFIG_BUSY, 1000,
+             "PHASE_SLIP before a clear trial");
+
+    @(negedge clk_fast);
+    anchor = fast_cycle + 24;
+    while ((phase_count + int'(anchor - fast_cycle - 1)) % 4 != anchor_count) begin
+      anchor++;
+    end
+    write_edge = fast_edge_time + real'(anchor - fast_cycle) * fast_period - 5.0;
+    sync_edge = anchor + offset;
+    align_pclk_rise(write_edge);
+    #(write_edge - 40.0 - $realtime);
+    apb_write(ADDR_CTRL, 32'h3);
+    if ($realtime - write_edge < 9.0 || $realtime - write_edge > 11.0) begin
+      fail("clear trial write not completed at its planned pclk edge");
+    end
+
+    polls = 0;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[2] || polls > 200) begin
+        break;
+      end
+      polls++;
+    end
+    if (status[2]) begin
+      fail("clear trial: CONFIG_BUSY still high after 200 reads");
+    end
+    first_slip = status[1];
+    while (sync_edge != -1 && fast_cycle <= anchor + offset) begin
+      @(negedge clk_fast);
+    end
+    if (sync_edge != -1) begin
+      fail("div_sync pulse of a clear trial not given");
+      sync_edge = -1;
+    end
+    repeat (10) @(negedge pclk);
+    apb_read(ADDR_STATUS, status);
+    final_slip = status[1];
+  endtask
+
+  // The take edge T cannot be seen at the ports, so it is found from trials whose pulse falls on a clk_mem edge. Such a
+  // pulse always realigns, and it is cleared up to T and kept from the clk_mem edge after T, since a pulse before T
+  // can move the take later but never before itself. With T so placed against the anchor, each case puts the pulse
+  // from two clk_fast edges before T to three after it, with the count before T at 1 and at 3. PHASE_SLIP must end
+  // set exactly when the pulse realigns after T, and must read 0 at CONFIG_BUSY low otherwise.
+  task automatic slip_clear_sweep();
+    localparam int STEPS = 16;
+    int searched [8];
+    bit search_first [8];
+    bit search_final [8];
+    int trials;
+    int low;
+    int high;
+    int middle;
+    int take;
+    int anchor_count;
+    int pulse_count;
+    bit first_slip;
+    bit final_slip;
+    bit expected;
+    string place;
+
+    // search over the clk_mem edges after the anchor
+    searched[0] = 0;
+    searched[1] = 2 * STEPS;
+    slip_trial(1, searched[0], search_first[0], search_final[0]);
+    slip_trial(1, searched[1], search_first[1], search_final[1]);
+    if (search_final[0] || !search_final[1]) begin
+      fail($sformatf("clear trials: PHASE_SLIP %0d for a pulse at the anchor and %0d for one %0d edges later",
+                     search_final[0], search_final[1], searched[1]));
+    end
+    trials = 2;
+    low = 0;
+    high = STEPS;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      searched[trials] = 2 * middle;
+      slip_trial(1, searched[trials], search_first[trials], search_final[trials]);
+      if (search_final[trials]) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+      trials++;
+    end
+    take = 2 * low;
+    note($sformatf("clear trials: T is %0d clk_fast edges after the anchor", take));
+    for (int i = 0; i < trials; i++) begin
+      expected = searched[i] > take;
+      if (search_final[i] !== expected || (!expected && search_first[i] !== 1'b0)) begin
+        fail($sformatf("clear trial with the pulse %0d edges after the anchor: PHASE_SLIP %0d and %0d, expected %0d",
+                       searched[i], search_first[i], search_final[i], expected));
+      end
+    end
+
+    // the cases
+    for (int count = 1; count <= 3; count += 2) begin
+      anchor_count = (count - take % 4 + 4) % 4;
+      for (int offset = -2; offset <= 3; offset++) begin
+        slip_trial(anchor_count, take + offset, first_slip, final_slip);
+        pulse_count = (count + offset + 4) % 4;
+        expected = pulse_count != 0 && offset >= 1;
+        place = $sformatf("count %0d before T, pulse at T%s%0d", count, offset < 0 ? "" : "+", offset);
+        note($sformatf("clear case: %s (count %0d, %s), PHASE_SLIP expected %0d, read %0d at idle, %0d after",
+                       place, pulse_count, pulse_count == 0 ? "aligned" : "realigning", expected, first_slip,
+                       final_slip));
+        if (final_slip !== expected || (!expected && first_slip !== 1'b0)) begin
+          fail($sformatf("clear case with %s: PHASE_SLIP read %0d and %0d, expected %0d", place, first_slip, final_slip,
+                         expected));
+        end
+      end
+    end
   endtask
 
   task automatic test_overload();
@@ -2202,6 +2379,9 @@ module tb_larache_rx;
     sym_edges = 0;
     sync_request = -1;
     slip_pulses = 0;
+    sync_edge = -1;
+    fast_edge_time = 0;
+    fast_period = 0;
     clear_pending = 0;
     clear_confirmed = 0;
     slip_since_clear = 0;
