@@ -510,6 +510,36 @@ def scan(bank, valid, previous):
     return chosen, dropped
 
 
+# divider
+
+def phase_counts(pulses, count, edges):
+    """The phase count before each of clk_fast edges 0 to edges - 1, from the count before edge 0."""
+    counts = []
+    for edge in range(edges):
+        counts.append(count)
+        count = 1 if edge in pulses else (count + 1) % 4
+    return counts
+
+
+def slip_after_clear(pulses, count, take, edges=None):
+    """clk_mem edges, and PHASE_SLIP after a counter clear taken at clk_mem edge take, for div_sync pulses at the
+    given clk_fast edges, the count before edge 0 and PHASE_SLIP set before it. clk_mem rises where the count before
+    the edge is 1 or 3, unless it rose at the edge before. A pulse realigns where the count before it is not 0, and
+    the clear acts at take + 1, so only a realignment from take + 1 on leaves PHASE_SLIP set."""
+    pulses = set(pulses)
+    if edges is None:
+        edges = max([take, *pulses]) + 4
+    counts = phase_counts(pulses, count, edges)
+    mem_edges = []
+    for edge, before in enumerate(counts):
+        if before in (1, 3) and not (mem_edges and mem_edges[-1] == edge - 1):
+            mem_edges.append(edge)
+    if take not in mem_edges:
+        raise ValueError(f"clk_fast edge {take} is not a clk_mem edge")
+    slip = any(edge > take and counts[edge] != 0 for edge in pulses)
+    return mem_edges, slip
+
+
 # receiver
 
 def counter_step(count, increment, clear=False):

@@ -9,7 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from model.bursts import Burst, make_samples, soft_to_symbol  # noqa: E402
 from model.larache_model import (  # noqa: E402
     BLOCK, COUNTER_MAX, Candidate, Config, Oscillator, PILOT_CHIPS, PREAMBLE, Receiver, cordic_angle,
-    counter_step, phase_error, search_read_row, track,
+    counter_step, phase_counts, phase_error, search_read_row, slip_after_clear, track,
 )
 
 GAINS = 0x040E0901
@@ -155,6 +155,68 @@ def test_counter_step_with_clear():
     assert counter_step(COUNTER_MAX, 1, clear=True) == 1
     assert counter_step(65500, 128) == COUNTER_MAX
     assert counter_step(65500, 128, clear=True) == 128
+
+
+# PHASE_SLIP after a clear taken at T, for a pulse at T + offset with the count before T given: every outcome over
+# the start phases, as (pulse, PHASE_SLIP). An empty set is a combination that cannot occur.
+SLIP_CASES = {
+    (1, -2): set(),
+    (1, -1): {("realigning", 0), ("aligned", 0)},
+    (1, 0): {("realigning", 0)},
+    (1, 1): {("realigning", 1)},
+    (1, 2): {("realigning", 1)},
+    (1, 3): {("aligned", 0)},
+    (3, -2): set(),
+    (3, -1): set(),
+    (3, 0): {("realigning", 0)},
+    (3, 1): {("aligned", 0)},
+    (3, 2): {("realigning", 1)},
+    (3, 3): {("realigning", 1)},
+}
+
+
+def slip_outcomes(count, offset, take=8):
+    outcomes = set()
+    pulse = take + offset
+    for start in range(4):
+        counts = phase_counts({pulse}, start, take + 4)
+        if counts[take] != count:
+            continue
+        try:
+            _, slip = slip_after_clear([pulse], start, take)
+        except ValueError:
+            continue
+        outcomes.add(("realigning" if counts[pulse] != 0 else "aligned", int(slip)))
+    return outcomes
+
+
+def test_slip_clear_table():
+    print()
+    print("count at T  pulse at  outcomes (pulse, PHASE_SLIP)")
+    for (count, offset), expected in SLIP_CASES.items():
+        outcomes = slip_outcomes(count, offset)
+        text = ", ".join(f"{kind} {slip}" for kind, slip in sorted(outcomes)) or "cannot occur"
+        print(f"{count:10d}  T{offset:+d}      {text}")
+        assert outcomes == expected
+        for kind, slip in outcomes:
+            assert slip == (kind == "realigning" and offset >= 1)
+
+
+def test_slip_clear_clocks():
+    # a realignment at T with the count at 3 stretches the cycle that T starts to three clk_fast periods
+    mem_edges, slip = slip_after_clear([8], 3, 8)
+    assert 8 in mem_edges and 9 not in mem_edges and 10 not in mem_edges and 11 in mem_edges
+    assert not slip
+
+    # one at T - 2 leaves T no clk_mem edge, so the take falls at T + 1
+    with pytest.raises(ValueError):
+        slip_after_clear([6], 1, 8)
+    mem_edges, slip = slip_after_clear([6], 1, 9)
+    assert 6 in mem_edges and 7 not in mem_edges and 9 in mem_edges and not slip
+
+    # a pulse at T + 1 realigns from a count of 2 and is aligned from 0
+    assert slip_after_clear([9], 1, 8)[1]
+    assert not slip_after_clear([9], 3, 8)[1]
 
 
 def two_burst_samples():
