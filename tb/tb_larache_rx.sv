@@ -1699,6 +1699,8 @@ module tb_larache_rx;
     bit first_slip;
     bit final_slip;
     bit expected;
+    string sign;
+    string kind;
     string place;
 
     // search over the clk_mem edges after the anchor
@@ -1741,10 +1743,17 @@ module tb_larache_rx;
         slip_trial(anchor_count, take + offset, first_slip, final_slip);
         pulse_count = (count + offset + 4) % 4;
         expected = pulse_count != 0 && offset >= 1;
-        place = $sformatf("count %0d before T, pulse at T%s%0d", count, offset < 0 ? "" : "+", offset);
+        sign = "+";
+        if (offset < 0) begin
+          sign = "";
+        end
+        kind = "realigning";
+        if (pulse_count == 0) begin
+          kind = "aligned";
+        end
+        place = $sformatf("count %0d before T, pulse at T%s%0d", count, sign, offset);
         note($sformatf("clear case: %s (count %0d, %s), PHASE_SLIP expected %0d, read %0d at idle, %0d after",
-                       place, pulse_count, pulse_count == 0 ? "aligned" : "realigning", expected, first_slip,
-                       final_slip));
+                       place, pulse_count, kind, expected, first_slip, final_slip));
         if (final_slip !== expected || (!expected && first_slip !== 1'b0)) begin
           fail($sformatf("clear case with %s: PHASE_SLIP read %0d and %0d, expected %0d", place, first_slip, final_slip,
                          expected));
