@@ -265,9 +265,9 @@ test=phase runs 104,369 clk_fast cycles, 2,294 more than before. Its
 Verilator binary took 2.26 s against 2.14 s for release 1.2's bench, the
 mean of three runs each. The stimulus of the other runs is unchanged, and
 those that ran to their end with release 1.2's bench have the same cycle
-counts. The sign-off's bench check passed all 16 items, and the runs took
-193 s in all on a loaded machine against a budget of 40 s, which the bench
-already exceeded.
+counts. The sign-off's bench check passed all 16 items in 93 s, and the runs took
+145 s in all against the budget of 40 s, which the bench already exceeded.
+The time varies with the load of the machine (193 s in an earlier run).
 
 Limits
 ------
