@@ -248,8 +248,10 @@ ci: model-test signoff-ci counter-proof counter-proof-bad flow-ci
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
+# The sources' checks run on release 1.3's configuration only: release 1.2's sources were
+# checked at its commit, and both sets would take CI past 20 minutes.
+signoff-ci: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
 
 flow-ci: place check-floorplan check-floorplan-bad check-floorplan-spare-bad
 	$(MAKE) equiv equiv-placed equiv-bad

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reading it against the requirements. Each row
+The plan was reviewed twice by reading it against the requirements, and each later change once more. Each row
 gives the failing case that was shown, its severity, the fix now in the
 specification and the test or run that covers it. No requirement was eased.
 
@@ -444,6 +444,79 @@ The cases below were worked through and found safe.
   correlator already folds the unit's condition into its own enable, so
   the unit's clock stops whenever it is idle, as the read capture's now
   does through u_cg_capture at the hub.
+
+Metal revision review
+---------------------
+
+Before release 1.3 was built, its plan (the PHASE_SLIP clear and the ID
+revision as a metal-only ECO of release 1.2's routed layout) was worked
+through against the guarded divider, the spare cells, the router and the
+mask list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR-01
+     - The clear's edge could not be counted within its clk_mem cycle. With
+       the phase count at 3 and div_sync high at the edge ``T`` at which
+       clk_mem rises and cfg_clear goes high, the guard drops the clk_mem
+       pulse at ``T + 1`` and the next clk_mem edge is ``T + 3``. A clear at
+       the cycle's first edge and one at the counters' edge then drop
+       different slips.
+     - serious
+     - The specification states the single edge, ``T + 1``, counted in
+       clk_fast periods from the take. A realigning pulse at ``T + 1`` or
+       later keeps PHASE_SLIP set. The RTL clears it where cfg_clear and
+       mem_recent are both high, which is that edge alone.
+     - the bench's sweep in ``phase`` (a realignment planned at ``T - 2`` to
+       ``T + 3`` with the count at 1 and at 3), the model test of the same
+       table, and the bench's PHASE_SLIP check at every clear
+   * - MR-02
+     - The mask check counted mcon as a base layer. Spare outputs are open
+       and the cells' signal pins are on li1 while routing starts on met1,
+       so joining any spare adds an mcon, and the check would fail on every
+       correct ECO.
+     - serious
+     - nwell, diff, tap, poly, the implants, licon and li1 are the base
+       layers. mcon, met1 to met5 and their vias may change.
+     - the mask check, passing on a trial with one spare joined and
+       failing on a GDS with one cell moved
+   * - MR-03
+     - Incremental routing moves neighbours, and the change lands at the
+       clock hub, whose nearest spares are clusters 15 and 16. Release
+       1.1's ECO rerouted 554 neighbours, the router moves nets whatever
+       their wire type, and the latest clock sink has 87 ps left at ss,
+       while the frozen clock tree item does not compare wires.
+     - serious
+     - Every net but the touched ones is held: the touched nets are routed
+       in a session where all other wires are fixed shapes, and joined to
+       the layout. The phase_slip register that the clear reaches stands
+       north of the hub, by cluster 27.
+     - the clock check on the ECO's routed layout before the sign-off, and
+       the ECO record's rerouted nets
+   * - MR-04
+     - Two sets of source checks would take CI past 20 minutes: at release
+       1.2 the mutant check alone took 15.5 minutes.
+     - moderate
+     - CI runs the source checks on release 1.3's configuration only, since
+       release 1.2's were run at its commit.
+     - a CI run from a clean clone, timed in the release record
+   * - MR-05
+     - The plan lifted a lock that could not be lifted: the testbench file
+       was locked, and the bench must change for the ID value and the new
+       clear rule.
+     - moderate
+     - The testbench file leaves the lock. The SRAM models, the case data,
+       the pending list's row ``*`` and the limits stay locked, and the new
+       tests were written apart from the RTL change.
+     - the sign-off's lock check, passing with the changed testbench and
+       failing with a changed case file
 
 Bench runs
 ----------

@@ -59,12 +59,20 @@ $(ECO_FLOW_DIR)/start.pass: $(ECO_START_DB) $(ECO_SCRIPTS)/start.sha256
 	sha256sum -c $(ECO_SCRIPTS)/start.sha256
 	touch $@
 
-# the nets and pins that the change touches, found by name and function, and the spares used
+# the nets and pins that the change touches, found by name and function, and the spares used;
+# a trial for the mask check takes its edits from a file instead
+ECO_TRIAL_EDITS ?=
+
+ifeq ($(ECO_TRIAL_EDITS),)
 $(ECO_FLOW_DIR)/edits.txt: $(ECO_FLOW_DIR)/start.pass $(ECO_START_DEF) $(call content,$(ECO_SCRIPTS)/resolve.py)
 	python3 $(ECO_SCRIPTS)/resolve.py --def $(ECO_START_DEF) --liberty $(ECO_LIBERTY) --edits $@.part \
 	  --plan $(ECO_FLOW_DIR)/plan.json > $(ECO_FLOW_DIR)/resolve.log
 	cat $(ECO_FLOW_DIR)/resolve.log
 	mv $@.part $@
+else
+$(ECO_FLOW_DIR)/edits.txt: $(ECO_FLOW_DIR)/start.pass $(call content,$(ECO_TRIAL_EDITS))
+	cp $(ECO_TRIAL_EDITS) $@
+endif
 
 # layout stages, each from the database of the one before; they read the flow's library copies
 # from their own folder, as the frozen flow does
@@ -198,3 +206,26 @@ eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_PATH_REPORTS) $(ECO_FLOW_DIR)
 	$(MAKE) scan-sim-final FINAL_NETLIST=$(ECO_FLOW_DIR)/$(TOP).v SCAN_DIR=$(ECO_BUILD)/scan
 	$(MAKE) four-state four-state-bad RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_DIR=$(ECO_BUILD)/four_state
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(ECO_FLOW_DIR)/$(TOP).def
+
+# A trial with one spare joined: cluster 48's buffer takes cfg_clear at its input and leaves its
+# output open. Its GDS against release 1.2's must pass the mask check.
+ECO_TRIAL_DIR := $(ECO_BUILD)/trial
+
+.PHONY: eco-trial
+eco-trial: $(ECO_START_DB)
+	$(MAKE) ECO_FLOW_DIR=$(ECO_TRIAL_DIR) ECO_TRIAL_EDITS=$(ECO_SCRIPTS)/trial_edits.txt $(ECO_TRIAL_DIR)/$(TOP).gds
+
+# The ECO repeated from the same start in a folder of its own must give the same database, DEF
+# and netlist; the trial's, with one spare joined, must differ.
+ECO_REPEAT_DIR := $(ECO_BUILD)/repeat
+eco_same = for file in $(TOP).odb $(TOP).def $(TOP).v; do cmp -s $(1)/$$file $(2)/$$file || { echo "$$file differs"; exit 1; }; done
+
+.PHONY: eco-repeat eco-repeat-bad
+eco-repeat: $(ECO_DB)
+	rm -rf $(ECO_REPEAT_DIR)
+	$(MAKE) ECO_FLOW_DIR=$(ECO_REPEAT_DIR) $(ECO_REPEAT_DIR)/$(TOP).odb
+	$(call eco_same,$(ECO_FLOW_DIR),$(ECO_REPEAT_DIR))
+	sha256sum $(ECO_DB) $(ECO_REPEAT_DIR)/$(TOP).odb
+
+eco-repeat-bad: $(ECO_DB) eco-trial
+	! ( $(call eco_same,$(ECO_FLOW_DIR),$(ECO_TRIAL_DIR)) )
