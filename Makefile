@@ -41,6 +41,7 @@ include flow/power.mk
 
 # release 1.3: the PHASE_SLIP clear as a metal-only ECO on release 1.2's routed database
 include eco/slip_clear/eco.mk
+include tests/masks/masks.mk
 
 .PHONY: all synth equiv bench signoff-early clean FORCE
 .DELETE_ON_ERROR:
