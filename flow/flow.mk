@@ -522,7 +522,8 @@ handoff-check: $(HANDOFF_CHECKS)
 
 # Each read-back check must fail on a view with one fault written into it, with a verdict and
 # that fault: a port delay, an exception or an SRAM derate changed in the constraints, a pin
-# renamed in the Liberty view, one net's parasitics left out of the SPEF and one pin moved in the LEF.
+# renamed in the Liberty view, the parasitics of one loaded net (cfg_clear) left out of the SPEF
+# and one pin moved in the LEF.
 .PHONY: constraints-check-bad constraints-port-bad constraints-exception-bad constraints-derate-bad views-check-bad
 handoff-bad: constraints-check-bad latency-check-bad views-check-bad
 constraints-check-bad: constraints-port-bad constraints-exception-bad constraints-derate-bad
@@ -579,7 +580,9 @@ views-check-bad: $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.lib $(HANDOFF_DIR)/larac
 	$(call run_check,check_liberty,$(HANDOFF_BAD_DIR)/liberty.rpt,CHECK_CORNER=ss_100C_1v60 \
 	  HANDOFF_LIBERTY=$(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.lib HANDOFF_NETLIST=$(HANDOFF_DIR)/larache_rx.v)
 	$(call failed_with,$(HANDOFF_BAD_DIR)/liberty.rpt,$(HANDOFF_BAD_CASE)/liberty.txt)
-	perl -0777 -pe 's/^\*D_NET .*?^\*END\n//ms' $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef > $(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.spef
+	perl -0777 -pe 'my ($$index) = /^(\*\d+) u_apb_regs\\\.cfg_clear$$/m or die "no cfg_clear in the name map\n"; \
+	  s/^\*D_NET \Q$$index\E .*?^\*END\n//ms or die "no parasitics of cfg_clear\n"' \
+	  $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef > $(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.spef
 	! cmp -s $(HANDOFF_DIR)/larache_rx_ss_100C_1v60.spef $(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.spef
 	$(call run_check,check_parasitics,$(HANDOFF_BAD_DIR)/parasitics.rpt,CHECK_CORNER=ss_100C_1v60 \
 	  HANDOFF_SPEF=$(HANDOFF_BAD_DIR)/larache_rx_ss_100C_1v60.spef HANDOFF_NETLIST=$(HANDOFF_DIR)/larache_rx.v)

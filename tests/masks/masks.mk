@@ -57,3 +57,25 @@ mask-check-bad: $(MASK_BAD_DIR)/moved.gds
 	grep -q '^base layers changed: .*poly\.drawing' $(MASK_BAD_DIR)/mask_list.rpt
 	grep -q '^fault: base layer ' $(MASK_BAD_DIR)/mask_list.rpt
 	! grep -q '^fault: check did not complete' $(MASK_BAD_DIR)/mask_list.rpt
+
+# The ECO flow's trial, one spare buffer joined to cfg_clear with its output open, must pass with
+# only the ECO's layers changed. Its input keeps the mcon that the tie's wire had there.
+MASK_TRIAL_DIR := $(MASK_DIR)/trial
+
+.PHONY: mask-check-trial
+mask-check-trial: eco-trial
+	rm -f $(MASK_TRIAL_DIR)/mask_list.rpt
+	mkdir -p $(MASK_TRIAL_DIR)
+	$(call mask_diff,$(MASK_BEFORE),$(ECO_TRIAL_DIR)/$(TOP).gds,$(MASK_TRIAL_DIR)/mask_list.rpt)
+	test "$$(tail -n 1 $(MASK_TRIAL_DIR)/mask_list.rpt)" = "MASK CHECK PASS"
+	grep -q '^base layers changed: none$$' $(MASK_TRIAL_DIR)/mask_list.rpt
+	grep -q '^ECO layers changed: .*met1\.drawing' $(MASK_TRIAL_DIR)/mask_list.rpt
+	grep '^masks changed: ' $(MASK_TRIAL_DIR)/mask_list.rpt
+
+# the hand-off's mask list, release 1.2's GDS against release 1.3's
+$(HANDOFF_DIR)/mask_list.rpt: $(MASK_BEFORE) $(MASK_AFTER) $(call content,scripts/mask_diff.py)
+	mkdir -p $(MASK_DIR) $(HANDOFF_DIR)
+	$(call mask_diff,$(MASK_BEFORE),$(MASK_AFTER),$(MASK_DIR)/mask_list.rpt)
+	cp $(MASK_DIR)/mask_list.rpt $@
+
+handoff: $(HANDOFF_DIR)/mask_list.rpt
