@@ -6,7 +6,35 @@ SoC's four uplink carriers. Each instance needs clk_fast from the SoC clock
 generator, the same div_sync pulse as its channelizer and FEC decoder
 neighbours, pclk and the two resets. Unless a figure names another run, the
 layout figures below are those of release 1.2's routed layout and its
-sign-off run (runs/release_1.2.rst).
+sign-off run (runs/release_1.2.rst), which release 1.3 keeps.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with a metal-only change: the base layers are
+release 1.2's, and only mcon, met1 to met4 and their vias change
+(runs/eco_slip_clear.rst). For the top:
+
+- Function: a CTRL write with CLEAR_COUNTS also clears PHASE_SLIP, at the
+  clk_fast edge after the clk_mem edge at which the receiver takes the
+  clear, so software can acknowledge a realignment and watch for the next
+  one while the receiver runs (the interface document, Counter clear). ID
+  reads 0x4c525832 ("LRX2"); its last character is the block's revision,
+  "1" in releases 1.0 to 1.2. Every other register, field and reset value
+  is as in release 1.2.
+- Masks: the hand-off's mask list (build/handoff/mask_list.rpt) names the
+  layers that differ from release 1.2's GDS: mcon, met1, via, met2, via2,
+  met3, via3 and met4. No base layer differs.
+- Pins and outline: unchanged. The 144 signal pins of the LEF have release
+  1.2's shapes, and the LEF's obstructions are the same in number.
+- Timing views: the Liberty views and SPEF are written again from the
+  ECO's layout. The latency report's 123 rows moved by at most 9 ps
+  (u_raw_ram0's port 1 clock at ss, 3.207 to 3.216 ns), since the clock
+  nets keep their wires but the new wires beside some of them add
+  coupling. The latest sink at ss is 3.411 ns (release 1.2: 3.413).
+- Scan: the chains, their lengths and the scan flops are release 1.2's.
+  The test patterns must be generated again from release 1.3's netlist,
+  since the read data and phase_slip cones changed.
 
 Release 1.2
 -----------

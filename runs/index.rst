@@ -290,6 +290,19 @@ decap. A dash marks a figure that the stage reached does not give.
      - 47,152
      - 48.0% (clock check); 49.0% (sign-off)
      - `release_1.2`_
+   * - d36ff9c (release 1.3's ECO, working build)
+     - metal-only ECO on release 1.2's routed database: six spares wired,
+       16 nets routed with every other net held, GDS; sign-off of
+       signoff/larache_rx_slip_clear.toml, 30 checks passed, record not yet
+       written
+     - +0.474 / 0 (flow); +0.511 (sign-off)
+     - clk_mem +1.474 (flow)
+     - +0.112 at ff (flow); +0.106 (sign-off)
+     - the touched nets only, no overflow
+     - 0
+     - 47,152
+     - 48.0% (clock check); 49.0% (sign-off)
+     - `eco_slip_clear`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
@@ -301,3 +314,5 @@ decap. A dash marks a figure that the stage reached does not give.
 .. _release_1.1: release_1.1.rst
 .. _spare_cells: spare_cells.rst
 .. _release_1.2: release_1.2.rst
+.. _eco_slip_clear: eco_slip_clear.rst
+.. _release_1.3: release_1.3.rst
