@@ -200,7 +200,9 @@ $(ECO_FLOW_DIR)/$(TOP)_routed.png: $(ECO_FLOW_DIR)/$(TOP).gds $(call content,$(E
 	mv $@.part.png $@
 
 # The project's own checks on the ECO's layout and netlist, whose database and views are the
-# default ones: the clock tree before the sign-off, the masks, the chains and four states.
+# default ones: the clock tree before the sign-off, the masks, the chains and four states. The
+# floorplan check stays with the placed layout, whose chains it traces before the clock tree;
+# the ECO moves no cell, which the sign-off's frozen check shows.
 # eco-equiv gives no verdict within its budget (runs/eco_slip_clear.rst), so it stays out of
 # this list, and the ECO's equivalence rests on the sign-off's equiv and rtl checks.
 eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_PATH_REPORTS) $(ECO_FLOW_DIR)/$(TOP)_routed.png \
@@ -208,7 +210,6 @@ eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_PATH_REPORTS) $(ECO_FLOW_DIR)
 	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 	$(MAKE) scan-sim-final FINAL_NETLIST=$(ECO_FLOW_DIR)/$(TOP).v SCAN_DIR=$(ECO_BUILD)/scan
 	$(MAKE) four-state four-state-bad RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_DIR=$(ECO_BUILD)/four_state
-	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(ECO_FLOW_DIR)/$(TOP).def
 
 # A trial with one spare joined: cluster 48's buffer takes cfg_clear at its input and leaves its
 # output open. Its GDS against release 1.2's must pass the mask check.
