@@ -14,3 +14,18 @@ larache_rx,setup_slack_ns,0.511635
 larache_rx,synth_cells,35534
 larache_rx,timed_endpoints,43699
 larache_rx,wire_length_um,2.28568e+06
+larache_rx_slip_clear,bench_search_cycles,342857
+larache_rx_slip_clear,bench_track_cycles,6400
+larache_rx_slip_clear,cell_area_um2,553662
+larache_rx_slip_clear,core_area_um2,5.50219e+06
+larache_rx_slip_clear,die_area_um2,5.63042e+06
+larache_rx_slip_clear,excepted_endpoints,326
+larache_rx_slip_clear,exceptions,12
+larache_rx_slip_clear,hold_slack_ns,0.105752
+larache_rx_slip_clear,max_delays_ns,10
+larache_rx_slip_clear,period_ns,10.1725
+larache_rx_slip_clear,power_mw,88.3696
+larache_rx_slip_clear,setup_slack_ns,0.511271
+larache_rx_slip_clear,synth_cells,35534
+larache_rx_slip_clear,timed_endpoints,43699
+larache_rx_slip_clear,wire_length_um,2.28727e+06
