@@ -342,10 +342,12 @@ Equivalence
 -----------
 
 The final netlist is proved equal to the patched synthesized netlist by the
-sign-off's equiv check, and matched to the patched RTL by its rtl check
-(576 of 27,697 compare points, the lanes' multiplier registers, on random
-cycles as in release 1.2). The project's own proof of the patched netlist
+sign-off's equiv check, and matched to the patched RTL by its rtl check:
+576 of 27,697 compare points (arithmetic registers of the lanes, the
+canceller, the correlator and the tracker) rest on random cycles as in
+release 1.2, and every other point is proved, phase_slip and read_data
+among them. The project's own proof of the patched netlist
 against the patched RTL had no verdict (above), so the ECO's own
 equivalence rests on the sign-off's two checks, resolve.py's simulation of
 each changed next state, and the testbench on the final netlist in the
-sign-off's gate-level simulation.
+sign-off's gate-level simulation (24 of 24 runs).

@@ -3,10 +3,88 @@ Release 1.3
 
 Release 1.3 is release 1.2 (commit 1cf2232) with a metal-only ECO on its
 routed database: a counter clear also clears PHASE_SLIP, and ID reads
-0x4c525832 (runs/eco_slip_clear.rst, doc/integration.rst).
+0x4c525832 (runs/eco_slip_clear.rst, doc/integration.rst). Release 1.3 is
+commit 004a8fd. The commits after it change records only.
 
 Release run
 -----------
 
-The release run, in a clean clone with an empty build folder, has not been
-made yet at this commit.
+A clean clone of commit 004a8fd with an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make signoff -j4``
+     - RELEASE_MAKE
+     - RELEASE_MAKE_TIME
+   * - ``signoff run signoff/larache_rx_slip_clear.toml --release``, run
+       alone after it
+     - RELEASE_SIGNOFF
+     - RELEASE_SIGNOFF_TIME
+   * - ``make handoff``
+     - RELEASE_HANDOFF
+     -
+
+CI (``.ci/run``, ``make -j2 ci``) from a second clean clone of commit
+004a8fd with an empty HOME, the machine otherwise idle, passed in 13.1
+minutes (runs/excerpts/ci_004a8fd.txt). It ran the sign-off's source checks
+on release 1.3's configuration only: lock, design, bench (16 runs, 132 s),
+coverage and mutants (773 s).
+
+The lock check was also run in a scratch clone with one case file of
+tests/cases changed: it failed on that file alone (LOCK FAIL, 1 of 54
+locked files changed), while it passes on the project with release 1.3's
+testbench, which is no longer locked (MR-05).
+
+Release 1.3 against release 1.2
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+   * - setup slack, func ss (ns)
+     - +0.511
+     - +0.512
+   * - hold slack, ff (ns)
+     - +0.106
+     - +0.106
+   * - latest clock sink at ss (ns)
+     - 3.411
+     - 3.413
+   * - power on the workload run (mW)
+     - 88.4
+     - 88.4
+   * - clock power (mW)
+     - 14.1
+     - 14.1
+   * - IR drop
+     - 0.042%
+     - 0.042%
+   * - mutants, all modules and control
+     - 93.3%, 90%
+     - 93.3%, 90%
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - \-
+   * - nets rerouted
+     - 16 (no neighbour)
+     - \-
+   * - masks changed
+     - mcon, met1, via, met2, via2, met3, via3, met4
+     - \-
+
+Not run or not closed
+---------------------
+
+- ``make eco-equiv`` (the project's own proof of the patched netlist
+  against the patched RTL) gives no verdict and is not part of the release
+  run (README, Open and weak points).
+- The floorplan check is run on release 1.2's placed layout in CI, not on
+  the ECO's routed DEF, where it cannot trace the chains through the
+  tree's inverting leaf cells; the ECO moves no cell.
