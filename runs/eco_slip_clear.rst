@@ -277,6 +277,15 @@ in shift (+0.117). Slew of the touched nets at ss against the 0.75 ns
 limit: mem_recent 0.712 ns, eco_slip_clear_request 0.613, eco_slip_clear_hold
 0.589, the rest under 0.4. No hold buffer was needed.
 
+Antenna
+-------
+
+The global route of the touched nets found no antenna violation, and the
+detailed route, which may cure one with metal alone, had none to cure. The
+sign-off's antenna check of the whole routed layout passes (1 of 1), with
+the SRAM inputs' gate area from the flow's LEF copies. No diode or other
+cell was added.
+
 Masks
 -----
 
