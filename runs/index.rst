@@ -303,6 +303,18 @@ decap. A dash marks a figure that the stage reached does not give.
      - 47,152
      - 48.0% (clock check); 49.0% (sign-off)
      - `eco_slip_clear`_
+   * - 004a8fd (release 1.3)
+     - the same ECO rebuilt in a clean clone from the sources (release
+       1.2's database checked by its sha256), sign-off SIGNOFF PASS, 31
+       passed, record within 2%
+     - +0.474 / 0 (flow); +0.511 (sign-off)
+     - clk_mem +1.474 (flow)
+     - +0.112 at ff (flow); +0.106 (sign-off)
+     - the touched nets only, no overflow
+     - 0
+     - 47,152
+     - 48.0% (clock check); 49.0% (sign-off)
+     - `release_1.3`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst

@@ -18,8 +18,21 @@ A clean clone of commit 004a8fd with an empty build folder:
      - result
      - time
    * - ``make signoff -j4``
-     - RELEASE_MAKE
-     - RELEASE_MAKE_TIME
+     - release 1.2's layout from the sources, its database's sha256 equal
+       to release 1.2's (ad8531fbaef9f948), then the ECO (database sha256
+       f204659572f7bd29 and DEF 2921f9a7185ef894, both the same as in the
+       working build), the timing and new-path reports, the picture (the
+       same PNG as doc/layout.png), the ECO repeated from the same start
+       (equal) and its failing case, the mask check's trial (PASS) and
+       failing case (FAIL on the base layers), the clock check at every
+       corner and mode (PASS, latest sink 3.411 ns at ss) and its failing
+       case, the hand-off views with their read-back and failing cases and
+       the mask list, the shift simulation through all 8 chains, the
+       four-state check and its failing case. Then the whole sign-off:
+       SIGNOFF PASS, 31 passed (the record check within 2% on all 17
+       figures), and the gating check (PASS) with its failing case; make
+       exited 0 (runs/excerpts/make_signoff_004a8fd.txt)
+     - 74.6 min
    * - ``signoff run signoff/larache_rx_slip_clear.toml --release``, run
        alone after it
      - RELEASE_SIGNOFF
