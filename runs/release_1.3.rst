@@ -35,11 +35,13 @@ A clean clone of commit 004a8fd with an empty build folder:
      - 74.6 min
    * - ``signoff run signoff/larache_rx_slip_clear.toml --release``, run
        alone after it
-     - RELEASE_SIGNOFF
-     - RELEASE_SIGNOFF_TIME
+     - SIGNOFF PASS, 31 passed, nothing open, the same figures as the run
+       of make signoff (runs/excerpts/release_signoff_004a8fd.txt)
+     - 52.6 min
    * - ``make handoff``
-     - RELEASE_HANDOFF
-     -
+     - up to date: every view of release 1.3 and its read-back had been
+       made by make signoff, the mask list included
+     - 1 s
 
 CI (``.ci/run``, ``make -j2 ci``) from a second clean clone of commit
 004a8fd with an empty HOME, the machine otherwise idle, passed in 13.1
