@@ -149,39 +149,79 @@ $(ECO_PATCHED_NETLIST): $(SYNTH_NETLIST) $(ECO_FLOW_DIR)/edits.txt $(call conten
 	cat $(ECO_PATCHED_DIR)/resolve.log
 	mv $@.part $@
 
-# equivalence of the patched netlist with the patched RTL, with release 1.2's synthesis stages
-# as hints, since the netlist is theirs
+# Equivalence with the patched RTL. The synthesis run's intermediate netlists guide the checker
+# from the RTL to the netlist, and release 1.2's carry release 1.2's function: with them as they
+# are, the checks of release 1.3's netlists against the patched RTL gave no verdict.
+# scripts/stage_overlay.py writes a copy of each with release 1.3's change at the register level
+# (equiv_rules.txt), so that they fit both ends. The checker proves every step it takes, so the
+# copies guide the proof and prove nothing themselves.
+ECO_EQUIV_RULES := $(ECO_SCRIPTS)/equiv_rules.txt
+ECO_STAGES := $(ECO_BUILD)/stages
+
+$(ECO_BUILD)/stages.log: $(SYNTH_NETLIST) $(call content,$(ECO_EQUIV_RULES)) $(call content,scripts/stage_overlay.py)
+	rm -rf $(ECO_STAGES)
+	mkdir -p $(ECO_STAGES)
+	cp -r $(SYNTH_DIR)/stages/. $(ECO_STAGES)/
+	python3 scripts/stage_overlay.py --rules $(ECO_EQUIV_RULES) --out $(ECO_STAGES) $(SYNTH_DIR)/stages/*.v > $@.part
+	mv $@.part $@
+
+# $(call eco_equiv_inputs,RUN_DIR,NETLIST,REMOVED_PORTS): the patched RTL as the reference, a copy
+# of the netlist, both without the removed ports, and the copied intermediate netlists
+define eco_equiv_inputs
+	rm -rf $(1)/in
+	mkdir -p $(1)/in
+	printf '%s\n' $(ECO_RTL_FILES) > $(1)/files.f
+	$(call equiv_reference,$(1)/in/ref.v,$(1)/files.f,$(3))
+	$(if $(3),sed $(foreach port,$(3),$(call drop_port,$(port))),cat) $(2) > $(1)/in/netlist.v
+	$(foreach port,$(3),! grep -qE '^ *(output .*)?$(port)[,;]$$' $(1)/in/netlist.v &&) true
+	cp -r $(ECO_STAGES) $(1)/in/stages
+endef
+ECO_EQUIV_INPUTS = $(ECO_RTL_FILES) $(EQUIV_JOB) tools/tools.mk $(ECO_EQUIV_RULES) scripts/stage_overlay.py
+
+# the patched netlist, which is the sign-off's synthesized netlist
 ECO_EQUIV_DIR := $(ECO_BUILD)/equiv
 
-$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_PATCHED_NETLIST) FORCE
-	$(call content_stamp,$(ECO_RTL_FILES) $(ECO_PATCHED_NETLIST) $(EQUIV_JOB) tools/tools.mk,$(ECO_RTL_FILES))
+$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_PATCHED_NETLIST) $(ECO_BUILD)/stages.log FORCE
+	$(call content_stamp,$(ECO_EQUIV_INPUTS) $(ECO_PATCHED_NETLIST),$(ECO_RTL_FILES))
 
 $(ECO_EQUIV_DIR)/equiv.pass: $(ECO_EQUIV_DIR)/inputs.sha256
 	rm -f $@
-	rm -rf $(ECO_EQUIV_DIR)/in
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_EQUIV_DIR)/files.f
-	$(call equiv_reference,$(ECO_EQUIV_DIR)/in/ref.v,$(ECO_EQUIV_DIR)/files.f,)
-	cp $(ECO_PATCHED_NETLIST) $(ECO_EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	$(call eco_equiv_inputs,$(ECO_EQUIV_DIR),$(ECO_PATCHED_NETLIST),)
 	$(call equiv_check,$(ECO_EQUIV_DIR))
 	touch $@
 
-eco-equiv: $(ECO_EQUIV_DIR)/equiv.pass
+# the ECO's final netlist, with the scan chains and the clock tree, in function mode
+ECO_EQUIV_FINAL_DIR := $(ECO_BUILD)/equiv_final
 
-# Release 1.2's synthesized netlist against the patched RTL must be found unequal at the read
-# data, where the ID value differs.
+$(ECO_EQUIV_FINAL_DIR)/inputs.sha256: $(ECO_DB) $(ECO_BUILD)/stages.log FORCE
+	$(call content_stamp,$(ECO_EQUIV_INPUTS) $(ECO_FLOW_DIR)/$(TOP).v,$(ECO_RTL_FILES) $(SCAN_PORTS))
+
+$(ECO_EQUIV_FINAL_DIR)/equiv.pass: $(ECO_EQUIV_FINAL_DIR)/inputs.sha256
+	rm -f $@
+	$(call eco_equiv_inputs,$(ECO_EQUIV_FINAL_DIR),$(ECO_FLOW_DIR)/$(TOP).v,$(SCAN_PORTS))
+	$(call equiv_check,$(ECO_EQUIV_FINAL_DIR))
+	touch $@
+
+eco-equiv: $(ECO_EQUIV_DIR)/equiv.pass $(ECO_EQUIV_FINAL_DIR)/equiv.pass
+
+# Failing cases, each of which must be found unequal at the read data: release 1.2's synthesized
+# netlist, whose ID and PHASE_SLIP differ; and the patched netlist with cluster 27's NAND taking
+# the buffered cfg_clear on both inputs, in place of mem_recent, so that the clear acts at every
+# clk_fast edge while cfg_clear is high and drops a slip taken late in the clear's cycle.
 ECO_EQUIV_BAD_DIR := $(ECO_BUILD)/equiv_bad
+ECO_EQUIV_BAD_CLEAR_DIR := $(ECO_BUILD)/equiv_bad_clear
+ECO_BAD_CLEAR_EDIT = s/(cluster\[27\]\.nand2 +\(\s*\.A\(eco_slip_clear_request\),\s*\.B\()\\u_clock_reset\.mem_recent \)/$${1}eco_slip_clear_request)/
 
 .PHONY: eco-equiv-bad
-eco-equiv-bad: $(SYNTH_NETLIST) $(ECO_SOURCE)/applied
-	rm -rf $(ECO_EQUIV_BAD_DIR)
-	mkdir -p $(ECO_EQUIV_BAD_DIR)/in
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_EQUIV_BAD_DIR)/files.f
-	$(call equiv_reference,$(ECO_EQUIV_BAD_DIR)/in/ref.v,$(ECO_EQUIV_BAD_DIR)/files.f,)
-	cp $(SYNTH_NETLIST) $(ECO_EQUIV_BAD_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_BAD_DIR)/in/stages
+eco-equiv-bad: $(SYNTH_NETLIST) $(ECO_PATCHED_NETLIST) $(ECO_SOURCE)/applied $(ECO_BUILD)/stages.log
+	rm -rf $(ECO_EQUIV_BAD_DIR) $(ECO_EQUIV_BAD_CLEAR_DIR)
+	mkdir -p $(ECO_EQUIV_BAD_DIR) $(ECO_EQUIV_BAD_CLEAR_DIR)
+	$(call eco_equiv_inputs,$(ECO_EQUIV_BAD_DIR),$(SYNTH_NETLIST),)
 	$(call equiv_differs,$(ECO_EQUIV_BAD_DIR),apb_prdata)
+	perl -0777 -pe '$(ECO_BAD_CLEAR_EDIT)' $(ECO_PATCHED_NETLIST) > $(ECO_EQUIV_BAD_CLEAR_DIR)/$(TOP).v
+	test "$$(diff $(ECO_PATCHED_NETLIST) $(ECO_EQUIV_BAD_CLEAR_DIR)/$(TOP).v | grep -c '^[<>]')" = 2
+	$(call eco_equiv_inputs,$(ECO_EQUIV_BAD_CLEAR_DIR),$(ECO_EQUIV_BAD_CLEAR_DIR)/$(TOP).v,)
+	$(call equiv_differs,$(ECO_EQUIV_BAD_CLEAR_DIR),apb_prdata)
 
 # the new paths' slack in each mode and corner, and the slew and load of every touched net
 ECO_PATH_REPORTS := $(foreach case,func_ss func_ff shift_ss shift_ff,$(ECO_FLOW_DIR)/reports/new_paths_$(case).rpt)
@@ -200,13 +240,12 @@ $(ECO_FLOW_DIR)/$(TOP)_routed.png: $(ECO_FLOW_DIR)/$(TOP).gds $(call content,$(E
 	mv $@.part.png $@
 
 # The project's own checks on the ECO's layout and netlist, whose database and views are the
-# default ones: the clock tree before the sign-off, the masks, the chains and four states. The
+# default ones: the clock tree before the sign-off, the equivalence of the patched and final
+# netlists with the patched RTL, the masks, the chains and four states. The
 # floorplan check stays with the placed layout, whose chains it traces before the clock tree;
 # the ECO moves no cell, which the sign-off's frozen check shows.
-# eco-equiv gives no verdict within its budget (runs/eco_slip_clear.rst), so it stays out of
-# this list, and the ECO's equivalence rests on the sign-off's equiv and rtl checks.
 eco-checks: eco-layout $(ECO_TIMING_REPORTS) $(ECO_PATH_REPORTS) $(ECO_FLOW_DIR)/$(TOP)_routed.png \
-  $(ECO_PATCHED_NETLIST) eco-repeat eco-repeat-bad mask-check-trial mask-check-bad
+  $(ECO_PATCHED_NETLIST) eco-equiv eco-equiv-bad eco-repeat eco-repeat-bad mask-check-trial mask-check-bad
 	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 	$(MAKE) scan-sim-final FINAL_NETLIST=$(ECO_FLOW_DIR)/$(TOP).v SCAN_DIR=$(ECO_BUILD)/scan
 	$(MAKE) four-state four-state-bad RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_DIR=$(ECO_BUILD)/four_state
