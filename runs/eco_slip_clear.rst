@@ -341,7 +341,9 @@ What was tried and failed
   600 s budget on the ECO's final netlist against the patched RTL (20
   tracker registers undecided with the fresh synthesis's stages as hints)
   and on the patched synthesized netlist (no register relation found with
-  release 1.2's stages, which belong to release 1.2's RTL). See below.
+  release 1.2's stages, which belong to release 1.2's RTL). Both stage
+  folders together, and the reset named as its message advises, gave no
+  verdict either (1,800 s each). See below for what passed.
 - The hand-off's parasitics check had taken the SPEF's first net as its
   failing case. After the ECO's DEF read, that net drives nothing, and the
   check rightly passed it; the failing case now leaves out cfg_clear's
@@ -355,8 +357,47 @@ sign-off's equiv check, and matched to the patched RTL by its rtl check:
 576 of 27,697 compare points (arithmetic registers of the lanes, the
 canceller, the correlator and the tracker) rest on random cycles as in
 release 1.2, and every other point is proved, phase_slip and read_data
-among them. The project's own proof of the patched netlist
-against the patched RTL had no verdict (above), so the ECO's own
-equivalence rests on the sign-off's two checks, resolve.py's simulation of
-each changed next state, and the testbench on the final netlist in the
-sign-off's gate-level simulation (24 of 24 runs).
+among them.
+
+The project's own proofs (``make eco-equiv``, from commit be8bbb8) prove
+the patched synthesized netlist and the ECO's final routed netlist (scan_out
+taken off both sides, scan_en and scan_mode at 0) equal to the patched RTL,
+all compare points included. The checker walks from the RTL to the netlist
+through the synthesis run's intermediate netlists, and proves each step;
+release 1.2's netlists lack the change at both ends, which is why the first
+set-ups above gave no verdict (the checker reported three compare points
+undecided along that path: phase_slip and read_data bits 0 and 1).
+scripts/stage_overlay.py writes a copy of each intermediate netlist in
+which those three register bits take release 1.3's next state, from the
+rules in eco/slip_clear/equiv_rules.txt: the register is found by its RTL
+name, or by the net that the first netlist assigns to that name, and its
+enable and synchronous reset are folded into D. The rules guide the proof
+and are not believed by it: a wrong rule can only make the check give no
+verdict.
+
+.. list-table:: Equivalence with the patched RTL (working build at be8bbb8,
+   the release run's ECO database)
+   :header-rows: 1
+
+   * - netlist
+     - result
+     - time
+   * - patched synthesized netlist (the sign-off's synthesized netlist)
+     - equivalent
+     - about 2 min
+   * - ECO's final routed netlist, scan_out off
+     - equivalent
+     - about 2 min
+   * - release 1.2's synthesized netlist (failing case)
+     - not equivalent at apb_prdata[0]
+     - about 1 min
+   * - patched netlist, cluster 27's NAND on the buffered cfg_clear in
+       place of mem_recent, so the clear acts at every clk_fast edge of the
+       clear's cycle (failing case)
+     - not equivalent at apb_prdata[1]
+     - about 1 min
+
+The four ran in 3.5 minutes with three jobs of four threads
+(tools/excerpts/eco_equivalence.txt). resolve.py's simulation of each
+changed next state and the testbench on the final netlist in the sign-off's
+gate-level simulation (24 of 24 runs) stand beside them.

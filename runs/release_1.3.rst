@@ -97,9 +97,12 @@ Release 1.3 against release 1.2
 Not run or not closed
 ---------------------
 
-- ``make eco-equiv`` (the project's own proof of the patched netlist
-  against the patched RTL) gives no verdict and is not part of the release
-  run (README, Open and weak points).
+- ``make eco-equiv`` (the project's own proofs of the patched and final
+  netlists against the patched RTL) gave no verdict at 004a8fd and was not
+  part of the release run. From commit be8bbb8 it is part of ``make
+  checks`` and passes, with its two failing cases, on the same netlists
+  (runs/eco_slip_clear.rst, Equivalence); the release run was not repeated
+  for it.
 - The floorplan check is run on release 1.2's placed layout in CI, not on
   the ECO's routed DEF, where it cannot trace the chains through the
   tree's inverting leaf cells; the ECO moves no cell.
