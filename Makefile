@@ -268,10 +268,13 @@ scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 	$(call simulate,$(SCAN_DIR)/final/shift.log,$(SCAN_DIR)/final/files.f,scan_shift_tb,1,+lengths=$(SCAN_DIR)/final/lengths.hex)
 	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/final/shift.log
 
-# Release 1.2's layout rebuilt with its checks at the tree and placement, the ECO of release 1.3
-# on it with the project's own checks of the final layout, then the ECO's whole sign-off.
+# Release 1.2's layout rebuilt with its checks at the tree and placement (the floorplan check of
+# the placed layout with its failing cases among them, since the ECO moves no cell), the ECO of
+# release 1.3 on it with the project's own checks of the final layout, then the ECO's whole
+# sign-off.
 .PHONY: checks
-checks: layout cell-report clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad
+checks: layout cell-report check-floorplan check-floorplan-bad check-floorplan-spare-bad \
+  clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad
 	$(MAKE) equiv equiv-placed equiv-bad
 	$(MAKE) eco-checks
 
