@@ -315,6 +315,19 @@ decap. A dash marks a figure that the stage reached does not give.
      - 47,152
      - 48.0% (clock check); 49.0% (sign-off)
      - `release_1.3`_
+   * - 1e5c4c0 (release 1.3)
+     - release 1.3 declared again from a clean clone, with the project's own
+       equivalence proofs of the ECO's netlists and the floorplan check in
+       make checks; the same database, DEF and picture as 004a8fd, sign-off
+       SIGNOFF PASS, 31 passed, and --release with nothing open
+     - +0.474 / 0 (flow); +0.511 (sign-off)
+     - clk_mem +1.474 (flow)
+     - +0.112 at ff (flow); +0.106 (sign-off)
+     - the touched nets only, no overflow
+     - 0
+     - 47,152
+     - 48.0% (clock check); 49.0% (sign-off)
+     - `release_1.3`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst

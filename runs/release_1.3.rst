@@ -4,10 +4,57 @@ Release 1.3
 Release 1.3 is release 1.2 (commit 1cf2232) with a metal-only ECO on its
 routed database: a counter clear also clears PHASE_SLIP, and ID reads
 0x4c525832 (runs/eco_slip_clear.rst, doc/integration.rst). Release 1.3 is
-commit 004a8fd. The commits after it change records only.
+commit 1e5c4c0; the commits after it change records only. It was first
+declared at commit 004a8fd, with the same design, layout and views. The
+commits between them add the project's own proofs of the patched and final
+netlists against the patched RTL (``make eco-equiv`` with its failing cases,
+commit be8bbb8) and the floorplan check of the placed layout (commit
+1e5c4c0) to ``make checks``, and records.
 
-Release run
------------
+Release run at 1e5c4c0
+----------------------
+
+A clean clone of commit 1e5c4c0 with an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make signoff -j4``
+     - release 1.2's layout from the sources, its database's sha256 equal
+       to release 1.2's (ad8531fbaef9f948), the floorplan check of the
+       placed layout (PASS) and its two failing cases, then the ECO
+       (database sha256 f204659572f7bd29, DEF 2921f9a7185ef894 and the
+       picture, all the same as at 004a8fd), the equivalence of the patched
+       synthesized netlist and of the final netlist with the patched RTL
+       (both equivalent) and its two failing cases (not equivalent, at
+       apb_prdata[0] and apb_prdata[1]), the mask check's trial and failing
+       case, the clock check and its failing case, the hand-off views, the
+       shift simulation through all 8 chains and the four-state check with
+       its failing case. Then the whole sign-off: SIGNOFF PASS, 31 passed
+       (the record check within 2% on all 17 figures, the figures equal to
+       those of 004a8fd), and the gating check (PASS) with its failing
+       case; make exited 0 (runs/excerpts/make_signoff_1e5c4c0.txt)
+     - 74.6 min
+   * - ``signoff run signoff/larache_rx_slip_clear.toml --release``, run
+       alone after it
+     - SIGNOFF PASS, 31 passed, nothing open, the same figures
+       (runs/excerpts/release_signoff_1e5c4c0.txt)
+     - 53.4 min
+   * - ``make handoff``
+     - up to date: make signoff had made every view and its read-back
+     - 2 s
+
+CI (``.ci/run``, ``make -j2 ci``) from a clean clone of commit ebfe48c with
+an empty HOME passed in 14.3 minutes (runs/excerpts/ci_ebfe48c.txt), with
+the working build's ``make checks`` beside it for its first ten minutes.
+The ``ci`` target is the same at 1e5c4c0, which changes ``make checks``
+and the README only.
+
+First release run, at 004a8fd
+-----------------------------
 
 A clean clone of commit 004a8fd with an empty build folder:
 
@@ -99,10 +146,9 @@ Not run or not closed
 
 - ``make eco-equiv`` (the project's own proofs of the patched and final
   netlists against the patched RTL) gave no verdict at 004a8fd and was not
-  part of the release run. From commit be8bbb8 it is part of ``make
-  checks`` and passes, with its two failing cases, on the same netlists
-  (runs/eco_slip_clear.rst, Equivalence); the release run was not repeated
-  for it.
-- The floorplan check is run on release 1.2's placed layout in CI, not on
-  the ECO's routed DEF, where it cannot trace the chains through the
+  part of that release run. From commit be8bbb8 it is part of ``make
+  checks``, and it passed with its two failing cases in the release run at
+  1e5c4c0 (runs/eco_slip_clear.rst, Equivalence).
+- The floorplan check is run on release 1.2's placed layout (in CI, and in
+  ``make checks`` from 1e5c4c0), not on the ECO's routed DEF, where it cannot trace the chains through the
   tree's inverting leaf cells; the ECO moves no cell.
