@@ -51,7 +51,9 @@ CI (``.ci/run``, ``make -j2 ci``) from a clean clone of commit ebfe48c with
 an empty HOME passed in 14.3 minutes (runs/excerpts/ci_ebfe48c.txt), with
 the working build's ``make checks`` beside it for its first ten minutes.
 The ``ci`` target is the same at 1e5c4c0, which changes ``make checks``
-and the README only.
+and the README only. CI from a clean clone of commit 9c373bd, which holds
+this record, passed in 13.8 minutes with the machine otherwise idle
+(runs/excerpts/ci_9c373bd.txt).
 
 First release run, at 004a8fd
 -----------------------------
