@@ -216,12 +216,16 @@ rst_n and presetn with gates closed
    the register file, which has no gate.
 
 Scan shift and capture through the gates
-   The test enable of every gate is scan_mode, so with scan_mode = 1 every
-   gate passes clk_fast in shift and in capture and every flop shifts from
-   the clk_fast pin through the same tree. Chains stay within one domain,
-   and a gated flop is on the chain of its domain as before. In capture the
-   enable logic is not observed through the gates. This is accepted and
-   stated in the specification's scan section (CG-04).
+   In release 1.2 the test enable of every gate was scan_mode, so with
+   scan_mode = 1 every gate passed clk_fast in shift and in capture, and
+   the enable logic was not observed in capture (CG-04). From release 1.4
+   the unit and group gates, clones included, take scan_en. They pass
+   every shift edge and follow their enables at the capture edge, so the
+   enable logic is observed. The divider gates, the pclk mux and the 16
+   SRAM gates stay on scan_mode, which keeps every domain on the clk_fast
+   pin, and the SRAM gates' enables stay unobserved (AR-02). Chains stay
+   within one domain, and a gated flop is on the chain of its domain as
+   before.
 
 A configuration transfer or a counter clear while the tracker is gated
    The configuration registers and the counters are in the register file's

@@ -100,17 +100,20 @@ phase of 1 or 3, so it does not allow for a pulse that the guard leaves
 out. The read capture takes the guarded phase instead (``read_pending``,
 below), so it captures at the edge after every port-1 read.
 
-In shift mode (scan_mode = 1) the test enable holds clk_mem, clk_sym and
-every clock gate below open, in shift and in capture, and a clock mux puts
-the pclk domain on clk_fast, so every scan flop shifts from the clk_fast
-pin through the same tree as in func mode.
+In shift mode (scan_mode = 1) the divider gates and the SRAM gates are held
+open, in shift and in capture, and a clock mux puts the pclk domain on
+clk_fast, so every scan flop is clocked from the clk_fast pin through the
+same tree as in func mode. The unit and group gates are opened by scan_en,
+so they pass every shift edge and follow their enables at the capture edge.
 
 Clock gates
 ~~~~~~~~~~~
 
 Every register bank that is idle for most of the workload sits behind a
 clock gate (sdlclkp behind the clock_gate wrapper). Each gate's CLK is the
-clk_fast tree, never a gated clock, and its test enable is scan_mode. A
+clk_fast tree, never a gated clock. The test enable of every unit and group
+gate, clones included, is scan_en. The divider gates and the SRAM gates
+(u_cgm_rw and u_cgm_read in each RAM wrapper) take scan_mode. A
 register is behind exactly one functional gate: its group gate, or else its
 unit gate, or else the divider gate u_gate_mem for the clk_mem registers
 that no other gate serves. A gate named ``u_cg_`` gives a clk_fast clock. A
@@ -273,7 +276,9 @@ in step.
    * - u_peak_unit.u_cg_history_0 to _5
      - ``arrive``
      - history and merge_last (plain), rise_current, over_current,
-       best_value, best_bin (own enables)
+       best_value, best_bin (own enables); clone ``l`` (0 to 3) holds lane
+       ``l``'s sixteen positions and running best (259 flops), clone 4
+       rise_current and merge_last, clone 5 over_current
      - 1,165
      - 8.8%
    * - u_peak_unit.u_cg_merge
@@ -981,11 +986,25 @@ The counter clear's five flops (cfg_clear in clk_mem; clear_request,
 send_clear and the two clear_wait flops in pclk) are scan flops like any
 other and follow the same rule.
 
-Every clock gate is open while scan_mode is high, in capture as well as in
-shift, so every domain captures on clk_fast through the same tree. The
-enable logic of a gate whose flops have no load enable of their own then
-reaches no observed flop, and stuck-at faults in it are not detected by
-the scan patterns.
+With scan_mode high the divider gates and the SRAM gates are open in shift
+and in capture, so every domain captures on clk_fast through the same tree.
+The unit and group gates take scan_en as their test enable. While the
+chains shift (scan_en = 1) they are open, and for the capture pulse
+(scan_en = 0) each follows its own enable, so the enable logic is observed
+through the flops behind the gate. The project's capture check shows a
+scan pattern for every such gate whose unloaded bits differ between the
+enable stuck at 0 and stuck at 1. The 16 SRAM gates stay on scan_mode,
+since a single capture pulse cannot observe them: the macro's read data is
+taken at the next edge, the first unload shift, where scan_en selects the
+scan data. Their enables are not observed by the scan patterns.
+
+scan_en is a timed input in shift mode. It carries the scan budget of
+16 ns against the shift clock to every SCE pin, of the scan flops and of
+the gates, and setup and hold there are met at every corner. With scan_en
+free, the functional paths are timed at the shift clock as well, which is
+the capture cycle. scan_en drives about 9,200 pins through a buffer tree
+built after global placement, one buffer for each group of at most 40 pins
+within 250 um and buffers above those.
 
 The spare flops stay off the chains. With D, SCD and SCE tied low and the
 reset tied inactive, each holds zero, so on a chain it would test only its

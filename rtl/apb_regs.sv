@@ -32,7 +32,8 @@ module apb_regs (
   input  logic        phase_slip
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4c525831;
+  // "LRX2": the last character is the block's revision
+  localparam logic [31:0] BLOCK_ID = 32'h4c525832;
   localparam logic [15:0] THRESHOLD_RESET = 16'h0800;
   localparam logic [15:0] GAINS_RESET = 16'h4e91;
   localparam logic [10:0] SPAN_RESET = 11'd1024;

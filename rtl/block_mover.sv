@@ -4,6 +4,7 @@ module block_mover (
   input  logic         clk_fast,
   input  logic         mem_phase,
   input  logic         scan_mode,
+  input  logic         scan_en,
 
   input  logic         move_start,
   input  logic         move_block,
@@ -118,7 +119,7 @@ module block_mover (
   clock_gate u_cgm_row (
     .clk         (clk_fast),
     .enable      (row_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (row_clock)
   );
 

@@ -2,7 +2,7 @@ module canceller (
   input  logic               clk,
   input  logic               clk_fast,
   input  logic               mem_phase,
-  input  logic               scan_mode,
+  input  logic               scan_en,
   input  logic               rst_n,
 
   // tracker
@@ -58,7 +58,7 @@ module canceller (
   clock_gate u_cgm_canceller (
     .clk         (clk_fast),
     .enable      (mem_phase & cancel_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_cancel)
   );
 

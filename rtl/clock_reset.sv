@@ -5,6 +5,7 @@ module clock_reset (
   input  logic       pclk,
   input  logic       presetn,
   input  logic       scan_mode,
+  input  logic       cfg_clear,
 
   output logic       clk_mem,
   output logic       clk_sym,
@@ -126,11 +127,17 @@ module clock_reset (
   assign rst_apb_n = scan_mode ? rst_n : apb_reset_sync;
 
   // divider status
+  // A realigning pulse sets PHASE_SLIP. A counter clear (cfg_clear, high for the clk_mem
+  // cycle after the clk_mem edge at which the receiver takes it) clears it at the first
+  // clk_fast edge after that clk_mem edge, the one edge at which both cfg_clear and
+  // mem_recent are high. A realigning pulse at that edge or later keeps it set.
   always_ff @(posedge clk_fast or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
       phase_slip <= 1'b0;
     end else if (div_sync && count != 2'd0) begin
       phase_slip <= 1'b1;
+    end else if (cfg_clear && mem_recent) begin
+      phase_slip <= 1'b0;
     end
   end
 

@@ -6,7 +6,7 @@ module dechirp_lane
 ) (
   input  logic         clk_fast,
   input  logic         rst_fast_n,
-  input  logic         scan_mode,
+  input  logic         scan_en,
 
   input  logic         seg_valid,
   input  logic [207:0] seg_i,
@@ -47,7 +47,7 @@ module dechirp_lane
   clock_gate u_cg_lane (
     .clk         (clk_fast),
     .enable      (lane_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_lane)
   );
 
@@ -103,7 +103,7 @@ module dechirp_lane
   clock_gate u_cg_pick (
     .clk         (clk_fast),
     .enable      (busy),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_pick)
   );
 
@@ -149,7 +149,7 @@ module dechirp_lane
   clock_gate u_cg_rotate (
     .clk         (clk_fast),
     .enable      (pick_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_rotate)
   );
 
@@ -184,7 +184,7 @@ module dechirp_lane
   clock_gate u_cg_multiply (
     .clk         (clk_fast),
     .enable      (rotate_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_multiply)
   );
 
@@ -216,7 +216,7 @@ module dechirp_lane
   clock_gate u_cg_product (
     .clk         (clk_fast),
     .enable      (multiply_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_product)
   );
 
@@ -268,14 +268,14 @@ module dechirp_lane
   clock_gate u_cg_odd (
     .clk         (clk_fast),
     .enable      (product_valid & product_odd),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_odd)
   );
 
   clock_gate u_cg_even (
     .clk         (clk_fast),
     .enable      (product_valid & ~product_odd),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_even)
   );
 
@@ -300,7 +300,7 @@ module dechirp_lane
   clock_gate u_cg_hold (
     .clk         (clk_fast),
     .enable      (pair_done),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_hold)
   );
 
@@ -336,7 +336,7 @@ module dechirp_lane
   clock_gate u_cg_spectrum (
     .clk         (clk_fast),
     .enable      (spectrum_low_due | spectrum_high_due),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_spectrum)
   );
 
@@ -363,7 +363,7 @@ module dechirp_lane
   clock_gate u_cg_magnitude (
     .clk         (clk_fast),
     .enable      (spectrum_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_magnitude)
   );
 
@@ -425,14 +425,14 @@ module dechirp_lane
   clock_gate u_cg_low_queue (
     .clk         (clk_fast),
     .enable      (low_push | low_pop),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_low_queue)
   );
 
   clock_gate u_cg_high_queue (
     .clk         (clk_fast),
     .enable      (high_push | high_pop),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_high_queue)
   );
 
@@ -470,7 +470,7 @@ module dechirp_lane
   clock_gate u_cg_bin (
     .clk         (clk_fast),
     .enable      (emit),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_bin)
   );
 

@@ -27,8 +27,8 @@ module larache_rx #(
   output logic        apb_pslverr,
 
   input  logic        scan_mode,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
@@ -49,6 +49,7 @@ module larache_rx #(
   logic       mem_phase;
   logic       sym_phase;
   logic       phase_slip;
+  logic       cfg_clear;
 
   clock_reset u_clock_reset (
     .clk_fast   (clk_fast),
@@ -57,6 +58,7 @@ module larache_rx #(
     .pclk       (pclk),
     .presetn    (presetn),
     .scan_mode  (scan_mode),
+    .cfg_clear  (cfg_clear),
     .clk_mem    (clk_mem),
     .clk_sym    (clk_sym),
     .pclk_core  (pclk_core),
@@ -79,7 +81,6 @@ module larache_rx #(
   logic [3:0]  cfg_soft_shift;
   logic [10:0] cfg_span;
   logic        cfg_loaded;
-  logic        cfg_clear;
   logic        running;
   logic [15:0] pkt_count;
   logic [15:0] cand_count;
@@ -204,6 +205,7 @@ module larache_rx #(
     .clk_fast          (clk_fast),
     .mem_phase         (mem_phase),
     .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .move_start        (move_start),
     .move_block        (move_block),
     .move_done         (move_done),
@@ -261,6 +263,7 @@ module larache_rx #(
     .clk_fast      (clk_fast),
     .mem_phase     (mem_phase),
     .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .rst_mem_n     (rst_mem_n),
     .base_advance  (move_done),
     .clear_write   (clear_write),
@@ -295,7 +298,7 @@ module larache_rx #(
   read_capture u_read_capture (
     .clk_fast     (clk_fast),
     .rst_fast_n   (rst_fast_n),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .mem_phase    (mem_phase),
     .read_request (p1_read),
     .read_tag     (read_tag),
@@ -316,7 +319,7 @@ module larache_rx #(
   segment_correlator u_correlator (
     .clk_fast   (clk_fast),
     .rst_fast_n (rst_fast_n),
-    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .row_valid  (row_valid),
     .row_data   (row_data),
     .row_tag    (row_tag),
@@ -339,7 +342,7 @@ module larache_rx #(
     ) u_lane (
       .clk_fast   (clk_fast),
       .rst_fast_n (rst_fast_n),
-      .scan_mode  (scan_mode),
+      .scan_en    (scan_en),
       .seg_valid  (seg_valid),
       .seg_i      (seg_i),
       .seg_q      (seg_q),
@@ -365,7 +368,7 @@ module larache_rx #(
     .phase         (phase),
     .clk_mem       (clk_mem),
     .rst_mem_n     (rst_mem_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .seg_valid     (seg_valid),
     .seg_offset    (seg_offset),
     .seg_sweep     (seg_sweep),
@@ -482,7 +485,7 @@ module larache_rx #(
     .clk                (clk_mem),
     .clk_fast           (clk_fast),
     .mem_phase          (mem_phase),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .rst_n              (rst_mem_n),
     .slot_start         (slot_start),
     .slot_bank          (slot_bank),
@@ -527,7 +530,7 @@ module larache_rx #(
     .clk          (clk_mem),
     .clk_fast     (clk_fast),
     .mem_phase    (mem_phase),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .rst_n        (rst_mem_n),
     .track_start  (track_start),
     .track_offset (track_offset),

@@ -6,7 +6,7 @@ module peak_unit #(
   input  logic [1:0]           phase,
   input  logic                 clk_mem,
   input  logic                 rst_mem_n,
-  input  logic                 scan_mode,
+  input  logic                 scan_en,
 
   input  logic                 seg_valid,
   input  logic [10:0]          seg_offset,
@@ -65,7 +65,7 @@ module peak_unit #(
   clock_gate u_cg_peak (
     .clk         (clk_fast),
     .enable      (peak_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (peak_clock)
   );
 
@@ -125,7 +125,7 @@ module peak_unit #(
   clock_gate u_cg_offset (
     .clk         (clk_fast),
     .enable      (seg_valid | (arrive & (bin == 4'd15))),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (offset_clock)
   );
 
@@ -193,66 +193,65 @@ module peak_unit #(
   end
 
   // Over 1,100 flops load at each arrival, more than one clock tap can drive, so the gate is
-  // built as six clones. Clones 0 to 3 take three history positions of every lane and one
-  // lane's running best, clones 4 and 5 the last four positions and the per-bin flags.
+  // built as six clones. Clone l takes all sixteen history positions and the running best of
+  // lane l, so that the history shift register never links two clones and needs no hold
+  // buffers between them. Clone 4 takes the rise flags and merge_last, clone 5 the over flags.
   logic [5:0]  history_clock;
 
   clock_gate u_cg_history_0 (
     .clk         (clk_fast),
     .enable      (arrive),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (history_clock[0])
   );
 
   clock_gate u_cg_history_1 (
     .clk         (clk_fast),
     .enable      (arrive),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (history_clock[1])
   );
 
   clock_gate u_cg_history_2 (
     .clk         (clk_fast),
     .enable      (arrive),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (history_clock[2])
   );
 
   clock_gate u_cg_history_3 (
     .clk         (clk_fast),
     .enable      (arrive),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (history_clock[3])
   );
 
   clock_gate u_cg_history_4 (
     .clk         (clk_fast),
     .enable      (arrive),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (history_clock[4])
   );
 
   clock_gate u_cg_history_5 (
     .clk         (clk_fast),
     .enable      (arrive),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (history_clock[5])
   );
 
   for (genvar l = 0; l < LANES; l++) begin : gen_history
     for (genvar j = 0; j < 16; j++) begin : gen_position
-      localparam int CLONE = (j < 12) ? j / 3 : 4 + (j - 12) / 2;
-
-      // each position is a register of its own (not an array element), since the positions
-      // of one lane are written under different clones of the gate
+      // each position is a register of its own, not an array element, so that no reader of
+      // the RTL takes the history for a memory
       logic [14:0] stored;
 
       if (j == 15) begin : gen_newest
-        always_ff @(posedge history_clock[CLONE]) begin
+        always_ff @(posedge history_clock[l % 4]) begin
           stored <= value[l];
         end
       end else begin : gen_older
-        always_ff @(posedge history_clock[CLONE]) begin
+        always_ff @(posedge history_clock[l % 4]) begin
           stored <= history[l][j + 1];
         end
       end
@@ -297,7 +296,7 @@ module peak_unit #(
   clock_gate u_cg_merge (
     .clk         (clk_fast),
     .enable      (arrive | merge_start | merge_busy),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (merge_clock)
   );
 
@@ -324,7 +323,7 @@ module peak_unit #(
   clock_gate u_cg_finalize (
     .clk         (clk_fast),
     .enable      (finalize),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (finalize_clock)
   );
 
@@ -341,7 +340,7 @@ module peak_unit #(
   clock_gate u_cg_boundary (
     .clk         (clk_fast),
     .enable      (arrive & record),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (boundary_clock)
   );
 
@@ -456,7 +455,7 @@ module peak_unit #(
   clock_gate u_cg_window (
     .clk         (clk_fast),
     .enable      (shift),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (window_clock)
   );
 
@@ -528,7 +527,7 @@ module peak_unit #(
   clock_gate u_cg_transfer (
     .clk         (clk_fast),
     .enable      (mem_edge & decide_due & write_bin),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (transfer_clock)
   );
 

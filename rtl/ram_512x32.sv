@@ -14,6 +14,9 @@ module ram_512x32 (
 
   // Each port's clock passes only the clk_mem pulses at which the port is selected. The whole
   // pulse is passed, so a read still drives its data after the falling edge of that pulse.
+  // These gates keep scan_mode as their test enable, unlike the functional gates. Data read in
+  // the capture pulse would be taken only at the first unload shift, where the chains take scan
+  // data, so no pattern could observe their enables.
   logic clk_rw;
   logic clk_read;
 

@@ -1,7 +1,7 @@
 module read_capture (
   input  logic         clk_fast,
   input  logic         rst_fast_n,
-  input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic         mem_phase,
 
   input  logic         read_request,
@@ -37,7 +37,7 @@ module read_capture (
   clock_gate u_cg_capture (
     .clk         (clk_fast),
     .enable      (read_pending),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_capture)
   );
 

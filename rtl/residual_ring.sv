@@ -3,6 +3,7 @@ module residual_ring (
   input  logic         clk_fast,
   input  logic         mem_phase,
   input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic         rst_mem_n,
 
   input  logic         base_advance,
@@ -192,7 +193,7 @@ module residual_ring (
   clock_gate u_cgm_slip (
     .clk         (clk_fast),
     .enable      (slip_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (slip_clock)
   );
 

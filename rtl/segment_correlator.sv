@@ -3,7 +3,7 @@ module segment_correlator
 (
   input  logic         clk_fast,
   input  logic         rst_fast_n,
-  input  logic         scan_mode,
+  input  logic         scan_en,
 
   input  logic         row_valid,
   input  logic [127:0] row_data,
@@ -46,7 +46,7 @@ module segment_correlator
   clock_gate u_cg_correlator (
     .clk         (clk_fast),
     .enable      (correlator_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_correlator)
   );
 
@@ -78,7 +78,7 @@ module segment_correlator
   clock_gate u_cg_pick (
     .clk         (clk_fast),
     .enable      (row_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_pick)
   );
 
@@ -109,7 +109,7 @@ module segment_correlator
   clock_gate u_cg_term (
     .clk         (clk_fast),
     .enable      (pick_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_term)
   );
 
@@ -161,7 +161,7 @@ module segment_correlator
   clock_gate u_cg_sum (
     .clk         (clk_fast),
     .enable      (term_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_sum)
   );
 
@@ -192,7 +192,7 @@ module segment_correlator
   clock_gate u_cg_accumulator (
     .clk         (clk_fast),
     .enable      (sum_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_accumulator)
   );
 
@@ -218,14 +218,14 @@ module segment_correlator
   clock_gate u_cg_done_0 (
     .clk         (clk_fast),
     .enable      (done_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_done_0)
   );
 
   clock_gate u_cg_done_1 (
     .clk         (clk_fast),
     .enable      (done_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_done_1)
   );
 
@@ -248,21 +248,21 @@ module segment_correlator
   clock_gate u_cg_segment_0 (
     .clk         (clk_fast),
     .enable      (segment_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_segment_0)
   );
 
   clock_gate u_cg_segment_1 (
     .clk         (clk_fast),
     .enable      (segment_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_segment_1)
   );
 
   clock_gate u_cg_segment_2 (
     .clk         (clk_fast),
     .enable      (segment_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_segment_2)
   );
 

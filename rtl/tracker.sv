@@ -2,7 +2,7 @@ module tracker (
   input  logic                clk,
   input  logic                clk_fast,
   input  logic                mem_phase,
-  input  logic                scan_mode,
+  input  logic                scan_en,
   input  logic                rst_n,
 
   // scheduler
@@ -149,21 +149,21 @@ module tracker (
   clock_gate u_cgm_tracker (
     .clk         (clk_fast),
     .enable      (mem_phase & track_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_track)
   );
 
   clock_gate u_cgm_flags_0 (
     .clk         (clk_fast),
     .enable      (mem_phase & flags_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_flags[0])
   );
 
   clock_gate u_cgm_flags_1 (
     .clk         (clk_fast),
     .enable      (mem_phase & flags_enable),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (clk_flags[1])
   );
 

@@ -32,7 +32,7 @@ module lane_queue_check #(
   dechirp_lane #(.LANE(3), .LANES(4)) u_lane (
     .clk_fast   (clk_fast),
     .rst_fast_n (rst_fast_n),
-    .scan_mode  (1'b0),
+    .scan_en    (1'b0),
     .seg_valid  (seg_valid),
     .seg_i      (seg_i),
     .seg_q      (seg_q),

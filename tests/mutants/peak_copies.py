@@ -60,7 +60,7 @@ def main():
     if gates == 0 or moved == 0:
         raise SystemExit("the miter has no flop behind a clock gate")
 
-    # The proof drives clk_fast, clk_mem, phase and scan_mode freely, not only between clk_fast edges. The
+    # The proof drives clk_fast, clk_mem, phase and scan_en freely, not only between clk_fast edges. The
     # enable is still exact there, because the latch's last open value before a clk_fast rising edge is the
     # value of the step before the edge, which is what the proof's flop samples.
     (args.out / "peak_transfer_miter.json").write_text(
