@@ -7,11 +7,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_mode high holds every clock gate open and puts the pclk domain on clk_fast, so every
-# flop shifts from the clk_fast pin; the gates' enables are still timed at their CLK pins
+# scan_mode high holds the divider gates and the SRAM gates open and puts the pclk domain on
+# clk_fast, so every flop is clocked from the clk_fast pin. scan_en stays free: high, it opens
+# the unit and group gates and makes every scan flop take its chain neighbour, and low, for the
+# capture pulse, it leaves those gates to their enables and the flops to their functional data.
+# Both are timed at the shift clock, the functional paths as capture.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en high makes every scan flop take its chain neighbour
-set_case_analysis 1 [get_ports scan_en]
 # the resets stay inactive while the chains shift, since scan_mode routes rst_n and presetn
 # straight to the asynchronous clears
 set_case_analysis 1 [get_ports {rst_n presetn}]
@@ -56,6 +57,9 @@ set_input_delay {*}$shift_clock -max 16.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$shift_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$shift_clock -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_clock -min 0.0 [get_ports {scan_out[*]}]
+# scan_en reaches every SCE pin and the unit and group gates' test enables
+set_input_delay {*}$shift_clock -max 16.0 [get_ports scan_en]
+set_input_delay {*}$shift_clock -min 0.0 [get_ports scan_en]
 
 # functional ports
 # The tester drives and strobes them on the shift clock with the scan budget, which keeps

@@ -63,6 +63,13 @@ name = "div_sync"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 
+# scan_en is free in shift mode and carries the scan budget to every SCE pin and to the unit and
+# group gates' test enables, for the capture pulse and the first shift after it.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
 # In func mode the chain heads still take scan_in at the scan flops' data pins, and the
 # chain ends drive scan_out, so both keep the shift budget's 40% share of the clk_fast period.
 [[timing.port]]
@@ -134,11 +141,16 @@ names = [
 ]
 reason = "registers are word aligned, so address bits 1 and 0 are ignored, and LOOP_GAINS has no field in write data bits 23 to 20 and 31 to 28"
 
-# power on the sign-off's workload run, release 1.2's goals (release 1.1 gave 144.2 mW and 25.0 mW)
+# Release 1.4's goals. The cell area comes down by the hold buffers' share (release 1.3: 553,662 um2,
+# with 3,547 hold buffers of 15,480 um2), power stays near release 1.3's 88.4 mW and 14.1 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 548000
+
 [[goal]]
 figure = "power_mw"
-max = 120
+max = 90
 
 [[goal]]
 figure = "clock_power_mw"
-max = 18
+max = 14.5
