@@ -252,7 +252,7 @@ foreach inst [$block getInsts] {
   lassign [sink_box $loads] x0 y0 x1 y1
   if {[string match $divider_gate_pattern [$inst getName]]} {
     lappend divider_gates $inst
-  } elseif {[llength $loads] > $tap_group_size || max($x1 - $x0, $y1 - $y0) > $tap_group_extent} {
+  } elseif {[llength $loads] > $group_gate_sinks || max($x1 - $x0, $y1 - $y0) > $tap_group_extent} {
     lappend unit_gates $inst
   } else {
     lappend group_gates $inst
@@ -384,16 +384,33 @@ proc merge_small_groups {groups} {
   return [concat $large $kept]
 }
 
+# A group of spare flops alone is spread over the spare grid's pitch, so the builder's clusters
+# would take each flop apart and stack four levels above them. Its tap drives the flops itself.
+proc spares_only {group} {
+  foreach iterm $group {
+    if {![string match spare_grid.* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc draw_spokes {label pins} {
   set taps {}
   set index 0
   foreach group [merge_small_groups [split_sinks $pins]] {
     set point [centroid $group]
-    set tap [drive_pins ${label}_${index}_far [tap_cell [llength $group]] $group $point]
+    set spares [spares_only $group]
+    set cell [expr {$spares ? $::spare_tap : [tap_cell [llength $group]]}]
+    set tap [drive_pins ${label}_${index}_far $cell $group $point]
     incr index
     lappend taps $tap
     dict lappend ::label_taps $label $tap
-    lappend ::tap_nets [[output_net $tap] getName]
+    if {$spares} {
+      lappend ::drawn_nets [output_net $tap]
+    } else {
+      lappend ::tap_nets [[output_net $tap] getName]
+    }
     dict set ::tap_sinks [$tap getName] [sample_pins $group]
   }
   set starts {}
@@ -630,8 +647,150 @@ proc hold_sizes {} {
   set ::size_stepped [dict create]
 }
 
+# delay cells ahead of a tap's input, or of a register-group gate's clock pin
+proc delay_tap {tap count} {
+  set inst [$::block findInst $tap]
+  set input [expr {[string match *_far $tap] ? [$inst findITerm A] : [$inst findITerm CLK]}]
+  set label [expr {[string match *_far $tap] ? $tap : "clock_group"}]
+  set spoke_net [[$input getNet] getName]
+  unset_dont_touch [get_cells $tap]
+  unset_dont_touch [get_nets $spoke_net]
+  set box [$inst getBBox]
+  set location [list [microns [$box xMin]] [microns [$box yMin]]]
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [drive_pins ${label}_delay_[incr ::delay_cells_added] $::tap_delay_cell [list $input] $location]
+    set input [$cell findITerm A]
+    $cell setPlacementStatus PLACED
+  }
+  set_dont_touch [get_nets $spoke_net]
+}
+
+# flops behind each tap or register-group gate, through the builder's cells
+proc tap_flops {} {
+  set owners [dict create]
+  foreach tap [dict keys $::tap_sinks] {
+    set frontier [list [output_net [$::block findInst $tap]]]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+          dict set owners [$inst getName] $tap
+        } elseif {[regexp {__(clk)?(buf|inv)_} $master] || $inst eq $::pclk_mux} {
+          lappend frontier [output_net $inst]
+        }
+      }
+    }
+  }
+  return $owners
+}
+
+# Direct links from a flop behind one tap or gate to a flop behind another, through buffers
+# only, by the pair of taps. Each holds launching and capturing flops.
+proc tap_links {owners} {
+  set links [dict create]
+  dict for {name tap} $owners {
+    set inst [$::block findInst $name]
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set source [$driver getInst]
+      if {[dict exists $owners [$source getName]]} {
+        set from [dict get $owners [$source getName]]
+        if {$from ne $tap} {
+          dict lappend links [list $from $tap] [list [$source getName] $name]
+        }
+        break
+      }
+      if {![regexp {__buf_[0-9]+$} [[$source getMaster] getName]]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return $links
+}
+
+proc mean_arrival {names} {
+  set step [expr {max(1, [llength $names] / $::tap_samples)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $names]} {incr index $step} {
+    set times [clock_arrival clk_fast [get_pins "[lindex $names $index]/CLK"] shift_ss]
+    if {$times eq {}} {
+      error "no clk_fast arrival at [lindex $names $index]/CLK"
+    }
+    set sum [expr {$sum + [lindex $times 1]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# A direct link needs only a small skew to miss hold with margin, and on one tap's leaves it
+# never did. Where the capturing flops of a link between two taps or gates come later than
+# link_lead before the launching ones, the launching tap is slowed, as far as the latest tap
+# allows.
+proc balance_links {latest} {
+  set owners [tap_flops]
+  set links [tap_links $owners]
+  set counted [dict create]
+  dict for {pair flops} $links {
+    if {[llength $flops] >= $::link_min_ends} {
+      dict set counted $pair $flops
+    }
+  }
+  utl::report "register links between taps or gates: [dict size $links] pairs, [dict size $counted] with at least $::link_min_ends ends"
+  for {set round 1} {$round <= $::link_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set needs [dict create]
+    set capped 0
+    dict for {pair flops} $counted {
+      lassign $pair from to
+      set launch [mean_arrival [lsort -unique [lmap link $flops { lindex $link 0 }]]]
+      set capture [mean_arrival [lsort -unique [lmap link $flops { lindex $link 1 }]]]
+      set lag [expr {$capture - $launch + $::link_lead}]
+      if {$lag <= 0} {
+        continue
+      }
+      set count [expr {max(1, int(ceil($lag / $::link_delay)))}]
+      set room [expr {int(($latest - [tap_arrival $from]) / $::link_delay)}]
+      if {$room < 1} {
+        incr capped
+        if {$round == $::link_balance_rounds} {
+          utl::report [format "link %s -> %s: %d ends, capture %.3f ns after launch, launch at the latest" \
+            $from $to [llength $flops] [expr {$capture - $launch}]]
+        }
+        continue
+      }
+      set count [expr {min($count, $room)}]
+      if {![dict exists $needs $from] || [dict get $needs $from] < $count} {
+        dict set needs $from $count
+      }
+    }
+    set inserted 0
+    dict for {tap count} $needs {
+      delay_tap $tap $count
+      incr inserted $count
+    }
+    utl::report "link balance round $round: [dict size $needs] taps slowed by $inserted delay cells, $capped links at the latest"
+    if {$inserted == 0} {
+      break
+    }
+  }
+}
+
 proc balance_taps {} {
-  set added 0
+  set ::delay_cells_added 0
   set ::size_stepped [dict create]
   set ::size_held [dict create]
   for {set round 1} {$round <= $::tap_balance_rounds} {incr round} {
@@ -669,21 +828,8 @@ proc balance_taps {} {
         continue
       }
       set count [expr {max(1, int(($lag - $::tap_balance_window) / $::tap_delay / 2 + 0.5))}]
-      set input [expr {[string match *_far $tap] ? [$inst findITerm A] : [$inst findITerm CLK]}]
-      set label [expr {[string match *_far $tap] ? $tap : "clock_group"}]
-      set spoke_net [[$input getNet] getName]
-      unset_dont_touch [get_cells $tap]
-      unset_dont_touch [get_nets $spoke_net]
-      set box [$inst getBBox]
-      set location [list [microns [$box xMin]] [microns [$box yMin]]]
-      for {set index 0} {$index < $count} {incr index} {
-        set cell [drive_pins ${label}_delay_[incr added] $::tap_delay_cell [list $input] $location]
-        set input [$cell findITerm A]
-        $cell setPlacementStatus PLACED
-        set inst $cell
-        incr inserted
-      }
-      set_dont_touch [get_nets $spoke_net]
+      delay_tap $tap $count
+      incr inserted $count
     }
     utl::report "tap balance round $round: latest [format %.3f $latest] ns, [llength [dict keys $arrivals]] taps,\
       $resized spoke cells made smaller, $inserted delay cells added"
@@ -696,6 +842,7 @@ proc balance_taps {} {
   foreach tap [lsort [dict keys $arrivals]] {
     utl::report [format "tap %-28s %7.3f ns" $tap [dict get $arrivals $tap]]
   }
+  balance_links $latest
   detailed_placement
   foreach inst $::drawn_cells {
     $inst setPlacementStatus FIRM

@@ -26,6 +26,12 @@ reread_constraints
 add_shift_scene
 define_shift_ss_scene
 balance_taps
+
+# chains along the leaf nets, from later to earlier arrival, before hold repair
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+reorder_scan_chains
+estimate_parasitics -placement
+repair_design
 estimate_parasitics -placement
 
 file mkdir $flow_dir/reports
@@ -33,7 +39,7 @@ write_clock_report $flow_dir/reports/cts_clock.rpt func_ss
 
 # setup at ss, then hold at ff with margin, chains included
 repair_timing -setup -setup_margin $post_cts_setup_margin
-report_hold_endpoints "clock tree"
+report_hold_endpoints "clock tree" $flow_dir/reports/hold_endpoints_cts.txt
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 check_placement -verbose
@@ -41,3 +47,4 @@ estimate_parasitics -placement
 write_slack_report $flow_dir/reports/cts_timing.rpt "placement parasitics, propagated clocks"
 
 save_stage 6_cts
+write_verilog $flow_dir/6_cts.v

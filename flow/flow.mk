@@ -54,7 +54,7 @@ $(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/2_pdn.odb $(call content,$(FLOW_SCRIPTS)/tap
 	$(call run_stage,taps)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_taps.odb $(call content,$(FUNC_SDC)) $(call content,$(FLOW_SCRIPTS)/global_place.tcl) $(call content,$(FLOW_SCAN_STITCH)) \
-  $(call content,$(FLOW_SCAN_HELPERS))
+  $(call content,$(FLOW_SCAN_HELPERS)) $(call content,$(FLOW_SCRIPTS)/scan_enable_tree.tcl)
 	$(call run_stage,global_place)
 
 $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb $(call content,$(FLOW_SCRIPTS)/detail_place.tcl)
@@ -118,8 +118,9 @@ check-floorplan-spare-bad: $(FLOW_DIR)/5_detail_place.odb
 SCAN_DIR := $(FLOW_DIR)/scan
 SCAN_CHAINS := $(FLOW_DIR)/reports/scan_chains.json
 SCAN_SHIFT = python3 $(FLOW_ROOT)/scripts/scan_shift_sim.py
-SCAN_PREPARE = $(SCAN_SHIFT) prepare --chains $(SCAN_CHAINS) --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog \
+SCAN_PREPARE_CELLS = $(SCAN_SHIFT) prepare --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog \
   --models $(FLOW_ROOT)/models --bench $(FLOW_ROOT)/tests/scan_shift_tb.sv
+SCAN_PREPARE = $(SCAN_PREPARE_CELLS) --chains $(SCAN_CHAINS)
 SCAN_BAD_CASE = $(FLOW_ROOT)/tests/cases/scan_bad
 
 .PHONY: scan-sim scan-sim-bad
@@ -171,11 +172,14 @@ $(FLOW_SDC): $(call content,$(FUNC_SDC))
 	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $(FUNC_SDC)
 	sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $(FUNC_SDC) > $@
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SDC) $(call content,$(FLOW_SCRIPTS)/cts.tcl) \
-  $(call content,$(FLOW_SCRIPTS)/clock_tree.tcl) $(call content,$(LAYOUT_REPORTS))
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(FLOW_SDC) $(call content,$(SHIFT_SDC)) $(call content,$(FLOW_SCRIPTS)/cts.tcl) \
+  $(call content,$(FLOW_SCRIPTS)/clock_tree.tcl) $(call content,$(FLOW_SCRIPTS)/scan_reorder.tcl) \
+  $(call content,$(FLOW_SCRIPTS)/scan_domains.tcl) $(call content,$(LAYOUT_REPORTS))
 	$(call run_layout_stage,cts)
 
-$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(call content,$(FLOW_SCRIPTS)/route.tcl) $(call content,$(LAYOUT_REPORTS))
+$(FLOW_DIR)/reports/scan_chains_final.json $(FLOW_DIR)/6_cts.v: $(FLOW_DIR)/6_cts.odb ;
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) $(call content,$(SHIFT_SDC)) $(call content,$(FLOW_SCRIPTS)/route.tcl) $(call content,$(LAYOUT_REPORTS))
 	$(call run_layout_stage,route)
 
 # the last slew and capacitance misses, found on extracted wires and mended on the routed database
@@ -232,6 +236,7 @@ HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/checks
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_MODES := func shift
 CLOCK_INSERTION_LIMIT ?= 3.5
+CLOCK_INSERTION_AIM ?= 3.3
 CLOCK_SKEW_LIMIT ?= 0.6
 CHECK_SCRIPTS := $(FLOW_ROOT)/scripts
 CHECK_ENV = $(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_DB=$(abspath $(FINAL_DB)) CHECK_SCRIPTS=$(CHECK_SCRIPTS)
@@ -243,7 +248,7 @@ define check_clocks
 	rm -f $(3) $(basename $(3)).latency
 	$(CHECK_ENV) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(abspath constraints/$(1).sdc) \
 	  CHECK_SPEF=$(HANDOFF_DIR)/larache_rx_$(2).spef CHECK_REPORT=$(3) CHECK_LATENCY=$(basename $(3)).latency \
-	  CHECK_FLOORPLAN_LOG=$(abspath $(FLOORPLAN_LOG)) CHECK_INSERTION_LIMIT=$(4) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  CHECK_FLOORPLAN_LOG=$(abspath $(FLOORPLAN_LOG)) CHECK_INSERTION_AIM=$(CLOCK_INSERTION_AIM) CHECK_INSERTION_LIMIT=$(4) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	  $(PNR) -exit $(CHECK_SCRIPTS)/check_clocks.tcl > $(basename $(3)).log 2>&1; \
 	  echo $$? > $(basename $(3)).status
 	grep -qE '^CLOCK CHECK (PASS|FAIL)' $(3) 2>/dev/null || { tail -n 30 $(basename $(3)).log; exit 1; }
@@ -302,7 +307,7 @@ clock-check-cts-bad: $(FLOW_DIR)/6_cts.odb $(FLOORPLAN_LOG) | $(FLOW_LEFS) $(FLO
 	$(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_SCRIPTS=$(CHECK_SCRIPTS) CHECK_DB=$(FLOW_DIR)/6_cts.odb CHECK_MODE=func \
 	  CHECK_CORNER=ss_100C_1v60 CHECK_SDC=$(abspath constraints/func.sdc) CHECK_SPEF=placement CHECK_REPORT=$(CTS_BAD_REPORT) \
 	  CHECK_LATENCY=$(basename $(CTS_BAD_REPORT)).latency CHECK_FLOORPLAN_LOG=$(abspath $(FLOORPLAN_LOG)) \
-	  CHECK_INSERTION_LIMIT=2.0 CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  CHECK_INSERTION_AIM=$(CLOCK_INSERTION_AIM) CHECK_INSERTION_LIMIT=2.0 CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	  $(PNR) -exit $(CHECK_SCRIPTS)/check_clocks.tcl > $(basename $(CTS_BAD_REPORT)).log 2>&1; \
 	  echo $$? > $(basename $(CTS_BAD_REPORT)).status
 	test "$$(cat $(basename $(CTS_BAD_REPORT)).status)" = 1
@@ -317,7 +322,7 @@ $(CTS_CHECK_DIR)/clocks_%.rpt: $(FLOW_DIR)/6_cts.odb $(FLOORPLAN_LOG) $(call con
 	$(FLOW_ENV) CHECK_THREADS=$(TOOL_THREADS) CHECK_SCRIPTS=$(CHECK_SCRIPTS) CHECK_DB=$(FLOW_DIR)/6_cts.odb CHECK_MODE=$(word 1,$(subst _, ,$*)) \
 	  CHECK_CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) CHECK_SDC=$(abspath constraints/$(word 1,$(subst _, ,$*)).sdc) \
 	  CHECK_SPEF=placement CHECK_REPORT=$@ CHECK_LATENCY=$(basename $@).latency CHECK_FLOORPLAN_LOG=$(abspath $(FLOORPLAN_LOG)) \
-	  CHECK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  CHECK_INSERTION_AIM=$(CLOCK_INSERTION_AIM) CHECK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	  $(PNR) -exit $(CHECK_SCRIPTS)/check_clocks.tcl > $(basename $@).log 2>&1; echo $$? > $(basename $@).status
 	grep -qE '^CLOCK CHECK (PASS|FAIL)' $@ 2>/dev/null || { tail -n 30 $(basename $@).log; exit 1; }
 

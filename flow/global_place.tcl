@@ -18,6 +18,7 @@ if {$pin_positions eq ""} {
 global_placement -density $place_density
 if {$::env(FLOW_SCAN_STITCH) ne ""} {
   source $::env(FLOW_SCAN_STITCH)
+  source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 }
 
 # high-fanout nets and slews, then setup with the scan flops in

@@ -115,17 +115,21 @@ proc write_slack_report {file note {checks {func_ss max func_ss min func_ff min 
 }
 
 # hold endpoints below zero and below the repair margin, ahead of hold repair
-proc report_hold_endpoints {stage} {
+proc report_hold_endpoints {stage file} {
+  set listing [open $file w]
   foreach scene {func_ff shift_ff} {
     set below_zero 0
     set below_margin 0
     foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
         -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::hold_repair_margin] {
       incr below_margin
-      if {[get_property $path slack] < 0} {
+      set slack [get_property $path slack]
+      if {$slack < 0} {
         incr below_zero
       }
+      puts $listing [format "%s %s %.4f" $scene [get_full_name [get_property $path endpoint]] $slack]
     }
     utl::report "hold endpoints at $stage, $scene: $below_zero below 0 ns, $below_margin below the $::hold_repair_margin ns margin"
   }
+  close $listing
 }

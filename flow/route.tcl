@@ -30,8 +30,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_test_ports
 add_shift_scene
+# the shift scene joined after the estimate, and was timed with the placement's wires until now
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-report_hold_endpoints "global route"
+report_hold_endpoints "global route" $flow_dir/reports/hold_endpoints_global_route.txt
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 global_route -end_incremental

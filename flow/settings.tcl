@@ -89,6 +89,9 @@ set trunk_first_offset 15
 # height of the hub above the residual row's south edge, in um; empty for the row's middle
 set hub_rise -60
 set tap_group_size 200
+# a gate with at most this many sinks within tap_group_extent stands among its flops as a
+# register-group gate; each history clone of the peak unit holds 259
+set group_gate_sinks 280
 set tap_group_extent 400
 # a group of fewer sinks joins the nearest group within the reach
 set tap_min_sinks 4
@@ -104,6 +107,7 @@ set spoke_short 400
 set spoke_short_buffer sky130_fd_sc_hd__clkbuf_8
 set spoke_wide_length 1400
 set tap_cells {16 sky130_fd_sc_hd__clkbuf_4 80 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
+set spare_tap sky130_fd_sc_hd__clkbuf_16
 set tap_samples 16
 set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
 set tap_delay 0.3
@@ -120,6 +124,12 @@ set group_spoke_end_kept 0
 set balance_ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set near_floors {200 sky130_fd_sc_hd__clkbuf_2 400 sky130_fd_sc_hd__clkbuf_4 600 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
 set tap_balance_rounds 12
+# direct links between taps or gates: the capturing flops must come at least this much before
+# the launching ones at ss; pairs with fewer ends are left to hold repair
+set link_lead 0.0
+set link_min_ends 4
+set link_delay 0.17
+set link_balance_rounds 6
 set clock_gate_masters sky130_fd_sc_hd__sdlclkp_*
 set divider_gate_pattern u_clock_reset.u_gate_*.u_cell
 # latest arrival at the end of each level of the tree, the leaves being held to the insertion limit
@@ -134,6 +144,17 @@ set clock_cluster_size 40
 set test_ports scan_mode
 set divider_clock_pins {u_clock_reset.u_gate_mem.u_cell/CLK u_clock_reset.u_gate_sym.u_cell/CLK}
 set hold_repair_margin 0.15
+# scan reorder: a leaf net within this many ns of the latest shift_ff arrival left may come next,
+# the nearest first
+set scan_reorder_window 0.01
+# scan_en tree: leaf groups of SCE and test-enable pins, then groups of the buffers above them
+set enable_leaf_size 40
+set enable_leaf_extent 250
+set enable_leaf_buffer sky130_fd_sc_hd__buf_4
+set enable_branch_size 12
+set enable_branch_extent 700
+set enable_branch_buffer sky130_fd_sc_hd__buf_8
+set enable_root_fanout 12
 set post_cts_setup_margin 0.1
 
 # routing

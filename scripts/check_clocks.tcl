@@ -5,6 +5,7 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set report_file $::env(CHECK_REPORT)
 set insertion_limit $::env(CHECK_INSERTION_LIMIT)
+set insertion_aim $::env(CHECK_INSERTION_AIM)
 set skew_limit $::env(CHECK_SKEW_LIMIT)
 set pclk_mux u_clock_reset.u_pclk_mux.u_cell
 set sram_clock_pin_count 16
@@ -332,6 +333,24 @@ puts $report [format "limits: insertion %.3f ns, skew %.3f ns, clock slew %s ns"
   [expr {$design_slew_limit eq "" ? "-" : $design_slew_limit}]]
 dict for {clock value} $clock_slew_limit {
   puts $report "  clock path slew limit of $clock: $value ns"
+}
+# The aim for the top's margin is reported beside the limit and judged at ss only; it is no
+# pass mark.
+if {$corner eq "ss_100C_1v60"} {
+  set latest {0 -}
+  foreach row $domain_rows {
+    if {[lindex $row 0] ne "pclk" && [lindex $row 5] > [lindex $latest 0]} {
+      set latest [list [lindex $row 5] [lindex $row 7]]
+    }
+  }
+  foreach entry $branch_points {
+    if {[lindex $entry 0] > [lindex $latest 0]} {
+      set latest $entry
+    }
+  }
+  lassign $latest time pin
+  puts $report [format "insertion aim %.3f ns: latest %.3f ns at %s, %s by %.3f ns" $insertion_aim $time $pin \
+    [expr {$time <= $insertion_aim ? "met" : "missed"}] [expr {abs($time - $insertion_aim)}]]
 }
 puts $report ""
 puts $report [format "utilization: starting %.1f%%, final %.1f%% (%.0f um2 of %.0f um2 core)" $start_utilization \
