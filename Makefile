@@ -26,14 +26,7 @@ $(STAMP_DIR)/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 include tools/tools.mk
-
-# The views and checks of the final layout are those of release 1.3, the metal-only ECO of
-# release 1.2's routed database.
-FINAL_DB ?= $(BUILD)/eco_slip_clear/flow/$(TOP).odb
-HANDOFF_GDS ?= $(BUILD)/eco_slip_clear/flow/$(TOP).gds
-HANDOFF_NETLIST ?= $(BUILD)/eco_slip_clear/flow/$(TOP).v
-GATING_NETLIST ?= $(BUILD)/eco_slip_clear/flow/$(TOP).v
-GATING_POWER ?= $(BUILD)/signoff/$(TOP)_slip_clear/power/instances.tsv
+include tools/release_rtl.mk
 
 # floorplan to placement, written against SYNTH_NETLIST, FUNC_SDC and PNR
 include flow/flow.mk
@@ -47,9 +40,11 @@ include tests/gating/gating.mk
 # workload power of a layout before routing
 include flow/power.mk
 
-# release 1.3: the PHASE_SLIP clear as a metal-only ECO on release 1.2's routed database
-include eco/slip_clear/eco.mk
-include tests/masks/masks.mk
+# release 1.4's RTL against release 1.3's
+include tests/proofs/release_rtl/release_rtl.mk
+
+# capture through the clock gates that take scan_en
+include tests/capture/capture.mk
 
 .PHONY: all synth equiv bench signoff-early clean FORCE
 .DELETE_ON_ERROR:
@@ -217,20 +212,29 @@ counter-proof-bad:
 	! grep -q 'DONE (PASS' $(COUNTER_PROOF_DIR)/kept/sby.log
 	grep -q 'failed assertion counter_rule.packets' $(COUNTER_PROOF_DIR)/kept/sby.log
 
-# testbench on the RTL, one seed
+# testbench on the RTL: every run of the design description, each a target of its own, with the
+# kit's cell models for the clock gates and the bench's SRAM models
 BENCH_SEED ?= 1
+BENCH_RUNS := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+bench_plusargs = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$(1)])')
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODELS := $(foreach name,$(SRAM_NAMES),tb/$(name).v)
+BENCH_PASSES := $(foreach run,$(shell seq 0 $$(($(BENCH_RUNS) - 1))),$(BENCH_DIR)/run_$(run).pass)
 
-bench: $(BENCH_DIR)/bench.pass
+bench: $(BENCH_PASSES)
 
 $(BENCH_DIR)/inputs.sha256: FORCE
 	@test -n "$(strip $(BENCH_FILES))" || { echo "design.json lists no bench files"; exit 1; }
-	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES),$(BENCH_SEED))
+	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) design.json,$(BENCH_SEED))
 
-$(BENCH_DIR)/bench.pass: $(BENCH_DIR)/inputs.sha256
+$(BENCH_DIR)/files.f: $(BENCH_DIR)/inputs.sha256
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+
+$(BENCH_DIR)/run_%.pass: $(BENCH_DIR)/files.f
 	rm -f $@
-	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
-	$(call simulate,$(BENCH_DIR)/bench.log,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_SEED),)
-	grep -q '^BENCH PASS$$' $(BENCH_DIR)/bench.log
+	$(call simulate,$(BENCH_DIR)/run_$*.log,$<,$(BENCH_TOP),$(BENCH_SEED),$(call bench_plusargs,$*))
+	grep -q '^BENCH PASS$$' $(BENCH_DIR)/run_$*.log
 	touch $@
 
 # constraints judged before routing, on the placed DEF where there is one
@@ -249,40 +253,64 @@ ci: model-test signoff-ci counter-proof counter-proof-bad flow-ci
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# The sources' checks run on release 1.3's configuration only: release 1.2's sources were
-# checked at its commit, and both sets would take CI past 20 minutes.
-signoff-ci: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci
 
 flow-ci: place check-floorplan check-floorplan-bad check-floorplan-spare-bad
 	$(MAKE) equiv equiv-placed equiv-bad
 	$(MAKE) signoff-early EARLY_INPUT=$(PLACED_DEF)
 
-# shift through every chain of the final netlist, hold buffers on the links included
+# shift through every chain of the final netlist in the order that the clock tree stage left,
+# hold buffers on the links included
 FINAL_NETLIST := $(FLOW_DIR)/$(TOP).v
+SCAN_CHAINS_FINAL := $(FLOW_DIR)/reports/scan_chains_final.json
 
-.PHONY: scan-sim-final signoff
+.PHONY: scan-sim-final equiv-final hold-report signoff
 scan-sim-final: $(FLOW_DIR)/$(TOP).odb
 	rm -rf $(SCAN_DIR)/final
-	$(SCAN_PREPARE) --netlist $(FINAL_NETLIST) --out $(SCAN_DIR)/final
+	$(SCAN_PREPARE_CELLS) --chains $(SCAN_CHAINS_FINAL) --netlist $(FINAL_NETLIST) --out $(SCAN_DIR)/final
 	$(call simulate,$(SCAN_DIR)/final/shift.log,$(SCAN_DIR)/final/files.f,scan_shift_tb,1,+lengths=$(SCAN_DIR)/final/lengths.hex)
-	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS) --log $(SCAN_DIR)/final/shift.log
+	$(SCAN_SHIFT) check --chains $(SCAN_CHAINS_FINAL) --log $(SCAN_DIR)/final/shift.log
 
-# Release 1.2's layout rebuilt with its checks at the tree and placement (the floorplan check of
-# the placed layout with its failing cases among them, since the ECO moves no cell), the ECO of
-# release 1.3 on it with the project's own checks of the final layout, then the ECO's whole
-# sign-off.
+# final netlist in function mode, scan_out left out as for the placed one
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+
+equiv-final: $(EQUIV_FINAL_DIR)/equiv.pass
+
+$(EQUIV_FINAL_DIR)/inputs.sha256: $(FLOW_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(RTL_FILES) $(FINAL_NETLIST) $(EQUIV_JOB) tools/tools.mk,$(RTL_FILES) $(SCAN_PORTS))
+
+$(EQUIV_FINAL_DIR)/equiv.pass: $(EQUIV_FINAL_DIR)/inputs.sha256
+	rm -f $@
+	$(call equiv_inputs,$(EQUIV_FINAL_DIR),$(FINAL_NETLIST),$(SCAN_PORTS))
+	$(call equiv_check,$(EQUIV_FINAL_DIR))
+	touch $@
+
+# hold buffers by cause at the clock tree stage and on the routed layout, against the aim of
+# 1,000; the aim is no pass mark
+HOLD_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+HOLD_ENDPOINTS := $(FLOW_DIR)/reports/hold_endpoints_cts.txt $(FLOW_DIR)/reports/hold_endpoints_global_route.txt
+
+hold-report: $(FLOW_DIR)/$(TOP).odb
+	python3 scripts/hold_chains.py $(FLOW_DIR)/6_cts.v --liberty $(HOLD_LIBERTY) \
+	  --endpoints $(FLOW_DIR)/reports/hold_endpoints_cts.txt > $(FLOW_DIR)/reports/hold_chains_cts.rpt
+	python3 scripts/hold_chains.py $(FINAL_NETLIST) --liberty $(HOLD_LIBERTY) --endpoints $(HOLD_ENDPOINTS) \
+	  > $(FLOW_DIR)/reports/hold_chains.rpt
+	head -n 1 $(FLOW_DIR)/reports/hold_chains.rpt
+
+# the block from the sources to GDS with the project's own checks, then the whole sign-off
 .PHONY: checks
-checks: layout cell-report check-floorplan check-floorplan-bad check-floorplan-spare-bad \
-  clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad
-	$(MAKE) equiv equiv-placed equiv-bad
-	$(MAKE) eco-checks
+checks: layout cell-report check-floorplan check-floorplan-bad check-floorplan-spare-bad scan-sim-final \
+  four-state four-state-bad clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad rtl-equiv rtl-equiv-bad
+	$(MAKE) equiv equiv-placed equiv-bad equiv-final
+	$(MAKE) capture-check capture-check-bad hold-report
+	$(MAKE) clock-check clock-check-bad handoff handoff-bad
 
 # The gating check prints the sign-off's power by unit beside each gate's open share, so it and
 # its failing case follow the sign-off.
-signoff: checks eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)_slip_clear
+signoff: checks
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) gating-check gating-check-bad
 
 clean: flow-clean
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR) $(COUNTER_PROOF_DIR) $(GATING_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EQUIV_PLACED_DIR) $(EQUIV_BAD_DIR) $(BENCH_DIR) $(MUTANT_PROOF_DIR) $(BUILD)/signoff $(CLOCK_CHECK_DIR) $(HANDOFF_DIR) $(COUNTER_PROOF_DIR) $(GATING_DIR) $(EQUIV_FINAL_DIR) $(CAPTURE_DIR) $(BUILD)/release_rtl
