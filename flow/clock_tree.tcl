@@ -350,11 +350,27 @@ proc split_sinks {pins {size {}} {extent {}}} {
 # A group of fewer than tap_min_sinks sinks (a lone spare flop far from the logic, for example)
 # joins the group whose centroid lies nearest, within tap_merge_reach, rather than taking a long
 # spoke of its own. One out of that reach keeps its own spoke and tap.
+# A group of spare flops alone spans the spare grid's pitch, and the builder's clusters take each
+# of its flops apart and stack four levels above them, which made it the latest tap. Its flops
+# join the nearest groups one by one, like the small groups.
+proc spares_only {group} {
+  foreach iterm $group {
+    if {![string match spare_grid.* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc merge_small_groups {groups} {
   set large {}
   set small {}
   foreach group $groups {
-    if {[llength $group] < $::tap_min_sinks} {
+    if {[spares_only $group]} {
+      foreach iterm $group {
+        lappend small [list $iterm]
+      }
+    } elseif {[llength $group] < $::tap_min_sinks} {
       lappend small $group
     } else {
       lappend large $group
@@ -375,24 +391,17 @@ proc merge_small_groups {groups} {
     }
     set distance [manhattan $point [lindex $centres $best]]
     if {$distance > $::tap_merge_reach} {
-      lappend kept $group
+      lappend kept {*}$group
       continue
     }
     lset large $best [concat [lindex $large $best] $group]
     utl::report "clock sinks: [llength $group] joined a tap group [format %.0f $distance] um away"
   }
-  return [concat $large $kept]
-}
-
-# A group of spare flops alone is spread over the spare grid's pitch, so the builder's clusters
-# would take each flop apart and stack four levels above them. Its tap drives the flops itself.
-proc spares_only {group} {
-  foreach iterm $group {
-    if {![string match spare_grid.* [[$iterm getInst] getName]]} {
-      return 0
-    }
+  # the sinks out of reach keep taps of their own, grouped as before
+  if {[llength $kept] > 0} {
+    set large [concat $large [split_sinks $kept]]
   }
-  return 1
+  return $large
 }
 
 proc draw_spokes {label pins} {
@@ -400,17 +409,11 @@ proc draw_spokes {label pins} {
   set index 0
   foreach group [merge_small_groups [split_sinks $pins]] {
     set point [centroid $group]
-    set spares [spares_only $group]
-    set cell [expr {$spares ? $::spare_tap : [tap_cell [llength $group]]}]
-    set tap [drive_pins ${label}_${index}_far $cell $group $point]
+    set tap [drive_pins ${label}_${index}_far [tap_cell [llength $group]] $group $point]
     incr index
     lappend taps $tap
     dict lappend ::label_taps $label $tap
-    if {$spares} {
-      lappend ::drawn_nets [output_net $tap]
-    } else {
-      lappend ::tap_nets [[output_net $tap] getName]
-    }
+    lappend ::tap_nets [[output_net $tap] getName]
     dict set ::tap_sinks [$tap getName] [sample_pins $group]
   }
   set starts {}
@@ -721,6 +724,24 @@ proc tap_links {owners} {
   return $links
 }
 
+# worst setup slack of the paths that a tap's flops launch
+proc launch_slack {tap owners} {
+  set worst ""
+  dict for {name owner} $owners {
+    if {$owner ne $tap} {
+      continue
+    }
+    set slack [get_property [get_pins "$name/Q"] slack_max]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no flop behind $tap"
+  }
+  return $worst
+}
+
 proc mean_arrival {names} {
   set step [expr {max(1, [llength $names] / $::tap_samples)}]
   set sum 0.0
@@ -754,6 +775,7 @@ proc balance_links {latest} {
     estimate_parasitics -placement
     set needs [dict create]
     set capped 0
+    set held 0
     dict for {pair flops} $counted {
       lassign $pair from to
       set launch [mean_arrival [lsort -unique [lmap link $flops { lindex $link 0 }]]]
@@ -773,6 +795,14 @@ proc balance_links {latest} {
         continue
       }
       set count [expr {min($count, $room)}]
+      # A later launch takes its delay from every path that the tap launches, and the tree
+      # stage's wires read those paths up to 0.8 ns better than the routed ones.
+      set spare [expr {int(([launch_slack $from $owners] - $::link_setup_reserve) / $::link_delay)}]
+      if {$spare < 1} {
+        incr held
+        continue
+      }
+      set count [expr {min($count, $spare)}]
       if {![dict exists $needs $from] || [dict get $needs $from] < $count} {
         dict set needs $from $count
       }
@@ -782,7 +812,8 @@ proc balance_links {latest} {
       delay_tap $tap $count
       incr inserted $count
     }
-    utl::report "link balance round $round: [dict size $needs] taps slowed by $inserted delay cells, $capped links at the latest"
+    utl::report "link balance round $round: [dict size $needs] taps slowed by $inserted delay cells, $capped links at the latest,\
+      $held held by setup"
     if {$inserted == 0} {
       break
     }

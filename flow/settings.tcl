@@ -107,7 +107,6 @@ set spoke_short 400
 set spoke_short_buffer sky130_fd_sc_hd__clkbuf_8
 set spoke_wide_length 1400
 set tap_cells {16 sky130_fd_sc_hd__clkbuf_4 80 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
-set spare_tap sky130_fd_sc_hd__clkbuf_16
 set tap_samples 16
 set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
 set tap_delay 0.3
@@ -129,6 +128,8 @@ set tap_balance_rounds 12
 set link_lead 0.0
 set link_min_ends 4
 set link_delay 0.17
+# a launching tap is slowed only as far as its paths keep this much setup slack at the tree stage
+set link_setup_reserve 1.0
 set link_balance_rounds 6
 set clock_gate_masters sky130_fd_sc_hd__sdlclkp_*
 set divider_gate_pattern u_clock_reset.u_gate_*.u_cell
