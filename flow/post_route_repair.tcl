@@ -220,7 +220,43 @@ foreach pin $sink_pins {
     dict set removals [$inst getName] $inst
   }
 }
-set removed_nets {}
+# A register clock pin over the sink limit at ss gets the next size of the clock cell that
+# drives it. The sign-off holds those pins to 150 ps at tt, and a tap that the balancing made
+# smaller can come out over it once routed.
+set clock_resized [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $post_route_sink_slew} {
+    continue
+  }
+  set inst [clock_driver_inst [sta::sta_to_db_pin $pin]]
+  if {$inst eq "NULL" || [dict exists $clock_resized [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set larger [stronger $master]
+  if {$larger eq ""} {
+    lappend unmended [list [$inst getName] $master $slew]
+    continue
+  }
+  # the drawn tree is fixed in place; the larger cell may have to move beside its old site
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+  dict set clock_resized [$inst getName] [list $inst $master $larger $slew]
+}
+set clock_nets {}
+dict for {name entry} $clock_resized {
+  lappend resized $entry
+  foreach iterm [[lindex $entry 0] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend clock_nets [$iterm getNet]
+    }
+  }
+}
+utl::report "post-route repair: [dict size $clock_resized] clock cells a size up for register clock pins over\
+  [format %.2f $post_route_sink_slew] ns at ss"
+
+set removed_nets $clock_nets
 set moved_pins {}
 dict for {name inst} $removals {
   set input_net [[$inst findITerm A] getNet]

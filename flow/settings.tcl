@@ -172,6 +172,9 @@ set post_route_detour_ratio 3
 # clock sinks later than this at ss on extracted wires lose balancing delay cells, one for
 # every tap_delay_removed of lateness
 set post_route_clock_target 3.4
+# register clock pins over this slew at ss on extracted wires get a stronger clock cell; it stands
+# for the sign-off's 150 ps at tt with the routed layouts' ss to tt ratio of about 1.6
+set post_route_sink_slew 0.22
 set tap_delay_removed 0.16
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
