@@ -108,7 +108,7 @@ set spoke_short_buffer sky130_fd_sc_hd__clkbuf_8
 set spoke_wide_length 1400
 set tap_cells {16 sky130_fd_sc_hd__clkbuf_4 80 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
 set tap_samples 16
-set tap_delay_cell sky130_fd_sc_hd__clkbuf_2
+set tap_delay_cell sky130_fd_sc_hd__clkbuf_1
 set tap_delay 0.3
 set tap_balance_window 0.3
 set balance_slew_limit 0.35
