@@ -248,7 +248,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(FLOW_DIR)/5_detail_place.def
 
 .PHONY: ci model-test signoff-ci flow-ci
-ci: model-test signoff-ci counter-proof counter-proof-bad flow-ci
+ci: model-test signoff-ci counter-proof counter-proof-bad rtl-equiv rtl-equiv-bad flow-ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
