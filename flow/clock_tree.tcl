@@ -390,7 +390,8 @@ proc merge_small_groups {groups} {
       }
     }
     set distance [manhattan $point [lindex $centres $best]]
-    if {$distance > $::tap_merge_reach} {
+    set reach [expr {[spares_only $group] ? $::spare_merge_reach : $::tap_merge_reach}]
+    if {$distance > $reach} {
       lappend kept {*}$group
       continue
     }

@@ -244,19 +244,13 @@ foreach pin [all_registers -clock_pins] {
   $inst setPlacementStatus PLACED
   dict set clock_resized [$inst getName] [list $inst $master $larger $slew]
 }
-set clock_nets {}
 dict for {name entry} $clock_resized {
   lappend resized $entry
-  foreach iterm [[lindex $entry 0] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_nets [$iterm getNet]
-    }
-  }
 }
 utl::report "post-route repair: [dict size $clock_resized] clock cells a size up for register clock pins over\
   [format %.2f $post_route_sink_slew] ns at ss"
 
-set removed_nets $clock_nets
+set removed_nets {}
 set moved_pins {}
 dict for {name inst} $removals {
   set input_net [[$inst findITerm A] getNet]
@@ -348,9 +342,11 @@ proc route_changes {resized split removed_nets} {
     lassign $entry inst master larger
     $inst swapMaster [$db findMaster $larger]
     dict set moving $inst 1
+    # a clock cell's own nets are routed again with it
+    set kinds [expr {[dict exists $::clock_resized [$inst getName]] ? {SIGNAL CLOCK} : {SIGNAL}}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in $kinds} {
         dict set touched $net 1
       }
     }

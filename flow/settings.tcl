@@ -96,6 +96,8 @@ set tap_group_extent 400
 # a group of fewer sinks joins the nearest group within the reach
 set tap_min_sinks 4
 set tap_merge_reach 400
+# a spare flop joins a tap group this far away, since a spoke to a few spares costs clock power
+set spare_merge_reach 800
 set root_spokes 6
 # taps that one sub-hub may serve; 1 gives every tap a spoke of its own
 set subhub_taps 1
