@@ -350,12 +350,16 @@ of its sinks. Edges are clk_fast edges, and ``k`` is a clk_mem edge.
        the patterns. In release 1.1 the same logic reached the flops'
        load-enable muxes and was observed.
      - minor
-     - None in the design. The fixed convention keeps every domain on
-       clk_fast in capture, which the single shift mode and its timing
-       rely on, and the specification sets no pattern coverage target.
-       The scan section of the specification states the escape and the
-       integration notes tell the top's test team.
-     - the shift simulation through every chain
+     - Closed in release 1.4. Every unit and group gate whose sinks are
+       flops, clones included, takes scan_en as its test enable, so in
+       capture (scan_mode 1, scan_en 0) it follows its enable. The divider
+       gates, the pclk mux and the 16 SRAM gates stay on scan_mode, and the
+       scan section of the specification lists the SRAM gates' enables as
+       unobserved (AR-02). Until release 1.3 the escape stood as stated in
+       the scan section and the integration notes.
+     - the capture check on the final netlist (``make capture-check``),
+       which names a telling pattern and flop for every gate on scan_en,
+       and its failing case with those gates on scan_mode
    * - CG-05
      - The canceller row moves every always block behind u_cgm_canceller,
        and only the level checks are named as staying on clk_mem.
@@ -517,6 +521,91 @@ mask list.
        tests were written apart from the RTL change.
      - the sign-off's lock check, passing with the changed testbench and
        failing with a changed case file
+
+Release 1.4 review
+------------------
+
+Before release 1.4 was built, its plan (a new layout of release 1.3's
+function, with the unit and group gates' test enable on scan_en, hold
+buffers cut at their cause and an insertion aim of 3.30 ns at ss) was
+read against the requirements, the scan and clock tree sections of the
+specification, the clock gate plan, the clock tree, hold buffer and scan
+insertion records, the constraints and the scan stitch, and concrete cases
+were worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AR-01
+     - A missed aim could stop the release. If hold repair still left
+       1,400 buffers after three attempts, an area goal resting on the cut
+       would miss and stand pending, and ``--release`` could not pass. A
+       3.30 ns pass mark in the clock check would make ``make signoff``
+       fail the same way. A first area goal of 540,000 um2 also needed
+       more than the buffers' own area.
+     - serious
+     - The 3.30 ns and 1,000-buffer figures are aims, which the clock check
+       and scripts/hold_chains.py report without failing. The area goal of
+       548,000 um2 follows from the buffers' measured area in release
+       1.2's rebuilt layout (3,547 buffers, 15,480 um2). A sign-off goal
+       that three attempts miss stops the release, and release 1.3 then
+       stays the released design.
+     - the release record and the README's aims
+   * - AR-02
+     - The capture check cannot tell the SRAM clock gates apart. With one
+       capture pulse a gated read returns its data only after the pulse,
+       at the first unload shift, where scan_en selects the scan data, and
+       a write changes only the macro. For all 16 SRAM gates the enable
+       stuck at 0 and at 1 unload the same bits, so the check would fail
+       on a correct netlist.
+     - serious
+     - The SRAM gates keep scan_mode as their test enable, the scan section
+       states that their enables are unobserved, and the check covers the
+       gates whose sinks are flops.
+     - the capture check and its failing case
+   * - AR-03
+     - Stitching after the clock tree took the chains out of CI's placed
+       check. CI runs the floorplan check on the detailed placement, which
+       traces eight chains. With the stitch after the tree the placed
+       layout has none and every CI run fails, and the tree stage would
+       take CI past 20 minutes.
+     - serious
+     - The location stitch stays after global placement. After the tree,
+       each chain's own flops are reordered along their leaf clock nets,
+       with the flops, ports, count, balance and tail rule unchanged.
+     - CI's floorplan check on the placed layout, and the shift simulation
+       of the final netlist through every chain in the new order
+   * - AR-04
+     - Timing scan_en to the new test enables could not fail. Both modes
+       held scan_en by case analysis, so no path from scan_en to an SCE pin
+       was timed. A late rise after capture makes a closed group gate drop
+       the first unload pulse, and a late fall opens it at the capture
+       edge.
+     - serious
+     - In shift mode scan_en is free and carries the 16 ns scan input
+       budget, so setup and hold at every SCE pin of the flops and the
+       gates are signed off at ss and ff. The functional paths are then
+       timed at the shift clock as well, which covers capture.
+     - the sign-off's shift-mode timing at every corner
+   * - AR-05
+     - The insertion aim's methods undid the hold fixes and repeated
+       measured trials. Letting the nearest taps and gates come up to
+       0.6 ns early pulls apart the gate clones and direct links that the
+       hold fixes balance, and the double-width trunk, wide spokes and a
+       lower hub were already tried.
+     - moderate
+     - Early taps and gates stay within 0.3 ns of the latest, clones stay
+       balanced, the cut comes from the parts of the latest path in the
+       level report, measured trials are not repeated without a new reason,
+       and each trial is judged by the clock check and hold_chains.py
+       together.
+     - the clock check and hold_chains.py on the routed layout
 
 Bench runs
 ----------

@@ -5,8 +5,44 @@ Larache-RX is delivered as one hard block, ``larache_rx``, for each of the
 SoC's four uplink carriers. Each instance needs clk_fast from the SoC clock
 generator, the same div_sync pulse as its channelizer and FEC decoder
 neighbours, pclk and the two resets. Unless a figure names another run, the
-layout figures below are those of release 1.2's routed layout and its
-sign-off run (runs/release_1.2.rst), which release 1.3 keeps.
+layout figures below are those of release 1.4's routed layout and its
+sign-off run (runs/release_1.4.rst).
+
+Release 1.4
+-----------
+
+Release 1.4 is a new implementation of release 1.3's function at release
+1.3's outline, pins, supply straps and SRAM places. Software cannot tell
+release 1.3 from 1.4 and need not: the register map, the PHASE_SLIP clear
+and the ID value (0x4c525832) are release 1.3's, since the ID names the
+function's revision, which does not change. For the top:
+
+- Outline, signal pins and met5 supply straps: unchanged. The flow places
+  every signal pin at release 1.0's shape from flow/pin_positions.tcl, so
+  the LEF's pins are those of release 1.3, which the hand-off's LEF check
+  reads back. The SRAMs stand where release 1.3 has them.
+- Latency: the clock distribution keeps its structure, and its taps are
+  balanced again on the new placement. The latest sink is 3.399 ns at ss
+  from the clk_fast pin (release 1.3: 3.411 ns), 101 ps inside the 3.5 ns
+  limit, and the domains' means are 3.19 ns (clk_fast), 3.13 (clk_mem) and
+  3.15 (clk_sym) at ss (release 1.3: 3.25, 3.27 and 3.19). The top's tree
+  takes the figures of each corner from the new latency report.
+- Timing views: the Liberty views, SPEF and constraints are written again
+  from release 1.4's layout, each corner in a session of its own. In shift
+  mode the constraints now leave scan_en free with the 16 ns scan budget,
+  so the shift-mode views time scan_en to every SCE pin, and the functional
+  paths at the shift clock.
+- scan_en now also drives the test enables of the 82 unit and group clock
+  gates, through a buffer tree of 355 cells; see the scan section below
+  for the test team's part.
+- Scan: the eight chains keep release 1.3's ports, lengths and domains,
+  but they are stitched again by location from the new placement, and
+  within each chain the flops are reordered along the leaf clock nets
+  after the clock tree, so the scan order differs from release 1.3's. The test patterns must be generated
+  again from release 1.4's hand-off netlist, whose links from scan_in[i]
+  to scan_out[i] give the new order.
+- Hold buffers fell from 3,547 to 495 and the placed cell area from
+  553,662 to 532,558 um2 (runs/hold_buffers.rst).
 
 Release 1.3
 -----------
@@ -257,7 +293,7 @@ clk_fast. Every crossing between pclk and the other clocks goes through a
 synchronizer or a handshake inside the block.
 
 The insertion delay from the clk_fast pin is at most 3.5 ns to every sink at
-every corner. For release 1.2's routed layout the latency report gives:
+every corner. For release 1.4's routed layout the clock check gives:
 
 .. list-table:: late rising arrival from the clock's pin, func mode (ns)
    :header-rows: 1
@@ -269,36 +305,35 @@ every corner. For release 1.2's routed layout the latency report gives:
      - ff mean / max
    * - clk_fast
      - 5,839
-     - 3.249 / 3.413
-     - 1.798 / 1.880
-     - 1.200 / 1.269
+     - 3.193 / 3.399
+     - 1.754 / 1.856
+     - 1.167 / 1.241
    * - clk_mem
      - 3,003
-     - 3.268 / 3.398
-     - 1.791 / 1.873
-     - 1.191 / 1.250
+     - 3.134 / 3.320
+     - 1.708 / 1.837
+     - 1.135 / 1.233
    * - clk_sym
      - 44
-     - 3.190 / 3.312
-     - 1.740 / 1.795
-     - 1.156 / 1.191
+     - 3.146 / 3.218
+     - 1.707 / 1.748
+     - 1.128 / 1.161
    * - pclk
      - 237
-     - 1.145 / 1.152
-     - 0.612 / 0.616
-     - 0.407 / 0.410
+     - 1.248 / 1.257
+     - 0.665 / 0.671
+     - 0.438 / 0.442
 
 The sink counts include the 54 spare flops (32 on clk_fast, 22 on clk_mem).
-In shift mode all 9,123 sinks are on clk_fast, at 3.255 ns mean and 3.413
-ns latest at ss. Both divider gates' clock pins are reached at 0.62 ns at
-ss. Release 1.1 gave 2.92 to 3.02 ns mean and 3.125 ns latest at ss, so
-the block's clk_fast pin is now about 0.25 ns later as a sink of the top's
-tree. The Liberty views time every arc from the block's clock pins
+In shift mode all 9,123 sinks are on clk_fast, at 3.171 ns mean and
+3.399 ns latest at ss. Both divider gates' clock pins are reached at
+0.64 ns at ss. Release 1.3 gave 3.19 to 3.27 ns mean and 3.411 ns latest
+at ss. The Liberty views time every arc from the block's clock pins
 through the block's own propagated tree, so their arcs already contain this
-insertion delay. The top must not add the report's figures to them as clock
-latency. The report is for the top's clock tree, which balances the
-neighbours' sinks against the block's clk_fast pin as a sink that is already
-this late.
+insertion delay. The top must not add the report's figures to them as
+clock latency. The report is for the top's clock tree, which balances the
+neighbours' sinks against the block's clk_fast pin as a sink that is
+already this late.
 
 The sample port and the symbol port are timed against clk_sym, the block's
 own divide-by-4 of clk_fast. The neighbours must use the same divide-by-4
@@ -414,7 +449,8 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
      - clk_sym
      - 42
 
-These lengths are those of release 1.2's scan stitching, 9,076 flops in all
+These lengths are those of release 1.2's scan stitching and of release
+1.4's, 9,076 flops in all
 (release 1.1: 9,041, in chains of 1,449 to 1,483 flops).
 
 In shift mode every chain shifts on the clk_fast pin at up to 25 MHz
@@ -434,10 +470,26 @@ shift the tester must hold these inputs:
        every domain reset straight from rst_n
    * - scan_en
      - 1
-     - every scan flop takes its chain neighbour
+     - every scan flop takes its chain neighbour, and the unit and group
+       clock gates pass every shift edge
    * - rst_n, presetn
      - 1
      - in scan_mode they reach the flops' asynchronous clears directly
 
 In operation scan_mode and scan_en must both be held at 0, and scan_out
 then carries no meaning.
+
+From release 1.4, scan_en is also the test enable of the unit and group
+clock gates (82 gates, clones included). For the capture pulse the tester
+drives scan_en low with scan_mode still high. Each of those gates then
+passes the capture edge only if its own enable, computed from the loaded
+state, is high, so the pattern generator must model the gates (sdlclkp:
+GCLK follows CLK while GATE or SCE was high when CLK was low) rather than
+treat every flop as clocked. The enable logic is observed in this way. The
+divider gates, the pclk mux and the 16 SRAM gates stay on scan_mode: the
+SRAMs are clocked at every edge in shift and capture, and their gates'
+enables are not observed by scan. scan_en is timed in shift mode with the
+16 ns scan budget against the shift clock, like scan_in, at every corner,
+so its edges must meet that budget at the pin for the capture edge and the
+first shift edge after it. Inside the block it drives about 9,200 pins
+through a buffer tree of three levels.

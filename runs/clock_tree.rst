@@ -775,3 +775,124 @@ Open points
 - Group gates with few flops are still balanced by delay cells ahead of
   them; a smaller gate drive through the wrapper's parameter would do part
   of that for less.
+
+Release 1.4: insertion margin
+=============================
+
+Release 1.3's latest sink was 3.411 ns at ss, 89 ps inside the 3.5 ns
+limit, and release 1.4 aimed at 3.30 ns with the distribution's structure,
+window and budgets kept: early taps and gates within 0.3 ns of the latest,
+clones balanced. The clock check now prints the aim beside the limit at ss
+(``insertion aim 3.300 ns: latest ... met/missed by ...``); it is no pass
+mark. Release 1.4 reaches 3.399 ns, so the aim is missed by 99 ps, and the
+top has 101 ps of margin against 89. The parts of each latest path below
+are from the routed layout at ss in shift mode, where every sink is timed
+from the clk_fast pin (arrivals at each cell's input, on the layout's
+extraction).
+
+.. list-table:: the latest path's parts, routed, ss (ns)
+   :header-rows: 1
+
+   * - part
+     - release 1.3: u_clock_reset.count[0]
+     - release 1.4: u_clock_reset.count[1]
+   * - trunk, pin to the root's input
+     - 0.621
+     - 0.637
+   * - root at the hub
+     - 0.336 (clock_fast_root_0)
+     - 0.341 (clock_fast_root_1)
+   * - spoke
+     - 0.477 (a clkbuf_2 start)
+     - 0.399 (a clkbuf_2 start)
+   * - balancing delay cells
+     - 1.719 (nine clkbuf_2)
+     - 1.787 (nine clkbuf_1)
+   * - tap
+     - 0.258
+     - 0.235 (clkbuf_2)
+   * - leaves
+     - 0
+     - 0
+   * - latest sink
+     - 3.411
+     - 3.399
+
+In both releases the latest sink is the phase counter at the hub, whose
+short spoke is slowed to the latest tap by nine delay cells, so the largest
+part of the latest path is the balancing, which follows the latest tap at
+the tree stage. In release 1.3 that tap was a spoke to eight spare flops
+1 mm apart (3.270 ns at the tree stage, against 3.236 for the next), whose
+0.95 ns of tap and leaves came from the tree builder's four levels over
+clusters of one flop each. In release 1.4 the spare flops join the nearest
+tap group within 800 um one by one, and those out of reach share taps by
+region, so no spoke serves a few scattered spares, and the latest tap at
+the tree stage is 3.133 ns. The routed layout, however, puts the balanced
+taps later than the tree stage's estimate by more than release 1.2's
+0.14 ns, so the phase counter ends at 3.399 ns; the post-route stage found
+18 sinks after its 3.4 ns target and took three delay cells out. The hub
+level ends at 1.626 ns against 1.595 in release 1.3 and a budget of 1.7.
+
+Tries at the tree stage on release 1.2's placement, judged with the clock
+check on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - latest sink, tree stage (ns)
+     - result
+   * - release 1.2's tree as built
+     - 3.270 (spare flops)
+     - the reference
+   * - the builder's roots as clkbuf_16 (``-root_buf``)
+     - 3.452
+     - slower: a buffer root adds a stage where the inverter pair had none
+   * - the builder without inverters (``-no_inverters``)
+     - 3.585
+     - slower in every leaf
+   * - spare spokes ending in a clkbuf_8 that drives the flops
+     - 3.256
+     - clock slew 0.85 ns at 18 spare flops, over the limit
+   * - the same with a clkbuf_16
+     - 3.246 (lane 1's even gate)
+     - spares off the top; kept for A1 to A4 of runs/hold_buffers.rst, but
+       its sign-off failed the 150 ps clock slew at tt on 33 spare flops
+       (231 ps)
+   * - the latest tap's leaves a size up while it leads the next by 50 ps
+     - 3.343
+     - slower: the root inverter then drove twice the load
+
+On release 1.4's RTL the routed runs of runs/hold_buffers.rst reached
+3.408 ns (A1, with the lane clones at the hub, which also put the trunk
+1 ps over its 0.65 ns level budget), 3.364 ns (A2, the clones back among
+their flops), 3.384 ns (A4), 3.400 ns (A9), 3.394 ns (A10) and 3.399 ns
+(the release, A11). With the spares' own taps back to the builder's leaves
+the spare spoke was the latest tap again (3.284 ns at the tree stage, A7).
+Reaching 3.30 ns would need the balanced taps to end lower after routing,
+for example by balancing to the routed arrivals, or a lighter hub and
+shorter spokes (a second hub or sub-hubs nearer the north and east edges),
+which changes the structure and was not tried.
+
+Skew is at most 0.457 ns (clk_fast at ss, and over all sinks in shift
+mode) against 0.341 ns in release 1.3, within the 0.6 ns limit, since the
+link balancing orders the taps of direct links on purpose. The worst clock
+slew is 0.520 ns at a delay cell's input; the worst at a register clock
+pin is 0.136 ns at tt, after the post-route stage gave one tap a size up
+(a clkbuf_2 that the balancing had chosen drove eight flops at 166 ps in
+A9).
+
+Clock power
+-----------
+
+The clock power rose with the spare flops' new taps: A9's sign-off gave
+14.75 mW on the workload run, over the 14.5 mW goal, 0.6 mW of it in the
+spokes to taps that serve a few spare flops each. Two changes followed,
+each judged by the tree's power at tt with every clock edge counted
+(report_power on the clock cells of the tree stage's database, placement
+parasitics): the balancing's delay cells became clkbuf_1, which spend less
+power per unit of delay than clkbuf_2 (A10: 18.20 to 17.21 mW, the delay
+cells' share 1.25 to 0.91 mW), and spare flops join tap groups up to
+800 um away rather than 400 um (A11: 17.21 to 15.49 mW). By the sign-off's
+power table A10 still came to 14.508 mW. The release's figure is in
+runs/release_1.4.rst.

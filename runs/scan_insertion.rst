@@ -59,3 +59,27 @@ OCV derates loaded, cleared every violation.
 The shift simulation of the placed netlist passes on all eight chains and
 fails, as it should, on a netlist with one link of chain 5 tied low. Hold
 on the direct Q-to-SCD links is not checked until the clock tree exists.
+
+Reorder after the clock tree (release 1.4)
+------------------------------------------
+
+From release 1.4 the location stitch above is followed, after the clock
+tree is built and balanced and before its hold repair, by a reorder of
+each chain's own flops along their leaf clock nets (flow/scan_reorder.tcl),
+so that consecutive flops share a leaf net wherever they can and the links
+across leaf nets run from later to earlier clock arrival. The placed
+layout keeps the stitched order, which CI's floorplan check traces, and
+the new order goes to reports/scan_chains_final.json, which the shift
+simulation of the final netlist uses. In the release's layout:
+
+.. code-block:: text
+
+   links on one leaf net: 4320 before, 8228 after
+   links to a later leaf net: 2363 before, 370 after, 0 of them over the window
+   wire from scan_in through the flops to scan_out: 204386 um before, 216340 um after
+   tails that the tail rule took from another leaf net: none
+   flops taking D straight from another domain: 102, none at a chain's end
+
+The window is 10 ps: leaf nets whose arrivals lie within it of the latest
+one left count as equal, and the nearest is taken. The effect on the hold
+buffers is in runs/hold_buffers.rst.
