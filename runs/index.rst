@@ -328,6 +328,18 @@ decap. A dash marks a figure that the stage reached does not give.
      - 47,152
      - 48.0% (clock check); 49.0% (sign-off)
      - `release_1.3`_
+   * - e6a8e09 (release 1.4 candidate)
+     - a new layout of release 1.3's function from the sources, working
+       build: make checks passed, sign-off SIGNOFF PASS, 29 passed, goals
+       6 of 6; not yet declared from a clean checkout
+     - +0.348 / 0 (flow); +0.583 (sign-off)
+     - clk_mem +1.412 (flow)
+     - +0.093 at ff (flow); +0.086 (sign-off)
+     - 0 overflow after detailed routing
+     - 0
+     - 43,989
+     - 48.6% (sign-off)
+     - `release_1.4`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
@@ -341,3 +353,4 @@ decap. A dash marks a figure that the stage reached does not give.
 .. _release_1.2: release_1.2.rst
 .. _eco_slip_clear: eco_slip_clear.rst
 .. _release_1.3: release_1.3.rst
+.. _release_1.4: release_1.4.rst

@@ -1,0 +1,128 @@
+Release 1.4
+===========
+
+Release 1.4 is a new implementation of release 1.3's function at release
+1.3's outline, pins, supply straps, SRAM places and targets (README,
+doc/integration.rst). Its RTL is release 1.2's with release 1.3's
+PHASE_SLIP clear and ID folded in, the unit and group clock gates on
+scan_en as their test enable, and the peak unit's history clones by lane;
+the project proves it equal to release 1.3's patched RTL with scan_en and
+scan_mode at 0 (``make rtl-equiv``). scan_en is timed in shift mode, and
+the layout was rebuilt from the sources with the hold buffers cut at their
+causes (runs/hold_buffers.rst) and the clock distribution balanced again
+(runs/clock_tree.rst).
+
+Layout runs
+-----------
+
+Eleven layouts were built from release 1.4's placement; runs/hold_buffers.rst
+lists them with their hold buffers, runs/clock_tree.rst with their latest
+clock sinks. Two whole sign-offs of earlier ones were run in the working
+build and each failed one check, which changed the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sign-off
+     - change that followed
+   * - A4 (spare spokes ending in a clkbuf_16 that drives the flops)
+     - clocks failed: 231 ps of clock slew at tt on 33 spare flops, over
+       150 ps; every other check run by then passed (stopped at drc)
+     - spare flops join the nearest tap groups (A8)
+   * - A9
+     - clocks failed: 166 ps at tt on eight flops behind one tap that the
+       balancing had made a clkbuf_2; bench, equiv, crossings, electrical,
+       slack, power, ir, lvs, gatesim, mutants and rtl passed (stopped at
+       drc); clock power 14.75 mW by the run's power table, over the
+       14.5 mW goal
+     - a stronger clock cell after routing where a register clock pin is
+       over 0.22 ns at ss, and clkbuf_1 as the balancing's delay cell (A10)
+   * - A10
+     - every check run passed but gatesim, where one run of the twelve gave
+       no verdict within the check's 20 minutes while a CI run and a layout
+       trial shared the machine (stopped at drc); clock power 14.508 mW by
+       the run's power table, over the 14.5 mW goal
+     - spare flops join tap groups up to 800 um away (A11, the release)
+
+Release layout
+--------------
+
+The release layout is A11, the design of commit e6a8e09, built in the
+working build by ``make layout``; its netlist is byte for byte the trial's
+from the same placement. On it:
+
+- ``make checks`` passed: the cell count, the floorplan and spare check
+  and both failing cases, the shift simulation through all eight chains in
+  the reordered order, the four-state check and its failing case, the
+  clock check at the tree stage and on the routed layout at every corner
+  and mode with their failing cases, the counters' clear rule, the RTL
+  proof against release 1.3 both ways and its failing case, the
+  equivalence of the synthesized, placed and final netlists and the
+  failing case, the capture check (82 of 82 gates told apart in two
+  patterns, one directed at the SRAM-fed gate) and its failing case (no
+  gate told apart), the hold report, and the hand-off views with their
+  read-back and failing cases.
+- ``signoff run signoff/larache_rx.toml --record``, run alone: SIGNOFF
+  PASS, 29 passed, goals 6 of 6, record not compared since it wrote
+  runs/signoff.csv (runs/excerpts/signoff_e6a8e09.txt), 56 minutes.
+
+CI (``.ci/run``, ``make -j2 ci``) from a clean clone of commit a90b212
+with an empty HOME passed in 19.8 minutes, while a whole sign-off and a
+layout trial shared the machine (runs/excerpts/ci_a90b212.txt). It now
+also runs the RTL proof against release 1.3 and its failing case. The
+commits after a90b212 change the clock tree and post-route settings, which
+CI does not build, and records; CI was not run on them, and not on an idle
+machine.
+
+Not run: the declaration from a clean checkout (``make signoff``, ``make
+handoff`` and ``signoff run signoff/larache_rx.toml --release``), so
+release 1.4 is not yet declared and release 1.3 stays the released design.
+The gating check and its failing case, which ``make signoff`` runs after
+the sign-off, were not run on this layout.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.3
+   * - setup slack, func ss (ns)
+     - +0.583
+     - +0.511
+   * - hold slack, ff (ns)
+     - +0.086
+     - +0.106
+   * - latest clock sink at ss (ns)
+     - 3.399
+     - 3.411
+   * - skew within a domain at ss (ns, clock check)
+     - 0.457
+     - 0.341
+   * - hold buffers, their area (um2)
+     - 495, 2,262
+     - 3,547, 15,480
+   * - placed cells, cell area (um2)
+     - 43,989, 532,558
+     - 47,152, 553,662
+   * - power, clock power on the workload run (mW)
+     - 88.2, 14.456
+     - 88.4, 14.149
+   * - IR drop
+     - 0.042%
+     - 0.042%
+   * - mutants, all modules and control
+     - 93.3%, 90%
+     - 93.3%, 90%
+   * - gates observed in capture
+     - 82 of 82
+     - none (every gate open)
+
+
+The worst hold slack is 20 ps below release 1.3's and the clock power
+44 uW under its 14.5 mW goal; both are listed among the weak points in the
+README.
+
