@@ -78,8 +78,10 @@ machine.
 Not run: the declaration from a clean checkout (``make signoff``, ``make
 handoff`` and ``signoff run signoff/larache_rx.toml --release``), so
 release 1.4 is not yet declared and release 1.3 stays the released design.
-The gating check and its failing case, which ``make signoff`` runs after
-the sign-off, were not run on this layout.
+The gating check, which ``make signoff`` runs after the sign-off, passed on
+the final netlist with the run's power table (100 gates, total 88.218 mW),
+and its failing case failed on u_peak_unit.u_cg_boundary alone (open share
+1.0000 over its maximum 0.006).
 
 Release 1.4 against release 1.3
 -------------------------------
