@@ -1,0 +1,168 @@
+include = "signoff/larache_rx.limits.toml"
+name = "larache_rx_slip_clear"
+design = "build/eco_slip_clear/design.json"
+
+# The synthesized netlist is release 1.2's with the ECO's spares wired in, as the layout has them.
+[files]
+synth = "build/eco_slip_clear/netlist/larache_rx.v"
+def = "build/eco_slip_clear/flow/larache_rx.def"
+gds = "build/eco_slip_clear/flow/larache_rx.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's SRAM LEFs give no antenna gate area, so the flow reads copies with
+# ANTENNAGATEAREA on every input pin and the antenna check reads the same copies.
+# The kit's simulation models return the old word when port 1 reads the word that port 0
+# writes in the same cycle, which the macros leave undefined; the bench's models stop there.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = "tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = "tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+
+# The kit's SRAM views hold address and mask slew to 0.04 ns, which no cell meets. A strong
+# driver is placed beside each pin and the pins are held to the constraints' own limit.
+[[timing.macro_pin]]
+name = [
+  "*.u_macro/addr0[*]",
+  "*.u_macro/addr1[*]",
+  "*.u_macro/wmask0[*]",
+]
+reason = "the SRAM views set a 0.04 ns slew limit on address and mask pins that no sky130hd cell meets"
+
+# Functional ports carry the scan budget in shift mode, so that no path through them goes
+# untimed while the chains shift.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "div_sync"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+# In func mode the chain heads still take scan_in at the scan flops' data pins, and the
+# chain ends drive scan_out, so both keep the shift budget's 40% share of the clk_fast period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.07]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.07]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "held inactive while the chains shift, since scan_mode takes them straight to the clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_apb_regs.cfg_req",
+  "u_apb_regs.cfg_ack",
+  "u_apb_regs.cfg_loaded",
+  "u_apb_regs.snap_req",
+  "u_apb_regs.snap_ack",
+  "u_scheduler.running",
+  "u_clock_reset.phase_slip",
+]
+reason = "four-phase handshakes and status bits between pclk and clk_mem or clk_fast, each taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.send_*"]
+reason = "configuration copy held on the pclk side while cfg_req is high; clk_mem loads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot[*"]
+reason = "counter snapshot held in clk_mem until snap_ack falls; pclk copies it only once the synchronized acknowledge is seen"
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, scan_mode = 0 }
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into chains after global placement, and scan_out is tied low in the RTL until then"
+
+# In func mode the last flop of the pclk chain reaches scan_out, which is timed against
+# clk_fast for shift; outside test the top does not read scan_out, and the path is false.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the pclk chain's last flop drives scan_out, which the top ignores outside scan shift"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "registers are word aligned, so address bits 1 and 0 are ignored, and LOOP_GAINS has no field in write data bits 23 to 20 and 31 to 28"
+
+# power on the sign-off's workload run, release 1.2's goals (release 1.2 gave 88.4 mW and 14.1 mW)
+[[goal]]
+figure = "power_mw"
+max = 120
+
+[[goal]]
+figure = "clock_power_mw"
+max = 18
+
+# Release 1.3 is a metal-only change of release 1.2's routed layout: every cell keeps its
+# master, place and orientation, and only the touched nets are routed anew.
+[frozen]
+start = "build/flow/larache_rx.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
