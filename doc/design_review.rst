@@ -607,6 +607,82 @@ were worked through it.
        together.
      - the clock check and hold_chains.py on the routed layout
 
+Search start review
+-------------------
+
+The search's peak rule and boundary flags were changed so that the tracker
+starts a burst at its first sample and a burst at the window boundary is
+claimed once. Before the RTL was written to it, the new text of the
+specification's Search section was read against the requirements and
+worked through the reference model, with rectangular and shaped chips,
+fractional starts, bursts near offsets 1,023, 1,024, 2,047 and 2,048 over
+consecutive windows, spans below 1,024, near pairs, noise-only candidates
+at a low THRESHOLD, THRESHOLD changes within a search, and three to five
+lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-01
+     - A rectangular burst at offset 1,030 at 3.5 bins (1,312.5 Hz), rate
+       0, amplitude 36: at 1,030 bin 3 lies next to the best bin 4 and was
+       not kept, so it did not count as the chip's start, and 1,031 became
+       a peak in bin 3 beside the peak at 1,030 in bin 4. The scan took
+       the larger, 1,031, and the packet had soft symbols of 26.7 against
+       50.6 from 1,030, with 1.4 dB cancelled. Seven of 36 bursts at half
+       a bin did this.
+     - serious
+     - The chip start is judged apart from the kept bins, as a flag of
+       its own for each lane and bin, so a first sample next to the best
+       bin still leaves out the second.
+     - the ``chip_start`` case, and the bench's case runs
+   * - SR-02
+     - With v(a) under THRESHOLD and v(a + 1) over it (amplitude 15, or a
+       THRESHOLD lowered between the two offsets), the burst was taken at
+       a + 1 with half-size soft symbols, and across the boundary the next
+       window took 2,048. A chip start with no THRESHOLD term at 5/8 lost
+       the workload case's burst at 1,776 of window 7, whose offset before
+       rose to 0.655 of it under interference.
+     - minor
+     - Under THRESHOLD a chip start needs seven eighths of the next
+       offset's value, over it three quarters. The chip start at 2,047 is
+       kept for each hypothesis and bin beside the rising flags and stands
+       in for the start at 1,023 of a directly following search. A burst
+       whose first sample is under THRESHOLD and whose second is over it
+       is not found by that search, and the specification says so, with
+       the two offsets that a THRESHOLD change can decide.
+     - the ``chip_start`` and ``window_edges`` cases
+   * - SR-03
+     - In a search that does not directly follow the previous one (the
+       first after rst_n, or any with span below 1,024), offset 1,023
+       counted as no chip start, so a burst starting there was written at
+       1,024 and tracked one sample late with half-size symbols (13 of 30
+       random bursts at span 512).
+     - minor
+     - Without flags a chip starts at 1,023 when it holds three quarters
+       (seven eighths under THRESHOLD) of 1,024's value, with no rising
+       test, since v(1,022) is not computed. A real burst at 1,024 gives a
+       ratio of at most 0.51 (shaped chips) there.
+     - the ``chip_start`` case
+
+The cases below were worked through and found safe: rectangular chips at
+integer starts (148 of 148 found at the first sample, against 12 of 20 at
+the second under the former rule); shaped chips at starts of .0, .25 and
+.5 of a sample; starts from 1,023 to 2,048.5 over consecutive full-span
+windows with three, four and five lanes, each burst claimed once; a burst
+at the last offset of a span of 512; near pairs at 1,500 and 1,501 in bins
+3 and 10 or 3 and 5, and at 2,047 and 2,048 in either order; and the
+noise-only overload case, with 453 candidates against 452. A shaped burst
+at a start of .75 of a sample holds 0.72 of the next offset's value and is
+taken one sample later, its first sample in the shaped sense, with soft
+symbols of 33.2 against 42.4, which any fixed ratio leaves somewhere.
+
 Bench runs
 ----------
 

@@ -619,7 +619,9 @@ Segment correlator
    For start offset ``o``, segment ``s`` (0 to 15) is
    ``C(s) = sum over j = 0..15 of pilot(16s + j) * x(o + 32s + 2j)``, with
    ``x(w)`` the window sample, and I and Q summed separately (13-bit signed
-   results). Only the on-time sample of each chip is used.
+   results). Only the on-time sample of each chip is used. The chip's
+   second sample is the on-time sample of offset ``o + 1``, which the peak
+   rule compares.
 
 Dechirp lane
    Lane ``l`` in sweep ``s`` holds hypothesis ``h = LANES * s + l`` (a lane
@@ -639,30 +641,59 @@ Peak rule
    For each lane and offset, the best bin ``b`` is the one with the largest
    value (the lowest ``k`` on a tie). The bins kept are ``b`` and every bin
    at least two bins from ``b`` (circularly, modulo 16), provided their
-   value is over THRESHOLD (strictly). A kept bin ``k`` at offset ``o``
-   (1,024 to ``1,023 + span``) is a local maximum when
-   ``v(o, k) > v(o - 1, k)`` and ``v(o, k) >= v(o + 1, k)`` for the same
-   hypothesis. The peak unit compares each magnitude with THRESHOLD as it
-   arrives, so a new THRESHOLD applies from the next magnitude and can meet
-   an offset in mid-course.
+   value is over THRESHOLD (strictly). For one hypothesis, a chip starts
+   at offset ``o`` in bin ``k`` when ``v(o, k) > v(o - 1, k)``,
+   ``4 * v(o, k) >= 3 * v(o + 1, k)``, and either ``v(o, k)`` is over
+   THRESHOLD or ``8 * v(o, k) >= 7 * v(o + 1, k)``. Offset ``o`` (1,024 to
+   ``1,023 + span``) is a peak in bin ``k`` when ``k`` is kept at ``o``, a
+   chip starts there, and no chip starts at ``o - 1`` in bin ``k``. At
+   offset 1,023, whose ``v(1022, k)`` is not computed, a chip starts when
+   the other two conditions hold. The peak unit compares each magnitude
+   with THRESHOLD as it arrives, so a new THRESHOLD applies from the next
+   magnitude and can meet an offset in mid-course, and because a peak
+   also looks at the offset before, such a change can decide the peaks of
+   two offsets.
+
+   A chip lasts two samples, so the offsets of a burst's first and second
+   sample read the same chips and give magnitudes that differ only by
+   rounding, and the second is often the larger. The tracker despreads both
+   samples of a chip from the candidate's offset, so the peak must be the
+   first. The rule takes an offset that holds at least three quarters of
+   the next one's value, which lies between a rectangular chip (equal
+   values) and a chip shaped over two chip periods (half the value at the
+   second sample), and then leaves out the offset after it. The chip start
+   is judged apart from the kept bins, so a first sample whose bin lies
+   next to the best bin, or under THRESHOLD, still leaves out the second.
+   Under THRESHOLD it needs seven eighths, so that interference on a weak
+   offset before a burst does not take the burst's own peak. A burst whose
+   first sample is under THRESHOLD and whose second is over it is then not
+   found by that search.
 
 Boundary flags
-   When span is 1,024, the search keeps for each hypothesis and bin the flag
-   ``v(2048, k) > v(2047, k)``. The next search, when it directly follows
-   over the next window, uses that flag in place of the comparison
-   ``v(1024, k) > v(1023, k)``, so a burst at the boundary is claimed by
-   exactly one window whatever the canceller changes between the two
-   searches. The flags are cleared by rst_n and by a search with span below
-   1,024, and the first search after either compares afresh.
+   When span is 1,024, the search keeps for each hypothesis and bin the
+   flags ``v(2048, k) > v(2047, k)`` and "a chip starts at 2,047", and for
+   each bin whether it wrote a candidate at offset 2,047. The next search,
+   when it directly follows over the next window, uses the first flag in
+   place of the comparison ``v(1024, k) > v(1023, k)`` and the second in
+   place of the chip start at 1,023, and writes no candidate at offset
+   1,024 within one bin (modulo 16) of a bin in which the previous search
+   wrote one at 2,047. The hypotheses of one burst can disagree at the
+   boundary, one peaking at 2,047 and another at 2,048, and the bin flags
+   keep such a burst to the window that wrote it first, so a burst at the
+   boundary is claimed by exactly one window whatever the canceller changes
+   between the two searches. A candidate left out at offset 1,024 is
+   neither written nor counted. The flags are cleared by rst_n and by a
+   search with span below 1,024, and the first search after either
+   compares afresh.
 
 Merge
-   At each offset, the local maxima of all lanes are merged across
-   hypotheses. ``M(k)`` is the largest value among the lanes' local maxima
-   in bin ``k`` (the lowest hypothesis on a tie), or none. Bin ``k`` is
-   written as a candidate, with that hypothesis, when ``M(k)`` exists and,
-   for each neighbour ``n`` of ``k - 1`` and ``k + 1`` (modulo 16) where
-   ``M(n)`` exists, ``M(k) > M(n)``, or ``M(k) = M(n)`` and ``k < n``. So
-   the eight hypotheses of one burst give one candidate per sweep.
+   At each offset, the peaks of all lanes are merged across hypotheses.
+   ``M(k)`` is the largest value among the lanes' peaks in bin ``k`` (the
+   lowest hypothesis on a tie), or none. Bin ``k`` is written as a
+   candidate, with that hypothesis, when ``M(k)`` exists and, for each
+   neighbour ``n`` of ``k - 1`` and ``k + 1`` (modulo 16) where ``M(n)``
+   exists, ``M(k) > M(n)``, or ``M(k) = M(n)`` and ``k < n``. So the eight
+   hypotheses of one burst give one candidate per sweep.
 
 Candidate writes
    Candidates go to the bank in the order offset, then bin. A bank holds 128

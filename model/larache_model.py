@@ -263,16 +263,30 @@ def kept_bins(values, threshold):
     return (values > threshold) & (distance != 1)
 
 
-def peak_rule(values, threshold, span, rising_flags=None):
-    """Local maxima of the kept bins at offsets 1,024 to 1,023 + span, shape (span, 16)."""
+def chip_start(centre, before, after, threshold, rising_known=True):
+    """Offsets whose bin rises, holds 3/4 of the next value, and is over threshold or within 1/8 of it."""
+    start = (4 * centre >= 3 * after) & ((centre > threshold) | (8 * centre >= 7 * after))
+    if rising_known:
+        start &= centre > before
+    return start
+
+
+def peak_rule(values, threshold, span, rising_flags=None, start_flags=None):
+    """Peaks of the kept bins at offsets 1,024 to 1,023 + span, shape (span, 16)."""
     centre = values[1:span + 1]
     before = values[0:span]
     after = values[2:span + 2]
-    rising = centre > before
+    start = chip_start(centre, before, after, threshold)
     if rising_flags is not None:
-        rising[0] = rising_flags
+        start[0] = chip_start(centre[0], before[0], after[0], threshold, False) & rising_flags
     keep = kept_bins(values, threshold)[1:span + 1]
-    return keep & rising & (centre >= after)
+    start_before = np.zeros_like(start)
+    start_before[1:] = start[:-1]
+    if start_flags is not None:
+        start_before[0] = start_flags
+    else:
+        start_before[0] = chip_start(values[0], None, values[1], threshold, False)
+    return keep & start & ~start_before
 
 
 def merge(values, maxima, hypotheses):
@@ -322,14 +336,18 @@ class SearchResult:
     lost: int
     rising_flags: object
     values: dict
+    start_flags: object = None
+    claimed_bins: object = None
 
 
-def search(history, config, rising_flags):
+def search(history, config, rising_flags, start_flags=None, claimed_bins=None):
     span = config.span
     bank = []
     lost = 0
     values_all = {}
     next_flags = np.zeros((HYPOTHESES, BINS), dtype=bool) if span == BLOCK else None
+    next_starts = np.zeros((HYPOTHESES, BINS), dtype=bool) if span == BLOCK else None
+    next_claimed = np.zeros(BINS, dtype=bool) if span == BLOCK else None
     offsets = FIRST_OFFSET + np.arange(span + 2)
     for sweep in range(config.sweeps):
         view_i, view_q = search_views(history, span, sweep)
@@ -341,16 +359,23 @@ def search(history, config, rising_flags):
         for h in hypotheses:
             values[h] = dechirp_lane(seg_i, seg_q, h)
             flags = None if rising_flags is None else rising_flags[h]
-            maxima[h] = peak_rule(values[h], config.threshold, span, flags)
+            starts = None if start_flags is None else start_flags[h]
+            maxima[h] = peak_rule(values[h], config.threshold, span, flags, starts)
             if next_flags is not None:
                 next_flags[h] = values[h][span + 1] > values[h][span]
+                next_starts[h] = chip_start(values[h][span], values[h][span - 1], values[h][span + 1],
+                                            config.threshold)
         values_all.update(values)
         for index, k, h, magnitude in merge(values, maxima, hypotheses):
+            if index == 0 and claimed_bins is not None and any(claimed_bins[(k + d) % BINS] for d in (-1, 0, 1)):
+                continue
             if len(bank) < BANK_SIZE:
                 bank.append(Candidate(magnitude, h, k, index, sweep))
+                if next_claimed is not None and index == span - 1:
+                    next_claimed[k] = True
             else:
                 lost += 1
-    return SearchResult(0, bank, lost, next_flags, values_all)
+    return SearchResult(0, bank, lost, next_flags, values_all, next_starts, next_claimed)
 
 
 # tracker units
@@ -588,6 +613,8 @@ class Receiver:
         self.tracker_bank = None
         self.searched_bank = None
         self.rising_flags = None
+        self.start_flags = None
+        self.claimed_bins = None
         self.last_search_move = None
         self.advances = []
         self.packets = []
@@ -615,10 +642,15 @@ class Receiver:
             self.run_slots(self.tracker_bank, history, advance, finish, search_finish)
 
         if searching:
-            flags = self.rising_flags if self.last_search_move == m - 1 else None
-            result = search(history, self.config, flags)
+            consecutive = self.last_search_move == m - 1
+            flags = self.rising_flags if consecutive else None
+            starts = self.start_flags if consecutive else None
+            claimed = self.claimed_bins if consecutive else None
+            result = search(history, self.config, flags, starts, claimed)
             result.window = m
             self.rising_flags = result.rising_flags
+            self.start_flags = result.start_flags
+            self.claimed_bins = result.claimed_bins
             self.last_search_move = m
             # a clear in this advance's slots comes after the search's last candidate write
             if self.clear_move != m:
@@ -629,6 +661,8 @@ class Receiver:
             advance.last_cycle = max(advance.last_cycle, search_end_cycle(self.config.span, self.config.sweeps))
         else:
             self.rising_flags = None
+            self.start_flags = None
+            self.claimed_bins = None
         self.advances.append(advance)
 
     def run_slots(self, tracked_bank, history, advance, move_finish, search_finish):
