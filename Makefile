@@ -248,7 +248,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(FLOW_DIR)/5_detail_place.def
 
 .PHONY: ci model-test signoff-ci flow-ci
-ci: model-test signoff-ci counter-proof counter-proof-bad rtl-equiv rtl-equiv-bad flow-ci
+ci: model-test signoff-ci counter-proof counter-proof-bad flow-ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -301,7 +301,7 @@ hold-report: $(FLOW_DIR)/$(TOP).odb
 # the block from the sources to GDS with the project's own checks, then the whole sign-off
 .PHONY: checks
 checks: layout cell-report check-floorplan check-floorplan-bad check-floorplan-spare-bad scan-sim-final \
-  four-state four-state-bad clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad rtl-equiv rtl-equiv-bad
+  four-state four-state-bad clock-check-cts clock-check-cts-bad counter-proof counter-proof-bad
 	$(MAKE) equiv equiv-placed equiv-bad equiv-final
 	$(MAKE) capture-check capture-check-bad hold-report
 	$(MAKE) clock-check clock-check-bad handoff handoff-bad

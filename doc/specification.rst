@@ -94,11 +94,12 @@ domain is already held in reset when the guard, which rst_n clears, lets a
 realignment shorten a divided-clock pulse, and the divided clocks run in
 phase with the neighbours' before either port opens. This sets the longer
 minimum length of that reset in the table of the Resets section. The
-counter value after each clk_fast edge (``phase``) also serves the peak
-unit as its holding enable. Its decode assumes a clk_mem edge after every
-phase of 1 or 3, so it does not allow for a pulse that the guard leaves
-out. The read capture takes the guarded phase instead (``read_pending``,
-below), so it captures at the edge after every port-1 read.
+guarded clk_mem enable (``mem_phase``, high ahead of each clk_fast edge at
+which clk_mem pulses) serves the peak unit and the read capture as their
+holding enable. A pulse that the guard leaves out is therefore no clk_mem
+edge for them either, so the peak unit's transfer to its clk_mem stage
+waits for the next clk_mem edge and the read capture still takes the edge
+after every port-1 read.
 
 In shift mode (scan_mode = 1) the divider gates and the SRAM gates are held
 open, in shift and in capture, and a clock mux puts the pclk domain on
@@ -265,8 +266,8 @@ in step.
      - bank, span, sweeps, full_span, flags_ready, flags_use,
        merge_start, merge_busy, merge_lane, merged, finalize, shift_due,
        shift_count, decide_due, xfer_write, xfer_lost, xfer_done, count,
-       done_due
-     - 43
+       done_due, claimed_next, claimed_previous
+     - 75
      - 71.3%
    * - u_peak_unit.u_cg_offset
      - ``seg_valid | (arrive & bin == 15)``
@@ -275,11 +276,12 @@ in step.
      - 1.1%
    * - u_peak_unit.u_cg_history_0 to _5
      - ``arrive``
-     - history and merge_last (plain), rise_current, over_current,
-       best_value, best_bin (own enables); clone ``l`` (0 to 3) holds lane
-       ``l``'s sixteen positions and running best (259 flops), clone 4
-       rise_current and merge_last, clone 5 over_current
-     - 1,165
+     - history and merge_last (plain), rise_current, qualified_before,
+       over_current, best_value, best_bin (own enables); clone ``l`` (0 to
+       3) holds lane ``l``'s sixteen positions and running best (259
+       flops), clone 4 rise_current, qualified_before and merge_last,
+       clone 5 over_current
+     - 1,229
      - 8.8%
    * - u_peak_unit.u_cg_merge
      - ``arrive | merge_start | merge_busy``
@@ -305,7 +307,7 @@ in step.
      - 107
      - 9.9%
    * - u_peak_unit.u_cg_transfer
-     - ``mem_edge & decide_due & write_bin``
+     - ``mem_edge & decide_due & write_kept``
      - xfer_addr, xfer_data (plain)
      - 40
      - 0.01%
@@ -353,7 +355,9 @@ unit's valid chain ahead of its data is behind the unit gate, except the
 read capture's read_pending and row_valid and the peak unit's start, which
 stay on the ungated clk_fast. read_pending takes ``mem_phase & p1_read`` at
 every clk_fast edge, so it is high exactly in the cycle after each clk_mem
-edge that reads port 1, and start takes the clk_mem register search_start.
+edge that reads port 1, and start takes the clk_mem register search_start
+at the first clk_fast edge after each clk_mem edge, which a realignment
+that lengthens the clk_mem cycle does not repeat.
 Every enable is so built from registers of its gate's own domain and the
 divider phase. The peak unit's clk_mem write stage (cand_write,
 ev_cand_lost, search_done, cand_addr, cand_data) stays on the ungated
@@ -441,11 +445,19 @@ rst_n resets the receiver. It is sampled by a two-flop synchronizer in
 clk_sym, on assertion and on release. The synchronized reset clears the
 clk_sym port registers at once and is passed on through one clk_mem register
 to the clk_mem domain and through one more clk_fast register to the clk_fast
-domain, so the ports close before the logic behind them is reset and no
-asynchronously cleared flop feeds a running one. On release the same order
-holds, and each port opens only when the clk_mem logic behind it reports that
-it is ready. With scan_mode = 1 every domain's reset comes straight from the
-rst_n pin.
+domain, so the ports close before the logic behind them is reset. The
+clk_mem domain therefore runs for one clk_mem cycle after the port
+registers are cleared. In that cycle it reads clk_sym registers that are
+already cleared (queue_read and sent_packets in symbol_out, sample_toggle
+in sample_in), so the symbol queue count and the sample handshake that it
+computes are stale. The next clk_mem edge resets the clk_mem domain, and
+nothing computed in that cycle reaches a port, a counter or a status bit.
+The RTL checks on these values (queue_within_depth, sample_has_room) are
+off while rst_sym_n is low. In the same way the clk_fast domain runs for
+one clk_fast cycle after the clk_mem domain is reset. On release the same
+order holds, and each port opens only when the clk_mem logic behind it
+reports that it is ready. With scan_mode = 1 every domain's reset comes
+straight from the rst_n pin.
 
 presetn resets the register file. It clears a two-flop reset synchronizer
 in pclk at once and is released through it, so no raw reset reaches a flop
@@ -1119,13 +1131,13 @@ valid from the falling edge of the cycle after the read.
      - 1
      - pclk
      - presetn, asserted at once and released at the second pclk edge
-   * - phase
+   * - mem_phase, sym_phase
      - out
-     - 2
+     - 1, 1
      - clk_fast
-     - the phase counter itself. The next clk_fast edge is a clk_mem edge
-       when phase is 1 or 3 and a clk_sym edge when it is 3, unless the
-       guard leaves that pulse out
+     - the enables of the two divider gates, the phase decode with the
+       guard. The next clk_fast edge is a clk_mem (clk_sym) edge exactly
+       when mem_phase (sym_phase) is high
    * - cfg_clear
      - in
      - 1
@@ -1326,11 +1338,11 @@ The loop schedule gives port 0 to at most one of them in any cycle.
      - width
      - clock
      - meaning
-   * - phase
+   * - mem_phase
      - clock_reset to capture and peak unit
-     - 2
+     - 1
      - clk_fast
-     - holding enables
+     - holding enable
    * - read_valid, read_tag, read_offset, port1_data
      - ring to capture
      - 1, 16, 11, 128

@@ -132,10 +132,10 @@ module apb_regs (
   end
 
   // The response registers have no reset and load in every cycle outside an
-  // access phase, so an access whose setup phase meets the release of the
-  // reset synchronizer still gets its data with pready.
+  // access phase and while the register file is in reset, so an access held
+  // through presetn is answered with the content of the register at its end.
   always_ff @(posedge pclk_core) begin
-    if (!access) begin
+    if (!access || !apb_live) begin
       read_data <= (apb_psel && !apb_pwrite) ? read_value : 32'b0;
       read_error <= apb_psel && !mapped;
     end

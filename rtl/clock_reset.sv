@@ -14,7 +14,6 @@ module clock_reset (
   output logic       rst_mem_n,
   output logic       rst_sym_n,
   output logic       rst_apb_n,
-  output logic [1:0] phase,
   output logic       mem_phase,
   output logic       sym_phase,
   output logic       phase_slip
@@ -34,8 +33,6 @@ module clock_reset (
       count <= count + 2'd1;
     end
   end
-
-  assign phase = count;
 
   // The guard leaves out a pulse that comes too soon after the previous one
   // of the same clock, so realignment only lengthens a divided clock. Its

@@ -45,7 +45,6 @@ module larache_rx #(
   logic       rst_mem_n;
   logic       rst_sym_n;
   logic       rst_apb_n;
-  logic [1:0] phase;
   logic       mem_phase;
   logic       sym_phase;
   logic       phase_slip;
@@ -66,7 +65,6 @@ module larache_rx #(
     .rst_mem_n  (rst_mem_n),
     .rst_sym_n  (rst_sym_n),
     .rst_apb_n  (rst_apb_n),
-    .phase      (phase),
     .mem_phase  (mem_phase),
     .sym_phase  (sym_phase),
     .phase_slip (phase_slip)
@@ -365,7 +363,7 @@ module larache_rx #(
   ) u_peak_unit (
     .clk_fast      (clk_fast),
     .rst_fast_n    (rst_fast_n),
-    .phase         (phase),
+    .mem_phase     (mem_phase),
     .clk_mem       (clk_mem),
     .rst_mem_n     (rst_mem_n),
     .scan_en       (scan_en),

@@ -3,7 +3,7 @@ module peak_unit #(
 ) (
   input  logic                 clk_fast,
   input  logic                 rst_fast_n,
-  input  logic [1:0]           phase,
+  input  logic                 mem_phase,
   input  logic                 clk_mem,
   input  logic                 rst_mem_n,
   input  logic                 scan_en,
@@ -31,10 +31,11 @@ module peak_unit #(
   output logic                 ev_cand_lost
 );
 
-  // a clk_fast edge is also a clk_mem edge when phase is 1 or 3 before it
+  // The guarded phase is decoded, so the transfer to the clk_mem stage holds over a
+  // clk_mem pulse that the divider leaves out at a realignment.
   logic mem_edge;
 
-  assign mem_edge = (phase == 2'd1) || (phase == 2'd3);
+  assign mem_edge = mem_phase;
 
   // bins arrive in the order 15, 0, 1, ..., 14 from every lane at once
   logic        arrive;
@@ -78,11 +79,16 @@ module peak_unit #(
   logic        flags_use;
   logic        search_end;
 
+  // a realignment can lengthen the clk_mem cycle, so only its first clk_fast edge starts
+  logic after_mem_edge;
+
   always_ff @(posedge clk_fast or negedge rst_fast_n) begin
     if (!rst_fast_n) begin
+      after_mem_edge <= 1'b0;
       start <= 1'b0;
     end else begin
-      start <= !mem_edge && search_start;
+      after_mem_edge <= mem_edge;
+      start <= after_mem_edge && search_start;
     end
   end
 
@@ -163,7 +169,14 @@ module peak_unit #(
   logic [15:0] over_current [LANES];
   logic [15:0] rise_previous [LANES];
   logic [15:0] kept_previous [LANES];
+  logic [15:0] over_previous [LANES];
+  logic [15:0] start_before [LANES];
+  logic        plateau [LANES];
+  logic        close [LANES];
+  logic        start_fresh [LANES];
+  logic        start_here [LANES];
   logic [15:0] boundary_flags [8];
+  logic [15:0] start_flags [8];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -171,6 +184,11 @@ module peak_unit #(
       lane_active[l] = (hypothesis[l] < 4'd8);
       value[l] = bin_value[15 * l +: 15];
       rise[l] = (value[l] > history[l][0]);
+      // the offset before starts a chip when it holds 3/4 of this value, and 7/8 below threshold
+      plateau[l] = ({1'b0, history[l][0], 2'b00} >= {2'b00, value[l], 1'b0} + {3'b000, value[l]});
+      close[l] = ({history[l][0], 3'b000} >= {value[l], 3'b000} - {3'b000, value[l]});
+      start_fresh[l] = plateau[l] && (over_previous[l][bin] || close[l]);
+      start_here[l] = rise_previous[l][bin] && start_fresh[l];
       over[l] = ({1'b0, value[l]} > cfg_threshold);
       if (best_bin[l] == 4'd15) begin
         better[l] = (value[l] >= best_value[l]);
@@ -180,7 +198,7 @@ module peak_unit #(
     end
   end
 
-  // per-lane history, running best bin and the local maximum of the offset before
+  // per-lane history, running best bin and the peak of the offset before
   logic        maximum [LANES];
   logic [14:0] maximum_value [LANES];
   logic        merge_last;
@@ -195,7 +213,8 @@ module peak_unit #(
   // Over 1,100 flops load at each arrival, more than one clock tap can drive, so the gate is
   // built as six clones. Clone l takes all sixteen history positions and the running best of
   // lane l, so that the history shift register never links two clones and needs no hold
-  // buffers between them. Clone 4 takes the rise flags and merge_last, clone 5 the over flags.
+  // buffers between them. Clone 4 takes the rise and start flags and merge_last, clone 5 the
+  // over flags.
   logic [5:0]  history_clock;
 
   clock_gate u_cg_history_0 (
@@ -281,6 +300,15 @@ module peak_unit #(
         rise_current[l][bin] <= rise[l];
       end
     end
+    for (int l = 0; l < LANES; l++) begin
+      if (evaluate) begin
+        start_before[l][bin] <= start_here[l];
+      end else if (boundary) begin
+        start_before[l][bin] <= start_flags[hypothesis[l][2:0]][bin];
+      end else begin
+        start_before[l][bin] <= start_fresh[l];
+      end
+    end
     merge_last <= offset_last;
   end
 
@@ -303,7 +331,7 @@ module peak_unit #(
   always_ff @(posedge merge_clock) begin
     for (int l = 0; l < LANES - 1; l++) begin
       if (arrive) begin
-        maximum[l] <= evaluate && lane_active[l] && kept_previous[l][bin] && rise_previous[l][bin] && !rise[l];
+        maximum[l] <= evaluate && lane_active[l] && kept_previous[l][bin] && start_here[l] && !start_before[l][bin];
         maximum_value[l] <= history[l][0];
       end else begin
         maximum[l] <= maximum[l + 1];
@@ -312,7 +340,7 @@ module peak_unit #(
     end
     if (arrive) begin
       maximum[LANES - 1] <= evaluate && lane_active[LANES - 1] && kept_previous[LANES - 1][bin]
-        && rise_previous[LANES - 1][bin] && !rise[LANES - 1];
+        && start_here[LANES - 1] && !start_before[LANES - 1][bin];
       maximum_value[LANES - 1] <= history[LANES - 1][0];
     end
   end
@@ -330,11 +358,12 @@ module peak_unit #(
   always_ff @(posedge finalize_clock) begin
     for (int l = 0; l < LANES; l++) begin
       kept_previous[l] <= over_current[l] & ~({best_mask[l][14:0], best_mask[l][15]} | {best_mask[l][0], best_mask[l][15:1]});
+      over_previous[l] <= over_current[l];
       rise_previous[l] <= rise_current[l];
     end
   end
 
-  // flags of v(2048, k) > v(2047, k) per hypothesis
+  // flags of v(2048, k) > v(2047, k) and of a chip start at 2,047, per hypothesis
   logic        boundary_clock;
 
   clock_gate u_cg_boundary (
@@ -348,11 +377,13 @@ module peak_unit #(
     if (!rst_fast_n) begin
       for (int h = 0; h < 8; h++) begin
         boundary_flags[h] <= '0;
+        start_flags[h] <= '0;
       end
     end else begin
       for (int h = 0; h < 8; h++) begin
         if (bin_sweep == 2'(h / LANES)) begin
           boundary_flags[h][bin] <= rise[h % LANES];
+          start_flags[h][bin] <= start_here[h % LANES];
         end
       end
     end
@@ -498,6 +529,30 @@ module peak_unit #(
   logic [31:0] xfer_data;
   logic [7:0]  count;
 
+  // bins written at offset 2,047, and the drop at offset 1,024 of a directly following search
+  logic [15:0] claimed_next;
+  logic [15:0] claimed_previous;
+  logic [15:0] claimed_near;
+  logic        claimed_drop;
+  logic        write_kept;
+
+  assign claimed_near = claimed_previous | {claimed_previous[14:0], claimed_previous[15]}
+    | {claimed_previous[0], claimed_previous[15:1]};
+  assign claimed_drop = flags_use && (window_offset == 10'd0) && claimed_near[decide_bin];
+  assign write_kept = write_bin && !claimed_drop;
+
+  always_ff @(posedge peak_clock or negedge rst_fast_n) begin
+    if (!rst_fast_n) begin
+      claimed_next <= '0;
+      claimed_previous <= '0;
+    end else if (start) begin
+      claimed_next <= '0;
+      claimed_previous <= claimed_next;
+    end else if (mem_edge && decide_due && write_kept && !count[7] && full_span && window_offset == 10'd1023) begin
+      claimed_next[decide_bin] <= 1'b1;
+    end
+  end
+
   assign search_end = mem_edge && done_due;
 
   always_ff @(posedge peak_clock or negedge rst_fast_n) begin
@@ -510,12 +565,12 @@ module peak_unit #(
     end else begin
       if (start) begin
         count <= '0;
-      end else if (mem_edge && decide_due && write_bin && !count[7]) begin
+      end else if (mem_edge && decide_due && write_kept && !count[7]) begin
         count <= count + 8'd1;
       end
       if (mem_edge) begin
-        xfer_write <= decide_due && write_bin && !count[7];
-        xfer_lost <= decide_due && write_bin && count[7];
+        xfer_write <= decide_due && write_kept && !count[7];
+        xfer_lost <= decide_due && write_kept && count[7];
         xfer_done <= done_due;
         done_due <= decide_due && window_last && (decide_bin == 4'd15);
       end
@@ -526,7 +581,7 @@ module peak_unit #(
 
   clock_gate u_cg_transfer (
     .clk         (clk_fast),
-    .enable      (mem_edge & decide_due & write_bin),
+    .enable      (mem_edge & decide_due & write_kept),
     .test_enable (scan_en),
     .gated_clk   (transfer_clock)
   );

@@ -144,7 +144,9 @@ module symbol_out (
         read_index <= (read_index == LAST_SYMBOL) ? 7'd0 : read_index + 7'd1;
       end
       read_wait <= read_issue;
-      if (rst_mem_n === 1'b1) begin
+      // The clk_sym reset clears queue_read and sent_packets one clk_mem cycle before this
+      // side, so the count is stale in that cycle and the check stops with the clk_sym reset.
+      if (rst_mem_n === 1'b1 && rst_sym_n === 1'b1) begin
         queue_within_depth: assert (queue_reserved <= 3'd4);
       end
       wait_first <= issue_first;

@@ -12,8 +12,8 @@ HERE = Path(__file__).resolve().parent
 
 CHECKS = "  // transfer held for the whole clk_mem cycle"
 GATE = "  clock_gate u_cg_transfer (\n    .clk         (clk_fast),\n    .enable      ({}),"
-DECIDED = GATE.format("mem_edge & decide_due & write_bin")
-WIDENED = GATE.format("mem_edge & write_bin")
+DECIDED = GATE.format("mem_edge & decide_due & write_kept")
+WIDENED = GATE.format("mem_edge & write_kept")
 ADDRESS = "    xfer_addr <= {bank, count[6:0]};"
 # a change that reaches cand_addr with cand_write, which the proof must find
 VISIBLE = "    xfer_addr <= {bank, count[6:0] + 7'd1};"
@@ -60,7 +60,7 @@ def main():
     if gates == 0 or moved == 0:
         raise SystemExit("the miter has no flop behind a clock gate")
 
-    # The proof drives clk_fast, clk_mem, phase and scan_en freely, not only between clk_fast edges. The
+    # The proof drives clk_fast, clk_mem, mem_phase and scan_en freely, not only between clk_fast edges. The
     # enable is still exact there, because the latch's last open value before a clk_fast rising edge is the
     # value of the step before the edge, which is what the proof's flop samples.
     (args.out / "peak_transfer_miter.json").write_text(

@@ -1,7 +1,7 @@
 module peak_transfer_miter (
   input  logic         clk_fast,
   input  logic         rst_fast_n,
-  input  logic [1:0]   phase,
+  input  logic         mem_phase,
   input  logic         clk_mem,
   input  logic         rst_mem_n,
   input  logic         scan_en,
@@ -35,7 +35,7 @@ module peak_transfer_miter (
   peak_unit_frozen #(.LANES(4)) u_frozen (
     .clk_fast           (clk_fast),
     .rst_fast_n         (rst_fast_n),
-    .phase              (phase),
+    .mem_phase          (mem_phase),
     .clk_mem            (clk_mem),
     .rst_mem_n          (rst_mem_n),
     .scan_en            (scan_en),
@@ -62,7 +62,7 @@ module peak_transfer_miter (
   peak_unit_mutant #(.LANES(4)) u_mutant (
     .clk_fast           (clk_fast),
     .rst_fast_n         (rst_fast_n),
-    .phase              (phase),
+    .mem_phase          (mem_phase),
     .clk_mem            (clk_mem),
     .rst_mem_n          (rst_mem_n),
     .scan_en            (scan_en),
@@ -100,10 +100,13 @@ module peak_transfer_miter (
   // Induction needs the registers' relation, so every register but the transfer's address and data is equal
   // in both, and those are equal while a write is pending.
   always_comb begin
+    assert (u_frozen.after_mem_edge == u_mutant.after_mem_edge);
     assert (u_frozen.bank == u_mutant.bank);
     assert (u_frozen.best_bin == u_mutant.best_bin);
     assert (u_frozen.best_value == u_mutant.best_value);
     assert (u_frozen.boundary_flags == u_mutant.boundary_flags);
+    assert (u_frozen.claimed_next == u_mutant.claimed_next);
+    assert (u_frozen.claimed_previous == u_mutant.claimed_previous);
     assert (u_frozen.count == u_mutant.count);
     assert (u_frozen.decide_bin == u_mutant.decide_bin);
     assert (u_frozen.decide_due == u_mutant.decide_due);
@@ -130,8 +133,11 @@ module peak_transfer_miter (
     assert (u_frozen.over_current == u_mutant.over_current);
     assert (u_frozen.pending_offset == u_mutant.pending_offset);
     assert (u_frozen.pending_sweep == u_mutant.pending_sweep);
+    assert (u_frozen.over_previous == u_mutant.over_previous);
     assert (u_frozen.rise_current == u_mutant.rise_current);
     assert (u_frozen.rise_previous == u_mutant.rise_previous);
+    assert (u_frozen.start_before == u_mutant.start_before);
+    assert (u_frozen.start_flags == u_mutant.start_flags);
     assert (u_frozen.saved_fifteen == u_mutant.saved_fifteen);
     assert (u_frozen.saved_zero == u_mutant.saved_zero);
     assert (u_frozen.search_done == u_mutant.search_done);
