@@ -187,11 +187,11 @@ A div_sync phase change while a gate is closed
    pulse that the guard leaves out after a realignment is therefore left
    out at every ``u_cgm_`` gate too, and all clk_mem sinks see the same edges.
    A closed gate only removes edges, so a realignment cannot shorten a
-   pulse at any gate. The peak unit's clk_fast enables keep their decode of
-   ``phase``, with the limitation that the Clocks section already states.
-   The read capture follows the guarded phase through ``read_pending``
-   (CG-01), so after a left-out pulse it captures at the edge after the
-   read rather than one edge later.
+   pulse at any gate. The peak unit's clk_fast enables decode
+   ``mem_phase`` as well, so a left-out pulse is no clk_mem edge for its
+   transfer to the write stage either. The read capture follows the
+   guarded phase through ``read_pending`` (CG-01), so after a left-out
+   pulse it captures at the edge after the read rather than one edge later.
 
 The scheduler's four-cycle residual write interlock
    The canceller's enable holds every stage of a row's read-to-write

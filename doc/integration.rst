@@ -105,7 +105,7 @@ outline, pins and supply straps. For the top:
 - Spare cells: 54 clusters, described below, for metal-only ECOs.
 - Scan: the chains are stitched again from the new placement: chains 0 to 3
   have 1,451 flops each, 4 and 5 have 1,482, chain 6 (pclk) 235 and chain 7
-  (clk_sym) 42, 9,076 in all. The test patterns must be generated again from
+  (clk_sym) 42, 9,045 in all. The test patterns must be generated again from
   release 1.2's netlist.
 - Views: ``make handoff`` writes every view of release 1.2 from its routed
   database into build/handoff, with the same read-back checks, and the
@@ -344,8 +344,7 @@ clk_fast periods after rst_n falls and at least 12 before it rises. It may
 pulse again at any time, except that a pulse in a different phase must not
 come within the first 16 clk_fast periods of rst_n. Outside reset, a pulse
 in a different phase realigns the block by lengthening its divided clocks
-and sets the PHASE_SLIP status bit. In that case one candidate transfer of
-the search can be lost, which PHASE_SLIP reports.
+and sets the PHASE_SLIP status bit.
 
 Resets
 ------
@@ -450,7 +449,7 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
      - 42
 
 These lengths are those of release 1.2's scan stitching and of release
-1.4's, 9,076 flops in all
+1.4's, 9,045 flops in all
 (release 1.1: 9,041, in chains of 1,449 to 1,483 flops).
 
 In shift mode every chain shifts on the clk_fast pin at up to 25 MHz

@@ -86,9 +86,11 @@ Ports
    * - scan_en
      - in
      - 1
-     - static in each mode
+     - clk_fast in shift
      - south
-     - scan shift enable
+     - scan enable, 0 in operation. In shift mode it is low for the capture
+       pulse and high to shift, and it switches at the shift clock within
+       the scan budget
    * - scan_in, scan_out
      - in, out
      - 8, 8
@@ -110,9 +112,16 @@ ended and the receiver has cleared its residual ring, which takes 512 clk_mem
 cycles after rst_n. At the nominal rate of 192 kS/s the port never holds the
 source back. It goes low when both raw blocks are full, which happens only
 when the source runs faster than the receiver's loop, for example after a
-pause, and samples are then held back rather than lost.
+pause, and samples are then held back rather than lost. It rises again
+within 8 clk_mem cycles after a window move frees a raw block (cycle
+``M + 256`` in the Loop schedule section of the specification).
 
-sym_valid is high while a finished packet's symbols wait. A packet is always
+sym_valid is high while a finished packet's symbols wait. It rises within 16
+clk_mem cycles after a packet's buffer becomes full (its 80th symbol
+written) while the port is idle. A packet whose buffer became full at least
+4 clk_mem cycles before the clk_sym edge at which the previous packet's
+80th symbol is accepted follows without a gap, so its first symbol can be
+accepted at the next clk_sym edge. A packet is always
 sent whole, 80 symbols in order, sym_first on the first and sym_last on the
 80th. The port may pause between symbols whenever sym_ready is low. The
 receiver holds up to three packets, finished or being tracked, so up to three
@@ -162,11 +171,16 @@ at or after the clk_sym edge where smp_ready goes low is not processed, and a
 packet whose last symbol has not been sent ends without sym_last. The next
 packet starts with sym_first. rst_n does not change the divider phase.
 
-An APB access that is in progress when presetn falls is ended without a
-response. apb_pready rises at the second pclk edge after presetn's release,
-through the reset synchronizer, so an access started in the first pclk cycle
-after the release is answered after one or two wait states, and every later
-access in its first access phase.
+While presetn is low, apb_pready is low and no access is answered.
+apb_pready rises at the second pclk edge after presetn's release, through
+the reset synchronizer. An access that the master has held since before the
+release is answered at the next pclk edge. One started in the first pclk
+cycle after the release is answered after one or two wait states, and every
+later access in its first access phase. A write answered after presetn is
+taken. A read returns the register's content when it is answered, which is
+its reset value. For STATUS that is RUNNING and PHASE_SLIP as the receiver
+is, and CONFIG_BUSY high, because the reset values have not yet been taken.
+An access that the master gives up while apb_pready is low has no effect.
 
 APB
 ---
@@ -266,26 +280,30 @@ receiver take the new values, from presetn until the reset values have been
 taken, and from rst_n until the first transfer after it has been taken.
 After a write of CLEAR_COUNTS, and after presetn, it also stays high until
 the register file holds a counter snapshot requested after the receiver
-took the transfer (see below).
+took the transfer (see below). With both sides out of reset, CONFIG_BUSY
+falls within 100 pclk cycles after the last write, and a change of RUNNING
+or PHASE_SLIP shows in STATUS within 5 pclk cycles.
 
 Configuration transfer
    The register file sends CTRL, THRESHOLD, LOOP_GAINS and SEARCH_SPAN to
    the receiver together by a four-phase handshake. A write during a
    transfer is sent by a second transfer when the first ends, so the
    receiver always holds one complete register set and ends with the last
-   values written. The receiver requests a transfer when rst_n ends, and the
-   register file starts one when presetn ends. A new THRESHOLD applies from
-   the next magnitude that the search compares, which can fall within an
-   offset. SEARCH_SPAN and ENABLE are taken for a search when the window
-   moves, so a change applies from the next search. ENABLE also gates every
-   slot start, and a search or slot already started runs to its end. Loop
-   gains and SOFT_SHIFT apply from the next packet.
+   values written. With both sides out of reset, the receiver takes a write
+   within 250 clk_mem cycles. The receiver requests a transfer when rst_n
+   ends, and the register file starts one when presetn ends. A new
+   THRESHOLD applies from the next magnitude that the search compares,
+   which can fall within an offset. SEARCH_SPAN and ENABLE are taken for a
+   search when the window moves, so a change applies from the next search.
+   ENABLE also gates every slot start, and a search or slot already started
+   runs to its end. Loop gains and SOFT_SHIFT apply from the next packet.
 
 Counters
    The counters count up to 65,535 and stay there until rst_n or a clear.
    Each read returns the snapshot that the receiver last sent, and all six
    registers in one snapshot belong to the same cycle. A new snapshot
-   arrives about every 11 pclk cycles while both sides are out of reset.
+   arrives about every 11 pclk cycles while both sides are out of reset,
+   so a read returns counts less than 25 pclk cycles old.
    During rst_n the registers keep the last snapshot, and the first
    snapshot after rst_n shows the counts since its release.
 
@@ -356,7 +374,8 @@ the outcome.
      - the read returns the last snapshot, and the increment shows in a
        later one
    * - APB access during presetn
-     - not answered (apb_pready low)
+     - not answered while presetn is low. An access still held after the
+       release is answered as given under Resets
    * - APB access during rst_n
      - answered normally. Counters show the last snapshot, and writes to
        the configuration are sent once rst_n ends
@@ -390,8 +409,8 @@ the outcome.
        CONFIG_BUSY is low
    * - a CLEAR_COUNTS write during presetn
      - a write that the master gives up while apb_pready is low is not
-       taken. A write still held when presetn ends is answered after one or
-       two wait states and taken, clear included
+       taken. A write still held when presetn ends is answered once
+       apb_pready rises and taken, clear included
    * - presetn while a clear waits for its transfer or is in transfer
      - a clear not yet sent is dropped. One in transfer is applied if the
        receiver has already seen the request, and dropped otherwise, so

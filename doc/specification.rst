@@ -78,7 +78,11 @@ clk_sym at the edges where it advances from 3 to 0.
 div_sync
    When div_sync is high at clk_fast edge ``e``, the counter is 1 after that
    edge, so clk_mem rises at edges ``e + 1 + 2m`` and clk_sym at edges
-   ``e + 3 + 4m``. A pulse of clk_mem or clk_sym that would come less than
+   ``e + 3 + 4m``. The gates decode the counter as it stands before each
+   edge, so the pulse that it calls for at edge ``e`` itself still passes
+   (clk_mem when the counter was odd, clk_sym when it was 3), and a
+   following pulse that would then come too soon is left out by the guard.
+   A pulse of clk_mem or clk_sym that would come less than
    two (clk_mem) or four (clk_sym) clk_fast periods after the previous pulse
    of the same clock is left out, so realignment only ever lengthens a
    divided clock, by one to three clk_fast periods. A pulse that finds the
@@ -577,7 +581,10 @@ which a move starts.
 Move
    A move is due when a complete raw block waits, the ring has been cleared
    after rst_n, the previous move has ended and the previous search has
-   finished. A move ends in cycle ``M + 257``. The search counts as finished
+   finished. A raw block is complete from the second clk_mem edge after the
+   clk_sym edge that accepts its last sample. A move ends in cycle
+   ``M + 257``, so a following move can be due from ``M + 258`` and start
+   in ``M + 259`` at the earliest. The search counts as finished
    in cycle ``M + 256 + 80 * (span + 2) * sweeps + 256`` of its own advance,
    and its last candidate write comes before that cycle. The move starts
    (move_start high, cycle ``M``) in the cycle after the first cycle in
@@ -711,6 +718,11 @@ Candidate writes
    Candidates go to the bank in the order offset, then bin. A bank holds 128
    candidates. A candidate that finds its bank full is lost and counted
    (CAND_LOST). The bank's valid flags are cleared when its search starts.
+   An offset's magnitudes are compared with THRESHOLD after the read of its
+   last row, and its candidates are written within 272 clk_mem cycles after
+   the read of the last row of the next offset. In an offset that a new
+   THRESHOLD meets in mid-course, which magnitudes are compared with the
+   old value and which with the new is free.
 
 Tracking
 --------
@@ -720,10 +732,10 @@ Scan
    (``a`` = 0 to 127) and makes its choice in cycle ``S(j) + 131``. An
    entry that is still valid is dropped (and counted in DUP_COUNT) when it
    lies within two samples of the packet chosen in the previous slot on the
-   same bank and either within one bin of it (a duplicate) or at a
-   magnitude of at most half of that packet's (transform leakage). Among
-   the entries left, the one with the largest magnitude is chosen (the
-   lowest address on a tie) and marked not valid. Tracking starts at
+   same bank and either within one bin of it, modulo 16 (a duplicate), or
+   at a magnitude of at most half of that packet's (transform leakage).
+   Among the entries left, the one with the largest magnitude is chosen
+   (the lowest address on a tie) and marked not valid. Tracking starts at
    ``S(j) + 256``.
 
 Start offset
@@ -810,13 +822,17 @@ Counters
 
 The counters (PKT_COUNT, CAND_COUNT, CAND_LOST, CAND_DROPPED, DUP_COUNT and
 MOVE_COUNT) are 16 bits wide, count in clk_mem, stop at 65,535 and are
-cleared by rst_n and by CLEAR_COUNTS. PKT_COUNT counts at packet_done, CAND_COUNT and CAND_LOST
-at each candidate written or lost, DUP_COUNT at each entry that the scan
-drops, and MOVE_COUNT and CAND_DROPPED in the cycle before ``M``. The
+cleared by rst_n and by CLEAR_COUNTS. PKT_COUNT counts at packet_done, in
+cycle ``S(j) + 3,330`` with the write of the packet's last symbol.
+CAND_COUNT and CAND_LOST count at each candidate written or lost, DUP_COUNT
+in cycle ``S(j) + 4 + a`` for each entry ``a`` that the scan drops (so from
+``S(j) + 4`` to ``S(j) + 131``), and MOVE_COUNT and CAND_DROPPED in the
+cycle before ``M``. A counter shows an event from the cycle after the one
+in which it counts. The
 register file reads them through a snapshot that it requests again as soon
 as the previous one has arrived. A round of the four-phase handshake takes
 about eleven pclk cycles, so a read returns a consistent set that is less
-than half a microsecond old while the receiver is out of reset.
+than 25 pclk cycles old while the receiver is out of reset.
 
 A write of 1 to CTRL bit 1 (CLEAR_COUNTS) sets a clear flag in the pclk
 register file, which the next configuration transfer copies with the other
