@@ -68,9 +68,9 @@
       "+test=overload +case=tests/cases/overload_bank +seed=4",
       "+test=apb +seed=5",
       "+test=case +case=tests/cases/collision",
-      "+test=case +case=tests/cases/near_pair",
-      "+test=case +case=tests/cases/window_edges",
-      "+test=case +case=tests/cases/leakage",
+      "+test=case +case=tests/cases/near_pair +second_case=tests/cases/chip_start",
+      "+test=case +case=tests/cases/window_edges +second_case=tests/cases/boundary_split",
+      "+test=case +case=tests/cases/leakage +second_case=tests/cases/boundary_flags",
       "+test=case +case=tests/cases/full_bank",
       "+test=case +case=tests/cases/second_bank"
     ]

@@ -641,7 +641,8 @@ lanes.
      - The chip start is judged apart from the kept bins, as a flag of
        its own for each lane and bin, so a first sample next to the best
        bin still leaves out the second.
-     - the ``chip_start`` case, and the bench's case runs
+     - the full_bank, overload_bank and second_bank cases, whose results
+       change when the start is judged on kept bins only
    * - SR-02
      - With v(a) under THRESHOLD and v(a + 1) over it (amplitude 15, or a
        THRESHOLD lowered between the two offsets), the burst was taken at
@@ -657,7 +658,9 @@ lanes.
        whose first sample is under THRESHOLD and whose second is over it
        is not found by that search, and the specification says so, with
        the two offsets that a THRESHOLD change can decide.
-     - the ``chip_start`` and ``window_edges`` cases
+     - the boundary_flags case (its weak burst), and the full_bank,
+       overload_bank and second_bank cases, whose results change without
+       either part of the THRESHOLD term
    * - SR-03
      - In a search that does not directly follow the previous one (the
        first after rst_n, or any with span below 1,024), offset 1,023
@@ -669,7 +672,8 @@ lanes.
        (seven eighths under THRESHOLD) of 1,024's value, with no rising
        test, since v(1,022) is not computed. A real burst at 1,024 gives a
        ratio of at most 0.51 (shaped chips) there.
-     - the ``chip_start`` case
+     - the full_bank and overload_bank cases, whose results change when
+       offset 1,023 never starts a chip
 
 The cases below were worked through and found safe: rectangular chips at
 integer starts (148 of 148 found at the first sample, against 12 of 20 at
@@ -710,7 +714,10 @@ one port reads a word that the other writes in the same cycle.
        cycle after it, each reset alone after an odd and an even number of
        configuration writes, minimum-length resets alone and together from
        each clk_fast phase and each pclk cycle of a configuration transfer,
-       and the port flags against clk_sym edges
+       the port flags against clk_sym edges, and rst_n of 16 to 24 clk_fast
+       periods at a random phase three times during one packet's output,
+       with sym_ready high, toggling and low, after which the packet comes
+       out again whole and no RTL assertion fails
    * - ``backpressure``
      - collision, then overload_bank
      - random gaps and bursts on both ports with the exact result, then
@@ -722,8 +729,11 @@ one port reads a word that the other writes in the same cycle.
      - an aligned div_sync pulse changes nothing, a pulse in each wrong
        phase sets PHASE_SLIP while both ports work, a slip early in the
        first search that lengthens clk_mem before a burst at the next
-       search's first offset, a slip in mid-packet, and rst_n clearing
-       PHASE_SLIP
+       search's first offset, a slip in mid-packet, rst_n clearing
+       PHASE_SLIP, and four searches of span 16 with realigning pulses
+       every 20 to 140 clk_mem cycles and at every third clk_fast edge
+       from the last row read to the search's end, after which MOVE_COUNT
+       has advanced by four and no RTL assertion fails
    * - ``overload``
      - overload_bank
      - candidates lost to a full bank are counted, and at full rate the
@@ -733,22 +743,31 @@ one port reads a word that the other writes in the same cycle.
      -
      - register map, reset values, field masks, apb_pslverr on unmapped
        addresses, CONFIG_BUSY, counters across presetn and rst_n, no
-       response during presetn, and THRESHOLD written twice back to back
-       during a search with pclk slowed while the second transfer waits
+       response during presetn, THRESHOLD written twice back to back
+       during a search with pclk slowed while the second transfer waits,
+       and reads of LOOP_GAINS and STATUS held through presetn, which
+       return the reset value and RUNNING 0 with CONFIG_BUSY 1
    * - ``case``
      - collision
      - a search that reads rows while the canceller writes them, with
        same-cycle collisions on one row
    * - ``case``
-     - near_pair
-     - a burst one sample after a stronger one in another bin, both tracked
+     - near_pair, then chip_start
+     - a burst one sample after a stronger one in another bin, both
+       tracked; then a burst with rectangular chips, tracked from its first
+       sample, and a weaker one inside it at the last searched offset,
+       whose next offset holds the larger value
    * - ``case``
-     - window_edges
+     - window_edges, then boundary_split
      - bursts at window offsets 2,047.5, 1,024, 2,047 and 2,047.5, each
-       tracked exactly once
+       tracked exactly once; then a burst with rectangular chips at 2,047
+       over consecutive full-span searches, one packet
    * - ``case``
-     - leakage
-     - a strong burst half a bin off centre gives one packet
+     - leakage, then boundary_flags
+     - a strong burst half a bin off centre gives one packet; then a shaped
+       burst at 2,047.7 whose hypotheses disagree at the boundary, one
+       packet, and a weak one at 2,047.55 of the next window, under
+       THRESHOLD at its first sample, no packet
    * - ``case``
      - full_bank
      - a bank of 128 filled over noise, the rest lost and counted, and the

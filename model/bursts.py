@@ -16,9 +16,10 @@ class Burst:
     amplitude: float = 40.0
     phase: float = 0.0
     symbols: list = field(default_factory=list)
+    rectangular: bool = False
 
     def describe(self):
-        return {
+        summary = {
             "start": self.start,
             "frequency_hz": self.frequency,
             "rate_hz_per_s": self.rate,
@@ -26,6 +27,9 @@ class Burst:
             "phase_rad": round(self.phase, 6),
             "data": "".join(str(s) for s in self.symbols),
         }
+        if self.rectangular:
+            summary["chips"] = "rectangular"
+        return summary
 
 
 def chip_sequence(symbols):
@@ -49,10 +53,17 @@ def render(burst, length):
     t = n - burst.start
     first = np.floor(t / 2).astype(np.int64)
     signal = np.zeros(length, dtype=complex)
-    for c in (first, first + 1):
-        inside = (c >= 0) & (c < len(chips))
-        value = np.where(inside, chips[np.clip(c, 0, len(chips) - 1)], 0)
-        signal += value * chip_pulse(t - 2 * c)
+    if burst.rectangular:
+        # each chip holds its value for two whole samples, so the start must be a whole sample
+        if burst.start != math.floor(burst.start):
+            raise ValueError(f"rectangular burst at {burst.start} does not start on a sample")
+        inside = (first >= 0) & (first < len(chips))
+        signal += np.where(inside, chips[np.clip(first, 0, len(chips) - 1)], 0)
+    else:
+        for c in (first, first + 1):
+            inside = (c >= 0) & (c < len(chips))
+            value = np.where(inside, chips[np.clip(c, 0, len(chips) - 1)], 0)
+            signal += value * chip_pulse(t - 2 * c)
     seconds = t / SAMPLE_RATE
     angle = burst.phase + 2 * math.pi * burst.frequency * seconds + math.pi * burst.rate * seconds ** 2
     return burst.amplitude * signal * np.exp(1j * angle)

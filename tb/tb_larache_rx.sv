@@ -357,8 +357,8 @@ module tb_larache_rx;
       end
     end
 
-    // a waiting symbol keeps its value until it is taken
-    if (checks_on && held_symbol && held_reset_events == reset_events) begin
+    // a waiting symbol keeps its value until it is taken, unless rst_n drops it
+    if (checks_on && held_symbol && held_reset_events == reset_events && rst_n) begin
       if (sym_valid !== 1'b1) begin
         fail("sym_valid fell before its transfer");
       end else if ({sym_first, sym_last, sym_data} !== held_word) begin
@@ -895,6 +895,83 @@ module tb_larache_rx;
     expect_cleared(5, "clear held through presetn");
   endtask
 
+  // A read whose access phase meets the fall of presetn, held by the master until apb_pready, with presetn low for 10
+  // to 110 pclk cycles. With with_rst_n, rst_n falls one to four clk_fast periods before presetn and rises before it,
+  // so the receiver is still clearing its ring when the read is answered.
+  task automatic presetn_held_read(input logic [11:0] address, input logic [31:0] expected, input bit with_rst_n);
+    realtime start;
+    realtime reset_fall;
+    int periods;
+    int reset_periods;
+    int waits;
+    bit answered;
+
+    @(negedge pclk);
+    start = $realtime;
+    reset_fall = start + 42.0 - real'(random_range(1, 4)) * period_ns;
+    periods = random_range(10, 110);
+    reset_periods = random_range(16, int'((42.0 + 20.0 * periods - (reset_fall - start)) / period_ns) - 2);
+    fork
+      begin
+        if (with_rst_n) begin
+          #(reset_fall - $realtime);
+          assert_rst_n();
+          wait_fast(reset_periods);
+          #1;
+          release_rst_n();
+        end
+      end
+      begin
+        @(negedge pclk);
+        apb_paddr = address;
+        apb_pwrite = 0;
+        apb_psel = 1;
+        apb_penable = 0;
+        @(negedge pclk);
+        apb_penable = 1;
+        #2;
+        presetn = 0;
+        #6;
+        if (apb_pready !== 1'b0) begin
+          fail($sformatf("apb_pready high for a read of 0x%03x held through presetn", address));
+        end
+        repeat (periods) @(negedge pclk);
+        #(random_range(0, 7));
+        if (with_rst_n && !rst_n) begin
+          fail("rst_n still low at the release of presetn");
+        end
+        presetn = 1;
+      end
+    join
+
+    answered = 0;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      #8;
+      if (apb_pready === 1'b1) begin
+        answered = 1;
+        break;
+      end
+      if (waits == 3) begin
+        break;
+      end
+      waits++;
+    end
+    if (!answered) begin
+      fail($sformatf("no apb_pready within three wait states for a read of 0x%03x held through presetn", address));
+    end else if (waits < 1 || waits > 2 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("read of 0x%03x held through presetn answered after %0d wait states with pslverr %b", address,
+                     waits, apb_pslverr));
+    end else if (apb_prdata !== expected) begin
+      fail($sformatf("read of 0x%03x held through presetn returned 0x%08x, expected 0x%08x", address, apb_prdata,
+                     expected));
+    end
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
   // presetn clears the response at once, not at a pclk edge
   always @(negedge presetn) begin
     #0.5;
@@ -1210,12 +1287,28 @@ module tb_larache_rx;
 
   // tests
   task automatic test_case();
+    string second;
+
     load_case_plusarg("case");
     watchdog_limit = fast_cycle + 2 * case_budget + 400000;
     power_up(1);
     check_case_config();
     run_exact_case(0);
     check_status_clean();
+
+    // a second case on the same power-up, from an rst_n that empties the receiver
+    if ($value$plusargs("second_case=%s", second)) begin
+      source_on = 0;
+      load_case(second);
+      watchdog_limit = fast_cycle + 2 * case_budget + 400000;
+      program_case_config();
+      wait_config_idle("configuration of the second case");
+      pulse_rst_n(16, random_range(0, 3));
+      wait_running("receiver not running before the second case");
+      check_case_config();
+      run_exact_case(0);
+      check_status_clean();
+    end
   endtask
 
   task automatic test_workload();
@@ -1246,6 +1339,18 @@ module tb_larache_rx;
       @(negedge clk_fast);
       if (fast_cycle > deadline) begin
         fail($sformatf("%s: no packet in progress after %0d cycles", what, cycles));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_packet_symbol(input int count, input longint cycles, input string what);
+    longint deadline;
+    deadline = fast_cycle + cycles;
+    while (packet_symbol != count) begin
+      @(negedge clk_fast);
+      if (fast_cycle > deadline) begin
+        fail($sformatf("%s: symbol %0d of a packet not reached after %0d cycles", what, count, cycles));
         break;
       end
     end
@@ -1290,6 +1395,7 @@ module tb_larache_rx;
 
   task automatic test_resets();
     int cut_before;
+    int cut_symbol;
     logic [31:0] data;
     longint first_packet_budget;
 
@@ -1300,14 +1406,25 @@ module tb_larache_rx;
     exact = 1;
     start_source(sample_count, 0, 1);
 
-    // rst_n alone in mid-packet, at minimum length and with no div_sync after it
-    wait_mid_packet(first_packet_budget, "rst_n in mid-packet");
-    cut_before = packets_cut;
-    pulse_rst_n(16, random_range(0, 3));
-    wait_sym_edges(4);
-    if (packets_cut != cut_before + 1) begin
-      fail("the packet cut by rst_n was not seen to end");
+    // rst_n alone in mid-packet for 16 to 24 clk_fast periods from any phase, with no div_sync after it. Three cuts
+    // follow each other in the packets of successive replays, three symbols apart, with sym_ready high, toggling and
+    // held low.
+    cut_symbol = random_range(1, 60);
+    for (int mode = 0; mode < 3; mode++) begin
+      ready_mode = mode == 1 ? 1 : 0;
+      wait_packet_symbol(cut_symbol + 3 * mode, first_packet_budget, "rst_n in mid-packet");
+      if (mode == 2) begin
+        ready_mode = 2;
+        wait_sym_edges(random_range(1, 8));
+      end
+      cut_before = packets_cut;
+      pulse_rst_n(random_range(16, 24), random_range(0, 3));
+      wait_sym_edges(4);
+      if (packets_cut != cut_before + 1) begin
+        fail("the packet cut by rst_n was not seen to end");
+      end
     end
+    ready_mode = 0;
     wait_packets(case_packets < 1 ? case_packets : 1, first_packet_budget, "replay after rst_n in mid-packet");
 
     // rst_n alone during sampling: status in reset, then an access on both ports in the first cycle after it
@@ -1603,6 +1720,77 @@ module tb_larache_rx;
     apb_check(ADDR_STATUS, STATUS_RUNNING, 32'hffffffff);
 
     slip_clear_sweep();
+    realign_in_searches();
+  endtask
+
+  // Realigning div_sync pulses during searches of span 16 over a silent input, timed for four lanes. From each block's
+  // last sample a pulse comes every 20 to 140 clk_mem cycles. The search hands its end to its clk_mem stage at one
+  // clk_mem edge between the last port-1 read and the end of the drain, and there a pulse comes at every third clk_fast
+  // edge, which realigns every clk_mem edge. A pulse with the count at 1 or 3 delays every later clk_mem edge by one
+  // clk_fast period, so the dense pulses start that much later, and one edge later in each search to meet the
+  // hand-over in another phase.
+  task automatic realign_in_searches();
+    localparam int SEARCHES = 4;
+    localparam int SPAN = 16;
+    longint block_edge;
+    longint reads_end;
+    logic [31:0] data;
+    int moves;
+    int target;
+    int delay;
+    int count;
+
+    apb_write(ADDR_SEARCH_SPAN, SPAN);
+    wait_config_idle("span for realignments in searches");
+    exact = 0;
+    for (int i = 0; i < 2 * BLOCK; i++) begin
+      sample_mem[i] = 0;
+    end
+    sample_count = 2 * BLOCK;
+    source_wrap = 1;
+    gate_on = 0;
+    hold_block("realignments in searches");
+    apb_read(ADDR_MOVE_COUNT, data);
+    moves = int'(data[15:0]);
+
+    for (int search = 0; search < SEARCHES; search++) begin
+      target = (sample_index / BLOCK + 1) * BLOCK;
+      sample_limit++;
+      while (sample_index < target) begin
+        @(negedge clk_fast);
+      end
+      block_edge = fast_cycle + 1;
+      reads_end = block_edge + 2 * (256 + 80 * (SPAN + 2) * 2);
+      fork
+        hold_block("realignments in searches");
+        begin
+          delay = 0;
+          while (fast_cycle + 300 < reads_end) begin
+            wait_fast(random_range(40, 280));
+            count = random_range(1, 3);
+            sync_request = count;
+            while (sync_request != -1) begin
+              @(negedge clk_fast);
+            end
+            if (count != 2) begin
+              delay++;
+            end
+          end
+          for (longint pulse = reads_end + 100 + delay + search; pulse < reads_end + 3 * 256 + 300 + delay;
+               pulse += 3) begin
+            sync_edge = pulse;
+            while (sync_edge != -1) begin
+              @(negedge clk_fast);
+            end
+          end
+        end
+      join
+    end
+
+    // each block moved and the receiver running
+    apb_poll(ADDR_MOVE_COUNT, 32'(moves + SEARCHES), 32'hffff, 4000, "moves after realignments in searches");
+    expect_idle_status(STATUS_RUNNING | STATUS_PHASE_SLIP, "realignments in searches");
+    source_on = 0;
   endtask
 
   // STATUS polled until CONFIG_BUSY is low, and that read compared whole
@@ -1941,6 +2129,17 @@ module tb_larache_rx;
 
     // a clear held through the release of presetn is answered and taken
     presetn_held_clear();
+
+    // reads held through presetn return the register as it is when answered
+    source_on = 0;
+    apb_write(ADDR_LOOP_GAINS, 32'h0f000000);
+    apb_check(ADDR_LOOP_GAINS, 32'h0f000000, 32'hffffffff);
+    presetn_held_read(ADDR_LOOP_GAINS, LOOP_GAINS_RESET, 0);
+    apb_check(ADDR_LOOP_GAINS, LOOP_GAINS_RESET, 32'hffffffff);
+    wait_running("receiver not running before a STATUS read held through presetn");
+    presetn_held_read(ADDR_STATUS, STATUS_CONFIG_BUSY, 1);
+    wait_running("receiver not running after rst_n within presetn");
+    check_reset_config();
 
     // rst_n: busy and not running in reset, counters back to zero after it
     source_on = 0;

@@ -120,6 +120,40 @@ def case_workload():
                      "full span; the throughput run.")
 
 
+def case_chip_start():
+    bursts = [
+        burst_at(4, 1030, frequency=-40, rate=-180, amplitude=65, rectangular=True),
+        burst_at(5, 1055, frequency=-6 * BIN_HZ + 10, rate=850, amplitude=33, rectangular=True),
+    ]
+    return dict(blocks=6, span=32, noise=0.0, seed=31, bursts=bursts,
+                text="Rectangular chips of two samples each, so that the offsets of a burst's first and second "
+                     "sample read the same chips. Burst A at offset 1,030 of window 4 has its larger value at 1,031, "
+                     "and burst B, 6 dB weaker and starting inside A at the last searched offset (1,055) of window 5, "
+                     "has its larger value at 1,056. Each is tracked once, from its first sample.")
+
+
+def case_boundary_split():
+    bursts = [Burst(start=2047, frequency=-10, rate=-500, amplitude=42, rectangular=True)]
+    return dict(blocks=6, span=1024, noise=0.0, seed=29, bursts=bursts,
+                text="A burst with rectangular chips at offset 2,047 of window 4, searched over consecutive windows. "
+                     "Its values at 2,047 and 2,048 differ only by rounding, so it qualifies at 2,047 of window 4 "
+                     "and again at 1,024 of window 5. It is claimed by window 4 alone and gives one packet after "
+                     "move 5, with none from window 5 after move 6.")
+
+
+def case_boundary_flags():
+    bursts = [
+        Burst(start=2047.7, frequency=-2157.67, rate=449.58, amplitude=35.82),
+        Burst(start=BLOCK + 2047.55, frequency=-1112.3, rate=419.6, amplitude=19.0),
+    ]
+    return dict(blocks=7, span=1024, noise=0.0, seed=980, bursts=bursts,
+                text="A shaped burst at offset 2,047.7 of window 4, for which some rate hypotheses start a chip at "
+                     "2,047 and others at 2,048: window 4 writes it at 2,047, and window 5 leaves out offset 1,024 "
+                     "in that bin, so it gives one packet. A weak shaped burst at 2,047.55 of window 5, under "
+                     "THRESHOLD at 2,047 and over it at 2,048: the chip start at 2,047 carried to window 6 keeps it "
+                     "from being written one sample late at 1,024, so it gives no packet.")
+
+
 CASES = {
     "basic": case_basic,
     "first_offset": case_first_offset,
@@ -131,6 +165,9 @@ CASES = {
     "full_bank": case_full_bank,
     "second_bank": case_second_bank,
     "workload": case_workload,
+    "chip_start": case_chip_start,
+    "boundary_split": case_boundary_split,
+    "boundary_flags": case_boundary_flags,
 }
 
 
