@@ -144,7 +144,7 @@ def case_boundary_split():
 def case_boundary_flags():
     bursts = [
         Burst(start=2047.7, frequency=-2157.67, rate=449.58, amplitude=35.82),
-        Burst(start=BLOCK + 2047.55, frequency=-1112.3, rate=419.6, amplitude=19.0),
+        Burst(start=BLOCK + 2047.55, frequency=-2620.0, rate=419.6, amplitude=24.75),
     ]
     return dict(blocks=7, span=1024, noise=0.0, seed=980, bursts=bursts,
                 text="A shaped burst at offset 2,047.7 of window 4, for which some rate hypotheses start a chip at "
