@@ -5,44 +5,58 @@ Larache-RX is delivered as one hard block, ``larache_rx``, for each of the
 SoC's four uplink carriers. Each instance needs clk_fast from the SoC clock
 generator, the same div_sync pulse as its channelizer and FEC decoder
 neighbours, pclk and the two resets. Unless a figure names another run, the
-layout figures below are those of release 1.4's routed layout and its
-sign-off run (runs/release_1.4.rst).
+layout figures below are those of release 1.4's routed layout at commit
+9fdb149 and its sign-off run (runs/function_mends.rst).
 
 Release 1.4
 -----------
 
-Release 1.4 is a new implementation of release 1.3's function at release
-1.3's outline, pins, supply straps and SRAM places. Software cannot tell
-release 1.3 from 1.4 and need not: the register map, the PHASE_SLIP clear
-and the ID value (0x4c525832) are release 1.3's, since the ID names the
-function's revision, which does not change. For the top:
+Release 1.4 is a new implementation at release 1.3's outline, pins, supply
+straps and SRAM places. The register map and the ID value (0x4c525832) are
+release 1.3's, and so is the function, except for these corrections, which
+a driver or the decoder can see:
+
+- The search takes a burst at its first sample. Where two offsets read the
+  same chips (a chip lasts two samples), release 1.3 often took the second,
+  and then tracked the burst with half-size soft symbols, cancelled it
+  poorly and sent further packets from what was left of it. A burst at the
+  window boundary is now claimed by one window only, even when the rate
+  hypotheses disagree. Packets, soft symbols and the candidate counters
+  therefore differ from release 1.3's for the same samples.
+- An APB read held through presetn returns the register's content when it
+  is answered, the reset value, where release 1.3 returned the value from
+  before presetn.
+- A realigning div_sync pulse no longer loses a candidate or the end of a
+  search.
+
+For the top:
 
 - Outline, signal pins and met5 supply straps: unchanged. The flow places
   every signal pin at release 1.0's shape from flow/pin_positions.tcl, so
   the LEF's pins are those of release 1.3, which the hand-off's LEF check
   reads back. The SRAMs stand where release 1.3 has them.
 - Latency: the clock distribution keeps its structure, and its taps are
-  balanced again on the new placement. The latest sink is 3.399 ns at ss
-  from the clk_fast pin (release 1.3: 3.411 ns), 101 ps inside the 3.5 ns
-  limit, and the domains' means are 3.19 ns (clk_fast), 3.13 (clk_mem) and
-  3.15 (clk_sym) at ss (release 1.3: 3.25, 3.27 and 3.19). The top's tree
+  balanced again on the new placement. The latest sink is 3.457 ns at ss
+  from the clk_fast pin (release 1.3: 3.411 ns), 43 ps inside the 3.5 ns
+  limit, and the domains' means are 3.23 ns (clk_fast), 3.25 (clk_mem) and
+  3.19 (clk_sym) at ss (release 1.3: 3.25, 3.27 and 3.19). The top's tree
   takes the figures of each corner from the new latency report.
 - Timing views: the Liberty views, SPEF and constraints are written again
   from release 1.4's layout, each corner in a session of its own. In shift
-  mode the constraints now leave scan_en free with the 16 ns scan budget,
-  so the shift-mode views time scan_en to every SCE pin, and the functional
+  mode the constraints leave scan_en free with the 16 ns scan budget, so
+  the shift-mode views time scan_en to every SCE pin, and the functional
   paths at the shift clock.
-- scan_en now also drives the test enables of the 82 unit and group clock
-  gates, through a buffer tree of 355 cells; see the scan section below
-  for the test team's part.
-- Scan: the eight chains keep release 1.3's ports, lengths and domains,
-  but they are stitched again by location from the new placement, and
-  within each chain the flops are reordered along the leaf clock nets
-  after the clock tree, so the scan order differs from release 1.3's. The test patterns must be generated
+- scan_en also drives the test enables of the 82 unit and group clock
+  gates, through a buffer tree; see the scan section below for the test
+  team's part.
+- Scan: the eight chains keep release 1.3's ports and domains, with 289
+  more flops in the clk_fast chains, and they are stitched again by
+  location from the new placement, and within each chain the flops are
+  reordered along the leaf clock nets after the clock tree, so the scan
+  order differs from release 1.3's. The test patterns must be generated
   again from release 1.4's hand-off netlist, whose links from scan_in[i]
   to scan_out[i] give the new order.
-- Hold buffers fell from 3,547 to 495 and the placed cell area from
-  553,662 to 532,558 um2 (runs/hold_buffers.rst).
+- Hold buffers fell from 3,547 to 633 (runs/hold_buffers.rst).
 
 Release 1.3
 -----------
@@ -304,30 +318,30 @@ every corner. For release 1.4's routed layout the clock check gives:
      - tt mean / max
      - ff mean / max
    * - clk_fast
-     - 5,839
-     - 3.193 / 3.399
-     - 1.754 / 1.856
-     - 1.167 / 1.241
+     - 6,128
+     - 3.228 / 3.389
+     - 1.770 / 1.862
+     - 1.175 / 1.240
    * - clk_mem
      - 3,003
-     - 3.134 / 3.320
-     - 1.708 / 1.837
-     - 1.135 / 1.233
+     - 3.247 / 3.457
+     - 1.767 / 1.921
+     - 1.172 / 1.295
    * - clk_sym
      - 44
-     - 3.146 / 3.218
-     - 1.707 / 1.748
-     - 1.128 / 1.161
+     - 3.190 / 3.305
+     - 1.730 / 1.774
+     - 1.146 / 1.159
    * - pclk
      - 237
-     - 1.248 / 1.257
-     - 0.665 / 0.671
-     - 0.438 / 0.442
+     - 1.215 / 1.220
+     - 0.648 / 0.653
+     - 0.428 / 0.433
 
 The sink counts include the 54 spare flops (32 on clk_fast, 22 on clk_mem).
-In shift mode all 9,123 sinks are on clk_fast, at 3.171 ns mean and
-3.399 ns latest at ss. Both divider gates' clock pins are reached at
-0.64 ns at ss. Release 1.3 gave 3.19 to 3.27 ns mean and 3.411 ns latest
+In shift mode all 9,412 sinks are on clk_fast, at 3.234 ns mean and
+3.457 ns latest at ss. Both divider gates' clock pins are reached at
+0.63 ns at ss. Release 1.3 gave 3.19 to 3.27 ns mean and 3.411 ns latest
 at ss. The Liberty views time every arc from the block's clock pins
 through the block's own propagated tree, so their arcs already contain this
 insertion delay. The top must not add the report's figures to them as
@@ -435,9 +449,12 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
    * - chain
      - domain
      - flops
-   * - 0 to 3
+   * - 0 to 2
      - clk_fast
-     - 1,451 each
+     - 1,523 each
+   * - 3
+     - clk_fast
+     - 1,524
    * - 4 and 5
      - clk_mem
      - 1,482 each
@@ -448,9 +465,9 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
      - clk_sym
      - 42
 
-These lengths are those of release 1.2's scan stitching and of release
-1.4's, 9,045 flops in all
-(release 1.1: 9,041, in chains of 1,449 to 1,483 flops).
+These lengths are those of release 1.4's hand-off netlist, 9,334 flops in
+all (release 1.2 and 1.3: 9,045, with 1,451 in each of chains 0 to 3;
+release 1.1: 9,041, in chains of 1,449 to 1,483 flops).
 
 In shift mode every chain shifts on the clk_fast pin at up to 25 MHz
 (40 ns). The divider gates are held open and the pclk domain is switched to
@@ -490,5 +507,5 @@ SRAMs are clocked at every edge in shift and capture, and their gates'
 enables are not observed by scan. scan_en is timed in shift mode with the
 16 ns scan budget against the shift clock, like scan_in, at every corner,
 so its edges must meet that budget at the pin for the capture edge and the
-first shift edge after it. Inside the block it drives about 9,200 pins
+first shift edge after it. Inside the block it drives about 9,400 pins
 through a buffer tree of three levels.

@@ -133,7 +133,9 @@ the sample port is not affected.
 div_sync marks the phase of the neighbours' divided clocks. When div_sync is
 high at clk_fast edge ``e``, clk_sym rises at edges ``e + 3 + 4m``. A pulse
 that disagrees with the running phase realigns the clocks by lengthening
-them, and sets PHASE_SLIP. After power-up, div_sync must pulse at least
+them, and sets PHASE_SLIP. A clk_sym pulse that the running phase calls for
+at edge ``e`` itself still comes, and then the one at ``e + 3`` is left out,
+so clk_sym next rises at ``e + 7``. After power-up, div_sync must pulse at least
 once while rst_n is low, sixteen or more clk_fast cycles after rst_n falls
 and twelve or more before it rises. A realigning pulse from the sixteenth
 clk_fast cycle of rst_n on, when every domain is held in reset, leaves

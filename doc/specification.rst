@@ -1061,7 +1061,7 @@ scan_en is a timed input in shift mode. It carries the scan budget of
 16 ns against the shift clock to every SCE pin, of the scan flops and of
 the gates, and setup and hold there are met at every corner. With scan_en
 free, the functional paths are timed at the shift clock as well, which is
-the capture cycle. scan_en drives about 9,200 pins through a buffer tree
+the capture cycle. scan_en drives about 9,400 pins through a buffer tree
 built after global placement, one buffer for each group of at most 40 pins
 within 250 um and buffers above those.
 

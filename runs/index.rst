@@ -340,6 +340,19 @@ decap. A dash marks a figure that the stage reached does not give.
      - 43,989
      - 48.6% (sign-off)
      - `release_1.4`_
+   * - 9fdb149 (release 1.4 with the function corrections)
+     - a new layout from the sources with the corrected RTL, working
+       build: make checks passed; the whole sign-off at d6a5ebd and again
+       at dd81379 passed every check but the cell area goal (551,543 um2
+       against 548,000), which stands pending
+     - +0.342 / 0 (flow); +0.580 (sign-off)
+     - clk_mem +1.458 (flow)
+     - +0.125 at ff (flow); +0.099 (sign-off)
+     - 0 overflow after detailed routing
+     - 0
+     - 45,405
+     - 48.0% (clock check)
+     - `function_mends`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
@@ -354,3 +367,4 @@ decap. A dash marks a figure that the stage reached does not give.
 .. _eco_slip_clear: eco_slip_clear.rst
 .. _release_1.3: release_1.3.rst
 .. _release_1.4: release_1.4.rst
+.. _function_mends: function_mends.rst

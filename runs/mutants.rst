@@ -345,3 +345,37 @@ Still open
   the tracker logic outside the flags.
 - A proof for mutant 21, which needs symbol_out and a model of the packet
   RAM's read port.
+
+Function corrections
+--------------------
+
+The corrected RTL (commit 9fdb149) changes the peak unit, so the command
+draws its mutants again over the new code. In the whole sign-off of
+d6a5ebd the check passed (93.3% of all modules, 85% of control mutants)
+with survivors 14, 24, 91, 100 and 108. Mutant 108 holds the chip start at
+2,047 of bin 9 at 0 (``start_flags[h][bin]``), which no case then tested
+in that bin; the boundary_flags case now puts its weak burst in bin 9
+(commit dd81379), and an RTL copy with that change fails it. In the whole
+sign-off of 8375161 the check passed at 93.3% and 90%, with survivors 14,
+24 and 91 as before and 100:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 100 (control)
+     - ``u_scheduler.slot_start`` is never reset, so it keeps its value
+       through rst_n
+     - argued, not proved: it differs only when rst_n falls in the one
+       clk_mem cycle of a slot start. The tracker then starts one scan in
+       the first cycle after the reset, over a bank whose valid flags rst_n
+       has cleared, so it chooses nothing and ends the slot. The first
+       search starts four moves later, so neither a candidate, a counter,
+       a port nor the move timing changes. No bench run resets in that
+       cycle, and none could tell it apart at the ports.
+
+A survivor of the first draw on an earlier form of the RTL (mutant 3, the
+boundary flags recorded one offset early) fails the boundary_flags case,
+which was written for it.
