@@ -205,3 +205,13 @@ cells, of which that path has none.
 The gating check and its failing case passed on the final netlist with the
 sign-off's power table (u_peak_unit.u_cg_boundary held open is the one
 fault found).
+
+CI (``.ci/run``, ``make -j2 ci``) from a clean clone of commit 9045987 with
+an empty HOME passed in 13.9 minutes with the machine otherwise idle
+(runs/excerpts/ci_9045987.txt). CI no longer runs the proof of the RTL
+against release 1.3's, whose function the corrections change.
+
+Not run: the declaration from a clean checkout (``make signoff``, ``make
+handoff`` and ``signoff run signoff/larache_rx.toml --release``); with the
+cell area goal open, ``--release`` cannot pass. The tests of the
+realignment fault were run with four lanes only.
