@@ -213,5 +213,13 @@ against release 1.3's, whose function the corrections change.
 
 Not run: the declaration from a clean checkout (``make signoff``, ``make
 handoff`` and ``signoff run signoff/larache_rx.toml --release``); with the
-cell area goal open, ``--release`` cannot pass. The tests of the
-realignment fault were run with four lanes only.
+cell area goal open, ``--release`` cannot pass.
+
+With LANES = 3 in a copy of the RTL and three lanes in the model, the runs
+near_pair and chip_start, window_edges_v2 and boundary_split, leakage and
+boundary_flags, resets and phase passed in the simulator. The apb run
+failed there on its count of moves after a counter clear (MOVE_COUNT 1,
+where it waits for 2), and fails the same way on the RTL and testbench of
+0ba117e with three lanes: the test's wait is set for four lanes. The
+realignment test's dense pulses are timed for four lanes, so with three
+only its sparse pulses reach a search's end.
