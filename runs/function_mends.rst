@@ -208,7 +208,9 @@ fault found).
 
 CI (``.ci/run``, ``make -j2 ci``) from a clean clone of commit 9045987 with
 an empty HOME passed in 13.9 minutes with the machine otherwise idle
-(runs/excerpts/ci_9045987.txt). CI no longer runs the proof of the RTL
+(runs/excerpts/ci_9045987.txt, without the lock lines: the clone held no
+locked copies, so the sign-off found nothing to compare there, while the
+whole sign-offs above compared them and passed). CI no longer runs the proof of the RTL
 against release 1.3's, whose function the corrections change.
 
 Not run: the declaration from a clean checkout (``make signoff``, ``make
