@@ -63,16 +63,16 @@
     "plusargs": [
       "+test=workload +case=tests/cases/workload",
       "+test=resets +case=tests/cases/basic +seed=1",
-      "+test=backpressure +case=tests/cases/collision +stall_case=tests/cases/overload_bank_v2 +seed=2",
+      "+test=backpressure +case=tests/cases/collision +stall_case=tests/cases/overload_bank +seed=2",
       "+test=phase +case=tests/cases/first_offset +seed=3",
-      "+test=overload +case=tests/cases/overload_bank_v2 +seed=4",
+      "+test=overload +case=tests/cases/overload_bank +seed=4",
       "+test=apb +seed=5",
       "+test=case +case=tests/cases/collision",
       "+test=case +case=tests/cases/near_pair +second_case=tests/cases/chip_start",
-      "+test=case +case=tests/cases/window_edges_v2 +second_case=tests/cases/boundary_split",
+      "+test=case +case=tests/cases/window_edges +second_case=tests/cases/boundary_split",
       "+test=case +case=tests/cases/leakage +second_case=tests/cases/boundary_flags",
-      "+test=case +case=tests/cases/full_bank_v2",
-      "+test=case +case=tests/cases/second_bank_v2"
+      "+test=case +case=tests/cases/full_bank",
+      "+test=case +case=tests/cases/second_bank"
     ]
   },
   "spec": "doc/specification.rst",

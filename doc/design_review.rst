@@ -39,7 +39,7 @@ First review
      - serious
      - Offsets 1,023 and 2,048 are computed as neighbours only, with a
        strict comparison before and a non-strict one after.
-     - bench run ``case`` (case window_edges_v2)
+     - bench run ``case`` (case window_edges)
    * - DR-04
      - With sym_ready low the tracker stalled the loop and then the sample
        port.
@@ -103,7 +103,7 @@ First review
      - A candidate starts at window offset 1,023 at most when it is
        tracked, so a packet ends at 4,094 at the latest. Assertions check
        that no tracker or canceller access leaves the window.
-     - RTL assertion; bench run ``case`` (case window_edges_v2)
+     - RTL assertion; bench run ``case`` (case window_edges)
    * - DR-14
      - search_cycles left out the move's own delay.
      - minor
@@ -190,7 +190,7 @@ Second review
      - The search keeps the comparison of offsets 2,048 and 2,047 for each
        hypothesis and bin and uses it in place of the next search's
        comparison of 1,024 and 1,023.
-     - bench run ``case`` (case window_edges_v2)
+     - bench run ``case`` (case window_edges)
 
 Counter clear review
 --------------------
@@ -641,7 +641,7 @@ lanes.
      - The chip start is judged apart from the kept bins, as a flag of
        its own for each lane and bin, so a first sample next to the best
        bin still leaves out the second.
-     - the full_bank_v2, overload_bank_v2 and second_bank_v2 cases, whose
+     - the full_bank, overload_bank and second_bank cases, whose
        results change when the start is judged on kept bins only
    * - SR-02
      - With v(a) under THRESHOLD and v(a + 1) over it (amplitude 15, or a
@@ -658,8 +658,8 @@ lanes.
        whose first sample is under THRESHOLD and whose second is over it
        is not found by that search, and the specification says so, with
        the two offsets that a THRESHOLD change can decide.
-     - the boundary_flags case (its weak burst), and the full_bank_v2,
-       overload_bank_v2 and second_bank_v2 cases, whose results change
+     - the boundary_flags case (its weak burst), and the full_bank,
+       overload_bank and second_bank cases, whose results change
        without either part of the THRESHOLD term
    * - SR-03
      - In a search that does not directly follow the previous one (the
@@ -672,7 +672,7 @@ lanes.
        (seven eighths under THRESHOLD) of 1,024's value, with no rising
        test, since v(1,022) is not computed. A real burst at 1,024 gives a
        ratio of at most 0.51 (shaped chips) there.
-     - the full_bank_v2 and overload_bank_v2 cases, whose results change
+     - the full_bank and overload_bank cases, whose results change
        when offset 1,023 never starts a chip
 
 The cases below were worked through and found safe: rectangular chips at
@@ -694,11 +694,7 @@ The testbench has twelve runs, each named by its test and case. Every run
 that feeds a case checks the soft symbols and counters exactly against the
 reference model's output for that case. The runs use the bench's own SRAM
 models, which behave as the kit's except that they stop with an error when
-one port reads a word that the other writes in the same cycle. The case
-folders full_bank, overload_bank, second_bank and window_edges hold the
-reference model's output under the former peak rule and are not run. The
-runs read their copies full_bank_v2, overload_bank_v2, second_bank_v2 and
-window_edges_v2, which the model writes under the current rule.
+one port reads a word that the other writes in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -723,7 +719,7 @@ window_edges_v2, which the model writes under the current rule.
        with sym_ready high, toggling and low, after which the packet comes
        out again whole and no RTL assertion fails
    * - ``backpressure``
-     - collision, then overload_bank_v2
+     - collision, then overload_bank
      - random gaps and bursts on both ports with the exact result, then
        sym_ready low for a whole window advance: the window still moves,
        no packet completes, CAND_DROPPED counts, and the waiting packets
@@ -739,7 +735,7 @@ window_edges_v2, which the model writes under the current rule.
        from the last row read to the search's end, after which MOVE_COUNT
        has advanced by four and no RTL assertion fails
    * - ``overload``
-     - overload_bank_v2
+     - overload_bank
      - candidates lost to a full bank are counted, and at full rate the
        candidates left at each move are dropped and counted while the
        packets that come are whole
@@ -762,7 +758,7 @@ window_edges_v2, which the model writes under the current rule.
        sample, and a weaker one inside it at the last searched offset,
        whose next offset holds the larger value
    * - ``case``
-     - window_edges_v2, then boundary_split
+     - window_edges, then boundary_split
      - bursts at window offsets 2,047.5, 1,024, 2,047 and 2,047.5, each
        tracked exactly once; then a burst with rectangular chips at 2,047
        over consecutive full-span searches, one packet
@@ -773,10 +769,10 @@ window_edges_v2, which the model writes under the current rule.
        packet, and a weak one at 2,047.55 of the next window, under
        THRESHOLD at its first sample, no packet
    * - ``case``
-     - full_bank_v2
+     - full_bank
      - a bank of 128 filled over noise, the rest lost and counted, and the
        whole bank tracked strongest first
    * - ``case``
-     - second_bank_v2
+     - second_bank
      - a consecutive search fills the other bank, which is tracked to its
        last entry
