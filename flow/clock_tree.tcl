@@ -596,6 +596,88 @@ foreach net [lsort -unique $drawn_nets] {
 }
 utl::report "clock distribution: [llength $drawn_cells] cells drawn, [llength $tap_nets] taps for the leaves"
 
+# Where the tree builder gave a tap's net a single root cell, the tap and that root are two
+# stages in series at the end of the spoke. For the latest tap, the root takes the tap's place: a
+# cell of the root's kind, under the tap's name, stands where the root stood and drives the root's
+# net from the spoke's end, so its leaves come one stage sooner. A buffer tap with an inverter
+# root becomes an inverter, and the leaves below keep their polarity. Returns 1 if merged.
+proc merge_tap_root {tap} {
+  if {![string match *_far $tap]} {
+    return 0
+  }
+  set inst [$::block findInst $tap]
+  set tap_net [output_net $inst]
+  set loads [clock_loads $tap_net]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set root [[lindex $loads 0] getInst]
+  set root_master [$root getMaster]
+  if {![string match clkbuf_0_* [$root getName]] || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [$root_master getName]]} {
+    return 0
+  }
+  set spoke_net [[$inst findITerm A] getNet]
+  set leaf_net [output_net $root]
+  set location [$root getLocation]
+  set orient [$root getOrient]
+  unset_dont_touch [get_cells $tap]
+  unset_dont_touch [get_nets [$spoke_net getName]]
+  set at [lsearch -exact $::drawn_cells $inst]
+  odb::dbInst_destroy $inst
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $tap_net
+  set cell [odb::dbInst_create $::block $root_master $tap]
+  foreach iterm [$cell getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $spoke_net
+    } else {
+      $iterm connect $leaf_net
+    }
+  }
+  $cell setOrient $orient
+  $cell setLocation {*}$location
+  $cell setPlacementStatus FIRM
+  set_dont_touch [get_cells $tap]
+  set_dont_touch [get_nets [$spoke_net getName]]
+  if {$at >= 0} {
+    set ::drawn_cells [lreplace $::drawn_cells $at $at $cell]
+  } else {
+    lappend ::drawn_cells $cell
+  }
+  return 1
+}
+
+# The latest tap sets the insertion delay that every other tap is balanced to: while it is a tap
+# whose root can take its place, that is done and the arrivals are taken again.
+set merged_taps {}
+proc merge_latest_taps {} {
+  set merged {}
+  while {1} {
+    estimate_parasitics -placement
+    set latest ""
+    set latest_time 0.0
+    foreach tap [dict keys $::tap_sinks] {
+      set time [tap_arrival $tap]
+      if {$latest eq "" || $time > $latest_time} {
+        set latest $tap
+        set latest_time $time
+      }
+    }
+    if {$latest in $merged || ![merge_tap_root $latest]} {
+      break
+    }
+    lappend merged $latest
+    lappend ::merged_taps $latest
+    utl::report [format "clock tap %s: the tree builder's root takes its place, latest before it %.3f ns" $latest $latest_time]
+  }
+  utl::report [format "clock taps: %d latest taps merged with their roots, latest tap now %s at %.3f ns" \
+    [llength $merged] $latest $latest_time]
+}
+
 # Taps are balanced once their leaves are built, in shift mode at ss, where every sink is clocked
 # from the clk_fast pin. A tap whose sinks come earlier than the balance window before the latest
 # is slowed a step at a time.
@@ -662,7 +744,13 @@ proc delay_tap {tap count} {
   set box [$inst getBBox]
   set location [list [microns [$box xMin]] [microns [$box yMin]]]
   for {set index 0} {$index < $count} {incr index} {
-    set cell [drive_pins ${label}_delay_[incr ::delay_cells_added] $::tap_delay_cell [list $input] $location]
+    # a tap that took its root's place is an inverter with a large input, which a delay cell of
+    # the smallest size would drive slowly and far past the step the balancing counts on
+    set cell_master $::tap_delay_cell
+    if {$index == 0 && [regexp {__(clk)?inv_} [[$inst getMaster] getName]]} {
+      set cell_master $::tap_delay_driver
+    }
+    set cell [drive_pins ${label}_delay_[incr ::delay_cells_added] $cell_master [list $input] $location]
     set input [$cell findITerm A]
     $cell setPlacementStatus PLACED
   }
@@ -795,6 +883,12 @@ proc balance_links {latest} {
         }
         continue
       }
+      # A tap that took its root's place is an inverter, whose first delay cell is larger and
+      # slower than the step counted here; it was among the latest taps and is left to hold repair.
+      if {$from in $::merged_taps} {
+        incr held
+        continue
+      }
       set count [expr {min($count, $room)}]
       # A later launch takes its delay from every path that the tap launches, and the tree
       # stage's wires read those paths up to 0.8 ns better than the routed ones.
@@ -822,6 +916,7 @@ proc balance_links {latest} {
 }
 
 proc balance_taps {} {
+  merge_latest_taps
   set ::delay_cells_added 0
   set ::size_stepped [dict create]
   set ::size_held [dict create]

@@ -37,8 +37,11 @@ estimate_parasitics -placement
 file mkdir $flow_dir/reports
 write_clock_report $flow_dir/reports/cts_clock.rpt func_ss
 
-# setup at ss, then hold at ff with margin, chains included
-repair_timing -setup -setup_margin $post_cts_setup_margin
+# setup at ss where the tree's placement wires break the margin (with every end met, a setup repair
+# still sizes thousands of cells), then hold at ff with margin, chains included
+if {[worst_slack -max] < $post_cts_setup_margin} {
+  repair_timing -setup -setup_margin $post_cts_setup_margin
+}
 report_hold_endpoints "clock tree" $flow_dir/reports/hold_endpoints_cts.txt
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement

@@ -32,7 +32,11 @@ repair_design_with_test_ports
 add_shift_scene
 # the shift scene joined after the estimate, and was timed with the placement's wires until now
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+# setup only where the global-route wires break it: with every end met, a setup repair still sizes
+# thousands of cells for slack that nothing needs
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
 report_hold_endpoints "global route" $flow_dir/reports/hold_endpoints_global_route.txt
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement

@@ -111,6 +111,8 @@ set spoke_wide_length 1400
 set tap_cells {16 sky130_fd_sc_hd__clkbuf_4 80 sky130_fd_sc_hd__clkbuf_8 * sky130_fd_sc_hd__clkbuf_16}
 set tap_samples 16
 set tap_delay_cell sky130_fd_sc_hd__clkbuf_1
+# the delay cell next to a tap that is an inverter
+set tap_delay_driver sky130_fd_sc_hd__clkbuf_4
 set tap_delay 0.3
 set tap_balance_window 0.3
 set balance_slew_limit 0.35
@@ -172,8 +174,8 @@ set post_route_buffer sky130_fd_sc_hd__buf_8
 # a routed wire longer than this many times its pins' span is taken as a detour
 set post_route_detour_ratio 3
 # clock sinks later than this at ss on extracted wires lose balancing delay cells, one for
-# every tap_delay_removed of lateness
-set post_route_clock_target 3.4
+# every tap_delay_removed of lateness; it is release 1.4's insertion aim
+set post_route_clock_target 3.3
 # register clock pins over this slew at ss on extracted wires get a stronger clock cell; it stands
 # for the sign-off's 150 ps at tt with the routed layouts' ss to tt ratio of about 1.6
 set post_route_sink_slew 0.22
