@@ -3,9 +3,11 @@
 # crowded area can come out several times longer. Each signal net with a pin over a share of
 # the slew limit at ss on extracted wires gets its driver's next drive strength, or a buffer
 # where the wire makes the slew (the one net over its capacitance limit in the first routed
-# layout was also over the slew limit). Clock sinks over a target lose balancing delay cells
-# on their path. The resized and new cells alone are legalized, every other cell locked, and
-# the changed nets are routed again, in a second round where the first leaves slow nets.
+# layout was also over the slew limit). A net behind a tie cell, which the timer leaves without
+# an edge, gets a buffer where its routed wire is a detour. Clock sinks over a target lose
+# balancing delay cells on their path. The resized and new cells alone are legalized, every
+# other cell locked, and the changed nets are routed again, in a second round where the first
+# leaves slow nets.
 source $::env(FLOW_SCRIPTS)/settings.tcl
 source $::env(FLOW_SCRIPTS)/layout_reports.tcl
 set_thread_count $layout_threads
@@ -104,6 +106,57 @@ proc split_location {net driver far} {
   list [expr {($dx + $far_x) / 2.0 / $dbu_um}] [expr {($dy + $far_y) / 2.0 / $dbu_um}] halfway
 }
 
+# A net behind a tie cell, through buffers and inverters alone, is constant.
+proc behind_tie {inst} {
+  for {set step 0} {$step < 8} {incr step} {
+    set master [[$inst getMaster] getName]
+    if {[string match *__conb_* $master]} {
+      return 1
+    }
+    if {![regexp {__(clk)?(buf|inv)_[0-9]+$} $master]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return 0
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  return 0
+}
+
+# the load pins of a net behind a tie cell whose routed wire is over the detour ratio times the
+# half perimeter of its pins' box, or nothing
+proc constant_detour {net sta_net driver} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![behind_tie [$driver getInst]]} {
+    return {}
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] ne "output"} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 0} {
+    return {}
+  }
+  lassign [$driver getAvgXY] - x0 y0
+  set x1 $x0
+  set y1 $y0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  if {[$wire getLength] <= $::post_route_detour_ratio * max($x1 - $x0 + $y1 - $y0, [$::block getDbUnitsPerMicron])} {
+    return {}
+  }
+  return $loads
+}
+
 # signal nets with a pin over the threshold, as {resized unmended split}
 proc slow_nets {threshold} {
   set resized {}
@@ -128,6 +181,14 @@ proc slow_nets {threshold} {
     }
     set slew [net_slew $sta_net]
     if {$slew <= $threshold} {
+      # A net behind a tie cell is constant and has no edge for the timer, which reads only its
+      # wire's share of the slew, while the sign-off judges its slew as if it switched. Where the
+      # router led such a net round a crowded area, a buffer goes to the detour's farthest point.
+      set constant_far [constant_detour $net $sta_net $driver]
+      if {[llength $constant_far] > 0} {
+        lappend split [list [$net getName] [lmap pin $constant_far { get_full_name $pin }] \
+          [split_location $net $driver [lmap pin $constant_far { sta::sta_to_db_pin $pin }]] $slew]
+      }
       continue
     }
     # Where the wire, not the driver, makes the slew (the driver's own output well under its far
