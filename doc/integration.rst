@@ -35,11 +35,12 @@ For the top:
   every signal pin at release 1.0's shape from flow/pin_positions.tcl, so
   the LEF's pins are those of release 1.3, which the hand-off's LEF check
   reads back. The SRAMs stand where release 1.3 has them.
-- Latency: the clock distribution keeps its structure, and its taps are
-  balanced again on the new placement. The latest sink is 3.457 ns at ss
-  from the clk_fast pin (release 1.3: 3.411 ns), 43 ps inside the 3.5 ns
-  limit, and the domains' means are 3.23 ns (clk_fast), 3.25 (clk_mem) and
-  3.19 (clk_sym) at ss (release 1.3: 3.25, 3.27 and 3.19). The top's tree
+- Latency: the clock distribution keeps its structure, its taps are
+  balanced again on the new placement, and the latest taps drive their
+  leaves one stage sooner. The latest sink is 3.266 ns at ss from the
+  clk_fast pin (release 1.3: 3.411 ns), 234 ps inside the 3.5 ns limit,
+  and the domains' means are 3.03 ns (clk_fast), 3.02 (clk_mem) and 3.02
+  (clk_sym) at ss (release 1.3: 3.25, 3.27 and 3.19). The top's tree
   takes the figures of each corner from the new latency report.
 - Timing views: the Liberty views, SPEF and constraints are written again
   from release 1.4's layout, each corner in a session of its own. In shift
@@ -56,7 +57,7 @@ For the top:
   order differs from release 1.3's. The test patterns must be generated
   again from release 1.4's hand-off netlist, whose links from scan_in[i]
   to scan_out[i] give the new order.
-- Hold buffers fell from 3,547 to 633 (runs/hold_buffers.rst).
+- Hold buffers fell from 3,547 to 415 (runs/hold_buffers.rst).
 
 Release 1.3
 -----------
@@ -319,28 +320,28 @@ every corner. For release 1.4's routed layout the clock check gives:
      - ff mean / max
    * - clk_fast
      - 6,128
-     - 3.228 / 3.389
-     - 1.770 / 1.862
-     - 1.175 / 1.240
+     - 3.032 / 3.266
+     - 1.668 / 1.780
+     - 1.111 / 1.191
    * - clk_mem
      - 3,003
-     - 3.247 / 3.457
-     - 1.767 / 1.921
-     - 1.172 / 1.295
+     - 3.019 / 3.262
+     - 1.645 / 1.815
+     - 1.093 / 1.223
    * - clk_sym
      - 44
-     - 3.190 / 3.305
-     - 1.730 / 1.774
-     - 1.146 / 1.159
+     - 3.020 / 3.132
+     - 1.640 / 1.679
+     - 1.087 / 1.104
    * - pclk
      - 237
-     - 1.215 / 1.220
-     - 0.648 / 0.653
-     - 0.428 / 0.433
+     - 1.219 / 1.223
+     - 0.650 / 0.656
+     - 0.429 / 0.435
 
 The sink counts include the 54 spare flops (32 on clk_fast, 22 on clk_mem).
-In shift mode all 9,412 sinks are on clk_fast, at 3.234 ns mean and
-3.457 ns latest at ss. Both divider gates' clock pins are reached at
+In shift mode all 9,412 sinks are on clk_fast, at 3.026 ns mean and
+3.266 ns latest at ss. Both divider gates' clock pins are reached at
 0.63 ns at ss. Release 1.3 gave 3.19 to 3.27 ns mean and 3.411 ns latest
 at ss. The Liberty views time every arc from the block's clock pins
 through the block's own propagated tree, so their arcs already contain this

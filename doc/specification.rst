@@ -1020,12 +1020,17 @@ pin is on the end of a clk_fast spoke within 250 um, or, where none ends
 near it, on a spoke that it shares with the other gates within 300 um,
 whose last cell drives their clock pins; the shared spokes have roots of
 their own at the hub. The tree builder adds only the leaves under the taps
-and the group gates. Early taps and gates are slowed in shift mode at ss,
-first by smaller spoke cells and then by delay cells, to within 0.3 ns of
-the latest. Every sink thus lies behind exactly one gate or root buffer,
-and the three domains end at about 3.3 ns at ss, against 3.1 ns without
-the gates, since a gate is slower than the buffer whose place it takes. The
-integration notes give the figures of each domain.
+and the group gates. Where it gives the latest tap's net a single root cell
+beside the tap, that root takes the tap's place, one stage fewer at the
+spoke's end, and so on while the latest tap is such a tap. Early taps and
+gates are then slowed in shift mode at ss, first by smaller spoke cells
+and then by delay cells, to within 0.3 ns of the latest; the launching tap
+of a direct register link is slowed further where the link's capturing
+flops come later, except at a tap that took its root's place. After
+routing, a sink later than 3.3 ns at ss on extracted wires loses balancing
+delay cells on its path. Every sink thus lies behind exactly one gate or
+root buffer, and the three domains' sinks come at about 3.0 ns at ss on
+average. The integration notes give the figures of each domain.
 
 Scan
 ----

@@ -896,3 +896,16 @@ cells' share 1.25 to 0.91 mW), and spare flops join tap groups up to
 800 um away rather than 400 um (A11: 17.21 to 15.49 mW). By the sign-off's
 power table A10 still came to 14.508 mW. The release's figure is in
 runs/release_1.4.rst.
+
+Latest taps merged with their roots
+-----------------------------------
+
+With the corrected RTL's placement the latest tap, clock_mem_7, came 99 ps
+after the next one at the tree stage, and the latest sink 3.457 ns after
+the pin at ss once routed. The tree builder had given its net a single
+root inverter 17 um from the tap, two stages in series at the spoke's end,
+as on 61 taps in all. While the latest tap is of that kind, its root now
+takes its place, and delay cells next to such a tap start with a clkbuf_4;
+the link balancing leaves them alone, and the post-route stage aims at
+3.3 ns. The trials, C1 to C4, and the layout of commit abf2065 (latest
+sink 3.268 ns at ss in both modes) are in runs/layout_mends.rst.

@@ -1,7 +1,7 @@
 Hold buffers
 ============
 
-Release 1.4's routed layout holds 495 hold buffers with 2,262 um2 of cell
+Release 1.4's routed layout (commit e6a8e09) held 495 hold buffers with 2,262 um2 of cell
 area, against 3,547 and 15,480 um2 in release 1.2's rebuilt layout, which
 release 1.3 keeps. The aim was at most 1,000 with the hold margin kept: the
 50 ps hold uncertainty of the constraints and the flow's repair margin of
@@ -205,6 +205,21 @@ before the lists are written). Shift mode's own buffers, which the capture
 timing of the functional paths could add, are those 17. The buffers'
 masters are 334 clkbuf_1, 58 clkbuf_2, 57 clkbuf_4, 35 buf_2, 8
 dlymetal6s6s_1, 2 buf_1 and 1 buf_4.
+
+Release 1.4 with the corrected RTL
+----------------------------------
+
+The layout of commit abf2065 (runs/layout_mends.rst) holds 415 hold
+buffers with 1,844 um2 (the layout of 9fdb149 with the flow of e6a8e09:
+633). The same script on its final netlist and endpoint lists gives 338
+chains (283 of one buffer, 39 of two, 16 of three to five): register links
+between gates or clones 221 ends and 263 buffers, logic to D 73 and 85,
+scan links across leaf nets 21 and 14, the rest 52 and 53. 275 ends were
+below the margin in both modes, 8 in shift mode only, 2 in func mode only
+and 80 in neither list. The masters are 304 clkbuf_1, 35 clkbuf_4, 33
+clkbuf_2, 32 buf_2, 8 dlymetal6s6s_1, 2 buf_1 and 1 buf_4. The largest pair
+left is the canceller's registers into the residual ring's slip registers
+(51 ends).
 
 Release 1.2
 -----------

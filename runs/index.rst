@@ -353,6 +353,20 @@ decap. A dash marks a figure that the stage reached does not give.
      - 45,405
      - 48.0% (clock check)
      - `function_mends`_
+   * - 5acec05 (release 1.4, the corrected RTL's layout)
+     - the layout of 9fdb149's RTL with setup repair only where ends
+       fail, the latest taps merged with their tree roots and the
+       post-route stage's constant-net buffer; make signoff from a clean
+       checkout: own checks passed, SIGNOFF PASS, 30 passed, goals 6 of 6
+       (cell area 547,007 um2)
+     - +0.276 / 0 (flow); +0.416 (sign-off)
+     - clk_mem +1.244 (flow)
+     - +0.133 at ff (flow); +0.117 (sign-off)
+     - 0 overflow after detailed routing
+     - 0
+     - 45,003
+     - 48.9% (sign-off)
+     - `layout_mends`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
@@ -368,3 +382,4 @@ decap. A dash marks a figure that the stage reached does not give.
 .. _release_1.3: release_1.3.rst
 .. _release_1.4: release_1.4.rst
 .. _function_mends: function_mends.rst
+.. _layout_mends: layout_mends.rst

@@ -1,13 +1,16 @@
 Release 1.4
 ===========
 
-Release 1.4 is a new implementation of release 1.3's function at release
-1.3's outline, pins, supply straps, SRAM places and targets (README,
-doc/integration.rst). Its RTL is release 1.2's with release 1.3's
-PHASE_SLIP clear and ID folded in, the unit and group clock gates on
-scan_en as their test enable, and the peak unit's history clones by lane;
-the project proves it equal to release 1.3's patched RTL with scan_en and
-scan_mode at 0 (``make rtl-equiv``). scan_en is timed in shift mode, and
+Release 1.4 is a new implementation at release 1.3's outline, pins, supply
+straps, SRAM places and targets (README, doc/integration.rst). Its first
+candidate, described in this section and the next two, had release 1.3's
+function; the release has the corrected RTL and the layout of commit
+5acec05 (Release run of the corrected RTL, below). The candidate's RTL
+(e6a8e09) is release 1.2's with release 1.3's PHASE_SLIP clear and ID
+folded in, the unit and group clock gates on scan_en as their test
+enable, and the peak unit's history clones by lane; the project proves it
+equal to release 1.3's patched RTL with scan_en and scan_mode at 0 (``make
+rtl-equiv`` at that commit). scan_en is timed in shift mode, and
 the layout was rebuilt from the sources with the hold buffers cut at their
 causes (runs/hold_buffers.rst) and the clock distribution balanced again
 (runs/clock_tree.rst).
@@ -83,8 +86,52 @@ the final netlist with the run's power table (100 gates, total 88.218 mW),
 and its failing case failed on u_peak_unit.u_cg_boundary alone (open share
 1.0000 over its maximum 0.006).
 
+Release run of the corrected RTL
+--------------------------------
+
+The RTL of 9fdb149 corrects five faults of release 1.3's function
+(runs/function_mends.rst), and the layout of commit 5acec05 meets the cell
+area goal and the insertion aim with it (runs/layout_mends.rst). The
+release 1.4 candidate above (e6a8e09) is not declared: its function is
+release 1.3's.
+
+A clean clone of commit 5acec05, placed beside the project's lock, with an
+empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make signoff -j4``
+     - synthesis and the layout from the sources, then the project's own
+       checks (``make checks``: cell count, floorplan and spare check with
+       both failing cases, the shift simulation through every chain of the
+       final netlist, the four-state check, the clock checks at the tree
+       stage and routed at every corner and mode with their failing
+       cases, the counters' clear rule, equivalence of the synthesized,
+       placed and final netlists with the RTL and its failing case, the
+       capture check with its failing case, the hold report, and the
+       hand-off views with their read-back and failing cases), all passed;
+       the routed database's sha256 is 65c48b02f8b71d51, the same as the
+       working build's. Then the whole sign-off, alone on the machine:
+       ``SIGNOFF PASS larache_rx: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults`` (runs/excerpts/make_signoff_5acec05.txt),
+       and the gating check of the final netlist with the sign-off's power
+       by unit, which passed, and its failing case, which failed on
+       u_peak_unit.u_cg_boundary alone; make exited without error
+     - 42.5 min
+
+The first such run, at 8ddd7ef, failed the electrical check on one
+constant net, which 5acec05 mends (runs/layout_mends.rst).
+
 Release 1.4 against release 1.3
 -------------------------------
+
+Release 1.4's figures are those of the clean-checkout run of 5acec05
+(sign-off, clock check, hold report and capture check); the candidate
+e6a8e09's are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -93,38 +140,37 @@ Release 1.4 against release 1.3
      - release 1.4
      - release 1.3
    * - setup slack, func ss (ns)
-     - +0.583
+     - +0.416 [+0.583]
      - +0.511
    * - hold slack, ff (ns)
-     - +0.086
+     - +0.117 [+0.086]
      - +0.106
    * - latest clock sink at ss (ns)
-     - 3.399
+     - 3.266 [3.399]
      - 3.411
    * - skew within a domain at ss (ns, clock check)
-     - 0.457
+     - 0.459 [0.457]
      - 0.341
    * - hold buffers, their area (um2)
-     - 495, 2,262
+     - 415, 1,844 [495, 2,262]
      - 3,547, 15,480
    * - placed cells, cell area (um2)
-     - 43,989, 532,558
+     - 45,003, 547,007 [43,989, 532,558]
      - 47,152, 553,662
    * - power, clock power on the workload run (mW)
-     - 88.2, 14.456
+     - 87.48, 13.58 [88.2, 14.456]
      - 88.4, 14.149
    * - IR drop
-     - 0.042%
+     - 0.042% [0.042%]
      - 0.042%
    * - mutants, all modules and control
-     - 93.3%, 90%
+     - 93.3%, 90% [93.3%, 90%]
      - 93.3%, 90%
    * - gates observed in capture
-     - 82 of 82
+     - 82 of 82 [82 of 82]
      - none (every gate open)
 
-
-The worst hold slack is 20 ps below release 1.3's and the clock power
-44 uW under its 14.5 mW goal; both are listed among the weak points in the
-README.
-
+The cell area is 14.4k um2 over the candidate's, most of it the peak
+unit's corrections (13.8k um2 at synthesis), and 993 um2 under its goal. The setup slack is 95 ps under
+release 1.3's, since the tree stage's setup repair no longer sizes cells
+on met paths; the latest clock sink is 145 ps earlier than release 1.3's.
