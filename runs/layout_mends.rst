@@ -30,8 +30,8 @@ What the layout of 269e381 showed
   tree stage (23.3k of it the clock tree) and 6.8k from the tree stage to
   the routed layout. At global route the setup repair found every end met,
   yet sized 1,727 cells and then 2,366 in all, for +0.2% of the design's
-  area; at the tree stage, with every end
-  over its 0.1 ns margin, it sized 8,980 cells.
+  area; at the tree stage, with every end over its 0.1 ns margin, it sized
+  8,980 cells.
 - Latest clock sink: the latest tap at the tree stage was clock_mem_7
   (103 scheduler and register flops, a 1,661 um spoke), 3.248 ns in shift
   mode at ss, 99 ps after the next tap, and every other tap was balanced
