@@ -1,5 +1,9 @@
 include = "signoff/larache_rx.limits.toml"
 design = "design.json"
+# The gate-level runs of the final netlist take up to about 20 minutes for the window_edges case
+# with boundary_split behind it, the tools' own limit, while the sign-off's other checks share
+# the machine; one of them gave no verdict in time in a whole run. Every time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/synth/larache_rx.v"
