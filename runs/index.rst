@@ -358,7 +358,8 @@ decap. A dash marks a figure that the stage reached does not give.
        fail, the latest taps merged with their tree roots and the
        post-route stage's constant-net buffer; make signoff from a clean
        checkout: own checks passed, SIGNOFF PASS, 30 passed, goals 6 of 6
-       (cell area 547,007 um2)
+       (cell area 547,007 um2); --release at b106f34 (release 1.4):
+       SIGNOFF PASS, 30 passed
      - +0.276 / 0 (flow); +0.416 (sign-off)
      - clk_mem +1.244 (flow)
      - +0.133 at ff (flow); +0.117 (sign-off)

@@ -126,6 +126,48 @@ empty build folder:
 The first such run, at 8ddd7ef, failed the electrical check on one
 constant net, which 5acec05 mends (runs/layout_mends.rst).
 
+The same clone was then brought forward, with no build input changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit and step
+     - result
+     - time
+   * - 84f554e, ``signoff run signoff/larache_rx.toml --record``, alone
+     - ``SIGNOFF PASS larache_rx: 29 passed``, the figures written to
+       runs/signoff.csv (committed as 5742cb9;
+       runs/excerpts/signoff_record_84f554e.txt)
+     - 36 min
+   * - 5742cb9, ``signoff run signoff/larache_rx.toml --release``, alone
+     - ``SIGNOFF FAIL larache_rx (not signed off): 29 passed; failed:
+       gatesim``: the gate-level run of the final netlist for the
+       window_edges case with boundary_split behind it gave no verdict
+       within 20 minutes from one of its four start states
+       (runs/excerpts/release_signoff_5742cb9.txt). Every other check
+       passed, goals and record included
+     - 41 min
+   * - b106f34 (every time-out doubled in signoff/larache_rx.toml),
+       ``signoff run signoff/larache_rx.toml --release``, alone
+     - ``SIGNOFF PASS larache_rx: 30 passed; not applicable: frozen,
+       rebuilt, levels, faults``, nothing open and no pending row
+       (runs/excerpts/release_signoff_b106f34.txt). The four runs of that
+       case took 1,158 to 1,190 s of the simulator's wall time each,
+       against the former 20 minutes; the next longest runs, of the
+       workload case, took about 640 s
+     - 41 min
+   * - b106f34, ``make handoff``
+     - nothing to do: ``make signoff`` had written and checked every view
+     - 2 s
+
+Release 1.4 is commit b106f34.
+
+CI (``.ci/run``, ``make -j2 ci``) from a clean clone of b106f34 with an
+empty HOME, alone on the machine, passed in 13.2 minutes with exit 0
+(runs/excerpts/ci_b106f34.txt); a first run from another clean clone
+passed in 13.7 minutes with no error in its log, but its exit code was not
+kept.
+
 Release 1.4 against release 1.3
 -------------------------------
 
