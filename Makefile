@@ -247,11 +247,15 @@ signoff-early: $(EARLY_INPUT)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 PLACED_DEF := $(FLOW_DIR)/5_detail_place.def
 
-.PHONY: ci model-test signoff-ci flow-ci
+.PHONY: ci model-test pilot-trials signoff-ci flow-ci
 ci: model-test signoff-ci counter-proof counter-proof-bad flow-ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
+
+# the reference model's figures of the pilot score in the specification, outside CI (about 3 minutes on 6 cores)
+pilot-trials:
+	python3 tests/pilot_trials.py --processes $(TOOL_THREADS)
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci

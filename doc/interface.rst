@@ -222,8 +222,7 @@ read-only register is ignored without an error.
      - THRESHOLD
      - RW
      - 0x00000800
-     - bits 15:0, detection threshold on the transform magnitude, and the
-       bound that a packet's pilot strength must exceed
+     - bits 15:0, detection threshold on the transform magnitude
    * - 0x00c
      - LOOP_GAINS
      - RW
@@ -297,8 +296,7 @@ Configuration transfer
    within 250 clk_mem cycles. The receiver requests a transfer when rst_n
    ends, and the register file starts one when presetn ends. A new
    THRESHOLD applies from the next magnitude that the search compares,
-   which can fall within an offset, and to the pilot check of a packet
-   whose check comes after it is taken. SEARCH_SPAN and ENABLE are taken for a
+   which can fall within an offset. SEARCH_SPAN and ENABLE are taken for a
    search when the window moves, so a change applies from the next search.
    ENABLE also gates every slot start, and a search or slot already started
    runs to its end. Loop gains and SOFT_SHIFT apply from the next packet.
@@ -387,10 +385,6 @@ the outcome.
    * - THRESHOLD write during a search
      - the new value applies from the next magnitude compared, possibly
        within an offset
-   * - THRESHOLD write during a slot
-     - the pilot check in cycle ``S(j) + 773`` of the specification's loop
-       schedule uses the value that the receiver holds then, so a write
-       taken before it applies to the packet being tracked
    * - a counter at 65,535 and a further event
      - the counter stays at 65,535
    * - a counter event in the clk_mem cycle of a clear

@@ -789,48 +789,115 @@ Soft symbols
 
 Pilot check
    A candidate need not come from a preamble of its own. The search also
-   finds a strong burst's time sidelobes, within its first 512 samples, and
-   the correlation of its data symbols with the preamble, at up to 0.4 of
-   the burst's magnitude in every bin, and so does a following search that
-   reads the burst's data before the canceller has reached them. Such a
-   candidate is tracked after the stronger burst has been cancelled, so its
-   pilots find little. The pilot strength of a packet is
-   ``E = sum over k = 0..15 of (x(k) >> 2)``, where ``x(k)`` is ``x`` after
-   step 11 of the phase detector of pilot ``k`` (``E`` stays within
-   53,648). In cycle ``S(j) + 773``, the cycle after pilot 15's phase
-   detector has ended, ``E`` is compared with THRESHOLD as the core holds
-   it in that cycle, and the packet goes on when ``E`` is over it.
-   Otherwise the packet is dropped: it writes no soft symbol and is not
-   counted in PKT_COUNT, its symbol buffer is free again from
-   ``S(j) + 775``, DUP_COUNT counts it in ``S(j) + 774``, and the canceller
-   writes its rows ``q`` = 0 to 56 (the last in ``S(j) + 773``, or in
-   ``S(j) + 774`` when port 1 delays it) and none after them. The slot runs
-   to its end as any other, and the dropped packet is the previous packet
-   for the next scan.
+   finds a strong burst's time sidelobes, up to 511 samples before it and
+   within its first 512 samples, and the correlation of its data symbols
+   with the preamble, at up to about half of the burst's magnitude and in
+   any bin. A following search that reads the burst before the canceller
+   has reached it finds them as well. The pilots of such a candidate are
+   partial correlations with chips of another alignment, so their phases
+   do not follow the loop, whether or not the stronger burst has been
+   cancelled.
 
-   For a burst of amplitude ``A`` with rectangular chips, tracked from its
-   first sample, each pilot gives an ``x(k)`` of about ``52A``, so ``E`` is
-   about ``209A``, against a candidate magnitude of ``128A`` to ``143A`` in
-   bin 0 that falls to ``85A`` to ``91A`` in bin 8. With shaped chips the
-   second sample of each chip adds half as much, and ``E`` is about
-   ``157A``. A burst whose candidate is over THRESHOLD on its own therefore
-   goes on, with two exceptions. A shaped burst that starts 0.7 to 0.95 of
-   a sample after a sample is tracked from the next sample, where ``E`` is
-   ``132A`` to ``147A`` and near bin 0 can be under its magnitude, so such
-   a burst whose candidate is within about 5% over THRESHOLD can be
-   dropped. A burst that is tracked one sample late gives an ``E`` of about
-   ``104A`` with rectangular chips and ``54A`` with shaped ones.
+   The tracker checks a packet that could be such a candidate. A
+   candidate whose magnitude is at most ``(R >> 1) + (R >> 3)``, about 5/8
+   of a reference ``R``, is checked, and any other is free. ``R`` is 0
+   after rst_n. A packet that goes on free of the check sets ``R`` to its
+   magnitude, unless a packet whose pilots pass the score below has
+   gone on from the same bank since its search started, and a
+   packet whose pilots pass the score sets ``R`` to the larger of ``R`` and
+   its own magnitude. A burst's sidelobes and data reach its own search
+   and the three after it, so each setting holds through the advance in
+   which it was made and the three after it, and ``R`` counts as 0 from
+   the fourth search start after the last one. Candidates are tracked
+   strongest first, so a burst's sidelobes and data come after it and stay
+   under 5/8 of it, while a series of candidates over noise, each close to
+   the one before, stays free.
 
-   The check cannot drop a candidate whose stronger burst is still in the
-   residual when it is tracked. That is so for a candidate up to 511
-   samples before a burst that the next search finds, for one whose
-   stronger burst was lost to a full bank or left at a move, and on the
-   residual of a burst with shaped chips, which the canceller's replica,
-   held over each chip's two samples, leaves at about 0.43 of its amplitude
-   (0.59 for a start 0.75 of a sample after a sample). Strong shaped bursts
-   therefore still give packets from their sidelobes and data. Noise gives
-   an ``E`` of about ``47 * sigma`` for a noise of ``sigma`` in I and Q, so
-   the check serves only where THRESHOLD lies well above that.
+   The pilot score measures whether a packet's pilots follow the loop, and
+   they pass it at 25 or more of 30. For pilot ``k`` (0 to 15),
+   ``c(k) = e >>> 8`` is the top byte of its phase error. The loop update of
+   pilot ``k - 1`` predicts ``p(k) = c(k - 1) - (c(k - 1) >>> KP)``, and the
+   miss ``d(k) = c(k) - p(k)``, taken modulo 256 as -128 to 127, is folded to
+   ``m = d`` for ``d >= 0`` and ``m = -d - 1`` otherwise. Pilots 1 to 15 each
+   add 2, 1, -1 or -2 to the score for ``m`` under 32, 64, 96 and 128, which
+   is a miss within 45, 90, 135 and 180 degrees. In cycle ``S(j) + 773``, the
+   cycle after pilot 15's phase detector has ended, a packet goes on when it
+   is free or its pilots pass the score. Otherwise it is dropped: it writes
+   no soft symbol and is not counted in PKT_COUNT, its symbol buffer is free
+   again from ``S(j) + 775``, DUP_COUNT counts it in ``S(j) + 774``, and the
+   canceller writes its rows ``q`` = 0 to 56 (the last in ``S(j) + 773``, or
+   in ``S(j) + 774`` when port 1 delays it) and none after them. The slot
+   runs to its end as any other, and the dropped packet is the previous
+   packet for the next scan.
+
+   A clean burst scores 28 to 30 with rectangular or shaped chips, from
+   any start within a sample, at any frequency and rate that the
+   hypotheses cover, so it goes on whether or not it is checked, however
+   close to THRESHOLD. A rectangular burst tracked one sample late scores
+   30 as well. For a candidate whose pilots take random phases, a score of
+   25 or more has a probability of 6e-6, but some false candidates hold
+   stretches of pilots in phase and reach the bound more often. These real
+   bursts can be checked and dropped although their data would decode:
+
+   - a burst on the residual of a stronger shaped burst, because the
+     canceller's replica, held over each chip's two samples, leaves about
+     0.43 of a shaped burst's amplitude (0.59 for a start 0.75 of a sample
+     after a sample), which near full scale is as large as a burst 6 dB
+     weaker;
+   - a burst under 5/8 of the reference, in noise that leaves its pilots
+     under about 10 dB each;
+   - a shaped burst tracked about a whole sample after the centre of its
+     chips, whose pilots mix two chips (it scores about 12). The peak rule
+     tracks a shaped burst that late only where something else cuts its
+     first sample's magnitude by 40% or more.
+
+   These false candidates are free of the check and go on:
+
+   - the sidelobes of a burst up to 511 samples before it, found by the
+     search before the burst's own and tracked before the burst;
+   - the sidelobes and data of a burst that was never tracked, because it
+     was lost to a full bank, left at a move or started before the first
+     search's offsets;
+   - the data of a burst that a following search found, where a packet
+     over 5/8 of the reference went on from a later bank before them and
+     lowered the reference.
+
+   The reference model's figures, from ``make pilot-trials``, are in the
+   table. Bursts start in the second to fourth block, where every start
+   is searched.
+
+   .. list-table:: pilot check on the reference model, reset registers
+      :header-rows: 1
+
+      * - runs
+        - bursts found
+        - found bursts dropped
+        - false candidates
+        - false packets
+      * - 570 lone bursts of amplitude 75 to 126, shaped and rectangular,
+          and 40 trains of five shaped bursts of amplitude 75 to 89
+        - 770
+        - 0
+        - 24,496
+        - 9
+      * - 600 pairs of overlapping shaped bursts, the stronger of amplitude
+          40 to 85, the weaker 4 to 7 dB under it and 1 to 2,900 samples
+          later
+        - 1,153
+        - 6 of the 553 weaker ones found
+        - 3,664
+        - 10
+      * - 300 such pairs with the stronger of amplitude 90 to 126
+        - 600
+        - 4 of the 300 weaker ones
+        - 7,357
+        - 0
+      * - 100 runs of three shaped bursts of amplitude 15 to 24 in noise of
+          sigma 15 to 35
+        - 130
+        - 0
+        - 0
+        - 0
 
 Canceller
    For each sample ``n`` of symbol ``k``, the replica is the symbol's

@@ -42,6 +42,9 @@ ROW_FRAME = 8
 PACKET_ROWS = 385
 PACKET_DONE = 3330
 LAST_DROPPED_ROW = 56
+PILOT_WEIGHTS = (2, 1, -1, -2)
+PILOT_PASS = 25
+REFERENCE_ADVANCES = 4
 COUNTER_MAX = 65535
 
 RATE_START = (-3728, -2663, -1598, -533, 533, 1598, 2663, 3728)
@@ -55,6 +58,10 @@ def round_half_away(value):
 def wrap32(value):
     value &= 0xFFFFFFFF
     return value - (1 << 32) if value & 0x80000000 else value
+
+
+def wrap8(value):
+    return ((value + 128) & 0xFF) - 128
 
 
 def sat8(value):
@@ -401,14 +408,23 @@ def cordic_angle(si, sq):
     return cordic_vector(si, sq)[0]
 
 
-def pilot_strength(packet):
-    """Sum over the pilots of the phase detector's x after its last step, each shifted right by 2."""
-    return sum(x >> 2 for x in packet.pilot_x)
+def pilot_score(packet, config):
+    """Sum over pilots 1 to 15 of a weight for how far each pilot's phase error lies from the loop's prediction."""
+    score = 0
+    predicted = None
+    for error in packet.errors[:PILOT_SYMBOLS]:
+        coarse = error >> 8
+        if predicted is not None:
+            miss = wrap8(coarse - predicted)
+            folded = miss if miss >= 0 else -miss - 1
+            score += PILOT_WEIGHTS[folded >> 5]
+        predicted = wrap8(coarse - (coarse >> config.kp))
+    return score
 
 
-def pilots_hold(packet, threshold):
-    """A packet goes on when its pilot strength is over THRESHOLD."""
-    return pilot_strength(packet) > threshold
+def exempt(candidate, reference):
+    """A candidate over 5/8 of the reference is stronger than any sidelobe or data correlation of that packet."""
+    return candidate.magnitude > (reference >> 1) + (reference >> 3)
 
 
 def phase_error(angle, pilot):
@@ -442,7 +458,6 @@ class Packet:
     soft: list = field(default_factory=list)
     sums: list = field(default_factory=list)
     errors: list = field(default_factory=list)
-    pilot_x: list = field(default_factory=list)
     phases: object = None
 
 
@@ -475,10 +490,8 @@ def track(window_i, window_q, candidate, config):
 
         if n % SAMPLES_PER_SYMBOL == SAMPLES_PER_SYMBOL - 1:
             k = n // SAMPLES_PER_SYMBOL
-            angle, x = cordic_vector(si, sq)
+            angle = cordic_angle(si, sq)
             error = phase_error(angle, k < PILOT_SYMBOLS)
-            if k < PILOT_SYMBOLS:
-                packet.pilot_x.append(x)
             packet.sums.append((si, sq))
             packet.errors.append(error)
             if k >= PILOT_SYMBOLS:
@@ -639,6 +652,8 @@ class Receiver:
         self.last_search_move = None
         self.advances = []
         self.packets = []
+        self.reference = 0
+        self.reference_age = REFERENCE_ADVANCES
 
     def move(self, block_i, block_q, last=False):
         self.counters.add("moves", 1)
@@ -654,6 +669,10 @@ class Receiver:
         self.window_q = np.concatenate([self.window_q[BLOCK:], np.asarray(block_q, dtype=np.int64)])
 
         searching = bool(self.config.enable) and m >= 4
+        # a burst's sidelobes and data reach its own search and the three after it, so the reference holds
+        # through the advance in which it was set and the three after it, counted by search starts
+        if searching:
+            self.reference_age = min(self.reference_age + 1, REFERENCE_ADVANCES)
         history = RowHistory(self.window_i, self.window_q, searching, self.config.span, self.config.sweeps)
 
         search_finish = search_finish_cycle(self.config.span, self.config.sweeps) if searching else 0
@@ -694,6 +713,7 @@ class Receiver:
         # search races the move, and the case generator refuses such a case
         bank, valid = tracked_bank
         previous = None
+        coherent_gone_on = False
         j = 0
         while True:
             slot_start = SLOT_START + SLOT_CYCLES * j
@@ -712,7 +732,10 @@ class Receiver:
             packet.move = advance.move
             previous = candidate
             j += 1
-            if not pilots_hold(packet, self.config.threshold):
+            reference = self.reference if self.reference_age < REFERENCE_ADVANCES else 0
+            free = exempt(candidate, reference)
+            coherent = pilot_score(packet, self.config) >= PILOT_PASS
+            if not (free or coherent):
                 # dropped at its pilots: no symbols, and no row written after the decision
                 packet.collisions = cancel(self.window_i, self.window_q, history, packet, slot_start,
                                            LAST_DROPPED_ROW)
@@ -725,6 +748,15 @@ class Receiver:
             advance.tracked.append(packet)
             self.packets.append(packet)
             self.counters.add("packets", 1)
+            # the reference follows packets that go on free of the check until one with coherent pilots has
+            # gone on in this advance, so a series of candidates over noise keeps going on; a packet with
+            # coherent pilots renews it, at least at its own magnitude
+            if free and not coherent_gone_on:
+                reference = candidate.magnitude
+            if free and not coherent_gone_on or coherent:
+                self.reference = max(reference, candidate.magnitude)
+                self.reference_age = 0
+            coherent_gone_on = coherent_gone_on or coherent
             if self.clear_after_packet == len(self.packets) - 1:
                 self.clear_counters(advance.move, slot_start + PACKET_DONE, search_finish)
 

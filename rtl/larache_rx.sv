@@ -507,7 +507,6 @@ module larache_rx #(
     .packet_done        (packet_done),
     .packet_drop        (packet_drop),
     .packet_buffer      (packet_buffer),
-    .cfg_threshold      (cfg_threshold),
     .cfg_kp             (cfg_kp),
     .cfg_kf             (cfg_kf),
     .cfg_kr             (cfg_kr),

@@ -34,7 +34,6 @@ module tracker (
   output logic [1:0]          packet_buffer,
 
   // configuration
-  input  logic [15:0]         cfg_threshold,
   input  logic [3:0]          cfg_kp,
   input  logic [3:0]          cfg_kf,
   input  logic [3:0]          cfg_kr,
@@ -547,6 +546,7 @@ module tracker (
   logic [1:0] vector_pass;
   logic       vector_done;
   logic       vector_pilot;
+  logic       vector_first_pilot;
   logic       vector_last_pilot;
   logic       vector_final;
 
@@ -580,6 +580,7 @@ module tracker (
       vector.y <= sum_negative ? -15'(sum_q) : 15'(sum_q);
       vector.angle <= sum_negative ? 16'h8000 : 16'h0000;
       vector_pilot <= mix_symbol < 7'd16;
+      vector_first_pilot <= mix_symbol == 7'd0;
       vector_last_pilot <= mix_symbol == 7'd15;
       vector_final <= mix_symbol == 7'd95;
     end else if (vector_busy) begin
@@ -630,22 +631,91 @@ module tracker (
   end
 
   // pilot check
-  // The pilot strength sums x >> 2 after the last vectoring step of each pilot (x stays within
-  // 13,415, so the sum within 53,648). In the cycle after pilot 15 the packet is dropped unless
-  // its strength is over THRESHOLD: a candidate made from a stronger burst's sidelobes or data
-  // finds little of its own preamble once that burst is cancelled.
-  logic [15:0] pilot_strength;
-  logic        pilot_last;
+  // A candidate of at most 5/8 of the reference could be a stronger packet's sidelobe or data
+  // correlation, whose pilots do not follow the loop. From pilot 1 on, each pilot scores how far the
+  // top byte of its phase error lies from what the loop update of the pilot before predicts, and such
+  // a packet is dropped in the cycle after pilot 15 unless the score reaches 25 of 30.
+  logic signed [7:0] pilot_coarse;
+  logic signed [7:0] pilot_predicted;
+  logic signed [7:0] pilot_miss;
+  logic        [6:0] pilot_folded;
+  logic signed [5:0] pilot_weight;
+  logic signed [5:0] pilot_score;
+  logic              pilot_coherent;
+  logic              pilot_last;
+  logic [14:0]       reference;
+  logic [2:0]        reference_age;
+  logic [14:0]       reference_share;
+  logic              packet_exempt;
+  logic              coherent_valid;
+  logic              coherent_bank;
+  logic              packet_on;
+  logic              packet_free_lead;
+
+  assign pilot_coarse = phase_error[15:8];
+  assign pilot_miss = pilot_coarse - pilot_predicted;
+  assign pilot_folded = pilot_miss[7] ? ~pilot_miss[6:0] : pilot_miss[6:0];
+
+  always_comb begin
+    case (pilot_folded[6:5])
+      2'd0: pilot_weight = 6'sd2;
+      2'd1: pilot_weight = 6'sd1;
+      2'd2: pilot_weight = -6'sd1;
+      default: pilot_weight = -6'sd2;
+    endcase
+  end
 
   always_ff @(posedge clk_track) begin
     if (choose)
-      pilot_strength <= '0;
-    else if (vector_done && vector_pilot)
-      pilot_strength <= pilot_strength + {3'd0, vector.x[14:2]};
+      pilot_score <= '0;
+    else if (vector_done && vector_pilot && !vector_first_pilot)
+      pilot_score <= pilot_score + pilot_weight;
+    if (vector_done && vector_pilot)
+      pilot_predicted <= pilot_coarse - phase_step[31:24];
+  end
+
+  // A burst's sidelobes and data reach its own search and the three after it, so the reference holds
+  // through the advance in which it was set and the three after it, counted by search starts.
+  assign reference_share = reference_age[2] ? 15'd0 : {1'b0, reference[14:1]} + {3'd0, reference[14:3]};
+
+  always_ff @(posedge clk_track) begin
+    if (choose)
+      packet_exempt <= best_word[31:17] > reference_share;
   end
 
   assign pilot_decide = pilot_last;
-  assign pilot_weak = pilot_strength <= cfg_threshold;
+  assign pilot_coherent = pilot_score >= 6'sd25;
+  assign pilot_weak = !packet_exempt && !pilot_coherent;
+  assign packet_on = pilot_decide && !pilot_weak;
+  assign packet_free_lead = packet_exempt && !(coherent_valid && coherent_bank == scan_bank);
+
+  // The reference follows the packets that go on free of the check, until one with coherent pilots has
+  // gone on from the bank, so a series of candidates over noise keeps going on. A packet with coherent
+  // pilots renews it, at least at its own magnitude.
+  always_ff @(posedge clk_track or negedge rst_n) begin
+    if (!rst_n) begin
+      reference <= '0;
+      reference_age <= 3'd4;
+      coherent_valid <= 1'b0;
+      coherent_bank <= 1'b0;
+    end else begin
+      if (packet_on && packet_free_lead) begin
+        reference <= previous_magnitude;
+        reference_age <= 3'd0;
+      end else if (packet_on && pilot_coherent) begin
+        reference <= (reference_age[2] || previous_magnitude > reference) ? previous_magnitude : reference;
+        reference_age <= 3'd0;
+      end else if (bank_clear && !reference_age[2]) begin
+        reference_age <= reference_age + 3'd1;
+      end
+      if (packet_on && pilot_coherent) begin
+        coherent_valid <= 1'b1;
+        coherent_bank <= scan_bank;
+      end else if (bank_clear && bank_clear_index == coherent_bank) begin
+        coherent_valid <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from model.bursts import Burst, make_samples, soft_to_symbol  # noqa: E402
 from model.larache_model import (  # noqa: E402
     BLOCK, COUNTER_MAX, Candidate, Config, Oscillator, PILOT_CHIPS, PREAMBLE, Packet, Receiver, cordic_angle,
-    cordic_vector, counter_step, phase_counts, phase_error, pilot_strength, pilots_hold, search_read_row,
+    PILOT_PASS, cordic_vector, counter_step, exempt, phase_counts, phase_error, pilot_score, search_read_row,
     slip_after_clear, track,
 )
 
@@ -58,35 +58,75 @@ def test_cordic_vector_length():
         assert abs(x - gain * math.hypot(si, sq)) < 4
 
 
-def pilot_packet(pilot_x):
-    return Packet(Candidate(3000, 0, 3, 500), 500, pilot_x=list(pilot_x))
+def pilot_packet(errors):
+    return Packet(Candidate(3000, 0, 3, 500), 500, errors=list(errors))
 
 
-def test_pilot_strength_shifts_each_pilot():
-    assert pilot_strength(pilot_packet([3] * 16)) == 0
-    assert pilot_strength(pilot_packet([7] * 16)) == 16
-    assert pilot_strength(pilot_packet(range(16))) == sum(x >> 2 for x in range(16))
+def coarse_errors(coarse):
+    return [value * 256 for value in coarse]
 
 
-def test_pilots_hold_only_over_threshold():
-    at_threshold = pilot_packet([512] * 16)
-    one_over = pilot_packet([516] + [512] * 15)
-    assert pilot_strength(at_threshold) == 0x800
-    assert pilot_strength(one_over) == 0x801
-    assert not pilots_hold(at_threshold, 0x800)
-    assert pilots_hold(one_over, 0x800)
-    assert pilots_hold(at_threshold, 0x7FF)
-    assert not pilots_hold(pilot_packet([0] * 16), 0)
+def test_pilot_score_weights():
+    config = Config()
+    # errors that halve each symbol as the loop at KP = 1 predicts
+    halving = [96, 48, 24, 12, 6, 3, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0]
+    assert pilot_score(pilot_packet(coarse_errors(halving)), config) == 30
+
+    # one pilot off the prediction by 31, 32, 64, 96 and 127, counted from pilot 8 (prediction 0)
+    for miss, weight in ((31, 2), (-32, 2), (32, 1), (-33, 1), (63, 1), (64, -1), (95, -1), (96, -2), (-128, -2)):
+        errors = [0] * 16
+        errors[8] = miss
+        # pilot 9 is then predicted at miss - (miss >> 1) and measured at 0
+        follow = -(miss - (miss >> 1))
+        follow_weight = (2, 1, -1, -2)[(follow if follow >= 0 else -follow - 1) >> 5]
+        assert pilot_score(pilot_packet(coarse_errors(errors)), config) == 26 + weight + follow_weight
+
+    # the low eight bits of an error do not count, and the miss wraps at a half turn
+    assert pilot_score(pilot_packet([255] * 16), config) == 30
+    # pilot 1 misses by -128 (-2), pilot 2 is then predicted at -64 and misses by 64 (-1)
+    assert pilot_score(pilot_packet(coarse_errors([0, -128] + [0] * 14)), config) == 26 - 2 - 1
 
 
-def test_pilot_strength_of_clean_bursts():
-    # about 209 A with rectangular chips and 157 A with shaped ones
-    for rectangular, per_amplitude in ((True, 209), (False, 157)):
-        burst = Burst(start=100, frequency=600, rate=0, amplitude=40, phase=0.3, rectangular=rectangular)
-        samples_i, samples_q = make_samples([burst], 4096, 0.0, 4)
-        packet = track(samples_i, samples_q, Candidate(1000, 3, 2, 100), Config(loop_gains=GAINS))
-        assert len(packet.pilot_x) == 16
-        assert abs(pilot_strength(packet) - per_amplitude * 40) < 0.02 * per_amplitude * 40
+def test_pilot_score_follows_kp():
+    # each error is the one before less its quarter, as the loop at KP = 2 predicts
+    errors = coarse_errors([127, 96, 72, 54, 41, 31, 24, 18, 14, 11, 9, 7, 6, 5, 4, 3])
+    assert pilot_score(pilot_packet(errors), Config(loop_gains=0x040E0902)) == 30
+    assert pilot_score(pilot_packet(errors), Config(loop_gains=0x040E0901)) < 30
+
+
+def test_pilot_bound_is_25():
+    config = Config()
+    # a pilot 40 off a prediction of 0 loses one point, and the next, predicted at 20, none
+    five_short = [0] * 16
+    for k in (1, 4, 7, 10, 13):
+        five_short[k] = 40
+    assert pilot_score(pilot_packet(coarse_errors(five_short)), config) == 25 == PILOT_PASS
+    six_short = list(five_short)
+    six_short[15] = 40
+    assert pilot_score(pilot_packet(coarse_errors(six_short)), config) == 24
+
+
+def test_exempt_over_five_eighths():
+    reference = 4000
+    assert not exempt(Candidate(2500, 0, 3, 500), reference)
+    assert exempt(Candidate(2501, 0, 3, 500), reference)
+    # halves and eighths drop their low bits: 4,007 gives 2,003 + 500
+    assert not exempt(Candidate(2500, 0, 3, 500), 4007)
+    assert exempt(Candidate(1, 0, 3, 500), 0)
+
+
+def test_pilot_score_of_clean_bursts():
+    # rectangular and shaped chips, from any start within a sample, at any phase
+    config = Config(loop_gains=GAINS)
+    for rectangular, starts in ((True, (100, 101)), (False, (100.0, 100.3, 100.75, 100.9))):
+        for start in starts:
+            for phase in (0.3, 2.9, 5.5):
+                burst = Burst(start=start, frequency=600, rate=-400, amplitude=40, phase=phase,
+                              rectangular=rectangular)
+                samples_i, samples_q = make_samples([burst], 4096, 0.0, 4)
+                offset = int(round(start)) if rectangular else int(start + 0.5)
+                packet = track(samples_i, samples_q, Candidate(1000, 2, 2, offset), config)
+                assert pilot_score(packet, config) >= 29
 
 
 def test_lone_strong_burst_gives_one_packet():
@@ -106,16 +146,55 @@ def test_lone_strong_burst_gives_one_packet():
     packet = receiver.packets[0]
     assert (packet.move, packet.start) == (5, 500)
     assert [soft_to_symbol(*soft) for soft in packet.soft] == burst.symbols
-    assert abs(pilot_strength(packet) - 209 * 80) < 0.02 * 209 * 80
+    assert pilot_score(packet, config) == 30
 
     dropped = [(advance.move, BLOCK * (advance.move - 4) + packet.start)
                for advance in receiver.advances for packet in advance.dropped]
     assert len(dropped) == 20
     assert all(1692 <= start <= 2044 for move, start in dropped if move == 5)
     assert [start for move, start in dropped if move == 6] == [2056]
-    assert all(not pilots_hold(packet, config.threshold) for advance in receiver.advances
+    assert all(pilot_score(packet, config) < PILOT_PASS for advance in receiver.advances
                for packet in advance.dropped)
     assert receiver.counters.as_list() == [1, 42, 0, 0, 41, 6]
+
+
+def shaped_burst(start, amplitude, frequency, rate, phase, digits):
+    return Burst(start=start, frequency=frequency, rate=rate, amplitude=amplitude, phase=phase,
+                 symbols=[int(d) for d in digits], corners=True, phase_origin=256)
+
+
+def test_strong_shaped_burst_gives_one_packet():
+    # reset registers; without the pilot score two of its sidelobe candidates went on as packets
+    burst = shaped_burst(1360.7653, 75.3127, 2248.634, -645.012, 1.341857,
+                         "10220221311112323331303312000001211221232311022011022200302020111301322332320130")
+    samples_i, samples_q = make_samples([burst], 6 * BLOCK, 0.0, 1)
+    assert max(np.abs(samples_i).max(), np.abs(samples_q).max()) <= 127
+
+    config = Config()
+    receiver = Receiver(config).run(samples_i, samples_q)
+    first = receiver.advances[3].search.bank[0]
+    assert (first.offset + 1024, first.bin, first.magnitude) == (1361, 6, 7956)
+    assert len(receiver.packets) == 1
+    packet = receiver.packets[0]
+    assert (packet.move, packet.start) == (5, 337)
+    assert [soft_to_symbol(*soft) for soft in packet.soft] == burst.symbols
+    dropped = [packet for advance in receiver.advances for packet in advance.dropped]
+    assert len(dropped) == 10
+    assert receiver.counters.as_list() == [1, 22, 0, 0, 21, 6]
+
+
+def test_weak_shaped_burst_keeps_its_packet():
+    # its pilot strength was under THRESHOLD, so the check before the pilot score dropped it
+    burst = shaped_burst(5617.7017, 16.0125, -393.058, -835.512, 5.777894,
+                         "11032110033312033132223223113112321100112221020331321202331333132123100012033112")
+    samples_i, samples_q = make_samples([burst], 20 * BLOCK, 0.0, 1)
+    receiver = Receiver(Config()).run(samples_i, samples_q)
+    first = receiver.advances[7].search.bank[0]
+    assert (first.offset + 1024, first.bin, first.hypothesis, first.magnitude) == (1522, 15, 0, 2079)
+    assert len(receiver.packets) == 1
+    packet = receiver.packets[0]
+    assert (packet.move, packet.start) == (9, 498)
+    assert [soft_to_symbol(*soft) for soft in packet.soft] == burst.symbols
 
 
 def test_phase_error():
