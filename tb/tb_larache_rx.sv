@@ -114,6 +114,7 @@ module tb_larache_rx;
   int case_span;
   int search_fast;
   int case_budget;
+  int case_slots;
   int clear_after_packet;
   bit clear_done;
   logic [15:0] clear_counter [6];
@@ -1080,6 +1081,8 @@ module tb_larache_rx;
     end
     block_count = int'(config_mem[11][31:0]);
     case_packets = symbol_count / PACKET;
+    // every DUP_COUNT event can be a dropped packet, which holds its slot to the end
+    case_slots = case_packets + int'(expect_counter[4]);
     if (sample_count <= 0 || sample_count >= MAX_SAMPLES || symbol_count < 0 || symbol_count >= MAX_SYMBOLS
         || block_count <= 0 || block_count > MAX_BLOCKS || symbol_count % PACKET != 0) begin
       fail($sformatf("%s: counts out of range (samples %0d, symbols %0d, blocks %0d)", case_dir, sample_count,
@@ -1105,8 +1108,7 @@ module tb_larache_rx;
     case_span = (cfg_search_span[10:0] == 0 || cfg_search_span[10:0] > 1024) ? 1024 : int'(cfg_search_span[10:0]);
     // three sweeps cover 3 lanes, which bounds the 4-lane schedule
     search_fast = 3 * (case_span + 2) * 160 + 2048;
-    case_budget = block_count * (4 * BLOCK + search_fast) + (case_packets + 2) * 2 * SLOT_FAST
-                  + 200000;
+    case_budget = block_count * (4 * BLOCK + search_fast) + (case_slots + 2) * 2 * SLOT_FAST + 200000;
     note($sformatf("case %s: %0d samples, %0d blocks, %0d symbols, span %0d, threshold 0x%0x, gains 0x%08x",
                    case_dir, sample_count, block_count, symbol_count, case_span, cfg_threshold, cfg_loop_gains));
   endtask
@@ -1203,7 +1205,7 @@ module tb_larache_rx;
     deadline = fast_cycle + case_budget;
     exact = 1;
     start_source(sample_count, 0, 1);
-    while (sample_index < sample_count || symbol_index < symbol_count) begin
+    while (sample_index < sample_count || symbol_index < symbol_count || (clear_after_packet >= 0 && !clear_done)) begin
       if (poll) begin
         poll_moves();
       end else begin
@@ -1213,12 +1215,15 @@ module tb_larache_rx;
         clear_between_slots();
       end
       if (fast_cycle > deadline) begin
+        if (clear_after_packet >= 0 && !clear_done) begin
+          fail($sformatf("case %s: the clear was never written, %0d packets done", case_dir, packets_done));
+        end
         fail($sformatf("case %s stalled: %0d of %0d samples taken, %0d of %0d symbols received", case_dir, sample_index,
                        sample_count, symbol_index, symbol_count));
         finish_bench();
       end
     end
-    check_case_counters(3 * search_fast + 8 * SLOT_FAST + 20000);
+    check_case_counters(3 * search_fast + (8 + case_slots) * SLOT_FAST + 20000);
     if (symbol_index != symbol_count) begin
       fail($sformatf("%0d symbols received, expected %0d", symbol_index, symbol_count));
     end
@@ -1285,9 +1290,23 @@ module tb_larache_rx;
     end
   endtask
 
+  // a further case on the same power-up, from an rst_n that empties the receiver
+  task automatic further_case(input string dir);
+    source_on = 0;
+    load_case(dir);
+    watchdog_limit = fast_cycle + 2 * case_budget + 400000;
+    program_case_config();
+    wait_config_idle({"configuration of ", dir});
+    pulse_rst_n(16, random_range(0, 3));
+    wait_running({"receiver not running before ", dir});
+    check_case_config();
+    run_exact_case(0);
+    check_status_clean();
+  endtask
+
   // tests
   task automatic test_case();
-    string second;
+    string further;
 
     load_case_plusarg("case");
     watchdog_limit = fast_cycle + 2 * case_budget + 400000;
@@ -1296,18 +1315,11 @@ module tb_larache_rx;
     run_exact_case(0);
     check_status_clean();
 
-    // a second case on the same power-up, from an rst_n that empties the receiver
-    if ($value$plusargs("second_case=%s", second)) begin
-      source_on = 0;
-      load_case(second);
-      watchdog_limit = fast_cycle + 2 * case_budget + 400000;
-      program_case_config();
-      wait_config_idle("configuration of the second case");
-      pulse_rst_n(16, random_range(0, 3));
-      wait_running("receiver not running before the second case");
-      check_case_config();
-      run_exact_case(0);
-      check_status_clean();
+    if ($value$plusargs("second_case=%s", further)) begin
+      further_case(further);
+    end
+    if ($value$plusargs("third_case=%s", further)) begin
+      further_case(further);
     end
   endtask
 
@@ -2479,8 +2491,18 @@ module tb_larache_rx;
     apb_write(ADDR_SEARCH_SPAN, 32'h2);
     apb_write(ADDR_CTRL, 32'h1);
     wait_config_idle("sweep configuration");
+
+    // Noise candidates after the case's burst are dropped at their pilots, so only the burst can fill the
+    // buffers. It starts at window offset 1,030, so the source is rotated by five samples to bring it to 1,025,
+    // inside the span of 2, once in every pass of the source.
+    for (int i = 0; i < 5; i++) begin
+      sample_mem[sample_count + i] = sample_mem[i];
+    end
+    for (int i = 0; i < sample_count; i++) begin
+      sample_mem[i] = sample_mem[i + 5];
+    end
     start_source(MAX_SAMPLES, 1, 0);
-    deadline = fast_cycle + 8 * 4 * BLOCK + 4 * SLOT_FAST;
+    deadline = fast_cycle + 4 * block_count * (4 * BLOCK + 2 * SLOT_FAST);
     forever begin
       wait_fast(2000);
       read_counters();
