@@ -721,10 +721,8 @@ data.
        check); 51 of 989 false shaped candidates pass, and 0 of 1,113
        rectangular ones.
      - serious
-     - Open. The specification states that strong shaped bursts still give
-       packets from their sidelobes and data. Meeting the rule for them
-       needs a replica that follows the chip shape, a canceller change
-       outside this correction.
+     - Superseded by the pilot score, which judges the pilots' phase
+       against the loop instead of their strength (Pilot score review).
      - none
    * - PC-02
      - The text claimed that every burst whose candidate is over THRESHOLD
@@ -734,9 +732,8 @@ data.
        THRESHOLD were dropped (0 of 116 at random fractions). A burst tracked
        one sample late gives E of about 104A (rectangular) or 54A (shaped).
      - serious
-     - The specification gives both exceptions with these figures. The
-       bound stays at THRESHOLD, since 7/8 of it let 72 false shaped
-       candidates pass instead of 51.
+     - Superseded by the pilot score, which no longer takes THRESHOLD
+       (Pilot score review).
      - the model tests of the pilot strength
    * - PC-03
      - A slot dropped at its pilots after an advance's last packet, starting
@@ -754,8 +751,8 @@ data.
        burst is lost and its candidates pass (THRESHOLD 0x100 with
        amplitude 25: 904 packets, the burst's own lost in 3 of 3 runs).
      - moderate
-     - The specification gives the noise floor and widens the exception to
-       a stronger burst lost to a full bank or left at a move.
+     - Superseded: the pilot score drops candidates of noise at any
+       THRESHOLD (Pilot score review). A full bank still loses the burst.
      - none
    * - PC-05
      - A dropped candidate still takes a whole slot, and the false
@@ -770,8 +767,8 @@ data.
      - The interface did not say that THRESHOLD also bounds the pilot check,
        nor what a THRESHOLD write during a slot does.
      - moderate
-     - The THRESHOLD register, the configuration transfer and the shared
-       resources name the check and its cycle.
+     - Superseded: the pilot score takes no THRESHOLD, and the interface
+       says so.
      - none (the model cannot change THRESHOLD within a run)
    * - PC-07
      - Wording: the canceller paragraph called a dropped packet not
@@ -789,7 +786,10 @@ data.
        write, a drop before a slot that waits for a buffer, or a THRESHOLD
        near E.
      - minor
-     - Open, listed in the README.
+     - Open in part: the shaped_lone, weak_shaped and shaped_full_scale
+       cases drop packets of shaped bursts at their pilots, and THRESHOLD
+       no longer enters the check. A delayed row-56 write and a drop before
+       a slot that waits for a buffer are still not run (README).
      - none
 
 The cases below were worked through and found safe: the sizes of x(k)
@@ -806,6 +806,164 @@ of amplitude 125 without corner data (none of 111 and 122 false candidates
 kept); KP of 1, 3 and 6 on a rectangular burst of amplitude 90 (no false
 packet); and the 40-burst dense overlap of the model tests, where the 6
 candidates dropped were undecodable before the check.
+
+Pilot score review
+------------------
+
+The pilot score replaced the pilot strength after the strength was shown to
+pass false candidates on the residual of shaped bursts (PC-01) and to drop
+real bursts near THRESHOLD (PC-02). Its text in the specification's
+Tracking section, its table, and the THRESHOLD row and configuration
+transfer of the interface were read against the requirements and worked
+through the reference model, and the tracker's pilot check was read against
+the text. The cases were lone bursts of amplitude 75 to 126 (shaped,
+rectangular, with and without corner data, in window 4 and starting up to
+511 samples into window 5), trains of five, 900 overlapping pairs 4 to 7 dB
+apart with the stronger burst up to amplitude 126, bursts in noise of sigma
+15 to 35, bursts tracked a sample late, and LOOP_GAINS with KP 0 to 4, KF 7
+to 11 and KR 12 and 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PS-01
+     - A weaker burst under a stronger shaped one is dropped although its
+       data decode: burst A at 1,836.9286, 1,233.41 Hz, 315.92 Hz/s,
+       amplitude 123.876, phase 4.646601, and burst B at 2,078.9728,
+       1,426.12 Hz, -438.12 Hz/s, amplitude 64.989 (5.6 dB under), phase
+       4.749598, no noise. B is found in bin 4 at magnitude 5,937, tracked
+       on A's residual, scores 6 and is dropped, while all 80 of its data
+       symbols come out right. Of 599 such weaker bursts found with the
+       stronger one at amplitude 90 to 126, 6 were dropped, 5 of them
+       decodable.
+     - serious
+     - Open. The residual of a shaped burst, about 0.43 of its amplitude,
+       disturbs the weaker burst's pilots while the loop pulls in. Scoring
+       only the later pilots dropped more real bursts (35 and 94 of 903,
+       against 24). A replica that follows the chip shape would mend it,
+       but it would change the packets of every case with overlapping
+       shaped bursts. The specification lists the exception.
+     - the table's pair rows (make pilot-trials)
+   * - PS-02
+     - A burst in noise is dropped although its data decode with 4 errors
+       in 80: three bursts in noise of sigma 31.70, the one at 2,156.1264
+       (649.78 Hz, 162.07 Hz/s, amplitude 20.399) scores 24. Over 120 such
+       runs 20 of 154 bursts found were dropped.
+     - serious
+     - Mended in part: the gated check below leaves a burst free unless it
+       is under 5/8 of a packet that went on before it, and the noise row
+       of the table drops none. A checked burst in such noise can still be
+       dropped (specification, Pilot check).
+     - the table's noise row
+   * - PS-03
+     - The full_bank and second_bank folders no longer matched the model,
+       and second_bank's clear after packet 2 had no packet 2 left, since
+       its noise packets are now dropped.
+     - serious
+     - The gated check below keeps second_bank's noise packets, so that
+       case, its clear after packet 2 included, stays as it was. full_bank
+       is written again by the model.
+     - the full_bank and second_bank runs
+   * - PS-04
+     - The table could not be rerun: it gave no seeds or ranges, and its
+       count of bursts found did not match a run that found every burst.
+     - minor
+     - The table's rows name their ranges, and make pilot-trials runs them
+       with fixed seeds. Bursts that start in the first block are never
+       searched, which the text now says.
+     - make pilot-trials
+   * - PS-05
+     - The integration notes, the README, rows PC-01 to PC-08 and a test
+       comment still described the pilot strength.
+     - minor
+     - Rewritten for the score.
+     - none
+   * - PS-06
+     - The text said that a burst's own pilots follow the loop whatever its
+       chip shape, start and strength, and then that a shaped burst tracked
+       a whole sample late scores about 12.
+     - minor
+     - The exceptions stand in one list.
+     - none
+
+The cases below were worked through and found safe: text, model and RTL
+agree bit for bit on the prediction, wrap, fold, weights and bound; the
+decision falls in ``S(j) + 773``, with pilot 15 taken in ``S(j) + 772``; a
+score of 25 or more for random pilots has a probability of 6.29e-6; clean
+bursts score 30 at the reset gains and at least 27 wherever they decode,
+over KP 0 to 4, KF 7 to 11 and KR 12 and 14; a rectangular burst tracked a
+sample late scores 30; no false packet came from a burst's sidelobes in the
+search before it or from a following search; and every other case folder
+is unchanged by the score. THRESHOLD and SEARCH_SPAN away from their reset
+values, full banks and moves together with drops, and the RTL in
+simulation were not part of this review.
+
+Gated pilot check review
+------------------------
+
+The check then became gated: a packet is checked only when its magnitude
+is at most 5/8 of a reference that follows the packets that go on
+unchecked. The text, the model and the tracker were reviewed again as
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PG-01
+     - False packets still go on: one shaped burst at 1,971.735 of
+       amplitude 85.94 (pilot trials, family lone, seed 204, run 136) sets
+       the reference to 10,612; two advances later a candidate from its
+       data on the canceller's residual, of magnitude 2,138, is checked,
+       scores 25 and goes on. The table counts 9 and 10 such packets, and
+       the text lists the candidates that the gate leaves free.
+     - serious
+     - Open. The score cannot tell these candidates from weak bursts on
+       the same residual. Gating by the span of each stronger packet,
+       a record of the stronger packets' offsets and magnitudes over two
+       banks, would act on exactly the candidates within -511 to +3,071
+       samples of a stronger burst; it was not built.
+     - the table's rows (make pilot-trials)
+   * - PG-02
+     - The reference never lapsed: burst A at 1,500 (500 Hz, amplitude 110)
+       and burst B at 5,396.4 (-900 Hz, 200 Hz/s, amplitude 24), 824
+       samples after A's end, in noise of sigma 30. B is found at magnitude
+       2,092, checked against A's 12,536, scores 24 and is dropped.
+     - serious
+     - The reference holds through its own advance and the three after
+       it, which a burst's sidelobes and data can reach, and counts as 0
+       after them. B now goes on, as without A.
+     - the model at the review's seeds
+   * - PG-03
+     - A weaker burst overlapping a shaped one in the same bank is checked
+       and dropped: a burst at 1,203.787 of amplitude 77.36 and one at
+       1,844.653 of amplitude 36.58, 6.5 dB under (pilot trials, family
+       pair, seed 206, run 59), which scores 13.
+     - serious
+     - Open, as PS-01: the canceller's residual of a shaped burst. The
+       specification lists it.
+     - the table's pair rows
+
+The text, model and tracker agree bit for bit on the gate's arithmetic, the
+score, the reference at reset, its update and the bank flag. The gate is
+decided at the choice, from the reference that the previous slot left, and
+the bank flag is cleared by the bank's clear at the search start, which
+never meets a decision. Every case folder but full_bank regenerates byte
+for byte. Data symbols chosen to correlate with the preamble reached 0.595
+of their burst's magnitude, under 5/8 by a small margin. Not reviewed:
+rst_n in mid-bank, the RTL in simulation, and slots held by a stalled
+sym_ready.
 
 Bench runs
 ----------
@@ -858,7 +1016,9 @@ one port reads a word that the other writes in the same cycle.
      - overload_bank
      - candidates lost to a full bank are counted, and at full rate the
        candidates left at each move are dropped and counted while the
-       packets that come are whole
+       packets that come are whole; then a counter clear swept across a
+       move, once the case's burst, rotated five samples earlier into a
+       search span of 2, has filled the symbol buffers
    * - ``apb``
      -
      - register map, reset values, field masks, apb_pslverr on unmapped
@@ -874,30 +1034,40 @@ one port reads a word that the other writes in the same cycle.
        at a span of 200, whose sidelobes and data give candidates that are
        dropped at their pilots, five packets without a symbol wrong
    * - ``case``
-     - near_pair, then chip_start
+     - near_pair, chip_start, then weak_shaped
      - a burst one sample after a stronger one in another bin, both
        tracked; then a burst with rectangular chips, tracked from its first
        sample, and a weaker one inside it at the last searched offset,
-       whose next offset holds the larger value
+       whose next offset holds the larger value; then a weak shaped burst
+       1.5% over THRESHOLD, tracked from the sample after its start, one
+       packet over 10 blocks at the reset configuration
    * - ``case``
      - window_edges, then boundary_split
      - bursts at window offsets 2,047.5, 1,024, 2,047 and 2,047.5, each
        tracked exactly once; then a burst with rectangular chips at 2,047
-       over consecutive full-span searches, one packet
+       over consecutive full-span searches, one packet; then a shaped burst
+       of amplitude 75 with corner data at the reset configuration, whose
+       21 other candidates are dropped as duplicates or at their pilots, one
+       packet
    * - ``case``
      - leakage, then boundary_flags
      - a strong burst half a bin off centre gives one packet; then a shaped
        burst at 2,047.7 whose hypotheses disagree at the boundary, one
        packet, and a weak one at 2,047.55 of the next window, under
-       THRESHOLD at its first sample, no packet
+       THRESHOLD at its first sample, no packet; then a shaped burst near
+       full scale with corner data, whose other candidates are dropped as
+       duplicates or at their pilots, one packet
    * - ``case``
      - full_bank, then lone_strong
      - a bank of 128 filled over noise, the rest lost and counted, and the
-       whole bank tracked strongest first; then one burst at somewhat over
-       half of full scale at the reset configuration, whose 20 candidates
-       from its sidelobes and data are dropped at their pilots, one packet
+       whole bank scanned strongest first, with every entry but the burst
+       dropped as a duplicate or at its pilots; then one burst at somewhat
+       over half of full scale at the reset configuration, whose 20
+       candidates from its sidelobes and data are dropped at their pilots,
+       one packet
    * - ``case``
      - second_bank, then full_scale
-     - a consecutive search fills the other bank, which is tracked to its
-       last entry; then one burst near full scale at the reset
-       configuration, one packet
+     - a consecutive search fills the other bank, which is scanned to its
+       last entry, and a counter clear written once DUP_COUNT shows the
+       drop of slot 1 after move 6, before the next scan; then one burst
+       near full scale at the reset configuration, one packet
