@@ -39,6 +39,7 @@ write_clock_report $flow_dir/reports/cts_clock.rpt func_ss
 
 # setup at ss where the tree's placement wires break the margin (with every end met, a setup repair
 # still sizes thousands of cells), then hold at ff with margin, chains included
+set_opt_config -spend_slack 0
 if {[worst_slack -max] < $post_cts_setup_margin} {
   repair_timing -setup -setup_margin $post_cts_setup_margin
 }

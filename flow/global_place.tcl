@@ -23,7 +23,9 @@ if {$::env(FLOW_SCAN_STITCH) ne ""} {
 
 # high-fanout nets and slews, then setup with the scan flops in
 estimate_parasitics -placement
-set_opt_config -limit_sizing_area $sizing_area_limit
+# Setup repair here gives slack beyond its margin back for area, since the clock tree and routing
+# stages repair what their wires take with no slack to spend.
+set_opt_config -limit_sizing_area $sizing_area_limit -spend_slack 1
 repair_design
 repair_timing -setup -setup_margin $setup_repair_margin
 

@@ -74,7 +74,7 @@ set min_clock_layer met3
 # At 0.55 the lanes and correlator of the pilot check's netlist spread 150 um further from the
 # peak unit and the hub, and the placement's setup repair sized 10,000 cells for it.
 set place_density 0.60
-set setup_repair_margin 0.2
+set setup_repair_margin 0.3
 # sizing in every repair takes no cell over this many times the area of the one it replaces
 set sizing_area_limit 1.5
 # and2_0 has an npc shape at its cell edge that breaks npc.2 beside decap and other cells
