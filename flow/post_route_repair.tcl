@@ -4,7 +4,7 @@
 # the slew limit at ss on extracted wires gets its driver's next drive strength, or a buffer
 # where the wire makes the slew (the one net over its capacitance limit in the first routed
 # layout was also over the slew limit). A net behind a tie cell, which the timer leaves without
-# an edge, gets a buffer where its routed wire is a detour. Clock sinks over a target lose
+# an edge, gets a buffer where its routed wire is a detour or long. Clock sinks over a target lose
 # balancing delay cells on their path. The resized and new cells alone are legalized, every
 # other cell locked, and the changed nets are routed again, in a second round where the first
 # leaves slow nets.
@@ -133,7 +133,7 @@ proc behind_tie {inst} {
 }
 
 # the load pins of a net behind a tie cell whose routed wire is over the detour ratio times the
-# half perimeter of its pins' box, or nothing
+# half perimeter of its pins' box, or over the constant length, or nothing
 proc constant_detour {net sta_net driver} {
   set wire [$net getWire]
   if {$wire eq "NULL" || ![behind_tie [$driver getInst]]} {
@@ -158,7 +158,9 @@ proc constant_detour {net sta_net driver} {
     set x1 [expr {max($x1, $x)}]
     set y1 [expr {max($y1, $y)}]
   }
-  if {[$wire getLength] <= $::post_route_detour_ratio * max($x1 - $x0 + $y1 - $y0, [$::block getDbUnitsPerMicron])} {
+  set dbu [$::block getDbUnitsPerMicron]
+  if {[$wire getLength] <= $::post_route_detour_ratio * max($x1 - $x0 + $y1 - $y0, $dbu)
+      && [$wire getLength] <= $::post_route_constant_length * $dbu} {
     return {}
   }
   return $loads

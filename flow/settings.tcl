@@ -179,6 +179,9 @@ set post_route_wire_share 0.7
 set post_route_buffer sky130_fd_sc_hd__buf_8
 # a routed wire longer than this many times its pins' span is taken as a detour
 set post_route_detour_ratio 3
+# A net behind a tie cell with more routed wire than this, in um, gets a buffer halfway too: one
+# buf_8 behind a tie drove 2,309 um of straight wire at 1.04 ns of slew as the sign-off judges it.
+set post_route_constant_length 1200
 # clock sinks later than this at ss on extracted wires lose balancing delay cells, one for
 # every tap_delay_removed of lateness; it is release 1.4's insertion aim
 set post_route_clock_target 3.3
