@@ -38,7 +38,10 @@ set_dont_touch [get_cells *.u_cell]
 # spare cells stay as instantiated, each input on its cluster's tie cell
 set_dont_touch [get_cells spare_*]
 
-synthesize -stages $out/stages
+# High effort also builds at medium effort and keeps the better by its estimate of the layout. On
+# the pilot score's RTL it gave 35,366 cells and 2,502,719 um2 with the SRAMs against medium's 37,216
+# and 2,507,714, with the same 9,437 registers.
+synthesize -effort high -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/timing.txt
