@@ -122,7 +122,7 @@ set_output_delay {*}$scan_clock -max 4.07 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]
 # scan_out carries the chains only in shift mode and the top does not read it outside test
 set_false_path -to [get_ports {scan_out[*]}]
-# The head of the pclk chain falls under the 10 ns bound from the core clocks to pclk, which leaves
-# scan_in about 2 ns. That head takes scan_in only in shift mode, where pclk's flops run on clk_fast
-# under the shift budget.
-set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
+# The head of the pclk chain takes scan_in only in shift mode, where pclk's flops run on clk_fast
+# under the shift budget. In func mode the 10 ns bound from the core clocks to pclk would leave that
+# path about 2 ns after scan_in's input delay, so it is bounded at pclk's period instead.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
