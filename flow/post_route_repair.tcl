@@ -6,8 +6,9 @@
 # layout was also over the slew limit). A net behind a tie cell, which the timer leaves without
 # an edge, gets a buffer where its routed wire is a detour or long. Clock sinks over a target lose
 # balancing delay cells on their path. The resized and new cells alone are legalized, every
-# other cell locked, and the changed nets are routed again, in a second round where the first
-# leaves slow nets.
+# other cell locked, and the changed nets are routed again, in further rounds where the first
+# leaves slow nets or late sinks. Setup is judged last, and ends under a margin get sizes and
+# buffers on their paths, routed the same way.
 source $::env(FLOW_SCRIPTS)/settings.tcl
 source $::env(FLOW_SCRIPTS)/layout_reports.tcl
 set_thread_count $layout_threads
@@ -264,32 +265,38 @@ proc delay_cells_above {iterm} {
   return $cells
 }
 
-set late_sinks 0
-set removals [dict create]
-set sink_pins [all_registers -clock_pins]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach name {clk0 clk1} {
-      lappend sink_pins [get_pins [$inst getName]/$name]
+# the clock sinks after the target and the delay cells that they lose, as {count removals}
+proc late_sink_removals {} {
+  upvar #0 block block post_route_clock_target target tap_delay_removed step
+  set late 0
+  set removals [dict create]
+  set sink_pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name {clk0 clk1} {
+        lappend sink_pins [get_pins [$inst getName]/$name]
+      }
     }
   }
+  foreach pin $sink_pins {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6 || $time <= $target} {
+      continue
+    }
+    incr late
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "no database pin for [get_full_name $pin]"
+    }
+    set cells [delay_cells_above $iterm]
+    set wanted [expr {min([llength $cells], int(ceil(($time - $target) / $step)))}]
+    foreach inst [lrange $cells 0 [expr {$wanted - 1}]] {
+      dict set removals [$inst getName] $inst
+    }
+  }
+  return [list $late $removals]
 }
-foreach pin $sink_pins {
-  set time [get_property $pin arrival_max_rise]
-  if {![string is double -strict $time] || abs($time) > 1e6 || $time <= $post_route_clock_target} {
-    continue
-  }
-  incr late_sinks
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    error "no database pin for [get_full_name $pin]"
-  }
-  set cells [delay_cells_above $iterm]
-  set wanted [expr {min([llength $cells], int(ceil(($time - $post_route_clock_target) / $tap_delay_removed)))}]
-  foreach inst [lrange $cells 0 [expr {$wanted - 1}]] {
-    dict set removals [$inst getName] $inst
-  }
-}
+lassign [late_sink_removals] late_sinks removals
 # A register clock pin over the sink limit at ss gets the next size of the clock cell that
 # drives it. The sign-off holds those pins to 150 ps at tt, and a tap that the balancing made
 # smaller can come out over it once routed.
@@ -320,39 +327,45 @@ dict for {name entry} $clock_resized {
 utl::report "post-route repair: [dict size $clock_resized] clock cells a size up for register clock pins over\
   [format %.2f $post_route_sink_slew] ns at ss"
 
-set removed_nets {}
-set moved_pins {}
-dict for {name inst} $removals {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  # the drawn tree is dont_touch for the resizer; the ECO lifts that on what it edits
-  $inst setDoNotTouch 0
-  $input_net setDoNotTouch 0
-  $output_net setDoNotTouch 0
-  foreach iterm [$output_net getITerms] {
-    set load [$iterm getInst]
-    if {$load ne $inst} {
-      set held [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $input_net
-      $load setDoNotTouch $held
-      lappend moved_pins [list [$load getName] [[$iterm getMTerm] getName]]
+# A delay cell goes and its loads join the net ahead of it; the nets to route again are returned.
+proc remove_delay_cells {removals} {
+  upvar #0 block block
+  set removed_nets {}
+  set moved_pins {}
+  dict for {name inst} $removals {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    # the drawn tree is dont_touch for the resizer; the ECO lifts that on what it edits
+    $inst setDoNotTouch 0
+    $input_net setDoNotTouch 0
+    $output_net setDoNotTouch 0
+    foreach iterm [$output_net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst} {
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load setDoNotTouch $held
+        lappend moved_pins [list [$load getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    odb::dbInst_destroy $inst
+    $input_net setDoNotTouch 1
+    odb::dbNet_destroy $output_net
+  }
+  # A chain can lose two cells in a row, so the nets to route again are read from the moved pins
+  # once every removal is done.
+  foreach entry $moved_pins {
+    lassign $entry name term
+    set load [$block findInst $name]
+    if {$load ne "NULL"} {
+      lappend removed_nets [[$load findITerm $term] getNet]
     }
   }
-  odb::dbInst_destroy $inst
-  $input_net setDoNotTouch 1
-  odb::dbNet_destroy $output_net
+  return $removed_nets
 }
-# A chain can lose two cells in a row, so the nets to route again are read from the moved pins
-# once every removal is done.
-foreach entry $moved_pins {
-  lassign $entry name term
-  set load [$block findInst $name]
-  if {$load ne "NULL"} {
-    lappend removed_nets [[$load findITerm $term] getNet]
-  }
-}
+set removed_nets [remove_delay_cells $removals]
 utl::report "post-route repair: $late_sinks clock sinks after [format %.3f $post_route_clock_target] ns at ss,\
   [dict size $removals] delay cells removed"
 
@@ -386,7 +399,7 @@ foreach name [lsort [dict keys $removals]] {
 
 # The resized and new cells alone are legalized, every other cell locked, and the nets that they
 # touch are routed again.
-proc route_changes {resized split removed_nets {diodes {}}} {
+proc route_changes {resized split removed_nets {diodes {}} {setup_margin {}}} {
   upvar #0 db db block block flow_dir flow_dir post_route_buffer post_route_buffer decap_masters decap_masters \
     fill_masters fill_masters min_routing_layer min_routing_layer max_routing_layer max_routing_layer \
     min_clock_layer min_clock_layer layer_adjustments layer_adjustments antenna_diode antenna_diode \
@@ -454,6 +467,31 @@ proc route_changes {resized split removed_nets {diodes {}}} {
     dict set touched $net 1
   }
 
+  # Setup on extracted wires: the failing ends get changes of a few cells at a time, sizes and
+  # buffers alone, and no cell moves; the changed and new cells join the ones to legalize.
+  if {$setup_margin ne ""} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters $inst [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $setup_margin -few_cells -skip_last_gasp -skip_cell_moves \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    foreach inst [$block getInsts] {
+      if {[dict exists $masters $inst] && [dict get $masters $inst] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      dict set moving $inst 1
+      lappend ::setup_changed [list [$inst getName] [expr {[dict exists $masters $inst] ? [dict get $masters $inst] : "new"}] \
+        [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched $net 1
+        }
+      }
+    }
+  }
+
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
@@ -494,22 +532,57 @@ proc route_changes {resized split removed_nets {diodes {}}} {
 route_changes $resized $split $removed_nets
 
 # A buffer's new nets can come out slow again where the router leads them round a crowded
-# area, so the routed result is extracted and judged once more. What a third look finds is
-# reported and left to the sign-off's electrical check.
+# area, and the stage's own changes load the clock nets that they touch, so a sink can pass the
+# target after them: the routed result is extracted and judged once more. What the last look
+# finds is reported and left to the sign-off's checks.
+proc report_late_sinks {report late_sinks removals {action removed}} {
+  puts $report [format "clock sinks after %.3f ns at ss: %d" $::post_route_clock_target $late_sinks]
+  foreach name [lsort [dict keys $removals]] {
+    puts $report "delay cell $action  $name"
+  }
+}
 for {set round 2} {$round <= $post_route_rounds} {incr round} {
   extract_parasitics -ext_model_file $rc_rules(ss) -for_timing
   judge_constraints
   lassign [slow_nets $threshold] resized unmended split
+  lassign [late_sink_removals] late_sinks removals
   if {$round == $post_route_rounds} {
     report_round $report $round $resized $unmended $split left
+    report_late_sinks $report $late_sinks $removals left
     break
   }
   report_round $report $round $resized $unmended $split
-  if {[llength $resized] + [llength $split] == 0} {
+  report_late_sinks $report $late_sinks $removals
+  if {[llength $resized] + [llength $split] + [dict size $removals] == 0} {
     break
   }
-  route_changes $resized $split {}
+  route_changes $resized $split [remove_delay_cells $removals]
 }
+
+# Routing takes more setup slack than the global route's estimate on some paths, and the slew
+# repairs above put buffers on some late ones, so setup is judged on extracted wires at ss, func
+# mode as the sign-off reads it, and the ends under the margin are repaired.
+extract_parasitics -ext_model_file $rc_rules(ss) -for_timing
+read_sdc -mode func $::env(FUNC_SDC)
+set setup_before [worst_slack -max]
+set setup_after $setup_before
+set ::setup_changed {}
+for {set round 1} {$round <= $post_route_setup_rounds && $setup_after < $post_route_setup_margin} {incr round} {
+  puts $report [format "setup round %d at ss, func mode, extracted: worst %.3f ns against the margin of %.3f" $round \
+    $setup_after $post_route_setup_margin]
+  set changed_before [llength $::setup_changed]
+  route_changes {} {} {} {} $post_route_setup_margin
+  foreach entry [lrange $::setup_changed $changed_before end] {
+    puts $report [format "setup  %-24s %-28s %s" {*}$entry]
+  }
+  extract_parasitics -ext_model_file $rc_rules(ss) -for_timing
+  read_sdc -mode func $::env(FUNC_SDC)
+  set setup_after [worst_slack -max]
+}
+puts $report [format "setup at ss, func mode, extracted: worst %.3f ns" $setup_after]
+utl::report "post-route repair: setup [format %.3f $setup_before] ns before and [format %.3f $setup_after] after,\
+  [llength $::setup_changed] cells changed"
+judge_constraints
 
 # The router's antenna check credits a macro input with its driver's diffusion, while the
 # sign-off's gives it none on the upper layers and holds it to the plain side-area ratio. A

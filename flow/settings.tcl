@@ -188,6 +188,10 @@ set post_route_clock_target 3.3
 # register clock pins over this slew at ss on extracted wires get a stronger clock cell; it stands
 # for the sign-off's 150 ps at tt with the routed layouts' ss to tt ratio of about 1.6
 set post_route_sink_slew 0.22
+# setup slack on extracted wires at ss under which the post-route stage repairs setup, in up to so
+# many rounds
+set post_route_setup_margin 0.1
+set post_route_setup_rounds 2
 set tap_delay_removed 0.16
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
