@@ -70,7 +70,12 @@ set spare_masters {
 set pin_positions $::env(FLOW_SCRIPTS)/pin_positions.tcl
 set min_routing_layer met1
 set max_routing_layer met4
-set min_clock_layer met3
+# Clocks route on met2 to met4. With met3 and met4 alone, 33 clock wires filled the centre channel's
+# met4 at its middle, and the router led a spoke from the hub to the peak unit's history gates round
+# bank 1 (1,939 um of wire for a span of 830 um): the 777 sinks behind them came at up to 3.418 ns
+# at ss, every other sink by 3.300. With met2, 13 of the channel's clock wires took met2 and that
+# spoke was 911 um.
+set min_clock_layer met2
 # At 0.55 the lanes and correlator of the pilot check's netlist spread 150 um further from the
 # peak unit and the hub, and the placement's setup repair sized 10,000 cells for it.
 set place_density 0.60
