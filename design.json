@@ -67,9 +67,9 @@
       "+test=phase +case=tests/cases/first_offset +seed=3",
       "+test=overload +case=tests/cases/overload_bank +seed=4",
       "+test=apb +seed=5",
-      "+test=case +case=tests/cases/collision +second_case=tests/cases/strong_train",
+      "+test=case +case=tests/cases/collision +second_case=tests/cases/strong_train +third_case=tests/cases/shaped_lone",
       "+test=case +case=tests/cases/near_pair +second_case=tests/cases/chip_start +third_case=tests/cases/weak_shaped",
-      "+test=case +case=tests/cases/window_edges +second_case=tests/cases/boundary_split +third_case=tests/cases/shaped_lone",
+      "+test=case +case=tests/cases/window_edges +second_case=tests/cases/boundary_split",
       "+test=case +case=tests/cases/leakage +second_case=tests/cases/boundary_flags +third_case=tests/cases/shaped_full_scale",
       "+test=case +case=tests/cases/full_bank +second_case=tests/cases/lone_strong",
       "+test=case +case=tests/cases/second_bank +second_case=tests/cases/full_scale"

@@ -1028,11 +1028,14 @@ one port reads a word that the other writes in the same cycle.
        and reads of LOOP_GAINS and STATUS held through presetn, which
        return the reset value and RUNNING 0 with CONFIG_BUSY 1
    * - ``case``
-     - collision, then strong_train
+     - collision, strong_train, then shaped_lone
      - a search that reads rows while the canceller writes them, with
        same-cycle collisions on one row; then five strong bursts in a row
        at a span of 200, whose sidelobes and data give candidates that are
-       dropped at their pilots, five packets without a symbol wrong
+       dropped at their pilots, five packets without a symbol wrong; then a
+       shaped burst of amplitude 75 with corner data at the reset
+       configuration, whose 21 other candidates are dropped as duplicates
+       or at their pilots, one packet
    * - ``case``
      - near_pair, chip_start, then weak_shaped
      - a burst one sample after a stronger one in another bin, both
@@ -1045,10 +1048,7 @@ one port reads a word that the other writes in the same cycle.
      - window_edges, then boundary_split
      - bursts at window offsets 2,047.5, 1,024, 2,047 and 2,047.5, each
        tracked exactly once; then a burst with rectangular chips at 2,047
-       over consecutive full-span searches, one packet; then a shaped burst
-       of amplitude 75 with corner data at the reset configuration, whose
-       21 other candidates are dropped as duplicates or at their pilots, one
-       packet
+       over consecutive full-span searches, one packet
    * - ``case``
      - leakage, then boundary_flags
      - a strong burst half a bin off centre gives one packet; then a shaped
