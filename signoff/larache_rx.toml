@@ -1,9 +1,11 @@
 include = "signoff/larache_rx.limits.toml"
 design = "design.json"
-# The gate-level runs of the final netlist take up to about 20 minutes for the window_edges case
-# with boundary_split behind it, the tools' own limit, while the sign-off's other checks share
-# the machine; one of them gave no verdict in time in a whole run. Every time-out is doubled.
-patience = 2
+# The gate-level runs of the final netlist take about 35 s of the simulator's wall time per simulated
+# ms when they run alone, and the longest bench runs simulate 32 to 34 ms, about 20 minutes, the
+# gate-level check's time-out at a patience of 2. With the sign-off's other checks on the machine,
+# a 34-ms run gave no verdict in time at a patience of 1 and a 47-ms run at 2. Every time-out is
+# tripled.
+patience = 3
 
 [files]
 synth = "build/synth/larache_rx.v"
