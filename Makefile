@@ -122,10 +122,10 @@ $(EQUIV_PLACED_DIR)/equiv.pass: $(EQUIV_PLACED_DIR)/inputs.sha256
 	$(call equiv_check,$(EQUIV_PLACED_DIR))
 	touch $@
 
-# The placed netlist with one NAND of the APB read mux turned into a NOR must be found unequal,
-# with the difference at the read data, not refused or left open.
+# The placed netlist with one AND-OR cell of the APB read mux turned into an OR-AND must be found
+# unequal, with the difference at the read data, not refused or left open.
 EQUIV_BAD_DIR := $(BUILD)/equiv_bad
-EQUIV_BAD_GATE = s/sky130_fd_sc_hd__nand2_(\d+)( \S+ \([^;]*u_apb_regs\.snapshot_copy)/sky130_fd_sc_hd__nor2_$$1$$2/
+EQUIV_BAD_GATE = s/sky130_fd_sc_hd__a22o_(\d+)( \S+ \([^;]*u_apb_regs\.snapshot_copy)/sky130_fd_sc_hd__o22a_$$1$$2/
 
 equiv-bad: $(PLACED_NETLIST)
 	rm -rf $(EQUIV_BAD_DIR)
