@@ -1066,8 +1066,10 @@ one port reads a word that the other writes in the same cycle.
        candidates from its sidelobes and data are dropped at their pilots,
        one packet
    * - ``case``
-     - second_bank, then full_scale
+     - second_bank, full_scale, then checked_pair
      - a consecutive search fills the other bank, which is scanned to its
        last entry, and a counter clear written once DUP_COUNT shows the
        drop of slot 1 after move 6, before the next scan; then one burst
-       near full scale at the reset configuration, one packet
+       near full scale at the reset configuration, one packet; then two
+       overlapping shaped bursts, the second 4.6 dB under the first and
+       under 5/8 of its magnitude, whose pilots pass the check, two packets

@@ -256,6 +256,25 @@ def case_shaped_full_scale():
                      "because its banks are the smallest, which keeps the run short.")
 
 
+def case_checked_pair():
+    bursts = [
+        shaped_format(1105.2126, "22113130210213122303320201232303210022102201102202101113001333333313112021230003",
+                      amplitude=52.7856, frequency=-2340.582, rate=-794.383, phase=2.498594),
+        shaped_format(1509.6546, "20203112012300000213010232303133010200011113000322212120003321201132011211011230",
+                      amplitude=31.1964, frequency=-582.226, rate=517.998, phase=5.369527),
+    ]
+    return dict(blocks=6, span=0x400, noise=0.5, seed=1011, bursts=bursts,
+                text="Every register at its reset value and two overlapping bursts with shaped chips and corner "
+                     "data, the second 4.6 dB under the first and starting 404 samples after it, in noise of sigma "
+                     "0.5. The search over window 4 finds the first at offset 1,105 in bin 10 with magnitude 4,872 "
+                     "and the second at offset 1,509 in bin 14 with magnitude 2,646, under 5/8 of the first, so the "
+                     "second is checked at its pilots. They follow the loop (score 30 of 30), and two packets "
+                     "result, each with every symbol right. A check that dropped every checked packet would give "
+                     "one. The values were drawn as in the pair family of tests/pilot_trials.py, with the weaker "
+                     "burst 4.5 to 7 dB under and starting within 1,200 samples, and this draw was taken because its "
+                     "bank is small and both bursts lie in window 4.")
+
+
 CASES = {
     "basic": case_basic,
     "first_offset": case_first_offset,
@@ -276,6 +295,7 @@ CASES = {
     "shaped_lone": case_shaped_lone,
     "weak_shaped": case_weak_shaped,
     "shaped_full_scale": case_shaped_full_scale,
+    "checked_pair": case_checked_pair,
 }
 
 
