@@ -71,7 +71,7 @@
       "+test=case +case=tests/cases/near_pair +second_case=tests/cases/chip_start +third_case=tests/cases/weak_shaped",
       "+test=case +case=tests/cases/window_edges +second_case=tests/cases/boundary_split",
       "+test=case +case=tests/cases/leakage +second_case=tests/cases/boundary_flags +third_case=tests/cases/shaped_full_scale",
-      "+test=case +case=tests/cases/full_bank +second_case=tests/cases/lone_strong",
+      "+test=case +case=tests/cases/full_bank +second_case=tests/cases/lone_strong +third_case=tests/cases/reference_renewal",
       "+test=case +case=tests/cases/second_bank +second_case=tests/cases/full_scale +third_case=tests/cases/checked_pair"
     ]
   },

@@ -1058,13 +1058,16 @@ one port reads a word that the other writes in the same cycle.
        full scale with corner data, whose other candidates are dropped as
        duplicates or at their pilots, one packet
    * - ``case``
-     - full_bank, then lone_strong
+     - full_bank, lone_strong, then reference_renewal
      - a bank of 128 filled over noise, the rest lost and counted, and the
        whole bank scanned strongest first, with every entry but the burst
        dropped as a duplicate or at its pilots; then one burst at somewhat
        over half of full scale at the reset configuration, whose 20
        candidates from its sidelobes and data are dropped at their pilots,
-       one packet
+       one packet; then at a span of 200 a shaped burst that sets the
+       reference and, three searches later, a weaker one that is checked,
+       passes and renews it, so that the weaker one's candidate in the next
+       search is checked and dropped, two packets
    * - ``case``
      - second_bank, full_scale, then checked_pair
      - a consecutive search fills the other bank, which is scanned to its

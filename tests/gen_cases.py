@@ -275,6 +275,27 @@ def case_checked_pair():
                      "bank is small and both bursts lie in window 4.")
 
 
+def case_reference_renewal():
+    bursts = [
+        shaped_format(1081.5038, "01222231222220001020131003010130121003211321231200331001201123113113131211222213",
+                      amplitude=83.5423, frequency=-1178.722, rate=-158.038, phase=4.025136),
+        shaped_format(4234.6701, "13322012203202200223003330313233123020331131321222301022312001331323322112131101",
+                      amplitude=64.2774, frequency=607.57, rate=901.877, phase=1.948456),
+    ]
+    return dict(blocks=9, span=200, noise=0.0, seed=1, bursts=bursts,
+                text="Two clean shaped bursts with corner data at a search span of 200: the first in window 4 with "
+                     "magnitude 9,124, which goes on free of the check and sets the reference, and the second in "
+                     "window 7 with magnitude 4,999, under 5/8 of it, which is checked, passes and renews the "
+                     "reference. The search over window 8 reads the second burst before the canceller has reached "
+                     "it and finds a candidate of magnitude 2,250 in its sidelobes and data, tracked after move 9; "
+                     "the renewed reference holds it to the check, which drops it, so two packets result, each "
+                     "with every symbol right. Without the renewal the first packet's reference lapses at that "
+                     "search and the candidate goes on as a third packet. The values were drawn with the first "
+                     "burst's amplitude from 80 to 89, the second's from 60 to 89, each at a random offset within "
+                     "the span, and this was the first of 60 draws in which a reference that no coherent packet "
+                     "renews gives another packet.")
+
+
 CASES = {
     "basic": case_basic,
     "first_offset": case_first_offset,
@@ -296,6 +317,7 @@ CASES = {
     "weak_shaped": case_weak_shaped,
     "shaped_full_scale": case_shaped_full_scale,
     "checked_pair": case_checked_pair,
+    "reference_renewal": case_reference_renewal,
 }
 
 
