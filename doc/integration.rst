@@ -5,35 +5,40 @@ Larache-RX is delivered as one hard block, ``larache_rx``, for each of the
 SoC's four uplink carriers. Each instance needs clk_fast from the SoC clock
 generator, the same div_sync pulse as its channelizer and FEC decoder
 neighbours, pclk and the two resets. Unless a figure names another run, the
-layout figures below are those of the routed layout of commit 50093c4, the
-pilot check on release 1.4 (runs/pilot_check.rst).
+layout figures below are those of the routed layout of commit 7b9f988, the
+pilot score on release 1.4 (runs/pilot_score.rst).
 
 Pilot check
 -----------
 
 The head adds one correction to release 1.4, which a driver or the decoder
 can see. A strong burst no longer gives further packets from its own
-sidelobes or data symbols: a packet whose pilots hold little once the
-stronger bursts are cancelled is dropped in its slot, sends no symbol and
-subtracts no data replica. DUP_COUNT counts such drops with the scan's
-duplicates, and PKT_COUNT counts only the packets sent. THRESHOLD is also
-the bound of this check. Register map, ID and ports are release 1.4's.
+sidelobes or data symbols: a packet at most 5/8 as strong as the packet
+before it that went on unchecked must show pilots that follow the
+tracker's loop, or it is dropped in its slot, sends no symbol and subtracts
+no data replica. DUP_COUNT counts such drops with the scan's duplicates,
+and PKT_COUNT counts only the packets sent. THRESHOLD bounds the search
+alone, and the check follows the loop gain KP of LOOP_GAINS. A weak burst
+on the residual of a much stronger shaped burst, or in strong noise after
+a stronger packet, can be dropped although its data would decode
+(specification, Tracking, Pilot check). Register map, ID and ports are
+release 1.4's.
 
 For the top:
 
 - Outline, signal pins, met5 straps and SRAM places: unchanged.
-- Latency: the latest sink is 3.301 ns at ss from the clk_fast pin
-  (release 1.4: 3.266 ns), and the domains' means are 3.10 ns at ss
-  (release 1.4: 3.02 to 3.03). pclk's tree reaches its sinks at 1.45 ns
-  at ss (release 1.4: 1.22 ns). The top's tree takes each corner's
+- Latency: the latest sink is 3.285 ns at ss from the clk_fast pin
+  (release 1.4: 3.266 ns), and the domains' means are 3.04 to 3.13 ns at
+  ss (release 1.4: 3.02 to 3.03). pclk's tree reaches its sinks at 1.26 to
+  1.27 ns at ss (release 1.4: 1.22 ns). The top's tree takes each corner's
   figures from the new latency report.
 - Timing views, SPEF and constraints are written again from the new
   layout.
-- Scan: chains 4 and 5 (clk_mem) hold 1,492 flops each, 10 more than in
-  release 1.4, and every chain is stitched and ordered again from the new
-  placement, so the test patterns must be generated again from the new
-  hand-off netlist.
-- Hold buffers: 473 (release 1.4: 415).
+- Scan: chains 4 and 5 (clk_mem) hold 1,502 and 1,503 flops, 20 and 21
+  more than in release 1.4, and every chain is stitched and ordered again
+  from the new placement, so the test patterns must be generated again from
+  the new hand-off netlist.
+- Hold buffers: 600 (release 1.4: 415).
 
 Release 1.4
 -----------
@@ -335,7 +340,7 @@ clk_fast. Every crossing between pclk and the other clocks goes through a
 synchronizer or a handshake inside the block.
 
 The insertion delay from the clk_fast pin is at most 3.5 ns to every sink at
-every corner. For the routed layout of commit 50093c4 the clock check gives:
+every corner. For the routed layout of commit 7b9f988 the clock check gives:
 
 .. list-table:: late rising arrival from the clock's pin, func mode (ns)
    :header-rows: 1
@@ -347,28 +352,28 @@ every corner. For the routed layout of commit 50093c4 the clock check gives:
      - ff mean / max
    * - clk_fast
      - 6,128
-     - 3.097 / 3.301
-     - 1.707 / 1.832
-     - 1.136 / 1.218
+     - 3.127 / 3.276
+     - 1.728 / 1.816
+     - 1.153 / 1.223
    * - clk_mem
-     - 3,023
-     - 3.095 / 3.274
-     - 1.690 / 1.809
-     - 1.122 / 1.208
+     - 3,044
+     - 3.085 / 3.285
+     - 1.682 / 1.780
+     - 1.119 / 1.197
    * - clk_sym
      - 44
-     - 3.092 / 3.273
-     - 1.676 / 1.747
-     - 1.107 / 1.131
+     - 3.042 / 3.209
+     - 1.647 / 1.736
+     - 1.091 / 1.151
    * - pclk
      - 237
-     - 1.432 / 1.453
-     - 0.768 / 0.776
-     - 0.512 / 0.517
+     - 1.264 / 1.272
+     - 0.675 / 0.681
+     - 0.444 / 0.448
 
 The sink counts include the 54 spare flops (32 on clk_fast, 22 on clk_mem).
-In shift mode all 9,432 sinks are on clk_fast, at 3.100 ns mean and
-3.301 ns latest at ss. Both divider gates' clock pins are reached at
+In shift mode all 9,453 sinks are on clk_fast, at 3.112 ns mean and
+3.285 ns latest at ss. Both divider gates' clock pins are reached at
 0.64 ns at ss. Release 1.4 gave 3.02 to 3.03 ns mean and 3.266 ns latest
 at ss, release 1.3 3.19 to 3.27 ns and 3.411 ns. The Liberty views time every arc from the block's clock pins
 through the block's own propagated tree, so their arcs already contain this
@@ -485,7 +490,7 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
      - 1,524
    * - 4 and 5
      - clk_mem
-     - 1,492 each
+     - 1,502 and 1,503
    * - 6
      - pclk
      - 235
@@ -493,7 +498,7 @@ within one clock domain, so no lockup latch is needed. Chain ``i`` runs from
      - clk_sym
      - 42
 
-These lengths are those of the hand-off netlist of commit 50093c4, 9,354
+These lengths are those of the hand-off netlist of commit 7b9f988, 9,375
 flops in all (release 1.4: 9,334, with 1,482 in each of chains 4 and 5;
 release 1.2 and 1.3: 9,045, with 1,451 in each of chains 0 to 3; release
 1.1: 9,041, in chains of 1,449 to 1,483 flops).

@@ -384,6 +384,22 @@ decap. A dash marks a figure that the stage reached does not give.
      - 47,045
      - 47.9% (clock check)
      - `pilot_check`_
+   * - 7b9f988 (the pilot score's layout)
+     - the layout of 713db60's RTL synthesized at high effort, with
+       scan_in's paths to the pclk chain bounded at 20 ns in func mode,
+       clocks on met2 to met4, slack beyond 0.3 ns given back at
+       placement, and the post-route stage judging late sinks again and
+       repairing setup on extracted wires; make checks passed; whole
+       sign-off at 4af10ba: SIGNOFF PASS, 29 passed, goals 6 of 6
+       (cell area 544,795 um2)
+     - +0.140 / 0 (flow); +0.360 (sign-off)
+     - clk_mem +0.434 (flow)
+     - +0.113 at ff (flow); +0.109 (ff) (sign-off)
+     - 0 overflow after detailed routing
+     - 0
+     - 45,236
+     - 47.9% (clock check)
+     - `pilot_score`_
 
 .. _first_placement: first_placement.rst
 .. _scan_insertion: scan_insertion.rst
@@ -401,3 +417,4 @@ decap. A dash marks a figure that the stage reached does not give.
 .. _function_mends: function_mends.rst
 .. _layout_mends: layout_mends.rst
 .. _pilot_check: pilot_check.rst
+.. _pilot_score: pilot_score.rst

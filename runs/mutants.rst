@@ -379,3 +379,57 @@ sign-off of 8375161 the check passed at 93.3% and 90%, with survivors 14,
 A survivor of the first draw on an earlier form of the RTL (mutant 3, the
 boundary flags recorded one offset early) fails the boundary_flags case,
 which was written for it.
+
+Pilot score
+-----------
+
+The pilot score (commit 713db60) changes the tracker, so the command draws
+its mutants again. In the whole sign-off of the layout of 7b9f988, started
+at 29b1225, the check passed at 93.3% over all modules (28 of 30, one more
+proved equivalent and three set aside by its rule) and 80% of control
+mutants (16 of 20), with survivors 14 and 24 over all modules as before and
+91, 98, 100 and 102 among the control mutants. Mutant 102
+(``u_scheduler.slot_start`` never reset) is release 1.4's mutant 100 and is
+argued as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change, as the command lists it
+     - answer
+   * - 100 (control)
+     - ``u_tracker.vector_first_pilot`` inverted (tracker.sv:577)
+     - no bench case had a checked packet that goes on. The checked_pair
+       case (commit 06cc898), behind second_bank and full_scale, has two
+       overlapping shaped bursts, the weaker under 5/8 of the stronger and
+       passing its check. An RTL copy that stores the register inverted,
+       so that the score adds pilot 0 alone and every checked packet is
+       dropped, fails it with 80 of its 160 symbols. The command's own
+       mutant 100 passes it (two packets) and every other run, so its form
+       of the change is not that of the copy; open
+   * - 98 (control)
+     - the condition ``packet_on && pilot_coherent`` of the reference's
+       second branch stuck at 0, in the logic of ``u_tracker.reference``
+       (tracker.sv:705)
+     - no bench run spanned the four searches of the reference's lapse
+       with a renewal by a coherent packet. On the reference model the
+       condition stuck at 0 for the reference and its age altered 8 of the
+       40 trains of five bursts of ``make pilot-trials`` and none of its
+       600 pairs and 100 noise runs. The reference_renewal case (commit
+       4af10ba), behind full_bank and lone_strong, was found among 60
+       drawn pairs at a span of 200 as the first that this change alters,
+       and an RTL copy with it fails the case with a third packet. The
+       command's mutant changes the logic of the reference alone and keeps
+       the age's renewal; it passes the case and every other run. By
+       reasoning, not proved: within one bank the packets come strongest
+       first, so a coherent packet after the one that set the reference
+       never raises it; open
+   * - 91 (control)
+     - the tracker's ``flags_enable`` held high, as in release 1.3
+     - answered in part, as before
+
+In the whole sign-off of 4af10ba, with both cases in the bench, the check
+passed again at 93.3% and 80% with the same survivors 14, 24, 91, 98, 100
+and 102; the runs of the two cases were repeated by hand with the command's
+mutants 98 and 100 on (``+signoff_mutant``) and passed.

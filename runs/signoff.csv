@@ -1,19 +1,19 @@
 name,figure,value
 larache_rx,bench_search_cycles,342857
 larache_rx,bench_track_cycles,6400
-larache_rx,cell_area_um2,546896
+larache_rx,cell_area_um2,544795
 larache_rx,core_area_um2,5.50219e+06
 larache_rx,die_area_um2,5.63042e+06
-larache_rx,excepted_endpoints,326
-larache_rx,exceptions,11
-larache_rx,hold_slack_ns,0.054557
-larache_rx,max_delays_ns,10
+larache_rx,excepted_endpoints,327
+larache_rx,exceptions,12
+larache_rx,hold_slack_ns,0.109104
+larache_rx,max_delays_ns,30
 larache_rx,period_ns,10.1725
-larache_rx,power_mw,87.9731
-larache_rx,setup_slack_ns,0.560853
-larache_rx,synth_cells,36604
-larache_rx,timed_endpoints,54665
-larache_rx,wire_length_um,2.3363e+06
+larache_rx,power_mw,87.9655
+larache_rx,setup_slack_ns,0.359861
+larache_rx,synth_cells,35358
+larache_rx,timed_endpoints,54812
+larache_rx,wire_length_um,2.27321e+06
 larache_rx_slip_clear,bench_search_cycles,342857
 larache_rx_slip_clear,bench_track_cycles,6400
 larache_rx_slip_clear,cell_area_um2,553662
