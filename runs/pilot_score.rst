@@ -399,3 +399,8 @@ power table:
   second_bank with full_scale and checked_pair behind it (31 ms), took over
   23 minutes each while the mutant check ran beside them, inside the
   tripled time-out.
+
+CI from a clean clone of 39177ae with an empty HOME (``.ci/run``, which
+calls ``make ci``) passed in 21.8 minutes; the sign-off's mutant check,
+with the flow's steps running beside it, took 21.7 of them
+(runs/excerpts/ci_39177ae.txt).
